@@ -1,0 +1,397 @@
+Freeland-CRB interface
+======================
+
+This note gives what is seen at the ports and registers of ``crb_top`` and of
+the partition ``crb_part``. The arithmetic, the row schedule and the reset
+rules are in the specification (``doc/spec.rst``).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - configuration clock, 70 MHz, edge-aligned with ``clk_core``
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - scan clock, 25 MHz, used when ``test_mode`` is 1
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core domain reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - configuration domain reset, active low
+   * - ``s_axi_*``
+     - 
+     -
+     - ``clk_cfg``
+     - AXI4-Lite slave, 16-bit address, 32-bit data (below)
+   * - ``row_sync``
+     - in
+     - 1
+     - ``clk_core``
+     - one-cycle pulse: start a conversion and a readout
+   * - ``row_first``
+     - in
+     - 1
+     - ``clk_core``
+     - with ``row_sync``: first row of a frame
+   * - ``col_req``
+     - out
+     - 4
+     - ``clk_core``
+     - bit p: partition p requests a column pair
+   * - ``col_sel``
+     - out
+     - 32
+     - ``clk_core``
+     - bits [8p+7:8p]: pair index k of partition p
+   * - ``col_valid``
+     - in
+     - 4
+     - ``clk_core``
+     - bit p: the array's answer to partition p is on ``col_data``
+   * - ``col_data``
+     - in
+     - 208
+     - ``clk_core``
+     - bits [52p+51:52p]: decisions for partition p (below)
+   * - ``dither_sign``
+     - out
+     - 4
+     - ``clk_core``
+     - bit p: dither sign for the next conversion (1 = +)
+   * - ``pix_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``pix_data`` holds a data word
+   * - ``pix_crc``
+     - out
+     - 1
+     - ``clk_core``
+     - ``pix_data`` holds the line's CRC word
+   * - ``pix_first``
+     - out
+     - 1
+     - ``clk_core``
+     - word 0 of the first line of a frame
+   * - ``pix_data``
+     - out
+     - 96
+     - ``clk_core``
+     - eight pixels, or the CRC in [15:0]
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - scan clock and raw resets selected
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_scan``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_scan``
+     - scan chain outputs (0 until the chains are stitched)
+
+Each partition's 52 bits of ``col_data`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (within the partition's slice)
+     - content
+   * - [12:0]
+     - even column, reset conversion, d[12:0]
+   * - [25:13]
+     - even column, signal conversion
+   * - [38:26]
+     - odd column, reset conversion
+   * - [51:39]
+     - odd column, signal conversion
+
+``pix_valid``, ``pix_crc``, ``pix_first`` and ``pix_data`` are 0 in every cycle
+that carries no word. ``col_sel`` is 0 when ``col_req`` is 0.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave has the signals ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. It handles one read and one write at a
+time. ``s_axi_wstrb`` is ignored (every write is a whole word). Addresses are
+byte addresses; the two low bits are ignored. An address that holds no register
+reads 0 and ignores writes, with OKAY.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x43524201
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x000000F0
+     - [0] ``run``, [1] ``cal_en``, [7:4] ``mask`` (bit p enables partition p)
+   * - 0x0008
+     - ``WINDOW``
+     - RW
+     - 0x043F0000
+     - [10:0] ``first_row``, [26:16] ``last_row``
+   * - 0x000C
+     - ``DITHER``
+     - RW
+     - 0x00000000
+     - [7:0] amplitude D in quarter LSB
+   * - 0x0010
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``overrun``, [7:4] ``col_err`` (bit p), sticky; write 1 to clear
+   * - 0x0014
+     - ``BIST_CTRL``
+     - RW
+     - 0
+     - [0] ``start`` (write 1; reads 0), [1] ``busy`` (RO), [2] ``done``
+       (RO, sticky until the next start)
+   * - 0x0018
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - bit 4p+m: fail of partition p's macro m (0 even coefficient, 1 odd
+       coefficient, 2 even history, 3 odd history)
+   * - 0x001C
+     - ``ROW``
+     - RO
+     - 0
+     - [10:0] row number R, [21:16] calibration counter n
+   * - 0x4000 + 8c
+     - ``COEF_LO[c]``
+     - RW
+     - 
+     - column c (0 to 2047), coefficient bits [31:0]
+   * - 0x4004 + 8c
+     - ``COEF_HI[c]``
+     - RW
+     - 
+     - column c, coefficient bits [63:32]
+
+Column c lies in partition c / 512, bank (c mod 512) mod 2, address
+((c mod 512) / 2).
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+A read of ``COEF_LO[c]`` reads all 64 bits of column c from its bank, returns
+bits [31:0] and keeps bits [63:32] in a hold register. A read of any
+``COEF_HI`` returns the hold register without an SRAM access. A write of
+``COEF_LO[c]`` only stages its data (OKAY at once). A write of ``COEF_HI[c]``
+writes {written data, staged data} to column c in one SRAM write. The staged
+and hold registers reset to 0 with ``rst_cfg_n``. So a coefficient is never
+seen or written torn, as long as software pairs the accesses.
+
+Coefficient accesses complete with SLVERR and touch no SRAM while the core
+domain is in reset or while BIST runs.
+
+Partition ports
+---------------
+
+Every functional north pin is registered on both sides, with no logic between
+register and pin. ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en`` and the
+scan pins are not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - north
+     - partition clock from its tap gate
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - raw ``rst_core_n``, synchronized inside
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - north
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - north
+     - two scan chains
+   * - ``col_req``, ``col_sel``
+     - out
+     - 1, 8
+     - south
+     - as at the top, for this partition
+   * - ``col_valid``, ``col_data``
+     - in
+     - 1, 52
+     - south
+     - as at the top, for this partition
+   * - ``dither_sign``
+     - out
+     - 1
+     - south
+     - register of ``row_dither``
+   * - ``row_start``
+     - in
+     - 1
+     - north
+     - one-cycle pulse; row cycle 0 is the cycle after the one in which the
+       partition's input register holds it
+   * - ``row_cal``, ``row_phase``, ``row_sign``
+     - in
+     - 1, 3, 1
+     - north
+     - with ``row_start``: calibrate, phase, sign s of the row (1 = +)
+   * - ``row_dither``
+     - in
+     - 1
+     - north
+     - level: sign for ``dither_sign``
+   * - ``row_amp``
+     - in
+     - 8
+     - north
+     - level: dither amplitude D
+   * - ``row_error``
+     - out
+     - 1
+     - north
+     - one-cycle pulse: an expected ``col_valid`` was 0
+   * - ``pix_valid``, ``pix_data``
+     - out
+     - 1, 24
+     - north
+     - pair output at row cycle t+8; [11:0] even, [23:12] odd; 0 when not
+       valid
+   * - ``coef_req``
+     - in
+     - 1
+     - north
+     - one-cycle pulse: a coefficient access, with the fields below; the top
+       sends the next only after ``coef_done``
+   * - ``coef_write``, ``coef_addr``, ``coef_wdata``
+     - in
+     - 1, 9, 64
+     - north
+     - write (1) or read; local column (bit 0 bank, [8:1] pair); write data
+   * - ``coef_done``, ``coef_rdata``
+     - out
+     - 1, 64
+     - north
+     - one-cycle pulse when the access is done; read data with it
+   * - ``bist_en``
+     - in
+     - 1
+     - north
+     - level: all four macros in BIST mode
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_data``
+     - in
+     - 1, 1, 1, 8, 1
+     - north
+     - one march operation per cycle, on all four macros; the word is all
+       ``bist_data``
+   * - ``bist_check``, ``bist_expect``
+     - in
+     - 1, 1
+     - north
+     - with a read operation: compare its data with all ``bist_expect``
+   * - ``bist_clear``
+     - in
+     - 1
+     - north
+     - clear the fail bits
+   * - ``bist_fail``
+     - out
+     - 4
+     - north
+     - sticky fail bit of macro m (numbered as in ``BIST_FAIL``)
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - coefficient access and LMS write-back for the same bank slot
+     - the access takes the slot, the write-back is dropped
+   * - coefficient write to a column whose write-back is in flight or queued
+     - the write-back is cancelled; the written word stays
+   * - coefficient access and a conversion read of the same column
+     - the conversion uses the old word if its read is issued before the
+       access's slot, else the new word
+   * - access to a masked or stopped partition, in blanking, before the first
+       row
+     - completes; the tap gate opens for it
+   * - access during a core reset
+     - not accepted (ready low); one already accepted completes with SLVERR
+   * - the two halves of a coefficient word
+     - read as one 64-bit word at the low-word read; written as one at the
+       high-word write
+   * - BIST start during readout (``run`` 1 or a row in progress)
+     - ignored; ``busy`` stays 0
+   * - coefficient access during BIST
+     - SLVERR, no SRAM access
+   * - ``row_sync`` during a row
+     - ignored, ``overrun`` set; R and the dither sign still advance and
+       hist_valid is cleared
+   * - ``CTRL`` or ``WINDOW`` written in mid-frame
+     - takes effect at the next ``row_sync``
+   * - read and write of the AXI4-Lite slave in the same cycle
+     - independent; the order of a read and a write of the same register is
+       free
