@@ -395,3 +395,45 @@ Where requests meet
    * - read and write of the AXI4-Lite slave in the same cycle
      - independent; the order of a read and a write of the same register is
        free
+
+Port timing
+-----------
+
+Every budget below counts from the mean arrival of the clock at the block's
+own port registers, at each corner, and not from the clock port. The sensor's
+registers on the other side of these ports must therefore be clocked with the
+same latency, within the skew that the clock plan allows. This is a balancing
+requirement on sensor integration: the receiver's clock is taken from the same
+source as ``clk_core`` and delayed to match the block's insertion delay, which
+the hand-off reports per corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - ``col_valid``, ``col_data``
+     - ``clk_core``
+     - 3.2 ns
+     -
+   * - ``col_req``, ``col_sel``, ``dither_sign``
+     - ``clk_core``
+     -
+     - 3.0 ns
+   * - ``row_sync``, ``row_first``
+     - ``clk_core``
+     - 3.6 ns
+     -
+   * - ``pix_*``
+     - ``clk_core``
+     -
+     - 3.6 ns
+   * - ``s_axi_*``
+     - ``clk_cfg``
+     - 7.8 ns
+     - 7.8 ns
+
+Minimum delays are 0 ns. Ports are driven by an ``sg13g2_buf_2`` and loaded
+with 20 fF.

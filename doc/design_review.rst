@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. A second review of the plan followed with five more
+cases (S1 to S5). Each row gives the failing case, its severity, the fix and
+the test or run that covers it. Severity is serious where a pixel, a
+coefficient or a sign-off check would be wrong, minor where a rule was
+missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The CDS step subtracted the dithered reset code, so with D = 24 LSB
+       the rows read 1976, 2024, 1976 instead of 2000.
+     - serious
+     - The reset code is taken as qr - s D with the sign the row was
+       converted with.
+     - bench run ``flat``
+   * - R2
+     - One write-back register per bank lost a word in phase-0 rows, where a
+       second word is ready before the first one's slot.
+     - serious
+     - Two-entry queue per bank with the address carried along, served in the
+       first write slot after the word is ready.
+     - bench run ``workload`` (final coefficients against the model)
+   * - R3
+     - A coefficient access or BIST on a gated partition never completed, and
+       stale DOUT registers behind the datapath gate were returned.
+     - serious
+     - A pending access or BIST opens the tap gate, every cycle outside a row
+       is a write slot, the scheduler and SRAM output registers are ungated.
+     - bench runs with accesses to masked partitions, in blanking and before
+       the first row, and BIST with all regions gated
+   * - R4
+     - Gate-enable flops clocked at the gate's input sat 2.4 ns early against
+       the other leaves and broke skew.
+     - serious
+     - Each enable flop is an ordinary balanced leaf beside its gate, driving
+       the enable with no logic.
+     - skew and insertion script; setup on gate enables at the slow corner
+   * - R5
+     - Gates that followed the 288-cycle row stranded the last pairs,
+       write-backs and the CRC word.
+     - serious
+     - Datapath gate open through row cycle 294, calibration gate until the
+       queue is empty, output stage through row cycle 298.
+     - bench run ``window`` (rows separated by blanking)
+   * - R6
+     - The dither sign was toggled at the start of each readout, so e had a
+       fixed sign and the weights ran to their limits.
+     - serious
+     - ``dither_sign`` applies to the conversion that the next ``row_sync``
+       starts; the readout uses the sign of the previous ``row_sync``.
+     - bench run ``workload`` against the model; model convergence run
+   * - R7
+     - Registered test pins and reset synchronizers broke scan shift.
+     - serious
+     - Clock, reset, test and scan pins are not registered at the partition
+       edge; synchronized resets are bypassed in test mode.
+     - scan shift simulation through every chain (not built yet)
+   * - R8
+     - A 4:1 outline at 52% utilization did not fit two rows of macros.
+     - serious
+     - Coefficient banks on the north and south edges, history banks facing
+       each other at the east end of the middle band.
+     - floorplan check at placement
+   * - R9
+     - A host write of an offset was undone by a write-back already in
+       flight.
+     - minor
+     - Write-backs write only the correction bits; a host write cancels the
+       column's write-back from its calibrated read until its slot.
+     - bench access-collision run
+   * - R10
+     - History validity was kept per row, so a partition unmasked in
+       mid-frame calibrated against old history.
+     - minor
+     - hist_valid per partition; the history write sits in the datapath-gated
+       stage.
+     - bench run ``window``
+   * - R11
+     - A 12-bit history could not hold a quarter-LSB code, and with phase
+       r mod 8 a column was always calibrated with the same dither sign.
+     - minor
+     - History keeps the low 12 bits and e is taken modulo 4096; phase
+       (n + floor(n/8)) mod 8.
+     - model convergence run; bench run ``workload``
+   * - R12
+     - A 64-bit coefficient read as two words could be torn by a write-back
+       in between.
+     - minor
+     - Low-word read fetches and holds 64 bits; high-word write commits a
+       staged low word.
+     - bench access-collision run
+   * - R13
+     - A partition step of 17.59 TopMetal1 pitches put partition straps off
+       the top's pattern.
+     - minor
+     - The partition step is a whole number of strap pitches.
+     - top grid and routing at sign-off (not run yet)
+   * - R14
+     - A core reset alone while a coefficient write waited left the
+       configuration side waiting forever.
+     - minor
+     - Coefficient and BIST windows hold ready low during a core reset; an
+       accepted access completes with SLVERR.
+     - bench reset runs
+   * - R15
+     - No CRC parameters and no use of ``col_valid``.
+     - minor
+     - CRC parameters and a worked example in the specification; sticky
+       ``col_err`` on a missing ``col_valid``.
+     - bench runs ``workload`` and ``colvalid``
+   * - S1
+     - The dither sign pin sat behind a closed tap gate, so after a window or
+       an unmasked partition one row per frame was off by 2D.
+     - serious
+     - The tap gate opens for 4 cycles after every ``row_sync``, so every
+       partition loads the next sign.
+     - bench dither-pin check with masked partitions; bench run ``window``
+   * - S2
+     - An asynchronous reset assertion cleared the request flops of a
+       crossing at different times, or changed SRAM inputs next to a clock
+       edge.
+     - serious
+     - Resets are synchronized on assertion as well as on release, so every
+       reset change comes from a clock edge and is timed.
+     - bench reset runs in each cycle of a transfer; recovery and removal at
+       sign-off
+   * - S3
+     - Port budgets had no stated clock reference, and from the clock port
+       the outputs could not meet them.
+     - serious
+     - Budgets count from the mean clock arrival at the port registers, which
+       the receiver must match (interface notes, Port timing).
+     - signoff timing, port skew
+   * - S4
+     - Short windows left some calibration phases unvisited, so many columns
+       were never trimmed.
+     - serious
+     - The calibration counter advances only on calibrating rows and is not
+       restarted at frame start.
+     - bench run ``window``; model convergence with short windows
+   * - S5
+     - An ignored ``row_sync`` still started a conversion, so the next row was
+       corrected with the wrong dither sign and the row number fell behind.
+     - serious
+     - Every ``row_sync`` advances R and the sign; an ignored one clears
+       hist_valid.
+     - bench run ``overrun``
