@@ -156,3 +156,14 @@ missing.
      - Every ``row_sync`` advances R and the sign; an ignored one clears
        hist_valid.
      - bench run ``overrun``
+   * - C1
+     - The model shows that a column whose reset level is far from every
+       calibrated threshold never changes an MSB decision between rows, so
+       its weights are never trimmed (mean error of c[0] 12.53 after 4000
+       rows, from 12.73).
+     - serious
+     - Open. The fix lies outside this block: the converter array must move
+       the reset level across the MSB thresholds (a programmable reset
+       offset), or calibration must use another conversion. The block
+       calibrates whatever changes.
+     - ``python3 model/converge.py``

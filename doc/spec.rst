@@ -213,6 +213,46 @@ Because the dither sign alternates from row to row, the reset codes of two
 consecutive rows differ by 2 s D plus noise plus the error of every MSB weight
 whose decision changed. The dither makes those decisions change.
 
+``python3 model/converge.py`` runs the loop on 64 columns with D = 96 over
+6000 rows (frames of 64 rows). The mean distance of the corrections from the
+true weight errors, in quarter LSB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - c[0]
+     - c[1]
+     - c[2]
+     - c[0], sign mispaired
+   * - 0
+     - 12.73
+     - 11.76
+     - 13.01
+     - 12.73
+   * - 2000
+     - 5.18
+     - 3.29
+     - 1.54
+     - 62.29
+   * - 6000
+     - 1.45
+     - 1.24
+     - 1.22
+     - 188.83
+
+With the sign taken from the pin at the previous ``row_sync`` the loop
+converges; with the current pin's sign (design-review finding R6) it runs
+away.
+
+Note that a calibrated decision changes between two rows only when the
+column's reset level lies within about D of that decision's threshold (576,
+1024, 1600 or 1800 LSB with the nominal weights). The run above draws new
+reset levels near those thresholds at every frame. A column whose reset level
+stays far from them is never trimmed, and one that sits near 1800 LSB learns
+only c[0] - c[1] - c[2]. This is a limit of calibrating from the reset
+conversion and is listed as open in the design review.
+
 Pixel word and line CRC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -248,9 +288,11 @@ the exclusive OR of a fixed set of current CRC bits and data bits. The model
 derives the sets by simulating the serial register with one input bit set at a
 time.
 
-Worked example (from ``model/crb_model.py``, ``crc_example``): a line whose
-256 words are all zero except word 0, which is 0x000000000000000000000001,
-gives CRC 0x????.
+Worked examples (``python3 model/crb_model.py crc``): a line of 256 zero
+words gives CRC 0x0857, and a line whose 256 words are all zero except word 0,
+which is 0x000000000000000000000001, gives CRC 0x2DFE. Both equal the
+CRC-16/CCITT of the line sent as big-endian bytes with the register started at
+0xFFFF.
 
 Row schedule
 ------------
@@ -380,8 +422,13 @@ On every ``row_sync``, accepted or not, the sequencer:
   wrapping);
 - takes the sign of the row to read, s(R), from the dither sign that was on the
   pins at the previous ``row_sync``, and toggles the dither sign for the next
-  conversion. After a core reset the pins read 1 (s = +1) and the first row's
-  sign is +1.
+  conversion. After a core reset the pins read 1 and the first row's sign is
+  taken as +1, so the first two rows after a reset are both read with s = +1.
+  The first calibration step after a core reset therefore compares two rows of
+  the same sign, and its error is off by 2 D for that one step;
+- samples D (``DITHER``) for both the CDS and the LMS of the row it starts.
+  D should only be changed between frames, because the row read after a change
+  was converted with the old amplitude.
 
 A ``row_sync`` is accepted if at least 288 cycles have passed since the last
 accepted one (or none was accepted since reset); otherwise it is ignored and
@@ -406,8 +453,9 @@ History and calibration per partition:
   calibrating rows each phase occurs twice, 7 or 15 rows apart.
 
 If any partition reads the row, the output stage sends a line: 256 data words
-and the CRC word. ``pix_first`` is 1 on word 0 of the first line sent after a
-``row_sync`` with ``row_first``.
+and the CRC word. ``pix_first`` is 1 on word 0 of the first line whose
+``row_sync`` comes at or after a ``row_sync`` with ``row_first``, accepted or
+not. A window with ``first_row`` above ``last_row`` reads nothing.
 
 Dither sign outputs
 ~~~~~~~~~~~~~~~~~~~
