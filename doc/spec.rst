@@ -324,19 +324,20 @@ Pair pipeline
      - ``col_data`` and ``col_valid`` registered; macro outputs registered
    * - t+3
      - 1
-     - adder arrays (constant terms and gated corrections, carry-save)
+     - adder arrays of the four codes, carry-save, with -4 o and s D folded
+       into the signal code's tree; LMS operands captured
    * - t+4
      - 2
-     - reset and signal codes, both columns
+     - final adds: qr and qs - 4 o + s D
    * - t+5
      - 3
-     - CDS and offset; history write; LMS error e
+     - x; history write; sign(e)
    * - t+6
      - 4
-     - gain partial products; sign(e) and new corrections
+     - gain partial products, carry-save
    * - t+7
      - 5
-     - gain final add and rounding; write-back word ready
+     - gain final add and rounding; new corrections enter the write-back queue
    * - t+8
      - 6
      - clamp; partition output register (``pix_valid``, ``pix_data``)
@@ -370,7 +371,8 @@ Write-back and coefficient accesses
 
 The write-back word of a calibrated column is ready at row cycle t+7 and enters
 its bank's two-entry queue, with its address. The queue is served oldest first
-in the bank's write slots; outside a row every cycle is a write slot. The last
+in the bank's write slots, the first of them at row cycle t+8 or later (so a
+phase-0 word is written in its own group's slot); outside a row every cycle is a write slot. The last
 write-backs of a row take the first write slots of the next row, or free cycles
 when no row follows.
 
@@ -480,6 +482,11 @@ with SLVERR. BIST leaves the coefficients at zero.
 Sizing
 ------
 
-``CAL_WEIGHTS`` is a package parameter, planned at 3 and allowed from 2 to 4,
-with no override at any instance. The first synthesis sets it within that
-range to come nearest 17,000 cells per partition.
+``CAL_WEIGHTS`` is a package parameter, allowed from 2 to 4, with no override
+at any instance. The first synthesis (Yosys, mapped to the slow library,
+before scan, buffering and clock tree) counted 8,873, 9,799 and 10,675 cells
+per partition for 2, 3 and 4 weights, and 3,526 cells for the top without its
+partitions. ``CAL_WEIGHTS`` is therefore set to 4, the value nearest the
+planned 17,000 cells per partition, and the planned size is corrected to about
+11,000 cells per partition and 3,600 at the top (about 48,000 for the block).
+The floorplan is derived from these figures.

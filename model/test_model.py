@@ -46,13 +46,14 @@ def test_crc_line_equals_byte_stream():
 
 # CODES AND PIXELS
 
+# Worked by hand for three calibrated weights
 def test_code_by_hand():
     corrections = [5, -3, 7]
-    assert model.code((1 << 12) | 1, corrections) == 4 * 1801 + 5
+    assert model.code((1 << 12) | 1, corrections, cal_weights=3) == 4 * 1801 + 5
     reset = (1 << 10) | (1 << 3)
     signal = (1 << 12) | (1 << 9) | 1
-    assert model.code(reset, corrections) == 2343
-    assert model.code(signal, corrections) == 8489
+    assert model.code(reset, corrections, cal_weights=3) == 2343
+    assert model.code(signal, corrections, cal_weights=3) == 8489
     # x = 8489 - (2343 + 96) + 12 = 6062, and 6062 * 9000 / 2^15 = 1664.98
     assert model.pixel(2343, 8489, -1, 96, 9000, -3) == 1665
 
@@ -65,11 +66,11 @@ def test_pixel_rounding_and_clamp():
 
 
 def test_coefficient_fields():
-    word = model.pack_coefficient([-512, 511, -1], 12345, -7, unused=0x3FF)
-    assert model.unpack_coefficient(word) == ([-512, 511, -1], 12345, -7)
+    word = model.pack_coefficient([-512, 511, -1], 12345, -7, unused=0x3FF, cal_weights=3)
+    assert model.unpack_coefficient(word, cal_weights=3) == ([-512, 511, -1], 12345, -7)
     assert (word >> 30) & 0x3FF == 0x3FF
-    written = model.write_back(word, [3, -4, 0])
-    assert model.unpack_coefficient(written) == ([3, -4, 0], 12345, -7)
+    written = model.write_back(word, [3, -4, 0], cal_weights=3)
+    assert model.unpack_coefficient(written, cal_weights=3) == ([3, -4, 0], 12345, -7)
     assert written >> 30 == word >> 30
 
 
@@ -77,19 +78,19 @@ def test_coefficient_fields():
 
 def test_lms_step_by_hand():
     reset = (1 << 10) | (1 << 4)
-    reset_code = model.code(reset, [0, 0, 0])
-    history = model.history_word(2300, 0b1101011100)
+    reset_code = model.code(reset, [0, 0, 0], cal_weights=3)
+    history = model.history_word(2300, 0b1101011100, cal_weights=3)
     assert model.lms_error(reset_code, history, 1, 24) == 16
-    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 24) == [0, 0, -1]
-    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 40) == [0, 0, 1]
-    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 32) == [0, 0, 0]
+    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 24, cal_weights=3) == [0, 0, -1]
+    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 40, cal_weights=3) == [0, 0, 1]
+    assert model.lms_update([0, 0, 0], reset_code, reset, history, 1, 32, cal_weights=3) == [0, 0, 0]
 
 
 def test_lms_error_wraps_and_saturates():
     assert model.lms_error(4096 + 16, 0xFF0, 1, 0) == 32
-    history = model.history_word(0, 0)
-    assert model.lms_update([0, 0, -512], 8, 1 << 10, history, 1, 0) == [0, 0, -512]
-    assert model.lms_update([0, 0, 511], -8, 1 << 10, history, 1, 0) == [0, 0, 511]
+    history = model.history_word(0, 0, cal_weights=3)
+    assert model.lms_update([0, 0, -512], 8, 1 << 10, history, 1, 0, cal_weights=3) == [0, 0, -512]
+    assert model.lms_update([0, 0, 511], -8, 1 << 10, history, 1, 0, cal_weights=3) == [0, 0, 511]
 
 
 def test_lms_converges_only_when_paired():
