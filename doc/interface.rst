@@ -232,8 +232,10 @@ writes {written data, staged data} to column c in one SRAM write. The staged
 and hold registers reset to 0 with ``rst_cfg_n``. So a coefficient is never
 seen or written torn, as long as software pairs the accesses.
 
-Coefficient accesses complete with SLVERR and touch no SRAM while the core
-domain is in reset or while BIST runs.
+Coefficient accesses complete with SLVERR and touch no SRAM while BIST runs.
+An access that a core reset meets completes with SLVERR. If it was a
+``COEF_HI`` write already handed to the core domain, the word may have landed,
+whole, before the reset reached the partition.
 
 Partition ports
 ---------------
@@ -379,7 +381,8 @@ Where requests meet
        row
      - completes; the tap gate opens for it
    * - access during a core reset
-     - not accepted (ready low); one already accepted completes with SLVERR
+     - not accepted (ready low); one already accepted completes with SLVERR,
+       and its word is either written whole or not at all
    * - the two halves of a coefficient word
      - read as one 64-bit word at the low-word read; written as one at the
        high-word write

@@ -70,8 +70,12 @@ A core reset alone:
   cycle of the reset edge may or may not land;
 - keeps the configuration registers;
 - makes the coefficient and BIST windows hold ``s_axi_awready`` and
-  ``s_axi_arready`` low; an access accepted before the reset completes with
-  SLVERR and does not touch the SRAM;
+  ``s_axi_arready`` low; an access accepted before the reset and not yet
+  answered completes with SLVERR. Its write may or may not have landed, because
+  the partition can write the word in the few cycles before its response
+  reaches the configuration side. The column then holds its old or its new
+  word, never a mix, and no other column changes, so software writes the word
+  again after an SLVERR;
 - ignores ``row_sync`` and ``col_valid`` while it lasts. The sequencer starts
   no row until 4 cycles after its reset ends.
 
