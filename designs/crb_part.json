@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/crb_part/config.mk",
     "sdc": [
-      "constraints/crb_part_func.sdc"
+      "constraints/crb_part_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,44 @@
+# CORE CLOCK
+create_clock -name clk_core -period 7.142 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# CONFIGURATION CLOCK
+# clk_cfg comes from the same generator as clk_core and rises on every second core edge, so
+# it is defined edge-aligned and left related to clk_core. Crossings are timed as single-cycle
+# paths between the nearest edges.
+create_clock -name clk_cfg -period 14.284 [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
+
+# MODE
+# Functional mode holds both scan controls low, so the root multiplexers pass clk_core and
+# clk_cfg, the clock gates follow their enables and the reset synchronizers drive the logic.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+set core_port_clock clk_core
+set cfg_port_clock clk_cfg
+# The flow reads copies of this file from its results folder, so the port file is looked
+# up beside the original when it is not beside the copy.
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir crb_top_ports.sdc]]} {
+  set constraints_dir constraints
+}
+source [file join $constraints_dir crb_top_ports.sdc]
+
+# RESETS
+# Both raw resets are asynchronous. rst_core_n reaches the top's synchronizer and the
+# synchronizers inside the four partitions, rst_cfg_n only the top's one. The bound keeps
+# every synchronizer within one core cycle of the others.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_core_n rst_cfg_n}]
+# A metastable first stage is resolved by the second one, so the bound has no hold side.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# SCAN PORTS
+# The chains are only observed in shift mode. With scan_en low the scan inputs are not
+# selected by any flop, and scan_out carries the last flop of a chain that nothing outside
+# samples, so neither has a functional budget.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]

@@ -1,0 +1,76 @@
+# DESIGN
+export DESIGN_NAME = crb_part
+export DESIGN_NICKNAME = crb_part
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_FLOW = $(PROJECT_ROOT)/flow/crb_part
+
+# The RTL list lives in the design description, so synthesis and sign-off read the same files.
+VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/crb_part.json))
+export VERILOG_FILES
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_part_flow.sdc
+export CRB_PART_SDC = $(SDC_FILE)
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# CORNERS
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Width 952.8 um makes the partition step (width plus the 30 um channel) 13 TopMetal1 pitches of 75.6 um.
+export CRB_PART_WIDTH = 952.8
+export CRB_PART_CORE_MARGIN_X = 9.6
+export CRB_PART_CORE_MARGIN_Y = 7.56
+export CRB_PART_UTILIZATION = 0.52
+export CRB_PART_GROWTH = 1.30
+export CRB_PART_MACRO_HALO = 20
+export CRB_PART_HISTORY_CHANNEL = 80
+export CRB_PART_BANK_CHANNEL = 20
+export PRE_FLOORPLAN_TCL = $(PART_FLOW)/outline.tcl
+export MAKE_TRACKS = $(PART_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PART_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(CRB_PART_MACRO_HALO) $(CRB_PART_MACRO_HALO)
+export TAPCELL_TCL = $(PART_FLOW)/rows.tcl
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+
+# PLACEMENT
+# The north interface has about 200 pins east of the coefficient bank, so pins use both
+# upright layers at every track.
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_place.tcl
+
+# CTS
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

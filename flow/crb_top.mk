@@ -1,0 +1,124 @@
+# TOP FLOW
+# Each stage keeps its database under build/crb_top. A stage reruns when the content of its
+# inputs changes (its key file) or when the stage before it was rebuilt.
+CRB_TOP_BUILD := build/crb_top
+CRB_TOP_CONFIG := flow/crb_top/config.mk
+CRB_TOP_CORES ?= 4
+CRB_TOP_ORFS_HOME := $(CURDIR)/$(CRB_TOP_BUILD)/orfs
+CRB_TOP_RESULTS := $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/base
+CRB_TOP_ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(CRB_TOP_CONFIG) WORK_HOME=$(CRB_TOP_ORFS_HOME) NUM_CORES=$(CRB_TOP_CORES)
+CRB_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/crb_top.json"))["files"]))' 2>/dev/null)
+CRB_TOP_SDC := $(wildcard constraints/crb_top_*.sdc)
+CRB_PART_VIEW_DIR := build/crb_part/views
+CRB_PART_VIEW_FILES := $(addprefix $(CRB_PART_VIEW_DIR)/,crb_part.lef crb_part_slow.lib crb_part_fast.lib)
+
+# A key is the hash of the stage's files and of its sections of the configuration. It is
+# rewritten only when that hash changes, so its date marks the last real change.
+define crb_top_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; for section in $(2); do \
+	  awk -v section="# $$section" '/^# [A-Z]+$$/ { on = ($$0 == section) } on' $(CRB_TOP_CONFIG); \
+	done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: crb_top-force
+crb_top-force:
+
+$(CRB_TOP_BUILD)/synth.key: crb_top-force
+	$(call crb_top_key,$(CRB_TOP_RTL) designs/crb_top.json $(CRB_TOP_SDC),DESIGN CORNERS SYNTHESIS)
+
+$(CRB_TOP_BUILD)/floorplan.key: crb_top-force crb_part-views
+	$(call crb_top_key,$(CRB_PART_VIEW_FILES) $(addprefix flow/crb_top/,outline.tcl frame.tcl tracks.tcl \
+	  fastroute.tcl pins.tcl macros.tcl rows.tcl strip.tcl clock_cells.tcl pdn.tcl straps.tcl),MACROS FLOORPLAN ROUTING)
+
+$(CRB_TOP_BUILD)/place.key: crb_top-force
+	$(call crb_top_key,,PLACEMENT)
+
+$(CRB_TOP_BUILD)/cts.key: crb_top-force
+	$(call crb_top_key,flow/crb_top/post_cts.tcl,CTS)
+
+$(CRB_TOP_BUILD)/route.key: crb_top-force
+	$(call crb_top_key,,ROUTING)
+
+$(CRB_TOP_BUILD)/final.key: crb_top-force
+	$(call crb_top_key,,FINISH)
+
+# STAGES
+# Synthesis needs no partition views, since the partitions stay black boxes. The views are
+# first read when the netlist is linked, at the start of the floorplan.
+$(CRB_TOP_BUILD)/synth.v: $(CRB_TOP_BUILD)/synth.key
+	rm -rf $(CRB_TOP_ORFS_HOME)
+	$(CRB_TOP_ORFS) $(CRB_TOP_RESULTS)/1_2_yosys.v > $(CRB_TOP_BUILD)/synth.log 2>&1
+	cp $(CRB_TOP_RESULTS)/1_2_yosys.v $@
+
+$(CRB_TOP_BUILD)/floorplan.odb: $(CRB_TOP_BUILD)/synth.v $(CRB_TOP_BUILD)/floorplan.key
+	$(CRB_TOP_ORFS) do-1_synth do-floorplan > $(CRB_TOP_BUILD)/floorplan.log 2>&1
+	cp $(CRB_TOP_RESULTS)/2_floorplan.odb $@
+
+$(CRB_TOP_BUILD)/place.odb: $(CRB_TOP_BUILD)/floorplan.odb $(CRB_TOP_BUILD)/place.key
+	$(CRB_TOP_ORFS) do-place > $(CRB_TOP_BUILD)/place.log 2>&1
+	cp $(CRB_TOP_RESULTS)/3_place.sdc $(CRB_TOP_BUILD)/place.sdc
+	cp $(CRB_TOP_RESULTS)/3_place.odb $@
+
+$(CRB_TOP_BUILD)/cts.odb: $(CRB_TOP_BUILD)/place.odb $(CRB_TOP_BUILD)/cts.key
+	$(CRB_TOP_ORFS) do-cts > $(CRB_TOP_BUILD)/cts.log 2>&1
+	cp $(CRB_TOP_RESULTS)/4_cts.sdc $(CRB_TOP_BUILD)/cts.sdc
+	cp $(CRB_TOP_RESULTS)/4_cts.odb $@
+
+$(CRB_TOP_BUILD)/route.odb: $(CRB_TOP_BUILD)/cts.odb $(CRB_TOP_BUILD)/route.key
+	$(CRB_TOP_ORFS) do-route > $(CRB_TOP_BUILD)/route.log 2>&1
+	cp $(CRB_TOP_RESULTS)/5_route.odb $@
+
+$(CRB_TOP_BUILD)/final.odb: $(CRB_TOP_BUILD)/route.odb $(CRB_TOP_BUILD)/final.key
+	$(CRB_TOP_ORFS) do-finish $(CRB_TOP_RESULTS)/6_final.gds > $(CRB_TOP_BUILD)/final.log 2>&1
+	cp $(CRB_TOP_RESULTS)/6_final.gds $(CRB_TOP_BUILD)/final.gds
+	cp $(CRB_TOP_RESULTS)/6_final.odb $@
+
+.PHONY: crb_top-synth crb_top-floorplan crb_top-place crb_top-cts crb_top-route crb_top-final
+crb_top-synth: $(CRB_TOP_BUILD)/synth.v
+crb_top-floorplan: $(CRB_TOP_BUILD)/floorplan.odb
+crb_top-place: $(CRB_TOP_BUILD)/place.odb
+crb_top-cts: $(CRB_TOP_BUILD)/cts.odb
+crb_top-route: $(CRB_TOP_BUILD)/route.odb
+crb_top-final: $(CRB_TOP_BUILD)/final.odb
+
+# PARTITION VIEWS
+# The abstract and one Liberty file per corner come from the partition's newest database
+# from placement on, since its pins are placed there. Each corner runs in a session of its
+# own, inside the partition's flow settings, so it reads the partition's own libraries.
+CRB_PART_NEWEST := $(firstword $(wildcard $(addprefix build/crb_part/,final.odb route.odb cts.odb place.odb)))
+CRB_PART_VIEW_RUN = CRB_PART_DB=$(CURDIR)/$(CRB_PART_NEWEST) \
+  CRB_PART_STAGE=$(basename $(notdir $(CRB_PART_NEWEST))) CRB_PART_VIEWS=$(CURDIR)/$(CRB_PART_VIEW_DIR) \
+  CRB_VIEW_CORNER=$(1) TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/crb_part/config.mk WORK_HOME=$(CURDIR)/$(CRB_TOP_BUILD)/part_views \
+  NUM_CORES=$(CRB_TOP_CORES) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/flow/crb_top/part_views.tcl
+
+# The partition's databases are not prerequisites, so this target never starts the
+# partition's own flow. The views are written again when the newest database or this
+# script is newer than them.
+.PHONY: crb_part-views
+crb_part-views:
+	@test -n "$(CRB_PART_NEWEST)" || { echo "No placed partition database in build/crb_part"; exit 1; }
+	@if [ ! -f $(CRB_PART_VIEW_DIR)/crb_part.lef ] || [ $(CRB_PART_NEWEST) -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
+	  [ flow/crb_top/part_views.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ]; then \
+	  mkdir -p $(CRB_TOP_BUILD) && \
+	  $(call CRB_PART_VIEW_RUN,slow) > $(CRB_TOP_BUILD)/part_views_slow.log 2>&1 && \
+	  $(call CRB_PART_VIEW_RUN,fast) > $(CRB_TOP_BUILD)/part_views_fast.log 2>&1 && \
+	  $(call CRB_PART_VIEW_RUN,typ) > $(CRB_TOP_BUILD)/part_views_typ.log 2>&1 && \
+	  if [ -f build/crb_part/final.gds ] && [ $(CRB_PART_NEWEST) = build/crb_part/final.odb ]; then \
+	    cp build/crb_part/final.gds $(CRB_PART_VIEW_DIR)/crb_part.gds; fi && \
+	  echo "$(CRB_PART_NEWEST) $$(sha256sum < $(CRB_PART_NEWEST) | cut -c1-16)" > $(CRB_PART_VIEW_DIR)/source.txt; \
+	fi
+
+# CHECKS
+CRB_TOP_RUN = $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
+
+.PHONY: crb_top-timing crb_top-early
+crb_top-timing: $(CRB_TOP_BUILD)/place.odb
+	$(call CRB_TOP_RUN,place_timing,flow/crb_top/report_timing.tcl) \
+	  > $(CRB_TOP_BUILD)/place_timing.txt
+
+crb_top-early: $(CRB_TOP_BUILD)/synth.v
+	signoff run signoff/crb_top.toml --early $< --out $(CRB_TOP_BUILD)/early

@@ -1,0 +1,76 @@
+# DESIGN
+export DESIGN_NAME = crb_top
+export DESIGN_NICKNAME = crb_top
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CRB_TOP_FLOW = $(PROJECT_ROOT)/flow/crb_top
+
+# The RTL list lives in the design description, so synthesis and sign-off read the same files.
+VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/crb_top.json))
+export VERILOG_FILES
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top_func.sdc
+export CRB_TOP_SDC = $(SDC_FILE)
+
+# MACROS
+# The four partitions are one hardened block, read through the views that the partition's
+# newest database gives.
+PART_VIEWS = $(PROJECT_ROOT)/build/crb_part/views
+export CRB_PART_VIEWS = $(PART_VIEWS)
+export ADDITIONAL_LEFS = $(PART_VIEWS)/crb_part.lef
+export ADDITIONAL_SLOW_LIBS = $(PART_VIEWS)/crb_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PART_VIEWS)/crb_part_fast.lib
+export SYNTH_BLACKBOXES = crb_part
+# The partition's RTL is parsed with the top's, and its SRAM wrappers name the kit's macros.
+# Their typical Liberty lets synthesis resolve those names, though the partitions stay black boxes.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The partition step (width plus channel) is 15 TopMetal1 pitches of 75.6 um, so the top's
+# straps repeat the partitions' own.
+export CRB_TOP_CHANNEL = 30.0
+export CRB_TOP_SOUTH_STRIP = 20.0
+export CRB_TOP_EDGE = 1.92
+export CRB_TOP_ASPECT = 4.0
+export CRB_TOP_STRIP_UTILIZATION = 0.45
+export CRB_TOP_GROWTH = 1.25
+export CRB_TOP_HALO = 2.0
+export PRE_FLOORPLAN_TCL = $(CRB_TOP_FLOW)/outline.tcl
+export MAKE_TRACKS = $(CRB_TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(CRB_TOP_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(CRB_TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CRB_TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(CRB_TOP_HALO) $(CRB_TOP_HALO)
+export TAPCELL_TCL = $(CRB_TOP_FLOW)/rows.tcl
+export POST_TAPCELL_TCL = $(CRB_TOP_FLOW)/strip.tcl
+export PDN_TCL = $(CRB_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CRB_TOP_FLOW)/straps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CTS
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CRB_TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

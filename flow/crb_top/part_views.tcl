@@ -1,0 +1,125 @@
+set database $::env(CRB_PART_DB)
+set stage $::env(CRB_PART_STAGE)
+set corner $::env(CRB_VIEW_CORNER)
+set views $::env(CRB_PART_VIEWS)
+file mkdir $views
+
+# DESIGN AND ONE CORNER
+# Each corner is written in a session of its own. With several corners loaded, every view
+# gets the slow corner's clock-to-output.
+read_db $database
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CLOCK
+# Only the clock is constrained, with no case analysis, so the model keeps the functional and
+# the scan arcs. Drivers and derates are left out, because the top times its own drivers and
+# applies its own derates to these arcs.
+create_clock -name clk_core -period 7.142 [get_ports clk_core]
+if {$stage in {cts route final}} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# PARASITICS
+if {$stage in {route final}} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# TIMING VIEW
+write_timing_model -library_name crb_part_$corner $views/crb_part_$corner.lib
+
+if {$corner ne "typ"} {
+  exit
+}
+
+# SUPPLY LAYER CHECK
+# The partition's TopMetal1 holds only its supply straps, which are its pins. Every other
+# TopMetal1 shape must lie inside a strap's width, so that a top strap over it joins its own
+# net. Signal wires stop at Metal5, which the partition's sign-off checks.
+set block [ord::get_db_block]
+set spans {}
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend spans [list $net [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+proc covered {spans net x_min x_max} {
+  foreach span $spans {
+    lassign $span span_net span_min span_max
+    if {$span_net eq $net && $x_min >= $span_min && $x_max <= $span_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set strays 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      # A via is judged by its whole outline, which holds its TopMetal1 enclosure.
+      set layers {}
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend layers [[$via getTopLayer] getName] [[$via getBottomLayer] getName]
+      } else {
+        lappend layers [[$box getTechLayer] getName]
+      }
+      if {"TopMetal1" ni $layers} {
+        continue
+      }
+      if {![covered $spans [$net getName] [$box xMin] [$box xMax]]} {
+        incr strays
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1"} {
+    incr strays
+  }
+}
+if {$strays > 0} {
+  utl::error FLW 50 "Partition has $strays TopMetal1 shapes outside its supply straps."
+}
+
+# ABSTRACT
+# The writer covers every used layer with an obstruction. On TopMetal1 that would hide the
+# supply pins under it, so the TopMetal1 obstruction is removed after the check above.
+set bloated $views/crb_part.bloated.lef
+write_abstract_lef -bloat_occupied_layers $bloated
+set input [open $bloated r]
+set output [open $views/crb_part.lef w]
+set in_obstruction 0
+set skip 0
+while {[gets $input line] >= 0} {
+  set words [string trim $line]
+  if {$words eq "OBS"} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [string match "LAYER *" $words]} {
+    set skip [string equal $words "LAYER TopMetal1 ;"]
+  } elseif {$in_obstruction && $words eq "END"} {
+    set in_obstruction 0
+    set skip 0
+  }
+  if {!$skip} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+file delete $bloated

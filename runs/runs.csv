@@ -1,0 +1,17 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+synth-1,crb_part,synth,,,,,,151362,10308,"first full RTL; area and cells are standard cells without the 4 SRAMs; 631 ABC buffers, 9677 cells without them; 1409 flops"
+place-1,crb_part,place,-1.716,-29.253,-0.228,,,163400,,"wirelength-driven global placement; setup at slow, hold at fast with ideal clocks"
+place-2,crb_part,place,0.701,0.000,-0.208,,,162977,,"timing-driven global placement"
+synth-2,crb_part,synth,,,,,,156274,10763,"RTL update; 624 ABC buffers, 10139 cells without them; 1501 flops"
+place-3,crb_part,place,0.301,0.000,-0.217,,,171114,12856,"core 1084.80 x 752.22 um, height bound by the macro column"
+cts-1,crb_part,cts,0.294,0.000,0.048,,,200019,13939,"constraints read again on the built tree; 544 hold buffers"
+route-1,crb_part,global route,,,,2330,,,,"GRT-0116; overflow only over the even coefficient and history banks"
+place-4,crb_part,place,1.288,0.000,-0.229,,,170766,12795,"60 um bank channels; core 1084.80 x 873.18 um"
+cts-2,crb_part,cts,0.768,0.000,0.049,,,203853,14027,"600 hold buffers"
+route-2,crb_part,global route,0.76,0.000,,0,,,,"worst setup over both corners from the flow's report"
+synth-3,crb_part,synth,,,,,,156270,10767,"CAL_WEIGHTS 4 RTL; 150922 um2 of logic without ABC buffers"
+place-5,crb_part,place,1.170,0.000,-0.449,,,192533,,"13-pitch step (952.8 um), history banks east, halo 20, bank channels 50; scan flops swapped; 45.6% utilization"
+cts-3,crb_part,cts,0.644,0.000,0.053,,,,,"place-5 after the tree; 544 hold buffers, mostly on SRAM inputs"
+route-3,crb_part,global route,,,,805,,,,"14-pitch step (1028.4 um), history banks east; GRT-0116 around the enclosed north-east corner"
+route-4,crb_part,global route,0.181,0.000,,0,,222373,,"13-pitch step, history banks west, bank channels 20, growth 1.18; 56.5% utilization"
+route-5,crb_part,global route,0.615,0.000,,0,,221598,,"14-pitch step, history banks west; 52.8% utilization"

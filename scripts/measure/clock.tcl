@@ -1,0 +1,83 @@
+set failures 0
+proc figure {name value {limit ""}} {
+  puts [format "FIGURE %s %.3f" $name $value]
+  if {$limit ne ""} {
+    set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+    puts [format "%s %s %.3f, limit %.3f" $verdict $name $value $limit]
+    if {$verdict eq "FAIL"} { incr ::failures }
+  }
+}
+
+# Every register arrival is taken at the late side without derates, so skew is the tree's own
+# spread and not the spread between the early and late derates.
+proc arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || $time < -1e6 || $time > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend times [list [get_full_name $pin] $time]
+  }
+  if {$times eq ""} { error "no register clock pins" }
+  return [lsort -real -index 1 $times]
+}
+
+proc spread {name times limit} {
+  set first [lindex $times 0]
+  set last [lindex $times end]
+  puts [format "%s: %d pins, earliest %.3f at %s, latest %.3f at %s" $name [llength $times] \
+    [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0]]
+  figure $name [expr {[lindex $last 1] - [lindex $first 1]}] $limit
+}
+
+if {[catch {
+  source [file dirname [info script]]/session.tcl
+  unset_timing_derate
+
+  # CORE REGISTERS
+  if {[llength [all_registers -clock_pins -fall_clock clk_core]] > 0} {
+    error "registers on the falling edge of clk_core are not measured"
+  }
+  set registers [arrivals [all_registers -clock_pins -rise_clock clk_core]]
+
+  if {$design eq "crb_part"} {
+    # PARTITION ALONE
+    figure part_insertion_ns [lindex $registers end 1]
+    spread core_skew_part_ns $registers 0.6
+  } else {
+    # INSERTION AND BLOCK-WIDE SKEW
+    figure core_insertion_ns [lindex $registers end 1] 5.1
+    spread core_skew_block_ns $registers 0.8
+
+    # SKEW IN EACH PARTITION
+    foreach partition $partitions {
+      set inside [lsearch -all -inline -index 0 -glob $registers "$partition/*"]
+      spread core_skew_${partition}_ns $inside 0.6
+    }
+
+    # TAP ARRIVALS
+    # A hierarchical pin has no arrival of its own. The earliest cell input on the partition's
+    # clk_core net stands for it, which adds the same short wire in every partition.
+    set taps {}
+    foreach partition $partitions {
+      set loads [get_pins -of_objects [get_nets $partition/clk_core] -filter "direction == input"]
+      set first [lindex [arrivals $loads] 0]
+      puts [format "%s tap: %.3f at %s" $partition [lindex $first 1] [lindex $first 0]]
+      figure tap_arrival_${partition}_ns [lindex $first 1]
+      lappend taps $first
+    }
+    spread tap_spread_ns [lsort -real -index 1 $taps] 0.2
+  }
+} message]} {
+  puts "ERROR: $message"
+  puts "CLOCK MEASURE FAIL: not every figure was computed"
+  exit 1
+}
+
+if {$failures > 0} {
+  puts "CLOCK MEASURE FAIL: figures over their limits: $failures"
+  exit 1
+}
+puts "CLOCK MEASURE PASS"
+exit 0
