@@ -31,7 +31,7 @@ $(CRB_PART_BUILD)/floorplan.key: crb_part-force
 	$(call crb_part_key,$(addprefix flow/crb_part/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl rows.tcl pdn.tcl),FLOORPLAN ROUTING)
 
 $(CRB_PART_BUILD)/place.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/post_place.tcl,PLACEMENT)
+	$(call crb_part_key,flow/crb_part/post_place.tcl flow/scan/stitch.tcl,PLACEMENT)
 
 $(CRB_PART_BUILD)/cts.key: crb_part-force
 	$(call crb_part_key,flow/crb_part/post_cts.tcl,CTS)

@@ -218,7 +218,10 @@ if {$high_wires > 0} {
 # SCAN CHAINS
 # A chain runs from scan_in[i] through scan inputs (SCD) of scan flops, buffers and lock-up
 # latches to scan_out[i]. Every scan flop must sit on exactly one chain.
-proc next_stage {net} {
+# A flop output can also feed functional buffers, so scan inputs and lock-up latches are
+# taken first and a buffer is followed only when it leads on to one.
+proc next_stage {net {depth 0}} {
+  set buffers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -229,11 +232,42 @@ proc next_stage {net} {
     if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
       return [list $inst Q]
     }
-    if {[string match sg13g2_buf* $master] || [string match sg13g2_dllrq* $master]} {
-      return [list $inst [expr {[string match sg13g2_buf* $master] ? "X" : "Q"}]]
+    if {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+      return [list $inst Q]
+    }
+    if {[string match sg13g2_buf* $master]} {
+      lappend buffers $inst
+    }
+  }
+  if {$depth < 4} {
+    foreach buffer $buffers {
+      set out [[$buffer findITerm X] getNet]
+      if {$out ne "NULL" && [set stage [next_stage $out [expr {$depth + 1}]]] ne {}} {
+        return $stage
+      }
     }
   }
   return {}
+}
+
+proc reaches_port {net name {depth 0}} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  if {$depth < 4} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && [reaches_port $out $name [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 set scan_flops {}
@@ -265,14 +299,7 @@ if {[llength $scan_flops] == 0} {
         break
       }
     }
-    set ends 0
-    if {$net ne "NULL"} {
-      foreach end [$net getBTerms] {
-        if {[$end getName] eq "scan_out\[$chain\]"} {
-          set ends 1
-        }
-      }
-    }
+    set ends [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]"]}]
     puts "scan chain $chain: $length flops, last $last"
     if {!$ends} {
       fail "scan chain $chain does not end on scan_out\[$chain\]"

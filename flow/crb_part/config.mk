@@ -59,6 +59,8 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The chains are stitched by location after global placement, ahead of the resizer.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_place.tcl
 
 # CTS

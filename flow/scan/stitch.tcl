@@ -1,5 +1,4 @@
 # SCAN FLOPS
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -11,14 +10,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $flops] == 0} {
-  utl::error FLW 40 "No scan flops to stitch; scan replacement must run first."
+  utl::error FLW 80 "No scan flops to stitch; scan replacement must run first."
 }
 foreach inst $flops {
   if {![$inst isPlaced]} {
-    utl::error FLW 41 "Scan flop [$inst getName] is not placed; stitching needs a placed design."
+    utl::error FLW 81 "Scan flop [$inst getName] is not placed; stitching needs a placed design."
   }
   if {[[$inst findITerm SCD] getNet] ne "NULL"} {
-    utl::error FLW 42 "Scan flop [$inst getName] is already on a chain."
+    utl::error FLW 82 "Scan flop [$inst getName] is already on a chain."
   }
 }
 
@@ -53,12 +52,13 @@ proc clock_source {iterm} {
     }
     set net [[$inst findITerm $input] getNet]
   }
-  utl::error FLW 43 "Clock of [[$iterm getInst] getName] has no source."
+  utl::error FLW 83 "Clock of [[$iterm getInst] getName] has no source."
 }
 
 # SHIFT UNITS
 # A synchronizer's first stage may feed nothing but its second stage, so the two form one
-# unit in that order and a chain never ends on the first stage.
+# unit in that order and a chain never ends on the first stage. Both synchronizer modules
+# name that register first_stage.
 set second_stage {}
 foreach inst $flops {
   if {![string match *.first_stage* [$inst getName]]} {
@@ -73,7 +73,7 @@ foreach inst $flops {
   set second [[lindex $loads 0] getInst]
   if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] ne [[$second getMaster] findMTerm D]
       || [lsearch -exact $flops $second] < 0} {
-    utl::error FLW 44 "Synchronizer stage [$inst getName] does not feed exactly one scan flop."
+    utl::error FLW 84 "Synchronizer stage [$inst getName] does not feed exactly one scan flop."
   }
   dict set second_stage [$inst getName] $second
 }
@@ -157,7 +157,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set tail [$block findBTerm "scan_out\[$index\]"]
     if {$tail eq "NULL"} {
-      utl::error FLW 45 "scan_in\[$index\] has no scan_out\[$index\] to end on."
+      utl::error FLW 85 "scan_in\[$index\] has no scan_out\[$index\] to end on."
     }
   }
   lappend chains [list $index $bterm $head $tail]
@@ -165,7 +165,7 @@ foreach bterm [$block getBTerms] {
 set chains [lsort -integer -index 0 $chains]
 set chain_count [llength $chains]
 if {$chain_count == 0 || $chain_count > [llength $units]} {
-  utl::error FLW 46 "Found $chain_count scan_in ports for [llength $units] scan units."
+  utl::error FLW 86 "Found $chain_count scan_in ports for [llength $units] scan units."
 }
 
 # BALANCED CUTS
@@ -215,7 +215,9 @@ proc add_lockup {name data clock location} {
   [$latch findITerm RESET_B] connect $reset
   [$latch findITerm D] connect $data
   [$latch findITerm GATE_N] connect $clock
-  return [output_net $latch Q]
+  set shifted [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $shifted
+  return $shifted
 }
 
 # STITCH
@@ -279,10 +281,10 @@ foreach chain $chains {
     set old [$tail getNet]
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
-      $iterm disconnect
-      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+      if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        utl::error FLW 87 "[$tail getName] is driven by [$inst getName], not by the RTL's tie."
       }
+      odb::dbInst_destroy $inst
     }
     $tail disconnect
     odb::dbNet_destroy $old
