@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -60,9 +60,12 @@
       "+test=overrun",
       "+test=flat",
       "+test=colvalid",
-      "+test=reset",
-      "+test=coef",
-      "+test=bist"
+      "+test=reset +seed=1",
+      "+test=sweep +seed=4",
+      "+test=coef +seed=2",
+      "+test=bist +seed=3",
+      "+test=cancel +seed=5",
+      "+test=frames +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,7 +79,9 @@
       "+test=reset +seed=1",
       "+test=sweep +seed=4",
       "+test=coef +seed=2",
-      "+test=bist +seed=3"
+      "+test=bist +seed=3",
+      "+test=cancel +seed=5",
+      "+test=frames +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,7 +70,9 @@ missing.
      - A 4:1 outline at 52% utilization did not fit two rows of macros.
      - serious
      - Coefficient banks on the north and south edges, history banks facing
-       each other at the east end of the middle band.
+       each other in the middle band. They sit at its west end, since at the
+       east end they closed off the north interface and global routing
+       failed (runs route-3 and route-4).
      - floorplan check at placement
    * - R9
      - A host write of an offset was undone by a write-back already in
@@ -78,7 +80,7 @@ missing.
      - minor
      - Write-backs write only the correction bits; a host write cancels the
        column's write-back from its calibrated read until its slot.
-     - bench access-collision run
+     - bench run ``cancel``
    * - R10
      - History validity was kept per row, so a partition unmasked in
        mid-frame calibrated against old history.
@@ -148,14 +150,16 @@ missing.
      - serious
      - The calibration counter advances only on calibrating rows and is not
        restarted at frame start.
-     - bench run ``window``; model convergence with short windows
+     - bench runs ``overrun`` and ``frames`` (counter kept across
+       ``row_first``, all eight phases in a four-row window); model
+       convergence with short windows
    * - S5
      - An ignored ``row_sync`` still started a conversion, so the next row was
        corrected with the wrong dither sign and the row number fell behind.
      - serious
      - Every ``row_sync`` advances R and the sign; an ignored one clears
        hist_valid.
-     - bench run ``overrun``
+     - bench runs ``overrun`` and ``frames``
    * - C1
      - The model shows that a column whose reset level is far from every
        calibrated threshold never changes an MSB decision between rows, so

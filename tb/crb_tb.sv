@@ -1134,7 +1134,7 @@ module crb_tb;
       offset = -30 + 3 * (iteration / 8);
       partition = iteration % 4;
       lane = int'($urandom % 2);
-      phase = (int'(cal_count) + int'(cal_count) / 8) % 8;
+      phase = row_phase(cal_count);
       pair = 8 * (6 + int'($urandom % 24)) + phase;
       column = 512 * partition + 2 * pair + lane;
       new_word = random_coef();
@@ -1357,6 +1357,16 @@ module crb_tb;
     answers[answer_index(event_index, partition, pair)] = answer;
   endfunction
 
+  function automatic int row_phase(logic [5:0] count);
+    return (int'(count) + int'(count) / 8) % 8;
+  endfunction
+
+  function automatic void trim_row_answers(int event_index, int phase);
+    for (int column = 0; column < COLUMNS; column++)
+      if (((column % 512) / 2) % 8 == phase)
+        pick_answer(event_index, column, coef[column], 1'b0, 64'd0, 1'b1, previous_sign, int'(dither[7:0]));
+  endfunction
+
   // One row with a host write to one column of each of the first count
   // banks. Target i goes to partition i / 2, bank i % 2, with its accept
   // cycle at offsets[i]. The writes are issued in order of offset, and each
@@ -1405,7 +1415,7 @@ module crb_tb;
         end
 
     // TARGETS AND ANSWERS
-    phase = calibrating ? (int'(cal_count) + int'(cal_count) / 8) % 8 : -1;
+    phase = calibrating ? row_phase(cal_count) : -1;
     this_event = event_count;
     make_answers(this_event);
     drop_valid[this_event] = 4'd0;
@@ -1414,9 +1424,7 @@ module crb_tb;
     sync_cycle = cycle + 4;
     row_start = sync_cycle + row_latency;
     if (calibrating)
-      for (int column = 0; column < COLUMNS; column++)
-        if (((column % 512) / 2) % 8 == phase)
-          pick_answer(this_event, column, coef[column], 1'b0, 64'd0, 1'b1, sign_plus, amplitude);
+      trim_row_answers(this_event, phase);
     earliest = accept_lead - row_latency + 2;
     for (int s = 0; s < count; s++) begin
       host_target_t target;
@@ -1523,6 +1531,87 @@ module crb_tb;
     clear_alternates();
   endtask
 
+  // BACKLOG IN A PHASE-0 ROW
+  // A phase-7 row followed at once by a phase-0 row leaves the last
+  // write-back of the first and the first one of the second together in
+  // every queue, and the queue then runs one word behind for the whole row.
+  // A host write in the slot of group g must then drop the word of group
+  // g - 1 and no other. The written columns get their own word again, with
+  // a low half that all of them share, so the staged word is written once.
+  task automatic backlog_rows();
+    int response;
+    int group [8];
+    int written [8];
+    int dropped [8];
+    int kept [8];
+    longint sync_cycle;
+    longint row_start;
+    longint accept_target [8];
+    logic [31:0] shared_low;
+    logic [63:0] word;
+
+    while (!(row_phase(cal_count) == 7 && row_phase(cal_count + 6'd1) == 0)) begin
+      wait_until(cycle + 2, "row_sync");
+      directed_row(1'b0, 1'b0);
+      wait_cycles(ROW_CYCLES + 40);
+    end
+
+    // PLAN
+    // The writes are accepted 31 or 32 cycles apart, each in the middle of
+    // the window that lands in its group's slot.
+    sync_cycle = cycle + 400;
+    row_start = sync_cycle + ROW_CYCLES + row_latency;
+    word = random_coef();
+    shared_low = word[31:0];
+    for (int i = 0; i < 8; i++) begin
+      accept_target[i] = row_start + 11 + slot_threshold + 31 * i;
+      if (int'(accept_target[i] % 2) != accept_parity)
+        accept_target[i]++;
+      group[i] = floor_div(int'(accept_target[i] - row_start) - slot_threshold, 9);
+      written[i] = 512 * (i / 2) + 2 * (8 * (group[i] - 1) + 3) + i % 2;
+      dropped[i] = 512 * (i / 2) + 2 * (8 * (group[i] - 1)) + i % 2;
+      kept[i] = 512 * (i / 2) + 2 * (8 * group[i]) + i % 2;
+      word = random_coef();
+      coef_write(written[i], {word[63:32], shared_low});
+    end
+
+    // PHASE-7 ROW, THEN PHASE-0 ROW
+    make_answers(event_count);
+    trim_row_answers(event_count, 7);
+    wait_until(sync_cycle, "row_sync");
+    pulse_row_sync(1'b0);
+    make_answers(event_count);
+    sync_cycle += ROW_CYCLES;
+    wait_until(sync_cycle, "row_sync");
+    trim_row_answers(event_count, 0);
+    pulse_row_sync(1'b0);
+    if (last_cal != 4'hF || last_phase != 0)
+      fail($sformatf("backlog row calibrated by %b at phase %0d", last_cal, last_phase));
+    for (int i = 0; i < 8; i++)
+      coef[dropped[i]] = coef_before[dropped[i]];
+
+    // HOST WRITES
+    for (int i = 0; i < 8; i++) begin
+      wait_until(accept_target[i] - accept_lead, "coefficient write");
+      u_axi.write(coef_high(written[i]), coef[written[i]][63:32], response);
+      if (response != OKAY)
+        fail($sformatf("coefficient write in a backlog row: response %0d", response));
+      if (floor_div(int'(u_axi.write_accept_cycle - row_start) - slot_threshold, 9) != group[i])
+        fail($sformatf("backlog write accepted at row cycle %0d, outside the slot of group %0d",
+                       u_axi.write_accept_cycle - row_start, group[i]));
+    end
+
+    // NEXT ROW AT ONCE
+    sync_cycle += ROW_CYCLES;
+    wait_until(sync_cycle, "row_sync");
+    directed_row(1'b0, 1'b0);
+    drain(400);
+    for (int i = 0; i < 8; i++) begin
+      coef_check(dropped[i], coef[dropped[i]], "write-back of the group before a host write in a backlog row");
+      coef_check(kept[i], coef[kept[i]], "write-back of the host write's own group in a backlog row");
+    end
+  endtask
+
   task automatic check_all_coefficients(string what);
     for (int c = 0; c < COLUMNS; c++)
       coef_check(c, coef[c], what);
@@ -1540,6 +1629,8 @@ module crb_tb;
     int later [8];
     host_target_t samples [$];
 
+    // Response backpressure stays off, so that every write is accepted in
+    // the cycle that the plan gives it.
     noise = 1'b1;
     u_axi.random_strobes = 1'b0;
     reset_both(20, 20);
@@ -1617,7 +1708,7 @@ module crb_tb;
     end
     reg_write(ADDR_CTRL, 32'h000000F3);
     for (int r = 0; r < 16; r++) begin
-      phase = (int'(cal_count) + int'(cal_count) / 8) % 8;
+      phase = row_phase(cal_count);
       for (int i = 0; i < 8; i++) begin
         if (r % 8 == i)
           offsets[i] = slot_threshold - 1 - 3 * (r % 3);
@@ -1657,8 +1748,49 @@ module crb_tb;
         fail($sformatf("partition %0d bank %0d: a write placement was not reached", i / 2, i % 2));
     end
 
+    backlog_rows();
     drain(400);
     check_all_coefficients("after the host write rows");
+    reg_check(ADDR_STATUS, status, STATUS_FIELDS, "STATUS at the end");
+  endtask
+
+  // FRAMES RUN
+  // Frames of eight rows with a window of four. The first row of the window
+  // has no history, so three rows of each frame calibrate, and the counter
+  // runs on across row_first through all eight phases. The row before each
+  // frame comes too early and is ignored.
+  task automatic test_frames();
+    int gaps [8] = '{290, 290, 288, 288, 288, 300, 150, 600};
+    logic [3:0] masks [3] = '{4'b1111, 4'b0111, 4'b1111};
+    bit [7:0] phases_seen;
+    longint target;
+
+    noise = 1'b1;
+    u_axi.random_strobes = 1'b1;
+    reset_both(20, 20);
+    wait_cycles(10);
+    init_coefficients(128);
+    reg_write(ADDR_DITHER, 32'd16 + 32'($urandom % 48));
+    reg_write(ADDR_WINDOW, {5'd0, 11'd5, 5'd0, 11'd2});
+    clear_status();
+    phases_seen = 8'd0;
+    for (int frame = 0; frame < 3; frame++) begin
+      reg_write(ADDR_CTRL, {24'd0, masks[frame], 4'b0011});
+      if (frame == 0)
+        target = cycle + 4;
+      for (int r = 0; r < 8; r++) begin
+        wait_until(target, "row_sync");
+        directed_row(r == 0, 1'b0);
+        target = cycle + gaps[r];
+        if (last_cal != 4'd0)
+          phases_seen[last_phase] = 1'b1;
+      end
+      check_row_register($sformatf("end of frame %0d", frame));
+    end
+    drain(400);
+    if (phases_seen != 8'hFF)
+      fail($sformatf("calibrating rows of the frames had phases %b", phases_seen));
+    check_all_coefficients("after the frames");
     reg_check(ADDR_STATUS, status, STATUS_FIELDS, "STATUS at the end");
   endtask
 
@@ -1805,6 +1937,7 @@ module crb_tb;
       "sweep": test_sweep();
       "coef": test_coef();
       "cancel": test_cancel();
+      "frames": test_frames();
       "bist": test_bist();
       default: fail($sformatf("unknown test %s", test));
     endcase
