@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 export NUM_CORES ?= 8
 
-.PHONY: all lint model-test cases cases-check bench bench-part mutants early ci signoff clean-signoff
+.PHONY: all lint model-test cases cases-check bench bench-part mutants early ci signoff handoff
 
 all: ci
 
@@ -48,6 +48,39 @@ early: crb_part-early crb_top-early
 ci: model-test cases-check
 	$(MAKE) bench bench-part mutants
 	$(MAKE) crb_part-place
-	$(MAKE) crb_part-early crb_part-check crb_part-check-bad
+	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad
+	$(MAKE) crb_part-scan-shift crb_part-scan-shift-broken
 	$(MAKE) crb_top-synth
 	$(MAKE) crb_top-early
+
+# FULL SIGN-OFF
+# Both levels from a clean build to GDS, then every check of the sign-off command and the
+# project's own scripts. It takes hours and runs outside CI. The sign-off verdicts are kept
+# even when one fails, so that every miss of the run is known.
+SIGNOFF_BUILD := build/signoff
+
+signoff:
+	rm -rf build/crb_part build/crb_top build/scan build/measure $(SIGNOFF_BUILD)
+	$(MAKE) crb_part-final
+	$(MAKE) crb_part-views
+	$(MAKE) crb_top-final
+	-$(SIGNOFF) run signoff/crb_part.toml --out $(SIGNOFF_BUILD)/crb_part
+	-$(SIGNOFF) run signoff/crb_top.toml --out $(SIGNOFF_BUILD)/crb_top
+	$(MAKE) -k crb_part-check scan-shift measure
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+
+handoff: crb_part-final crb_top-final crb_part-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/crb_part $(HANDOFF)/crb_top
+	cp build/crb_part/final.gds build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
+	cp build/crb_top/final.gds $(HANDOFF)/crb_top/crb_top.gds
+	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.v $(HANDOFF)/crb_part/crb_part.v
+	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.spef $(HANDOFF)/crb_part/crb_part.spef
+	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.v $(HANDOFF)/crb_top/crb_top.v
+	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.spef $(HANDOFF)/crb_top/crb_top.spef
+	cp constraints/crb_part_*.sdc $(HANDOFF)/crb_part/
+	cp constraints/crb_top_*.sdc $(HANDOFF)/crb_top/
+	$(MAKE) crb_top-views
+	cp build/crb_top/views/* $(HANDOFF)/crb_top/

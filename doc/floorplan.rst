@@ -1,13 +1,14 @@
 Partition floorplan
 ===================
 
-The partition ``crb_part`` is a block of 1104.00 x 888.30 um with a core of
-1084.80 x 873.18 um (9.60 um margin east and west, 7.56 um north and south).
-It holds the two coefficient banks on the west part of its north and south
-edges, the two history banks at the east end of the middle band, and the
-logic around them. Column data enters on the south edge and pixels leave on the
-north edge, both in the east part, so the datapath runs north through the
-middle band and fetches its coefficients from the banks above and below it.
+The partition ``crb_part`` is a block of 952.80 x 801.36 um with a core of
+933.60 x 786.24 um (9.60 um margin east and west, 7.56 um north and south).
+The coefficient banks lie along the west part of its north and south edges,
+the two history banks at the west end of the middle band, and the logic fills
+the rest. Column data enters on the south edge and pixels leave on the north
+edge, both in the east part, so the datapath runs north through the east end
+of the middle band and fetches its coefficients from the banks above and
+below it.
 
 The flow scripts are in ``flow/crb_part`` and the floorplan check is
 ``scripts/floorplan_check.tcl``. Figures below name the run in ``runs/`` that
@@ -22,10 +23,13 @@ Width
 The partitions stand 30 um apart, and the top repeats the partition's
 TopMetal1 straps across the whole die. The partition step (width plus channel)
 must therefore be a whole number of strap pitches. We keep the platform's
-TopMetal1 pitch of 75.6 um (20 rows) and take 15 pitches:
+TopMetal1 pitch of 75.6 um (20 rows) and take 13 pitches:
 
-- step 15 x 75.6 = 1134.0 um, width 1134.0 - 30 = 1104.0 um (2300 sites);
-- block width 4 x 1104 + 3 x 30 = 4506 um.
+- step 13 x 75.6 = 982.8 um, width 982.8 - 30 = 952.8 um (1985 sites);
+- block width 4 x 952.8 + 3 x 30 = 3901.2 um.
+
+The 1P bank is 784.48 um wide, so 13 pitches is the narrowest step that leaves
+a useful east part for the pins. Route-4 compared 13 and 14 pitches.
 
 Height
 ~~~~~~
@@ -36,16 +40,16 @@ before the floorplan is initialized:
 - logic area is every standard cell except the ABC buffers, which the flow
   removes in the same stage;
 - scan growth is the area difference between each flop and its scan twin;
-- tree and repair growth is a factor of 1.18 on top of both;
+- tree and repair growth is a factor of 1.30 on top of both, measured on
+  route-4;
 - the core not covered by macros is that final area over 0.52.
 
 The core height is rounded up to whole rows (3.78 um). It can never be less
-than the column of macros at the east end, where the history banks overlap the
-coefficient banks in x by 120 um. That column holds two coefficient banks, two
-history banks, four halos of 30 um, the 120 um history channel and two bank
-channels of 60 um (below).
+than the macro column at the west end, which holds two coefficient banks, two
+history banks, four halos of 20 um, the 80 um history channel and two bank
+channels of 20 um.
 
-.. list-table:: Height derivation (run synth-2)
+.. list-table:: Height derivation (run synth-3)
    :header-rows: 1
 
    * - item
@@ -54,33 +58,28 @@ channels of 60 um (below).
      - 150,922 um2
    * - scan growth (1,501 flops)
      - 21,787 um2
-   * - final standard-cell area, x 1.18
-     - 203,797 um2
+   * - final standard-cell area, x 1.30
+     - 224,522 um2
    * - macro area
      - 301,402 um2
    * - core height for 52%
-     - 642.60 um
+     - 786.24 um (208 rows)
    * - macro column
-     - 871.50 um
-   * - core height used
-     - 873.18 um (231 rows)
+     - 711.50 um
 
-The macro column binds, not the utilization. The logic is about half of the
-plan's estimate (380,000 um2 of cells at 52%), so the partition is
-macro-bound and below the utilization target. At this height the projected
-final utilization is 203,797 / 645,823 = 31.6%. With the plan's 20 um buffer
-strip and 170 um top strip the block is about 4506 x 1078 um (4.2:1).
+The area sets the height. With the plan's 20 um buffer strip the block is
+3901.2 x (801.36 + 20 + strip) um, so a north strip of about 155 um gives 4:1.
 
-Bank channels
-~~~~~~~~~~~~~
+Macro arrangement
+~~~~~~~~~~~~~~~~~
 
-The north interface logic sits in the north-east corner, which the even
-coefficient bank closes to the west and the even history bank to the south.
-With halos alone (60 um between the two banks) global routing failed with
-2,330 overflows, almost all over the two banks (run route-1). We therefore keep
-a routing channel of 60 um between the halos of each coefficient bank and its
-history bank, north and south, so 120 um between their edges. Global routing
-then had no overflow (run route-2).
+The plan put the history banks at the east end of the middle band. At the
+narrow width that closed the north-east corner, where the north interface
+logic sits, between the even coefficient bank and the even history bank, and
+global routing failed with 805 overflows in the channel between them
+(route-3). With the history banks at the west end the east end of the middle
+band is open from the north pins to the south pins, and global routing had no
+overflow (route-4).
 
 Utilization
 ~~~~~~~~~~~
@@ -91,34 +90,7 @@ above 55%, which allows three points over the target for rounding. It also
 prints the figure with macros counted, which is what sign-off reports as
 ``utilisation_pct``.
 
-.. list-table:: Utilization by stage
-   :header-rows: 1
-
-   * - run
-     - stage
-     - cell area
-     - utilization
-     - with macros
-   * - place-4
-     - placement
-     - 170,766 um2
-     - 26.4%
-     - 49.8%
-   * - cts-2
-     - clock tree, hold repair
-     - 203,853 um2
-     - 31.6%
-     - 53.3%
-
-Scan replacement is still to come and adds about 21,800 um2 (4.2 points).
-
-Options for the height, none of them taken yet:
-
-- accept the macro-bound partition (about 35% at the final stage);
-- a step of 13 pitches (width 952.8 um) removes 151 um of width and brings the
-  final figure to about 41%, but leaves only 114 um of each edge for the north
-  interface and the column bus, which is already the most crowded region;
-- a larger ``CAL_WEIGHTS`` adds logic, which is a sizing decision of the RTL.
+UTILIZATION_TABLE
 
 Macros
 ------
@@ -129,44 +101,16 @@ supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright Metal4 pins over the
 whole macro, with ``VDD!`` in the periphery rows (bottom 38.8 um of the 1P bank
 in R0) and ``VDDARRAY!`` over the array.
 
-.. list-table:: Macro places (run place-4)
-   :header-rows: 1
-
-   * - instance
-     - macro
-     - orientation
-     - lower left (um)
-     - pins face
-   * - ``u_even_coefficients.u_macro``
-     - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - R0
-     - 9.60, 761.96
-     - south
-   * - ``u_odd_coefficients.u_macro``
-     - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - MX
-     - 9.60, 7.56
-     - north
-   * - ``u_even_history.u_macro``
-     - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - R0
-     - 674.45, 504.15
-     - south
-   * - ``u_odd_history.u_macro``
-     - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - MX
-     - 674.45, 247.18
-     - north
+MACRO_TABLE
 
 - The coefficient banks sit flush with the core's west edge and its north or
   south edge. Their 64 output bits are spread over 780 um of pin edge, so the
   output registers line the banks and the datapath gathers the words in the
   middle band.
-- The history banks sit flush with the core's east edge, centred on the middle
-  of the core, with a 120 um channel between their pin edges and the bank
-  channels above and below. The channel
-  holds 60 um of rows for the calibration logic between the two 30 um halos.
-- Each macro has a halo of 30 um on every side. The rows under the macros and
+- The history banks sit flush with the core's west edge, centred on the middle
+  of the core, with an 80 um channel between their pin edges for the
+  calibration logic.
+- Each macro has a halo of 20 um on every side. The rows under the macros and
   their halos are removed (``cut_rows``), so no cell can land there.
 - The macros are placed by ``flow/crb_part/macros.tcl``, which finds each bank
   by its master and an ``even`` or ``odd`` in its instance name and stops if
@@ -176,10 +120,11 @@ Pins
 ----
 
 All signal pins lie in the east part of the north and south edges, from
-x = 829.08 um (east edge of the coefficient banks, plus halo, plus 5 um) to
-x = 1099.00 um, a span of 270 um. ``flow/crb_part/pins.tcl`` finds the ports by
-name pattern and gives each interface a slice of the span in proportion to its
-pin count. Pins go on Metal2 (vertical) as the platform sets them.
+x = 819.08 um (east edge of the coefficient banks, plus halo, plus 5 um) to
+x = 947.80 um, a span of 128.7 um. ``flow/crb_part/pins.tcl`` finds the ports
+by name pattern and gives each interface a slice of the span in proportion to
+its pin count. The north edge carries 209 pins, so pins use both upright
+layers (Metal2 and Metal4) at every track.
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +166,16 @@ Power grid
      - 75.6 um (37.8 um between nets)
 
 - The TopMetal1 straps are centred at x = 23.2 + 75.6 k um (VSS) and
-  x = 61.0 + 75.6 k um (VDD) in partition coordinates. With the 1134 um step
+  x = 61.0 + 75.6 k um (VDD) in partition coordinates. With the 982.8 um step
   the pattern continues unbroken from one partition to the next, so the top's
   straps of the same pitch and offset cover every partition strap.
 - The cell rails join TopMetal1 through via stacks. The Metal5 straps join the
   SRAMs' Metal4 pins and the TopMetal1 straps. At 20 um pitch each net crosses
   the 38.8 um periphery rows and the array rows of every macro at least once.
 - The partition leaves TopMetal2 to the top, which connects from there.
-- ``check_power_grid`` found every shape of VDD and VSS connected on the
-  placed database (run place-4).
+- For the IR-drop check the partition is fed where its TopMetal1 straps cross
+  an assumed chip TopMetal2 grid of 100 um pitch (``scripts/power_sources.py``
+  writes the points into ``signoff/crb_part.toml``).
 
 Port budgets
 ------------
@@ -292,14 +238,11 @@ reaches only the synchronizer's first stage and is bounded there by a 2.0 ns
 ``set_max_delay`` with no hold check. In shift mode it drives the registers
 through the bypass and has an input delay of 10 ns against ``clk_scan``.
 
-Open points
------------
+Scan
+----
 
-- The outline is macro-bound and the final utilization will be about 35%
-  against the 52% target (above).
-- Scan replacement and stitching are not in the flow yet. They belong in
-  ``POST_FLOORPLAN_TCL`` (ahead of the grid) and
-  ``POST_GLOBAL_PLACE_SKIP_IO_TCL``, with ``GPL_TIMING_DRIVEN = 0``, which
-  will cost the timing-driven placement that run place-2 needed.
-- The flow reads only the functional constraints, so the scan enable is held
-  at 0 during repair and shift paths get no hold repair.
+``flow/crb_part/scan_replace.tcl`` swaps every flop for its scan twin at the
+end of the floorplan step, ahead of the power grid, and ``flow/scan/stitch.tcl``
+stitches two chains by location after global placement (``doc/scan.rst``).
+The flow reads ``constraints/crb_part_flow.sdc``, which is the functional mode
+with ``scan_en`` left free, so that hold repair also covers the shift paths.

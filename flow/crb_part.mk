@@ -83,7 +83,7 @@ crb_part-final: $(CRB_PART_BUILD)/final.odb
 # CHECKS
 CRB_PART_RUN = $(CRB_PART_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-.PHONY: crb_part-check crb_part-check-bad crb_part-timing crb_part-cts-timing crb_part-early
+.PHONY: crb_part-check crb_part-check-bad crb_part-timing crb_part-cts-timing crb_part-early crb_part-placed-checks
 crb_part-check: $(CRB_PART_BUILD)/place.odb
 	CRB_PART_ODB=$(CURDIR)/$< $(call CRB_PART_RUN,floorplan_check,scripts/floorplan_check.tcl)
 
@@ -101,3 +101,7 @@ crb_part-cts-timing: $(CRB_PART_BUILD)/cts.odb
 
 crb_part-early: $(CRB_PART_BUILD)/place.odb
 	signoff run signoff/crb_part.toml --early $< --out $(CRB_PART_BUILD)/early
+
+# Macro legality and supply connections of the placed database.
+crb_part-placed-checks: $(CRB_PART_BUILD)/place.odb
+	signoff run signoff/crb_part.toml --only macros,grid -D stage=place --out $(CRB_PART_BUILD)/placed-checks
