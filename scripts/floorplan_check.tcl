@@ -156,7 +156,7 @@ foreach inst $macros {
 # PIN SIDES
 # Column bus and dither sign leave on the south edge, everything else on the north edge, both
 # in the east part beyond the coefficient banks.
-set east_part [expr {$core_left + [um [[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]] + $halo}]
+set east_part [expr {$core_left + [um [[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]]}]
 set die [$block getDieArea]
 set misplaced 0
 foreach bterm [$block getBTerms] {

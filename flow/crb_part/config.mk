@@ -52,10 +52,11 @@ export TAPCELL_TCL = $(PART_FLOW)/rows.tcl
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
 
 # PLACEMENT
-# The north interface has about 200 pins east of the coefficient bank, so pins use both
-# upright layers at every track.
+# The north interface has 209 pins east of the coefficient bank, so pins use both upright
+# layers. Pins on neighbouring tracks broke Metal2 spacing beside the wide clock wire, so
+# they keep every second track.
 export IO_PLACER_V = Metal2 Metal4
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,13 +1,13 @@
 # EDGE SPANS
-# Pins take the east part of the north and south edges, east of the coefficient banks and
-# their halo.
+# Pins take the east part of the north and south edges, east of the coefficient banks. The
+# span starts over the banks' halo, which keeps cells out but not pins.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set bank [$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
-set span_west [expr {[$core xMin] / double($dbu) + [$bank getWidth] / double($dbu) + $::env(CRB_PART_MACRO_HALO) + 5.0}]
+set span_west [expr {[$core xMin] / double($dbu) + [$bank getWidth] / double($dbu) + 5.0}]
 set span_east [expr {[$die xMax] / double($dbu) - 5.0}]
 
 proc port_names {patterns} {
