@@ -22,11 +22,12 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The committed cases must be what the generator gives today.
+# The committed cases must be what the generator gives today. Other files in tests/cases are
+# written by hand.
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r -q -x README.rst tests/cases build/cases-check
+	for case in $$(ls build/cases-check); do diff -r -q tests/cases/$$case build/cases-check/$$case || exit 1; done
 
 # SIGN-OFF, SHORT GROUPS
 bench:

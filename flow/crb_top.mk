@@ -31,16 +31,17 @@ $(CRB_TOP_BUILD)/synth.key: crb_top-force
 
 $(CRB_TOP_BUILD)/floorplan.key: crb_top-force crb_part-views
 	$(call crb_top_key,$(CRB_PART_VIEW_FILES) $(addprefix flow/crb_top/,outline.tcl frame.tcl tracks.tcl \
-	  fastroute.tcl pins.tcl macros.tcl rows.tcl strip.tcl clock_cells.tcl pdn.tcl straps.tcl),MACROS FLOORPLAN ROUTING)
+	  fastroute.tcl pins.tcl macros.tcl rows.tcl strip.tcl clock_cells.tcl pdn.tcl straps.tcl) \
+	  flow/crb_part/scan_replace.tcl,MACROS FLOORPLAN ROUTING)
 
 $(CRB_TOP_BUILD)/place.key: crb_top-force
-	$(call crb_top_key,,PLACEMENT)
+	$(call crb_top_key,flow/scan/stitch.tcl,PLACEMENT)
 
 $(CRB_TOP_BUILD)/cts.key: crb_top-force
-	$(call crb_top_key,flow/crb_top/post_cts.tcl,CTS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl),CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
-	$(call crb_top_key,,ROUTING)
+	$(call crb_top_key,flow/crb_top/antennas.tcl,ROUTING ANTENNAS)
 
 $(CRB_TOP_BUILD)/final.key: crb_top-force
 	$(call crb_top_key,,FINISH)

@@ -53,15 +53,23 @@ export MACRO_PLACEMENT_TCL = $(CRB_TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = $(CRB_TOP_HALO) $(CRB_TOP_HALO)
 export TAPCELL_TCL = $(CRB_TOP_FLOW)/rows.tcl
 export POST_TAPCELL_TCL = $(CRB_TOP_FLOW)/strip.tcl
+# Scan flops are swapped ahead of the grid, as in the partition.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_part/scan_replace.tcl
 export PDN_TCL = $(CRB_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CRB_TOP_FLOW)/straps.tcl
 
 # PLACEMENT
+# The chains are stitched by location after global placement, ahead of the resizer.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CTS
+# The trunk repeaters drive runs of at most 400 um of double-width Metal5.
+export CRB_TOP_TRUNK_CELL = sg13g2_buf_8
+export CRB_TOP_TRUNK_STEP = 400
+export PRE_CTS_TCL = $(CRB_TOP_FLOW)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -71,6 +79,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ANTENNAS
+export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/antennas.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
