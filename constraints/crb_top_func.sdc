@@ -37,8 +37,7 @@ set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # SCAN PORTS
-# The chains are only observed in shift mode. With scan_en low the scan inputs are not
-# selected by any flop, and scan_out carries the last flop of a chain that nothing outside
-# samples, so neither has a functional budget.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+set_input_delay {*}$core_outside -max 3.6 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside -max 3.6 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]

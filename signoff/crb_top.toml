@@ -26,6 +26,81 @@ lef = "build/crb_part/views/crb_part.lef"
 gds = "build/crb_part/views/crb_part.gds"
 lib = { slow = "build/crb_part/views/crb_part_slow.lib", typical = "build/crb_part/views/crb_part_typ.lib", fast = "build/crb_part/views/crb_part_fast.lib" }
 
+# PORTS
+# The functional budgets hold in shift mode too, against clk_scan.
+[[timing.port]]
+name = "col_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "dither_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The raw resets are bounded by set_max_delay in functional mode and drive the registers
+# through the synchronizer bypass in shift mode.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
