@@ -120,7 +120,8 @@ Top ports
      - out
      - 8
      - ``clk_scan``
-     - scan chain outputs (0 until the chains are stitched)
+     - scan chain outputs; in functional mode each follows the last flop of
+       its chain and carries no function
 
 Each partition's 52 bits of ``col_data`` are:
 

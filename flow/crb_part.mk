@@ -39,6 +39,9 @@ $(CRB_PART_BUILD)/cts.key: crb_part-force
 $(CRB_PART_BUILD)/route.key: crb_part-force
 	$(call crb_part_key,,ROUTING)
 
+$(CRB_PART_BUILD)/eco.key: crb_part-force
+	$(call crb_part_key,flow/crb_part/eco.tcl,)
+
 $(CRB_PART_BUILD)/final.key: crb_part-force
 	$(call crb_part_key,,FINISH)
 
@@ -67,17 +70,26 @@ $(CRB_PART_BUILD)/route.odb: $(CRB_PART_BUILD)/cts.odb $(CRB_PART_BUILD)/route.k
 	$(CRB_PART_ORFS) do-route > $(CRB_PART_BUILD)/route.log 2>&1
 	cp $(CRB_PART_RESULTS)/5_route.odb $@
 
-$(CRB_PART_BUILD)/final.odb: $(CRB_PART_BUILD)/route.odb $(CRB_PART_BUILD)/final.key
+# The ECO works on the routed database and hands its result to the finishing stage in the
+# routed database's place.
+$(CRB_PART_BUILD)/eco.odb: $(CRB_PART_BUILD)/route.odb $(CRB_PART_BUILD)/eco.key
+	cp $(CRB_PART_BUILD)/route.odb $(CRB_PART_RESULTS)/5_route.odb
+	CRB_PART_ECO_ODB=$(CURDIR)/$@ $(CRB_PART_ORFS) run RUN_LOG_NAME_STEM=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/crb_part/eco.tcl > $(CRB_PART_BUILD)/eco.log 2>&1
+	cp $@ $(CRB_PART_RESULTS)/5_route.odb
+
+$(CRB_PART_BUILD)/final.odb: $(CRB_PART_BUILD)/eco.odb $(CRB_PART_BUILD)/final.key
 	$(CRB_PART_ORFS) do-finish $(CRB_PART_RESULTS)/6_final.gds > $(CRB_PART_BUILD)/final.log 2>&1
 	cp $(CRB_PART_RESULTS)/6_final.gds $(CRB_PART_BUILD)/final.gds
 	cp $(CRB_PART_RESULTS)/6_final.odb $@
 
-.PHONY: crb_part-synth crb_part-floorplan crb_part-place crb_part-cts crb_part-route crb_part-final
+.PHONY: crb_part-synth crb_part-floorplan crb_part-place crb_part-cts crb_part-route crb_part-eco crb_part-final
 crb_part-synth: $(CRB_PART_BUILD)/synth.odb
 crb_part-floorplan: $(CRB_PART_BUILD)/floorplan.odb
 crb_part-place: $(CRB_PART_BUILD)/place.odb
 crb_part-cts: $(CRB_PART_BUILD)/cts.odb
 crb_part-route: $(CRB_PART_BUILD)/route.odb
+crb_part-eco: $(CRB_PART_BUILD)/eco.odb
 crb_part-final: $(CRB_PART_BUILD)/final.odb
 
 # CHECKS

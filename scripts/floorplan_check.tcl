@@ -218,6 +218,11 @@ if {$high_wires > 0} {
 # SCAN CHAINS
 # A chain runs from scan_in[i] through scan inputs (SCD) of scan flops, buffers and lock-up
 # latches to scan_out[i]. Every scan flop must sit on exactly one chain.
+# Hold repair puts buffers and delay cells on the chains.
+proc is_repeater {master} {
+  return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dly* $master]}]
+}
+
 # A flop output can also feed functional buffers, so scan inputs and lock-up latches are
 # taken first and a buffer is followed only when it leads on to one.
 proc next_stage {net {depth 0}} {
@@ -235,7 +240,7 @@ proc next_stage {net {depth 0}} {
     if {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
       return [list $inst Q]
     }
-    if {[string match sg13g2_buf* $master]} {
+    if {[is_repeater $master]} {
       lappend buffers $inst
     }
   }
@@ -259,7 +264,7 @@ proc reaches_port {net name {depth 0}} {
   if {$depth < 4} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [is_repeater [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL" && [reaches_port $out $name [expr {$depth + 1}]]} {
           return 1

@@ -243,7 +243,7 @@ module crb_tb;
     end
   endtask
 
-  // OUTPUTS IN RESET, DITHER SIGN AND SCAN
+  // OUTPUTS IN RESET AND DITHER SIGN
   longint last_row_sync = -100;
   bit sign_before = 0;
 
@@ -272,8 +272,6 @@ module crb_tb;
         fail($sformatf("dither_sign %b, expected %b", dither_sign, {4{pin_sign}}));
       end
     end
-    if (!core_ignore && scan_out != 8'd0)
-      fail($sformatf("scan_out 0x%02h in func mode", scan_out));
   end
 
   // WATCHDOG

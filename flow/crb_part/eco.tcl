@@ -1,0 +1,93 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# EDITS
+# Each edit answers a miss of the first sign-off run on the routed partition (run final-1).
+# Port buffers: the stitched chains reached these ports straight from a flop.
+set port_buffers {scan_in[0] scan_out[0] scan_out[1]}
+# Hold at the fast corner: 0.038 ns short at the odd coefficient bank's data input.
+set hold_pins {u_odd_coefficients.u_macro/A_DIN[39]}
+# Slew at the slow corner: the BIST enable and address bit 0 run to all four banks.
+set slew_nets {
+  {u_even_history.u_macro/A_BIST_MEN u_even_coefficients.u_macro/A_BIST_MEN}
+  {u_even_history.u_macro/A_BIST_ADDR[0] u_even_coefficients.u_macro/A_BIST_ADDR[0]}
+}
+
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+proc pin_location {pin} {
+  set box [[[ord::get_db_block] findITerm $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set index 0
+foreach port $port_buffers {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lappend touched [$net getName]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 20.0), 930.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 20.0), 780.0)}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  lappend touched eco_port_net_$index
+  incr index
+}
+
+set index 0
+foreach pin $hold_pins {
+  lappend touched [[[$block findITerm $pin] getNet] getName]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -location [pin_location $pin] \
+    -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
+  lappend touched eco_hold_net_$index
+  incr index
+}
+
+set index 0
+foreach pins $slew_nets {
+  lappend touched [[[$block findITerm [lindex $pins 0]] getNet] getName]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [pin_location [lindex $pins 0]] \
+    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+  lappend touched eco_slew_net_$index
+  incr index
+}
+
+# LEGALIZATION
+# Only the new cells may move, so every other cell is locked around the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# A net that the buffer insertion replaced no longer exists and has no wire to remove.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(CRB_PART_ECO_ODB)
