@@ -948,6 +948,69 @@ module crb_tb;
       note($sformatf("%s: %0d writes answered SLVERR landed whole", what, landed_with_error));
   endtask
 
+  // A configuration reset while a coefficient write waits in a row for its
+  // bank's write slot. A write that the bridge has taken completes in the
+  // core domain with the data that it carried, so the column holds its old
+  // or its new word. The target pair is read before the write, which keeps
+  // the row's line as the model built it.
+  task automatic cfg_reset_in_row(int partition, int delay, int offset, string what);
+    int column;
+    int response;
+    longint sync_cycle;
+    longint row_start;
+    longint accept;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+
+    column = 512 * partition + 2 * int'($urandom % 80) + int'($urandom % 2);
+    old_word = random_coef();
+    coef_write(column, old_word);
+    new_word = random_coef();
+    reg_write(coef_low(column), new_word[31:0]);
+    reg_write(ADDR_CTRL, 32'h000000F1);
+
+    // ROW CYCLE 0 FROM COL_REQ
+    wait_until(cycle + 2, "row_sync");
+    directed_row(1'b0, 1'b0);
+    sync_cycle = cycle;
+    do
+      @(posedge strobe);
+    while (!col_req[0] && cycle < sync_cycle + 20);
+    if (!col_req[0])
+      fail($sformatf("%s: no col_req after row_sync", what));
+    row_start = cycle;
+
+    // WRITE AND RESET
+    wait_until(row_start + 9 * 12 + delay, "coefficient write");
+    fork
+      u_axi.write(coef_high(column), new_word[63:32], response);
+      begin
+        @(u_axi.write_accepted);
+        accept = cycle + 1;
+        repeat (offset) @(negedge clk_core);
+        reset_cfg(CFG_RESET_CYCLES);
+      end
+    join
+    wait_until(row_start + ROW_CYCLES + 20, "end of the row");
+
+    // OUTCOME
+    coef_read(column, word);
+    if (verbose)
+      $display("%s, offset %0d: accepted at row cycle %0d, response %0d, %s word", what, offset, accept - row_start,
+               response, word == new_word ? "new" : word == old_word ? "old" : "other");
+    if (response == OKAY && word != new_word)
+      fail($sformatf("%s, offset %0d: write answered OKAY, column holds 0x%016h, expected 0x%016h", what, offset,
+                     word, new_word));
+    else if (response == ABORTED && word != new_word && word != old_word)
+      fail($sformatf("%s, offset %0d: column %0d holds 0x%016h, neither the old word 0x%016h nor the new 0x%016h",
+                     what, offset, column, word, old_word, new_word));
+    else if (response != OKAY && response != ABORTED)
+      fail($sformatf("%s, offset %0d: write response %0d", what, offset, response));
+    coef[column] = word;
+    coef_before[column] = word;
+  endtask
+
   task automatic status_checks();
     longint target;
     reg_write(ADDR_CTRL, 32'h000000F1);
@@ -1038,6 +1101,13 @@ module crb_tb;
     init_coefficients(64);
     for (int s = 0; s < 4; s++)
       reset_sweep(sweep_kinds[s], s != 1, sweep_names[s]);
+
+    // The write is started in every second cycle of a group, so its accept
+    // takes each of the nine positions between two write slots.
+    for (int position = 0; position < 9; position++)
+      for (int offset = 0; offset < 6; offset++)
+        cfg_reset_in_row((position + offset) % 4, 2 * position, offset,
+                         "configuration reset across a coefficient write in a row");
   endtask
 
   // COEFFICIENT RUN

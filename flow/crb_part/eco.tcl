@@ -9,10 +9,13 @@ set block [ord::get_db_block]
 set port_buffers {scan_in[0] scan_out[0] scan_out[1]}
 # Hold at the fast corner: 0.038 ns short at the odd coefficient bank's data input.
 set hold_pins {u_odd_coefficients.u_macro/A_DIN[39]}
-# Slew at the slow corner: the BIST enable and address bit 0 run to all four banks.
+# Slew at the slow corner: the BIST enables and address bit 0 run to all four banks, and
+# reached the north banks at up to 0.602 ns against 0.595 (runs final-1 and final-2).
 set slew_nets {
   {u_even_history.u_macro/A_BIST_MEN u_even_coefficients.u_macro/A_BIST_MEN}
   {u_even_history.u_macro/A_BIST_ADDR[0] u_even_coefficients.u_macro/A_BIST_ADDR[0]}
+  {u_even_history.u_macro/A_BIST_WEN u_even_coefficients.u_macro/A_BIST_WEN}
+  {u_even_history.u_macro/A_BIST_REN u_even_coefficients.u_macro/A_BIST_REN}
 }
 
 remove_fillers
@@ -57,6 +60,43 @@ foreach pins $slew_nets {
   lappend touched eco_slew_net_$index
   incr index
 }
+
+# The tool appends a number to the names given to new buffers and nets, so the new nets are
+# found through the new cells.
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+
+# ANTENNA DIODES
+# The new wires broke the antenna ratio at the new buffers and at the banks' pins in run
+# final-2, so every gate input on a touched net gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set index 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || !([string match eco_* [$sink getName]] || [[$sink getMaster] isBlock])} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+    [$diode findITerm A] connect $net
+    set box [$iterm getBBox]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "crb_part eco: $index antenna diodes"
 
 # LEGALIZATION
 # Only the new cells may move, so every other cell is locked around the legalizer.
