@@ -15,7 +15,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
 # Functional mode holds both scan controls low, so the root multiplexers pass clk_core and
 # clk_cfg, the clock gates follow their enables and the reset synchronizers drive the logic.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORTS
 set core_port_clock clk_core
@@ -37,7 +39,7 @@ set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # SCAN PORTS
-set_input_delay {*}$core_outside -max 3.6 [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -max 3.6 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_outside -max 3.6 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]

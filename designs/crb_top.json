@@ -95,7 +95,7 @@
   "flow": {
     "config": "flow/crb_top/config.mk",
     "sdc": [
-      "constraints/crb_top_func.sdc"
+      "constraints/crb_top_flow.sdc"
     ]
   },
   "goal": null,

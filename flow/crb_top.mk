@@ -41,7 +41,7 @@ $(CRB_TOP_BUILD)/cts.key: crb_top-force
 	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl),CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
-	$(call crb_top_key,flow/crb_top/antennas.tcl,ROUTING ANTENNAS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl),ROUTING ANTENNAS)
 
 $(CRB_TOP_BUILD)/final.key: crb_top-force
 	$(call crb_top_key,,FINISH)

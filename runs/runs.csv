@@ -15,3 +15,17 @@ cts-3,crb_part,cts,0.644,0.000,0.053,,,,,"place-5 after the tree; 544 hold buffe
 route-3,crb_part,global route,,,,805,,,,"14-pitch step (1028.4 um), history banks east; GRT-0116 around the enclosed north-east corner"
 route-4,crb_part,global route,0.181,0.000,,0,,222373,,"13-pitch step, history banks west, bank channels 20, growth 1.18; 56.5% utilization"
 route-5,crb_part,global route,0.615,0.000,,0,,221598,,"14-pitch step, history banks west; 52.8% utilization"
+top-synth-1,crb_top,synth,,,,,,98510,4338,"top standard cells without the four partitions; 1450 flops"
+top-place-1,crb_top,place,0.314,0.000,0.228,,,,,"placer left free; ideal clocks; partition views from its placed database"
+top-place-2,crb_top,place,-3.092,-163.822,-0.520,,,109245,5509,"inclusive regions for control and output registers; failed, regions removed"
+top-place-3,crb_top,place,0.850,0.000,-0.550,,,,,"clock cells fixed in the floorplan, no regions"
+top-cts-1,crb_top,cts,-0.267,,0.050,,,,,"hand-built trunk and balanced branches; setup read with one corner per session; hold at fast"
+top-place-4,crb_top,place,1.260,0.000,-0.450,,,128541,5371,"scan replacement and stitching added"
+top-cts-2,crb_top,cts,0.130,0.000,0.030,,,,,"clock cells found unpowered at global route (ODB-0383); rerun"
+top-route-1,crb_top,global route,,,,0,,,,"GRT-0232 in the incremental route after antenna repair"
+top-place-5,crb_top,place,0.830,0.000,-0.420,,,128710,5373,"budgets on the scan ports in the functional constraints"
+top-cts-3,crb_top,cts,0.21,0.000,-0.00,,,,,"partition views from its routed database; tap spread 4 ps; block-wide skew 0.445 ns slow"
+top-route-2,crb_top,global route,,,,0,,,,"GRT-0232 in the incremental route after hold repair; south strip under u_part0"
+top-route-3,crb_top,global route,0.052,0.000,0.050,0,,153790,7082,"Metal2 and Metal3 adjustments lowered to 0.3; 1088 partition-pin diodes and 14 from repair"
+top-route-3,crb_top,detailed route,,,,0,0,,,"0 violations after 4 iterations; 19 diodes from two antenna rounds, 0 antenna violations"
+top-final-1,crb_top,final,0.686,0.000,-0.224,0,0,153894,7101,"extracted; hold misses on scan SCD hops and u_regs inputs (-0.38 slow, -0.19 fast read one corner per session); GDS not streamed, no partition GDS yet"

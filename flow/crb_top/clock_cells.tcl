@@ -61,7 +61,7 @@ proc enable_cells {gate} {
     }
     set inst [$driver getInst]
     set cells [linsert $cells 0 $inst]
-    if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
       return $cells
     }
     set net [[$inst findITerm A] getNet]
@@ -78,3 +78,4 @@ proc root_mux {port} {
   }
   utl::error FLW 74 "No root multiplexer on $port."
 }
+

@@ -9,7 +9,7 @@ export CRB_TOP_FLOW = $(PROJECT_ROOT)/flow/crb_top
 # The RTL list lives in the design description, so synthesis and sign-off read the same files.
 VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/crb_top.json))
 export VERILOG_FILES
-export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top_flow.sdc
 export CRB_TOP_SDC = $(SDC_FILE)
 
 # MACROS
@@ -81,7 +81,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # ANTENNAS
-export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/route_setup.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The partition layout is streamed in from the views, which hold it only once the partition
+# is final.
+export ADDITIONAL_GDS = $(PART_VIEWS)/crb_part.gds

@@ -1,3 +1,100 @@
+source $::env(CRB_TOP_FLOW)/frame.tcl
+source $::env(CRB_TOP_FLOW)/clock_cells.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITION LATENCY
+# The partition's slow view gives the range of its internal clock latency from clk_core to
+# its registers. The top's registers are balanced to the middle of that range.
+proc liberty_latency {path} {
+  set text [read [open $path r]]
+  set start [string first {pin("clk_core")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text match value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set part_latency [liberty_latency $::env(CRB_PART_VIEWS)/crb_part_slow.lib]
+
+# CLOCK ARRIVALS
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# The registers below a clock net, through the tree's buffers and any clock gate.
+proc leaf_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[leaf_registers [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+set tap_sum 0.0
+foreach index {0 1 2 3} {
+  set tap_sum [expr {$tap_sum + [arrival [[partition_inst $index] findITerm clk_core]]}]
+}
+set target [expr {$tap_sum / 4.0 + $part_latency}]
+puts [format "crb_top balance: partition latency %.3f ns, target %.3f ns" $part_latency $target]
+
+# BRANCH DELAYS
+# Delay is added ahead of each branch buffer until its registers reach the target. Delay
+# cells take the coarse steps and buffers the last ones, within half a buffer's delay.
+set fine_cell sg13g2_buf_2
+set coarse_cell sg13g2_dlygate4sd3_1
+set fine_step 0.1
+set coarse_step 0.6
+foreach group {tap0 tap1 tap2 tap3 cfg output} {
+  set branch [$block findInst clock_branch_$group]
+  set registers [leaf_registers [[$branch findITerm X] getNet]]
+  set before [mean_arrival $registers]
+  set count 0
+  while {$count < 60} {
+    set deficit [expr {$target - [mean_arrival $registers]}]
+    if {$deficit < $fine_step / 2.0} {
+      break
+    }
+    set cell [expr {$deficit > $coarse_step ? $coarse_cell : $fine_cell}]
+    lassign [$branch getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins clock_branch_$group/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay_${group}_$count -net_name clock_delay_${group}_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "crb_top balance: %-8s %4d registers, %.3f ns to %.3f ns with %d cells" $group \
+    [llength $registers] $before [mean_arrival $registers] $count]
+}
+detailed_placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -5,6 +102,9 @@ source $::env(CRB_TOP_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold buffers on the AXI4-Lite inputs can push the same paths past their setup limit, so
+# the repair runs a second round on the result of the first.
+repair_timing_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
