@@ -29,3 +29,8 @@ top-route-2,crb_top,global route,,,,0,,,,"GRT-0232 in the incremental route afte
 top-route-3,crb_top,global route,0.052,0.000,0.050,0,,153790,7082,"Metal2 and Metal3 adjustments lowered to 0.3; 1088 partition-pin diodes and 14 from repair"
 top-route-3,crb_top,detailed route,,,,0,0,,,"0 violations after 4 iterations; 19 diodes from two antenna rounds, 0 antenna violations"
 top-final-1,crb_top,final,0.686,0.000,-0.224,0,0,153894,7101,"extracted; hold misses on scan SCD hops and u_regs inputs (-0.38 slow, -0.19 fast read one corner per session); GDS not streamed, no partition GDS yet"
+route-6,crb_part,detailed route,,,,0,2,,,"stitched chains, growth 1.30, pins on every track; two Metal2 spacing faults between north pins beside clk_core"
+route-7,crb_part,detailed route,,,,0,0,,,"pins on every second track; 0 violations"
+final-1,crb_part,sign-off,0.694,0.000,-0.038,0,0,227822,10763,"first whole signoff run: 22 groups pass; hold at A_DIN[39], 4 BIST slew pins, 3 port buffers, reset crossing, bench scan_out check"
+final-2,crb_part,sign-off,0.694,0.000,0.001,0,0,227890,10763,"ECO round 1: slack and gatesim pass; 3 antenna faults on ECO nets, A_BIST_WEN 3 ps over"
+final-3,crb_part,sign-off,0.693,0.000,0.001,0,0,228016,10763,"ECO round 2 with diodes: SIGNOFF PASS; utilization 52.7%; IR drop 0.027%; 2.936 mW on the workload"
