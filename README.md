@@ -13,12 +13,34 @@ and the output stage.
 
 ![Partition layout](runs/crb_part.png)
 
-**Status: not signed off.** No level has reached SIGNOFF PASS yet. Every open
-item is listed in `signoff/pending` and `tb/pending` with its figure.
+**Status: not signed off.** The partition `crb_part` gives SIGNOFF PASS (run
+final-3). The top `crb_top` has not passed a whole sign-off run yet, so the
+block is not signed off. Every open item is listed in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
-FIGURES
+Figures come from commit `HEAD` of this file's history at the runs named
+(records in `runs/`). Partition timing is signoff's, on extracted parasitics
+with 5% derates, one corner per session.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.693 ns slack | final-3 |
+| partition hold, fast corner | 0 ns | +0.001 ns slack | final-3 |
+| row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
+| latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
+| partition cells (planned 17,000) | | 10,763 synthesized | synth-3 |
+| partition utilization | 52% | 52.7% | final-3, floorplan check |
+| partition outline | | 952.8 x 801.36 um | final-3 |
+| channels between partitions | 40 um | 30 um | floorplan |
+| partition IR drop per rail | 1.5% (half of 3%) | 0.027% | final-3 |
+| coverage, lines and branches | 90% | 100% and 100% | final-3 |
+| mutants, all and control | 85% and 70% | 96.7% and 90% | final-3 |
+| partition DRC, LVS, antenna | 0 | 0, clean, 0 | final-3 |
+| top and block figures | | see below | |
+
+TOP_FIGURES
 
 ## Building
 
