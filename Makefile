@@ -30,8 +30,9 @@ cases-check:
 	for case in $$(ls build/cases-check); do diff -r -q tests/cases/$$case build/cases-check/$$case || exit 1; done
 
 # SIGN-OFF, SHORT GROUPS
+# Coverage runs from RTL freeze on.
 bench:
-	$(SIGNOFF) run signoff/crb_top.toml --only lock,design,bench --out build/signoff-bench/crb_top
+	$(SIGNOFF) run signoff/crb_top.toml --only lock,design,bench,coverage --out build/signoff-bench/crb_top
 
 bench-part:
 	$(SIGNOFF) run signoff/crb_part.toml --only lock,design,bench --out build/signoff-bench/crb_part

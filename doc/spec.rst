@@ -494,3 +494,12 @@ partitions. ``CAL_WEIGHTS`` is therefore set to 4, the value nearest the
 planned 17,000 cells per partition, and the planned size is corrected to about
 11,000 cells per partition and 3,600 at the top (about 48,000 for the block).
 The floorplan is derived from these figures.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``081073a``, the last change under ``rtl/``.
+Both levels were taken through placement, routing and a whole sign-off run
+with it, the partition to SIGNOFF PASS. A later RTL change needs a reason from
+a report, a review or a failing test, and is recorded with that reason. The
+testbench, constraints and flow are not frozen.

@@ -18,6 +18,9 @@ final-3). The top `crb_top` has not passed a whole sign-off run yet, so the
 block is not signed off. Every open item is listed in `signoff/pending` with
 its figure.
 
+The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
+changes need a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Figures come from commit `HEAD` of this file's history at the runs named
