@@ -90,7 +90,24 @@ above 55%, which allows three points over the target for rounding. It also
 prints the figure with macros counted, which is what sign-off reports as
 ``utilisation_pct``.
 
-UTILIZATION_TABLE
+.. list-table:: Utilization by stage
+   :header-rows: 1
+
+   * - run
+     - stage
+     - cell area
+     - utilization
+     - with macros
+   * - route-7
+     - placement, scan chains stitched
+     - 194,732 um2
+     - 45.0%
+     - 67.6%
+   * - final-3
+     - final, after the ECO
+     - 227,822 um2
+     - 52.7%
+     - 72.1%
 
 Macros
 ------
@@ -101,7 +118,34 @@ supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright Metal4 pins over the
 whole macro, with ``VDD!`` in the periphery rows (bottom 38.8 um of the 1P bank
 in R0) and ``VDDARRAY!`` over the array.
 
-MACRO_TABLE
+.. list-table:: Macro places (run final-3)
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_even_coefficients.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - R0
+     - 9.60, 675.02
+     - south
+   * - ``u_odd_coefficients.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+     - 9.60, 7.56
+     - north
+   * - ``u_even_history.u_macro``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - R0
+     - 9.60, 440.68
+     - south
+   * - ``u_odd_history.u_macro``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - MX
+     - 9.60, 223.71
+     - north
 
 - The coefficient banks sit flush with the core's west edge and its north or
   south edge. Their 64 output bits are spread over 780 um of pin edge, so the
@@ -120,11 +164,11 @@ Pins
 ----
 
 All signal pins lie in the east part of the north and south edges, from
-x = 819.08 um (east edge of the coefficient banks, plus halo, plus 5 um) to
-x = 947.80 um, a span of 128.7 um. ``flow/crb_part/pins.tcl`` finds the ports
+x = 799.08 um (east edge of the coefficient banks plus 5 um) to
+x = 947.80 um, a span of 148.7 um. ``flow/crb_part/pins.tcl`` finds the ports
 by name pattern and gives each interface a slice of the span in proportion to
 its pin count. The north edge carries 209 pins, so pins use both upright
-layers (Metal2 and Metal4) at every track.
+layers (Metal2 and Metal4), on every second track (route-7).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +254,7 @@ same plus the clock skew between the top's tap registers and the partition's
 registers, for which we allow the block-wide skew of 0.8 ns. We give the top
 3.9 ns and keep 3.04 ns in the partition.
 
-.. list-table:: North budget, measured after the clock tree (run cts-2, slow corner)
+.. list-table:: North budget, measured after the clock tree (run cts-2 on the earlier 15-pitch outline, slow corner; not measured again on the final outline, where signoff's port budgets pass)
    :header-rows: 1
 
    * - path

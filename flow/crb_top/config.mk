@@ -74,7 +74,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CRB_TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold repair works on estimated wires, and the extracted top read up to 0.17 ns of hold
+# worse at the partition outputs (run top-final-2), so it keeps a wider margin.
+export HOLD_SLACK_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
