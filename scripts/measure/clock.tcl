@@ -36,10 +36,12 @@ if {[catch {
   unset_timing_derate
 
   # CORE REGISTERS
-  if {[llength [all_registers -clock_pins -fall_clock clk_core]] > 0} {
+  # Latches are left out. The only ones on clk_core are the scan lockup latches, which
+  # matter in shift mode alone.
+  if {[llength [all_registers -clock_pins -fall_clock clk_core -edge_triggered]] > 0} {
     error "registers on the falling edge of clk_core are not measured"
   }
-  set registers [arrivals [all_registers -clock_pins -rise_clock clk_core]]
+  set registers [arrivals [all_registers -clock_pins -rise_clock clk_core -edge_triggered]]
 
   if {$design eq "crb_part"} {
     # PARTITION ALONE
@@ -55,6 +57,10 @@ if {[catch {
       set inside [lsearch -all -inline -index 0 -glob $registers "$partition/*"]
       spread core_skew_${partition}_ns $inside 0.6
     }
+
+    # The top's own registers have no limit of their own. Their spread shows which side of
+    # the block-wide skew they set.
+    spread core_skew_top_ns [lsearch -all -inline -index 0 -not -glob $registers "u_part?/*"] ""
 
     # TAP ARRIVALS
     # A hierarchical pin has no arrival of its own. The earliest cell input on the partition's

@@ -6,6 +6,16 @@ read_db $::env(MEASURE_ODB)
 set block [ord::get_db_block]
 set name [$block getName]
 
+# NET NAMES
+# The SPEF names a net's inner nodes NET:N, which a reader takes for a pin of an instance of
+# the same name (the top's clock_trunk_* buffers and nets). Such nets are renamed in this
+# session only, before either file is written.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # NETLIST
 # Physical cells carry no logic, and the timing sessions read Liberty only.
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $out/$name.v

@@ -34,6 +34,14 @@ if {$::env(MEASURE_TOP_V) ne ""} {
   set design crb_part
 }
 
+# A net whose parasitics were read only in part would be timed with a broken wire.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+  error "$partial nets have part of their parasitics"
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 foreach sdc $::env(MEASURE_SDC) {

@@ -1,0 +1,327 @@
+Measurements
+============
+
+The block is hardened in two levels, and signoff judges each level on its
+own, with the partition read through its Liberty view at the top. Four
+results need both levels at once or a simulation of their own, so we measure
+them with the scripts in ``scripts/measure``:
+
+- the four-state reset check (every control output known after reset);
+- the clock tree across the hierarchy (insertion delay, skew, tap arrivals);
+- flat timing across the hierarchy, both modes, slow and fast;
+- the idle standard-cell power against full load.
+
+Each script prints one ``FIGURE name value`` line per figure and ends with a
+PASS or FAIL line. A script that cannot compute a figure (a missing file, a
+tool error, an unread report) fails. The scripts measure nothing that signoff
+checks itself.
+
+Running them
+------------
+
+The targets live in ``flow/measure.mk``. ``MEASURE_STAGE`` selects the
+databases of both levels (``final`` by default, or ``cts``, ``route`` and so
+on), and ``MEASURE_TOP_STAGE`` or ``MEASURE_PART_STAGE`` sets one level apart.
+Results go to ``build/measure/TOP-PART`` (``final-final`` by default). The
+databases are not prerequisites, so no target starts a flow. Before each run
+the netlist and parasitics of both databases are written out again
+(``scripts/measure/export.tcl``). A routed database is extracted with
+the platform's OpenRCX rules, an unrouted one gets wires estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - on
+   * - ``measure-reset``
+     - four-state reset check
+     - RTL
+   * - ``measure-reset-synth``
+     - four-state reset check
+     - ``build/crb_top/synth.v`` and ``build/crb_part/synth.v``
+   * - ``measure-reset-netlist``
+     - four-state reset check
+     - both netlists of the stage
+   * - ``measure-clock``
+     - clock figures
+     - top and four partitions, flat
+   * - ``measure-clock-part``
+     - clock figures of the partition alone
+     - partition
+   * - ``measure-flat``
+     - flat timing, four sessions
+     - top and four partitions, flat
+   * - ``measure-power``
+     - idle against full-load power
+     - top and four partitions, flat
+   * - ``measure``
+     - all of the above but the partition alone and the synthesized netlists
+     -
+   * - ``measure-bad``
+     - every script on its faulty input
+     -
+
+Each script has a ``-bad`` target (``measure-reset-bad`` and so on) that
+feeds it a faulty input from ``tests/cases/measure_*``. That target passes only
+when the script prints its own failure line for the planted fault, so a crash
+does not count as a detected fault.
+
+Four-state reset check
+----------------------
+
+``scripts/measure/crb_reset_check.sv`` runs ``crb_top`` in Icarus Verilog
+with the kit's cell and SRAM models. Every register starts unknown, and both
+resets are low from time 0 while both clocks run (``clk_cfg`` rises with every
+second ``clk_core`` edge). Each reset is held for its minimum length of 8
+cycles of its own clock and released between edges. Handshake and mode inputs
+are held idle, data inputs stay unknown for the whole run, and two
+``row_sync`` pulses follow 300 cycles apart, so that registers read at a row
+start are used.
+
+From the release of both resets, just before every ``clk_core`` edge for 800
+cycles, the check requires 0 or 1 on every bit of:
+
+- every output port of ``crb_top``;
+- every output pin of ``u_part0`` to ``u_part3``.
+
+It lists each signal that was ever X or Z, with the first cycle, and fails if
+there is one. The bad case removes the reset value of the tap's dither sign
+register (``tests/cases/measure_reset/lost_reset.sed`` on a copy of
+``rtl/crb_top_tap.sv``), and ``dither_sign`` stays unknown.
+
+Clock tree
+----------
+
+``scripts/measure/clock.tcl`` reads both netlists in one OpenSTA session at
+the slow corner (1.08 V, 125 C), with the partition netlist linked under each
+of the four instances and its parasitics read for each. The functional
+constraints are read with propagated clocks. Arrivals are taken on the late
+side with the derates removed, so skew is the tree's own spread and not that
+of the 5% early and late derates. Every edge-triggered register on
+``clk_core`` counts, SRAM clock pins included. The scan lockup latches are
+left out, since they only matter in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``core_insertion_ns``
+     - latest arrival at any ``clk_core`` register, from the port
+     - 5.1 ns
+   * - ``core_skew_block_ns``
+     - latest minus earliest over all ``clk_core`` registers
+     - 0.8 ns
+   * - ``core_skew_u_partN_ns``
+     - the same over one partition's registers
+     - 0.6 ns
+   * - ``core_skew_top_ns``
+     - the same over the top's own registers
+     - none
+   * - ``tap_arrival_u_partN_ns``
+     - arrival at the partition's clock pin
+     - none
+   * - ``tap_spread_ns``
+     - latest minus earliest of the four tap arrivals
+     - 0.2 ns
+
+A hierarchical pin has no arrival of its own in OpenSTA. The earliest cell
+input on the partition's ``clk_core`` net stands for it, which adds the same
+short wire in every partition, so the spread is exact and the arrival a few
+picoseconds late. The partition alone (``measure-clock-part``) gives
+``part_insertion_ns`` without a limit and ``core_skew_part_ns`` against
+0.6 ns. The bad case adds 1 ns to every datapath clock gate
+(``tests/cases/measure_clock/slow_gate.sdc``), which breaks the partition's
+skew limit.
+
+Flat timing
+-----------
+
+``scripts/measure/flat_timing.tcl`` loads both levels as above, reads one
+mode's constraints (``constraints/crb_top_func.sdc`` or
+``crb_top_shift.sdc``) and reports worst and total negative slack for setup
+and hold. ``measure-flat`` runs it once for each mode at the slow and at the
+fast corner (1.32 V, -40 C, SRAMs at -55 C), one corner per session, and
+fails on any negative worst slack. The logs keep the ten worst endpoints and
+the worst path of each kind. The bad case adds a setup uncertainty of 6 ns on
+``clk_core`` (``tests/cases/measure_flat/uncertainty.sdc``).
+
+Idle power
+----------
+
+The limit is an idle standard-cell power of at most 15% of full load. We take
+both figures at the typical corner (1.20 V, 25 C), which is the corner that
+signoff uses for power when the limits name none. Standard-cell power is the
+sum of the sequential, combinational and clock groups of ``report_power``.
+The SRAMs are left out.
+
+Activity comes from the testbench run on both netlists of the stage in
+Verilator (``scripts/measure/crb_power_tb.sv`` around the unchanged
+``crb_tb``), dumped as SAIF:
+
+- full load is the ``+test=workload`` run from its first ``row_sync`` to
+  1,000 quiet cycles after its last row (24 rows, about 7,600 cycles);
+- idle is the same build with ``+idle``, which holds the AXI4-Lite valids and
+  ``row_sync`` low at the design's pins. After reset and 64 cycles, 2,000
+  cycles are dumped with ``run`` at 0 and no row. The run prints the
+  partition clock edges it saw in the window, which are 0 when every tap gate
+  stays closed.
+
+Three details of the simulation are unusual:
+
+- Verilator does not drive the ``delayed_*`` nets of the kit models' timing
+  checks. The build uses a copy of the models with those nets tied to their
+  pins.
+- The clock tree has no delay in the simulation, so a register could see a
+  neighbour's new value on the same edge. The copy gives every register output
+  0.1 ns.
+- Verilator's SAIF keeps the time before the dump in ``DURATION`` and counts it
+  as 0 on every net, which would dilute a late window.
+  ``scripts/measure/saif_window.tcl`` takes the window's opening off
+  ``DURATION`` and every ``T0``, and keeps only the design's instance.
+
+``scripts/measure/power.tcl`` then reads both levels with their parasitics and
+one activity file. A run in which more than 5% of the pins have no activity
+from the file fails, because the figure would then rest on default
+activities. The idle run compares its figure with the full-load one and fails
+above 15%. The bad case opens every clock gate in the idle run by holding
+``scan_en`` high (``tests/cases/measure_power/open_gates.args``).
+
+Results
+-------
+
+Neither level had a final database when these were run. We ran the scripts
+on two pairs of databases:
+
+- ``cts``: both CTS databases, with wires estimated from placement;
+- ``route``: the top's routed database and the partition's final one, both
+  extracted.
+
+The top's tree was built against earlier partition views than the final
+partition, so the ``route`` pair shows what the top must still match. No
+figure below is final.
+
+Four-state reset check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - RTL
+     - pass, 25 signals known for 800 cycles
+   * - synthesized netlists
+     - pass
+   * - ``cts`` and ``route`` netlists
+     - fail: ``scan_out[1:0]`` of ``u_part0`` unknown from cycle 17
+   * - bad case (RTL)
+     - fails as planned, ``dither_sign`` unknown
+
+The partition's scan chains end on ``u_datapath.u_odd.u_signal_code.
+partial_carry[3:2]``, which have no reset, so the partition's ``scan_out``
+can stay unknown after reset in functional mode.
+
+Clock tree, slow corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cts``
+     - ``route``
+     - limit
+   * - ``core_insertion_ns``
+     - 4.782
+     - 4.487
+     - 5.1
+   * - ``core_skew_block_ns``
+     - 0.509
+     - 1.161
+     - 0.8
+   * - ``core_skew_u_partN_ns``, worst partition
+     - 0.374
+     - 0.359
+     - 0.6
+   * - ``tap_arrival_u_partN_ns``
+     - 2.766 to 2.769
+     - 2.576 to 2.606
+     -
+   * - ``tap_spread_ns``
+     - 0.003
+     - 0.030
+     - 0.2
+
+On the ``route`` pair the top's registers arrive from 3.326 to 3.901 ns and
+the partitions' from 4.098 to 4.487 ns, which breaks the block-wide skew
+limit.
+
+Flat timing, worst slack (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ``cts`` setup
+     - ``cts`` hold
+     - ``route`` setup
+     - ``route`` hold
+   * - func, slow
+     - 0.104
+     - 0.060
+     - -0.098
+     - -0.445
+   * - func, fast
+     - 2.154
+     - 0.043
+     - 1.783
+     - -0.229
+   * - shift, slow
+     - 16.517
+     - -0.186
+     - 17.840
+     - -0.445
+   * - shift, fast
+     - 18.278
+     - -0.181
+     - 19.006
+     - -0.229
+
+On the ``cts`` pair the shift-mode hold misses are top-level input paths
+(``scan_in[1]`` to the configuration reset synchronizer, and the removal
+check of ``rst_cfg_n``). On the ``route`` pair the hold misses cross the
+boundary: the top's tap registers, clocked about 0.8 ns before the
+partitions' registers, launch into the partitions' north input registers
+(``coef_wdata_q``, ``row_phase_q``). The setup miss is ``scan_out[6]``
+(-0.098 ns).
+
+Idle power, typical corner, ``cts`` pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard-cell power (mW)
+     - of full load
+   * - full load, 24 rows
+     - 124.50
+     -
+   * - idle, 0 partition clock edges
+     - 13.46
+     - 10.8%
+   * - bad case, every gate open
+     - 112.98
+     - 90.7%
+
+Every pin of both levels had activity from the simulation in each run. The
+top's CTS database with the final partition gave 124.49 mW, 13.46 mW and
+10.8% again.
+
+Open points
+-----------
+
+- No script has been run on both final databases yet.
+- Parasitics are one nominal extraction or estimate for every corner, while
+  signoff extracts maximum RC for slow and minimum RC for fast.

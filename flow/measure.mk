@@ -1,0 +1,193 @@
+# MEASUREMENTS
+# Each target runs one of the scripts in scripts/measure. A -bad target feeds its script a
+# faulty input from tests/cases/measure_* and passes only when the script reports the fault.
+# The stage names the databases of both levels, and each level's can be set apart.
+MEASURE_BUILD ?= build/measure
+MEASURE_STAGE ?= final
+MEASURE_TOP_STAGE ?= $(MEASURE_STAGE)
+MEASURE_PART_STAGE ?= $(MEASURE_STAGE)
+MEASURE_STAGE_crb_top = $(MEASURE_TOP_STAGE)
+MEASURE_STAGE_crb_part = $(MEASURE_PART_STAGE)
+MEASURE_OUT := $(MEASURE_BUILD)/$(MEASURE_TOP_STAGE)-$(MEASURE_PART_STAGE)
+MEASURE_VIEWS := $(MEASURE_OUT)/views
+MEASURE_STA := TMPDIR=/tmp sta -no_init -exit
+MEASURE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MEASURE_SRAM_MODELS := $(addprefix $(MEASURE_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x16_c2_bm_bist.v)
+MEASURE_MODELS := $(MEASURE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(MEASURE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(MEASURE_SRAM_MODELS)
+MEASURE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/crb_top.json"))["files"]))' 2>/dev/null)
+MEASURE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/crb_top.json"))["bench"]["files"]))' 2>/dev/null)
+
+# Prints a log's figures and verdicts, or its end when it has none. A -bad target asks for
+# the script's own failure line, so that a crash or a tool error does not count as the fault.
+MEASURE_SHOW = grep -E '^(FIGURE|PASS|FAIL|ERROR|unknown:|[A-Z ]+ (PASS|FAIL))' $(1) || tail -n 20 $(1)
+
+.PHONY: measure measure-bad measure-views-top measure-views-part measure-force
+.PHONY: measure-reset measure-reset-synth measure-reset-netlist measure-reset-bad
+.PHONY: measure-clock measure-clock-part measure-clock-bad measure-flat measure-flat-bad
+.PHONY: measure-power measure-power-bad measure-export-bad measure-window-bad
+
+measure: measure-reset measure-reset-netlist measure-clock measure-flat measure-power
+
+measure-bad: measure-export-bad measure-reset-bad measure-clock-bad measure-flat-bad measure-window-bad \
+  measure-power-bad
+
+measure-force:
+
+# NETLISTS AND PARASITICS
+# Each level's database is written out again on every call. A file is
+# replaced only when its content changed, so the power simulation is rebuilt only then.
+# The databases are not prerequisites, so these targets never start a flow.
+$(MEASURE_VIEWS)/%.v $(MEASURE_VIEWS)/%.spef: measure-force
+	@mkdir -p $(MEASURE_VIEWS)/next
+	MEASURE_ODB=build/$*/$(MEASURE_STAGE_$*).odb MEASURE_VIEWS=$(MEASURE_VIEWS)/next \
+	  openroad -no_init -exit scripts/measure/export.tcl > $(MEASURE_VIEWS)/$*_export.log 2>&1
+	@for file in $*.v $*.spef; do \
+	  cmp -s $(MEASURE_VIEWS)/next/$$file $(MEASURE_VIEWS)/$$file || mv $(MEASURE_VIEWS)/next/$$file $(MEASURE_VIEWS)/$$file; \
+	done
+
+measure-export-bad:
+	@mkdir -p $(MEASURE_OUT)
+	! MEASURE_ODB=tests/cases/measure_export/not_a_database.odb MEASURE_VIEWS=$(MEASURE_OUT) \
+	  openroad -no_init -exit scripts/measure/export.tcl > $(MEASURE_OUT)/export_bad.log 2>&1
+	grep -i error $(MEASURE_OUT)/export_bad.log
+
+measure-views-top: $(MEASURE_VIEWS)/crb_top.v $(MEASURE_VIEWS)/crb_top.spef
+measure-views-part: $(MEASURE_VIEWS)/crb_part.v $(MEASURE_VIEWS)/crb_part.spef
+
+MEASURE_FLAT := MEASURE_TOP_V=$(MEASURE_VIEWS)/crb_top.v MEASURE_TOP_SPEF=$(MEASURE_VIEWS)/crb_top.spef \
+  MEASURE_PART_V=$(MEASURE_VIEWS)/crb_part.v MEASURE_PART_SPEF=$(MEASURE_VIEWS)/crb_part.spef
+MEASURE_PART_ALONE := MEASURE_TOP_V= MEASURE_TOP_SPEF= \
+  MEASURE_PART_V=$(MEASURE_VIEWS)/crb_part.v MEASURE_PART_SPEF=$(MEASURE_VIEWS)/crb_part.spef
+
+# FOUR-STATE RESET CHECK
+# $(1) log name, $(2) design files. The RTL run needs no database.
+MEASURE_RESET = mkdir -p $(MEASURE_BUILD)/reset && \
+  { iverilog -g2012 -s crb_reset_check -o $(MEASURE_BUILD)/reset/$(1).vvp $(MEASURE_MODELS) $(2) \
+    scripts/measure/crb_reset_check.sv && vvp -n $(MEASURE_BUILD)/reset/$(1).vvp; } \
+  > $(MEASURE_BUILD)/reset/$(1).log 2>&1; $(call MEASURE_SHOW,$(MEASURE_BUILD)/reset/$(1).log)
+
+measure-reset:
+	$(call MEASURE_RESET,rtl,$(MEASURE_RTL))
+	grep -q '^RESET CHECK PASS' $(MEASURE_BUILD)/reset/rtl.log
+
+measure-reset-synth:
+	$(call MEASURE_RESET,synth,build/crb_top/synth.v build/crb_part/synth.v)
+	grep -q '^RESET CHECK PASS' $(MEASURE_BUILD)/reset/synth.log
+
+measure-reset-netlist: measure-views-top measure-views-part
+	$(call MEASURE_RESET,$(notdir $(MEASURE_OUT)),$(MEASURE_VIEWS)/crb_top.v $(MEASURE_VIEWS)/crb_part.v)
+	grep -q '^RESET CHECK PASS' $(MEASURE_BUILD)/reset/$(notdir $(MEASURE_OUT)).log
+
+# The tap's dither sign register loses its reset value, so dither_sign stays unknown.
+MEASURE_RESET_BAD := rtl/crb_top_tap.sv
+
+measure-reset-bad:
+	@mkdir -p $(MEASURE_BUILD)/reset
+	sed -f tests/cases/measure_reset/lost_reset.sed $(MEASURE_RESET_BAD) > $(MEASURE_BUILD)/reset/$(notdir $(MEASURE_RESET_BAD))
+	! cmp -s $(MEASURE_RESET_BAD) $(MEASURE_BUILD)/reset/$(notdir $(MEASURE_RESET_BAD))
+	$(call MEASURE_RESET,bad,$(subst $(MEASURE_RESET_BAD),$(MEASURE_BUILD)/reset/$(notdir $(MEASURE_RESET_BAD)),$(MEASURE_RTL)))
+	grep -q '^RESET CHECK FAIL' $(MEASURE_BUILD)/reset/bad.log
+
+# CLOCK TREE
+measure-clock: measure-views-top measure-views-part
+	MEASURE_CORNER=slow MEASURE_SDC=constraints/crb_top_func.sdc $(MEASURE_FLAT) \
+	  $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock.log 2>&1; \
+	  status=$$?; $(call MEASURE_SHOW,$(MEASURE_OUT)/clock.log); exit $$status
+
+measure-clock-part: measure-views-part
+	MEASURE_CORNER=slow MEASURE_SDC=constraints/crb_part_func.sdc $(MEASURE_PART_ALONE) \
+	  $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock_part.log 2>&1; \
+	  status=$$?; $(call MEASURE_SHOW,$(MEASURE_OUT)/clock_part.log); exit $$status
+
+measure-clock-bad: measure-views-part
+	! MEASURE_CORNER=slow MEASURE_SDC="constraints/crb_part_func.sdc tests/cases/measure_clock/slow_gate.sdc" \
+	  $(MEASURE_PART_ALONE) $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock_bad.log 2>&1
+	$(call MEASURE_SHOW,$(MEASURE_OUT)/clock_bad.log)
+	grep -q '^FAIL core_skew_part_ns' $(MEASURE_OUT)/clock_bad.log
+
+# FLAT TIMING
+# One session for each mode and corner. Every session runs before the target fails.
+MEASURE_FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+measure-flat: measure-views-top measure-views-part
+	@status=0; for run in $(MEASURE_FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(MEASURE_OUT)/flat_$${mode}_$$corner.log; \
+	  echo "flat timing: $$mode at $$corner"; \
+	  MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_SDC=constraints/crb_top_$$mode.sdc $(MEASURE_FLAT) \
+	    $(MEASURE_STA) scripts/measure/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  $(call MEASURE_SHOW,$$log); \
+	done; exit $$status
+
+measure-flat-bad: measure-views-top measure-views-part
+	! MEASURE_MODE=func MEASURE_CORNER=slow \
+	  MEASURE_SDC="constraints/crb_top_func.sdc tests/cases/measure_flat/uncertainty.sdc" $(MEASURE_FLAT) \
+	  $(MEASURE_STA) scripts/measure/flat_timing.tcl > $(MEASURE_OUT)/flat_bad.log 2>&1
+	$(call MEASURE_SHOW,$(MEASURE_OUT)/flat_bad.log)
+	grep -q '^FAIL setup_wns_func_slow_ns' $(MEASURE_OUT)/flat_bad.log
+
+# IDLE POWER
+# The bench runs on the netlists of both levels with the kit's cell models. Verilator does not
+# drive the delayed_* nets of the models' timing checks, so the copy ties them to their pins,
+# and register outputs get 0.1 ns so that no register sees a neighbour's new value on the
+# same edge through the zero-delay clock tree.
+MEASURE_POWER := $(MEASURE_OUT)/power
+MEASURE_POWER_SIM := $(MEASURE_POWER)/obj/crb_power_sim
+MEASURE_POWER_RUN := timeout 7200 $(MEASURE_POWER_SIM) +test=workload +period_ns=7.142
+# signoff's limits give no power corner, so the typical one is used, as sign-off does.
+MEASURE_POWER_CORNER ?= typ
+MEASURE_POWER_STA = MEASURE_CORNER=$(MEASURE_POWER_CORNER) MEASURE_SDC=constraints/crb_top_func.sdc \
+  MEASURE_SCOPE=dut $(MEASURE_FLAT) $(MEASURE_STA) scripts/measure/power.tcl
+
+$(MEASURE_POWER)/cells.v: $(MEASURE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -e 's/delayed_//g' -e 's/buf (Q\(_N\)\{0,1\}, int_fwire_IQ\(N\)\{0,1\})/buf #0.1 (Q\1, int_fwire_IQ\2)/' $< > $@
+
+$(MEASURE_POWER_SIM): $(MEASURE_POWER)/cells.v $(MEASURE_VIEWS)/crb_top.v $(MEASURE_VIEWS)/crb_part.v \
+  scripts/measure/crb_power_tb.sv $(MEASURE_BENCH)
+	TMPDIR=/tmp verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -j 2 --threads 1 --output-split 20000 --top-module crb_power_tb -Itb --Mdir $(MEASURE_POWER)/obj \
+	  -o $(notdir $@) $(MEASURE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(MEASURE_POWER)/cells.v \
+	  $(MEASURE_SRAM_MODELS) $(MEASURE_VIEWS)/crb_top.v $(MEASURE_VIEWS)/crb_part.v rtl/crb_pkg.sv \
+	  $(MEASURE_BENCH) scripts/measure/crb_power_tb.sv > $(MEASURE_POWER)/build.log 2>&1
+
+# $(1) window, $(2) plusargs. The run ends itself once its window is dumped, so its status
+# is not read. The window's opening time comes from the run's own line.
+MEASURE_ACTIVITY = $(MEASURE_POWER_RUN) $(2) +dump=$(basename $@)_raw.saif > $(basename $@)_sim.log 2>&1; \
+  start=$$(sed -n 's/^POWER WINDOW $(1): .* from \([0-9]*\) ps .*/\1/p' $(basename $@)_sim.log); \
+  grep '^POWER WINDOW' $(basename $@)_sim.log && \
+  tclsh scripts/measure/saif_window.tcl $(basename $@)_raw.saif $@ dut "$$start"
+
+$(MEASURE_POWER)/load.saif: $(MEASURE_POWER_SIM)
+	$(call MEASURE_ACTIVITY,load,)
+
+$(MEASURE_POWER)/idle.saif: $(MEASURE_POWER_SIM)
+	$(call MEASURE_ACTIVITY,idle,+idle)
+
+$(MEASURE_POWER)/open_gates.saif: $(MEASURE_POWER_SIM) tests/cases/measure_power/open_gates.args
+	$(call MEASURE_ACTIVITY,idle,+idle $$(cat tests/cases/measure_power/open_gates.args))
+
+measure-window-bad:
+	@mkdir -p $(MEASURE_POWER)
+	! tclsh scripts/measure/saif_window.tcl tests/cases/measure_power/early_one.saif \
+	  $(MEASURE_POWER)/early_one.saif dut 1000 > $(MEASURE_POWER)/early_one.log 2>&1
+	grep 'a net left 0 before the window opened' $(MEASURE_POWER)/early_one.log
+
+$(MEASURE_POWER)/load.log: $(MEASURE_POWER)/load.saif $(MEASURE_VIEWS)/crb_top.spef $(MEASURE_VIEWS)/crb_part.spef
+	MEASURE_RUN=load MEASURE_ACTIVITY=$< $(MEASURE_POWER_STA) > $@.new 2>&1; \
+	  status=$$?; $(call MEASURE_SHOW,$@.new); test $$status = 0 && mv $@.new $@
+
+MEASURE_LOAD_MW = $$(sed -n 's/^FIGURE load_cell_power_mw //p' $(MEASURE_POWER)/load.log)
+
+measure-power: measure-views-top measure-views-part $(MEASURE_POWER)/load.log $(MEASURE_POWER)/idle.saif
+	MEASURE_RUN=idle MEASURE_ACTIVITY=$(MEASURE_POWER)/idle.saif MEASURE_LOAD_MW=$(MEASURE_LOAD_MW) \
+	  $(MEASURE_POWER_STA) > $(MEASURE_POWER)/idle.log 2>&1; \
+	  status=$$?; $(call MEASURE_SHOW,$(MEASURE_POWER)/idle.log); exit $$status
+
+measure-power-bad: measure-views-top measure-views-part $(MEASURE_POWER)/load.log $(MEASURE_POWER)/open_gates.saif
+	! MEASURE_RUN=idle MEASURE_ACTIVITY=$(MEASURE_POWER)/open_gates.saif MEASURE_LOAD_MW=$(MEASURE_LOAD_MW) \
+	  $(MEASURE_POWER_STA) > $(MEASURE_POWER)/open_gates.log 2>&1
+	$(call MEASURE_SHOW,$(MEASURE_POWER)/open_gates.log)
+	grep -q '^POWER FAIL: idle is' $(MEASURE_POWER)/open_gates.log
