@@ -34,3 +34,7 @@ route-7,crb_part,detailed route,,,,0,0,,,"pins on every second track; 0 violatio
 final-1,crb_part,sign-off,0.694,0.000,-0.038,0,0,227822,10763,"first whole signoff run: 22 groups pass; hold at A_DIN[39], 4 BIST slew pins, 3 port buffers, reset crossing, bench scan_out check"
 final-2,crb_part,sign-off,0.694,0.000,0.001,0,0,227890,10763,"ECO round 1: slack and gatesim pass; 3 antenna faults on ECO nets, A_BIST_WEN 3 ps over"
 final-3,crb_part,sign-off,0.693,0.000,0.001,0,0,228016,10763,"ECO round 2 with diodes: SIGNOFF PASS; utilization 52.7%; IR drop 0.027%; 2.936 mW on the workload"
+final-4,crb_part,sign-off,0.693,0.000,0.001,0,0,228016,10763,"repeat on the committed bench and settings: SIGNOFF PASS with the record compared"
+top-final-2,crb_top,sign-off,,,,0,,,,"stopped: trunk buffers and nets shared names, so the final netlist could not be read and 26 trunk nets had no parasitics"
+top-cts-4,crb_top,cts,,,,,,,,"hold margin 0.2 ns: RSZ-0060 after 1222 hold buffers; margin set to 0.1 ns"
+top-final-3,crb_top,sign-off,0.293,0.000,-0.050,0,0,161779,4338,"whole run against the partition's final views: functional setup and hold met; shift hold at rst_cfg_n, 7 electrical pins, equiv and rtl open; block-wide skew 1.209 ns flat"

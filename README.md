@@ -13,17 +13,21 @@ and the output stage.
 
 ![Partition layout](runs/crb_part.png)
 
-**Status: not signed off.** The partition `crb_part` gives SIGNOFF PASS (run
-final-3). The top `crb_top` has not passed a whole sign-off run yet, so the
-block is not signed off. Every open item is listed in `signoff/pending` with
-its figure.
+**Status: not signed off.** The partition `crb_part` gives SIGNOFF PASS (runs
+final-3 and final-4). The top `crb_top` went through a whole sign-off run
+(top-final-3) with misses: hold in shift mode at one reset input (-0.050 ns),
+slew and capacitance at seven pins, two undecided register proofs and the
+partition scan inputs that sign-off cannot list as inserted. Measured across
+both levels, block-wide clock skew is 1.209 ns against 0.8 and flat timing has
+hold misses at the partition boundary. Every open item is listed in
+`signoff/pending` with its figure.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this file's history at the runs named
+Figures come from the runs named, built from the commit that last changed this table
 (records in `runs/`). Partition timing is signoff's, on extracted parasitics
 with 5% derates, one corner per session.
 
@@ -41,9 +45,25 @@ with 5% derates, one corner per session.
 | coverage, lines and branches | 90% | 100% and 100% | final-3 |
 | mutants, all and control | 85% and 70% | 96.7% and 90% | final-3 |
 | partition DRC, LVS, antenna | 0 | 0, clean, 0 | final-3 |
-| top and block figures | | see below | |
+| top setup, slow, functional | 0 ns | +0.293 ns slack | top-final-3 |
+| top hold, fast, functional | 0 ns | +0.089 ns slack | top-final-3 |
+| top hold, shift mode | 0 ns | -0.050 ns (one reset input) | top-final-3 |
+| top cells (planned 11,000) | | 4,338 synthesized | top-final-3 |
+| block outline | about 4:1 | 3905.04 x 979.02 um (3.99:1) | top-final-3 |
+| top IR drop per rail | 1.5% (half of 3%) | 0.098% | top-final-3 |
+| core insertion delay | 5.1 ns | 4.512 ns | top-final-3, `make measure-clock` |
+| core skew in each partition | 0.6 ns | 0.359 ns | top-final-3, `make measure-clock` |
+| core skew block-wide | 0.8 ns | **1.209 ns** (open) | top-final-3, `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.596 to 2.633 ns, spread 0.037 ns | top-final-3, `make measure-clock` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | IDLE_POWER | IDLE_RUN |
+| flat timing across both levels | 0 ns | **hold -0.434 ns, setup -0.096 ns** (open) | top-final-3, `make measure-flat` |
+| scan shift, every chain | pass | 8 chains, 7,454 flops, pass | top-final-3, `make crb_top-scan-shift` |
+| four-state reset check | no unknown control output | RTL and synthesized pass; laid-out **fails** on `scan_out` (open) | `make measure-reset*` |
+| top DRC and LVS | clean | DRC TOP_DRC, LVS clean | top-final-3 |
 
-TOP_FIGURES
+Figures that rest on the partition's Liberty view or on a typical-only SRAM
+model (the top's timing, power at the typical corner) are estimates in that
+sense; the flat scripts read both levels' own netlists and parasitics.
 
 ## Building
 
