@@ -73,10 +73,11 @@ signoff:
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
-handoff: crb_part-final crb_top-final crb_part-views
+handoff: crb_part-final crb_top-final crb_part-views crb_top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/crb_part $(HANDOFF)/crb_top
-	cp build/crb_part/final.gds build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
+	cp build/crb_part/final.gds $(HANDOFF)/crb_part/crb_part.gds
+	cp build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
 	cp build/crb_top/final.gds $(HANDOFF)/crb_top/crb_top.gds
 	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.v $(HANDOFF)/crb_part/crb_part.v
 	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.spef $(HANDOFF)/crb_part/crb_part.spef
@@ -84,5 +85,4 @@ handoff: crb_part-final crb_top-final crb_part-views
 	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.spef $(HANDOFF)/crb_top/crb_top.spef
 	cp constraints/crb_part_*.sdc $(HANDOFF)/crb_part/
 	cp constraints/crb_top_*.sdc $(HANDOFF)/crb_top/
-	$(MAKE) crb_top-views
 	cp build/crb_top/views/* $(HANDOFF)/crb_top/

@@ -123,3 +123,15 @@ crb_top-timing: $(CRB_TOP_BUILD)/place.odb
 
 crb_top-early: $(CRB_TOP_BUILD)/synth.v
 	signoff run signoff/crb_top.toml --early $< --out $(CRB_TOP_BUILD)/early
+
+# HAND-OFF VIEWS
+# The top's abstract and one Liberty file per corner, each corner in a session of its own so
+# that the fast view keeps its own clock-to-output delays.
+.PHONY: crb_top-views
+crb_top-views: $(CRB_TOP_BUILD)/final.odb
+	mkdir -p $(CRB_TOP_BUILD)/views
+	for corner in slow fast; do \
+	  $(CRB_TOP_ORFS) do-generate_abstract CORNERS=$$corner > $(CRB_TOP_BUILD)/views_$$corner.log 2>&1 || exit 1; \
+	  cp $(CRB_TOP_RESULTS)/crb_top_$$corner.lib $(CRB_TOP_BUILD)/views/; \
+	done
+	cp $(CRB_TOP_RESULTS)/crb_top.lef $(CRB_TOP_BUILD)/views/
