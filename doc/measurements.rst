@@ -190,11 +190,59 @@ activities. The idle run compares its figure with the full-load one and fails
 above 15%. The bad case opens every clock gate in the idle run by holding
 ``scan_en`` high (``tests/cases/measure_power/open_gates.args``).
 
-Results
--------
+Results on the final databases
+------------------------------
 
-Neither level had a final database when these were run. We ran the scripts
-on two pairs of databases:
+The final databases of run top-final-3 (the top) and final-3 (the partition)
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final
+     - limit
+   * - ``core_insertion_ns``
+     - 4.512
+     - 5.1
+   * - ``core_skew_u_partN_ns``, every partition
+     - 0.359
+     - 0.6
+   * - ``core_skew_block_ns``
+     - 1.209 (fail)
+     - 0.8
+   * - ``tap_arrival_u_partN_ns``
+     - 2.596 to 2.633
+     -
+   * - ``tap_spread_ns``
+     - 0.037
+     - 0.2
+   * - flat setup WNS, func, slow
+     - -0.096 (fail)
+     - 0
+   * - flat hold WNS, func, slow and fast
+     - -0.434 and -0.223 (fail)
+     - 0
+   * - flat hold WNS, shift, slow and fast
+     - -0.434 and -0.223 (fail)
+     - 0
+   * - four-state reset check, laid-out netlists
+     - fail, ``scan_out`` unknown
+     - none unknown
+   * - idle power ratio
+     - not finished at this writing; 10.8% on the ``cts`` pair (below)
+     - 15%
+
+The block-wide skew and the boundary hold misses have one cause. The top
+balanced its registers to the clock latency in the partition's Liberty view
+(1.316 ns), while the partition's registers sit 2.09 ns behind its clock pin
+(``make measure-clock-part``), so the top's registers are clocked early
+against the partitions'.
+
+Earlier results
+---------------
+
+Before the final databases existed we ran the scripts on two pairs:
 
 - ``cts``: both CTS databases, with wires estimated from placement;
 - ``route``: the top's routed database and the partition's final one, both
@@ -322,6 +370,7 @@ top's CTS database with the final partition gave 124.49 mW, 13.46 mW and
 Open points
 -----------
 
-- No script has been run on both final databases yet.
+- The top must be balanced to the partition's measured insertion delay,
+  not to its Liberty latency.
 - Parasitics are one nominal extraction or estimate for every corner, while
   signoff extracts maximum RC for slow and minimum RC for fast.

@@ -55,11 +55,11 @@ with 5% derates, one corner per session.
 | core skew in each partition | 0.6 ns | 0.359 ns | top-final-3, `make measure-clock` |
 | core skew block-wide | 0.8 ns | **1.209 ns** (open) | top-final-3, `make measure-clock` |
 | tap arrivals (hand-off figure) | within 0.2 ns | 2.596 to 2.633 ns, spread 0.037 ns | top-final-3, `make measure-clock` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | IDLE_POWER | IDLE_RUN |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 10.8% (13.46 of 124.50 mW, typical corner) | CTS databases of both levels, `make measure-power`; the run on the final databases had not finished at this commit |
 | flat timing across both levels | 0 ns | **hold -0.434 ns, setup -0.096 ns** (open) | top-final-3, `make measure-flat` |
 | scan shift, every chain | pass | 8 chains, 7,454 flops, pass | top-final-3, `make crb_top-scan-shift` |
 | four-state reset check | no unknown control output | RTL and synthesized pass; laid-out **fails** on `scan_out` (open) | `make measure-reset*` |
-| top DRC and LVS | clean | DRC TOP_DRC, LVS clean | top-final-3 |
+| top DRC and LVS | clean | DRC clean (1,590 s), LVS clean | top-final-3 |
 
 Figures that rest on the partition's Liberty view or on a typical-only SRAM
 model (the top's timing, power at the typical corner) are estimates in that
