@@ -20,7 +20,10 @@ slew and capacitance at seven pins, two undecided register proofs and the
 partition scan inputs that sign-off cannot list as inserted. Measured across
 both levels, block-wide clock skew is 1.209 ns against 0.8 and flat timing has
 hold misses at the partition boundary. Every open item is listed in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. Two of the top's rows start with `tool:`:
+sign-off compares the partitions' `scan_in` pins with the RTL but cannot list
+them as inserted after scan stitching, so the flat scan shift simulation
+(`make crb_top-scan-shift`) stands in for them, and it passes.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -79,6 +82,9 @@ KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make signoff` | both levels from a clean checkout to GDS, then every sign-off check and the project's own measurement scripts |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
+
+`make signoff` has not yet been run as a whole from a clean checkout. Its
+stages and checks were run one at a time for the figures below.
 
 `build/` can be a link to a scratch folder. A flow stage is rebuilt when the
 content of its inputs changes.
