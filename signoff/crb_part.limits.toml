@@ -32,3 +32,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 52% utilization of the standard cells outside the macros
+[[goal]]
+figure = "die_area_um2"
+max = 770000

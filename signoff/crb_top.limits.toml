@@ -83,3 +83,8 @@ max = 288
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: four partitions at 52% utilization, 30 um channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 3860000
