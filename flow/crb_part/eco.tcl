@@ -37,8 +37,21 @@ foreach port $port_buffers {
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 20.0), 930.0)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 20.0), 780.0)}]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  } else {
+    # A chain ends on a flop whose output also feeds logic, and a buffer on that whole net
+    # leaves the port beside the logic. The port gets a net and a buffer of its own.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_port_buffer_$index]
+    set port_net [odb::dbNet_create $block eco_port_net_$index]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
   lappend touched eco_port_net_$index
   incr index
 }

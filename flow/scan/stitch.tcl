@@ -220,6 +220,20 @@ proc add_lockup {name data clock location} {
   return $shifted
 }
 
+# A flop has a reset when its RESET_B pin is driven by anything but a tie cell.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # STITCH
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report {}
@@ -243,7 +257,38 @@ foreach chain $chains {
   set groups {}
   foreach unit $share {
     set source [clock_source [[lindex $unit 2 0] findITerm CLK]]
-    dict lappend groups $source {*}[lindex $unit 2]
+    dict lappend groups $source $unit
+  }
+
+  # A chain that ended on a flop without a reset left scan_out unknown after reset. The unit
+  # nearest the end whose last flop has a reset is moved to the end, with its group last.
+  set closing ""
+  foreach source [lreverse [dict keys $groups]] {
+    set members [dict get $groups $source]
+    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+      if {[has_reset [lindex $members $position 2 end]]} {
+        set closing $source
+        break
+      }
+    }
+    if {$closing ne ""} {
+      break
+    }
+  }
+  if {$closing eq ""} {
+    utl::error FLW 88 "Chain $index has no flop with a reset to end on."
+  }
+  set unit [lindex $members $position]
+  set members [lreplace $members $position $position]
+  lappend members $unit
+  dict unset groups $closing
+  dict set groups $closing $members
+  foreach source [dict keys $groups] {
+    set flat {}
+    foreach unit [dict get $groups $source] {
+      lappend flat {*}[lindex $unit 2]
+    }
+    dict set groups $source $flat
   }
 
   set net $head
@@ -291,9 +336,10 @@ foreach chain $chains {
     $tail connect $net
   }
   set wire [expr {$wire + abs($tail_x - [lindex $previous 0]) + abs($tail_y - [lindex $previous 1])}]
-  lappend report [format "chain %d: %d flops, %d lock-up latches, %.0f um, %s to %s" $index $length \
-    $lockups [expr {$wire / double($dbu)}] [$bterm getName] \
-    [expr {[string match *dbITerm* $tail] ? "[[$tail getInst] getName]/[[$tail getMTerm] getName]" : [$tail getName]}]]
+  lappend report [format "chain %d: %d flops, %d lock-up latches, %.0f um, %s to %s, last flop %s" $index \
+    $length $lockups [expr {$wire / double($dbu)}] [$bterm getName] \
+    [expr {[string match *dbITerm* $tail] ? "[[$tail getInst] getName]/[[$tail getMTerm] getName]" : [$tail getName]}] \
+    [$last getName]]
 }
 
 # REPORT
