@@ -34,7 +34,7 @@ $(CRB_PART_BUILD)/place.key: crb_part-force
 	$(call crb_part_key,flow/crb_part/post_place.tcl flow/scan/stitch.tcl,PLACEMENT)
 
 $(CRB_PART_BUILD)/cts.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/post_cts.tcl,CTS)
+	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_PART_BUILD)/route.key: crb_part-force
 	$(call crb_part_key,,ROUTING)
@@ -63,10 +63,14 @@ $(CRB_PART_BUILD)/place.odb: $(CRB_PART_BUILD)/floorplan.odb $(CRB_PART_BUILD)/p
 
 $(CRB_PART_BUILD)/cts.odb: $(CRB_PART_BUILD)/place.odb $(CRB_PART_BUILD)/cts.key
 	$(CRB_PART_ORFS) do-cts > $(CRB_PART_BUILD)/cts.log 2>&1
+	cp constraints/crb_part_shift.sdc $(CRB_PART_RESULTS)/4_cts_shift.sdc
+	$(CRB_PART_ORFS) run RUN_LOG_NAME_STEM=shift_hold RUN_SCRIPT=$(CURDIR)/flow/scan/shift_hold.tcl \
+	  > $(CRB_PART_BUILD)/shift_hold.log 2>&1
 	cp $(CRB_PART_RESULTS)/4_cts.sdc $(CRB_PART_BUILD)/cts.sdc
 	cp $(CRB_PART_RESULTS)/4_cts.odb $@
 
 $(CRB_PART_BUILD)/route.odb: $(CRB_PART_BUILD)/cts.odb $(CRB_PART_BUILD)/route.key
+	cp $(CRB_PART_BUILD)/cts.odb $(CRB_PART_RESULTS)/4_cts.odb
 	$(CRB_PART_ORFS) do-route > $(CRB_PART_BUILD)/route.log 2>&1
 	cp $(CRB_PART_RESULTS)/5_route.odb $@
 
@@ -78,8 +82,11 @@ $(CRB_PART_BUILD)/eco.odb: $(CRB_PART_BUILD)/route.odb $(CRB_PART_BUILD)/eco.key
 	  RUN_SCRIPT=$(CURDIR)/flow/crb_part/eco.tcl > $(CRB_PART_BUILD)/eco.log 2>&1
 	cp $@ $(CRB_PART_RESULTS)/5_route.odb
 
+# Only the flow's do- targets run here. Its file targets would remake every stage whose
+# database a scripted step rewrote, and so lose the shift-mode repair and the ECO.
 $(CRB_PART_BUILD)/final.odb: $(CRB_PART_BUILD)/eco.odb $(CRB_PART_BUILD)/final.key
-	$(CRB_PART_ORFS) do-finish $(CRB_PART_RESULTS)/6_final.gds > $(CRB_PART_BUILD)/final.log 2>&1
+	cp $(CRB_PART_BUILD)/eco.odb $(CRB_PART_RESULTS)/5_route.odb
+	$(CRB_PART_ORFS) do-finish do-gds > $(CRB_PART_BUILD)/final.log 2>&1
 	cp $(CRB_PART_RESULTS)/6_final.gds $(CRB_PART_BUILD)/final.gds
 	cp $(CRB_PART_RESULTS)/6_final.odb $@
 

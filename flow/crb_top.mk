@@ -3,7 +3,7 @@
 # inputs changes (its key file) or when the stage before it was rebuilt.
 CRB_TOP_BUILD := build/crb_top
 CRB_TOP_CONFIG := flow/crb_top/config.mk
-CRB_TOP_CORES ?= 4
+CRB_TOP_CORES ?= 8
 CRB_TOP_ORFS_HOME := $(CURDIR)/$(CRB_TOP_BUILD)/orfs
 CRB_TOP_RESULTS := $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/base
 CRB_TOP_ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,7 +38,7 @@ $(CRB_TOP_BUILD)/place.key: crb_top-force
 	$(call crb_top_key,flow/scan/stitch.tcl,PLACEMENT)
 
 $(CRB_TOP_BUILD)/cts.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl),CTS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl) flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
 	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl),ROUTING ANTENNAS)
@@ -65,15 +65,22 @@ $(CRB_TOP_BUILD)/place.odb: $(CRB_TOP_BUILD)/floorplan.odb $(CRB_TOP_BUILD)/plac
 
 $(CRB_TOP_BUILD)/cts.odb: $(CRB_TOP_BUILD)/place.odb $(CRB_TOP_BUILD)/cts.key
 	$(CRB_TOP_ORFS) do-cts > $(CRB_TOP_BUILD)/cts.log 2>&1
+	cp constraints/crb_top_shift.sdc $(CRB_TOP_RESULTS)/4_cts_shift.sdc
+	$(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=shift_hold RUN_SCRIPT=$(CURDIR)/flow/scan/shift_hold.tcl \
+	  > $(CRB_TOP_BUILD)/shift_hold.log 2>&1
 	cp $(CRB_TOP_RESULTS)/4_cts.sdc $(CRB_TOP_BUILD)/cts.sdc
 	cp $(CRB_TOP_RESULTS)/4_cts.odb $@
 
 $(CRB_TOP_BUILD)/route.odb: $(CRB_TOP_BUILD)/cts.odb $(CRB_TOP_BUILD)/route.key
+	cp $(CRB_TOP_BUILD)/cts.odb $(CRB_TOP_RESULTS)/4_cts.odb
 	$(CRB_TOP_ORFS) do-route > $(CRB_TOP_BUILD)/route.log 2>&1
 	cp $(CRB_TOP_RESULTS)/5_route.odb $@
 
+# Only the flow's do- targets run here. Its file targets would remake every stage whose
+# database a scripted step rewrote, and so lose the shift-mode repair.
 $(CRB_TOP_BUILD)/final.odb: $(CRB_TOP_BUILD)/route.odb $(CRB_TOP_BUILD)/final.key
-	$(CRB_TOP_ORFS) do-finish $(CRB_TOP_RESULTS)/6_final.gds > $(CRB_TOP_BUILD)/final.log 2>&1
+	cp $(CRB_TOP_BUILD)/route.odb $(CRB_TOP_RESULTS)/5_route.odb
+	$(CRB_TOP_ORFS) do-finish do-gds > $(CRB_TOP_BUILD)/final.log 2>&1
 	cp $(CRB_TOP_RESULTS)/6_final.gds $(CRB_TOP_BUILD)/final.gds
 	cp $(CRB_TOP_RESULTS)/6_final.odb $@
 

@@ -69,7 +69,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left +0.001 ns at the fast corner after routing (run final-3), which a
+# rebuild could lose, so hold is repaired to 0.1 ns on the estimated wires.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
