@@ -57,18 +57,40 @@ ci: model-test cases-check
 
 # FULL SIGN-OFF
 # Both levels from a clean build to GDS, then every check of the sign-off command and the
-# project's own scripts. It takes hours and runs outside CI. The sign-off verdicts are kept
-# even when one fails, so that every miss of the run is known.
+# project's own scripts. It takes hours and runs outside CI. The two sign-off runs go side by
+# side with the scripts, and every verdict is collected before the target fails, so that one
+# run shows every miss. SIGNOFF_ARGS can add --record.
 SIGNOFF_BUILD := build/signoff
+SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
+SIGNOFF_SCRIPTS := crb_part-check scan-shift measure-reset measure-reset-netlist measure-clock \
+  measure-clock-part measure-flat measure-power
 
+.PHONY: signoff signoff-levels signoff-scripts
 signoff:
 	rm -rf build/crb_part build/crb_top build/scan build/measure $(SIGNOFF_BUILD)
 	$(MAKE) crb_part-final
 	$(MAKE) crb_part-views
 	$(MAKE) crb_top-final
-	-$(SIGNOFF) run signoff/crb_part.toml --out $(SIGNOFF_BUILD)/crb_part
-	-$(SIGNOFF) run signoff/crb_top.toml --out $(SIGNOFF_BUILD)/crb_top
-	$(MAKE) -k crb_part-check scan-shift measure
+	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
+	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
+	echo "make signoff: PASS, both levels signed off and every own script passed"
+
+signoff-levels:
+	@for level in crb_part crb_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$level $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_BUILD)/$$level.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_BUILD)/$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$$level.log || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+
+signoff-scripts:
+	@for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
+	done
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

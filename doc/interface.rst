@@ -257,7 +257,9 @@ scan pins are not registered.
      - in
      - 1
      - north
-     - partition clock from its tap gate
+     - partition clock from its tap gate, through a buffer beside the pin
+       (edge at most 0.15 ns slow and 0.09 ns fast, as the partition's
+       timing view assumes)
    * - ``rst_n``
      - in
      - 1

@@ -94,9 +94,12 @@ register (``tests/cases/measure_reset/lost_reset.sed`` on a copy of
 Clock tree
 ----------
 
-``scripts/measure/clock.tcl`` reads both netlists in one OpenSTA session at
-the slow corner (1.08 V, 125 C), with the partition netlist linked under each
-of the four instances and its parasitics read for each. The functional
+``scripts/measure/clock.tcl`` reads both netlists in one OpenSTA session,
+with the partition netlist linked under each of the four instances and its
+parasitics read for each. It runs once at the slow corner (1.08 V, 125 C) and
+once at the fast corner (1.32 V, -40 C), in sessions of their own
+(``clock_slow.log`` and ``clock_fast.log``), because the top's balance buffers
+and the partition's tree do not scale alike. Every limit applies at both. The functional
 constraints are read with propagated clocks. Arrivals are taken on the late
 side with the derates removed, so skew is the tree's own spread and not that
 of the 5% early and late derates. Every edge-triggered register on
@@ -127,11 +130,16 @@ left out, since they only matter in shift mode.
    * - ``tap_spread_ns``
      - latest minus earliest of the four tap arrivals
      - 0.2 ns
+   * - ``tap_slew_u_partN_ns``
+     - rising slew at the partition's clock pin
+     - 0.15 ns slow, 0.09 ns fast
 
 A hierarchical pin has no arrival of its own in OpenSTA. The earliest cell
 input on the partition's ``clk_core`` net stands for it, which adds the same
 short wire in every partition, so the spread is exact and the arrival a few
-picoseconds late. The partition alone (``measure-clock-part``) gives
+picoseconds late. The partition's timing view gives its clock tree paths for
+the edge at its clock pin that the slew limits name, so the tap slew is held
+to them. The partition alone (``measure-clock-part``) gives
 ``part_insertion_ns`` without a limit and ``core_skew_part_ns`` against
 0.6 ns. The bad case adds 1 ns to every datapath clock gate
 (``tests/cases/measure_clock/slow_gate.sdc``), which breaks the partition's
@@ -189,6 +197,116 @@ from the file fails, because the figure would then rest on default
 activities. The idle run compares its figure with the full-load one and fails
 above 15%. The bad case opens every clock gate in the idle run by holding
 ``scan_en`` high (``tests/cases/measure_power/open_gates.args``).
+
+Power figures of signoff and of the script
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff reports 2.936 mW for the partition (run final-3) and 26.55 mW for the
+top (run top-final-3). ``power.tcl`` on the final-final ``load.saif`` gives
+125.90 mW of standard-cell power for the flat block, on the final databases of
+the same two runs. The netlists are identical, and both tools use the typical
+Liberty (1.20 V, 25 C) with ``clk_core`` at 7.142 ns and ``clk_cfg`` at
+14.284 ns. The figures differ because they average different stretches of the
+same ``+test=workload`` run of ``crb_tb``:
+
+- Signoff sets no ``power.from_ns`` or ``power.to_ns``, so its activity
+  (``activity/activity.tcl`` of each run) covers the whole run of 753.3 us
+  (105,474 core cycles). Most of it is the AXI4-Lite load of all 2,048
+  coefficient words before the rows and the read-back after them.
+- The script's ``load.saif`` covers the 24 rows and 1,000 quiet cycles after
+  them, 54.45 us (7,624 cycles), which is 7.2% of the run.
+
+The gated clocks show the difference. Edges at each gate output, as a share of
+``clk_core`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - signoff
+     - ``load.saif``
+   * - ``u_tap0.u_gate.u_gate/GCLK`` (partition ``clk_core``)
+     - 15.3%
+     - 93.7%
+   * - ``u_part0/u_gates.u_datapath_gate.u_gate/GCLK``
+     - 6.6%
+     - 90.8%
+   * - ``u_part0/u_gates.u_calibration_gate.u_gate/GCLK``
+     - 6.3%
+     - 86.9%
+   * - ``u_output.u_gate.u_gate/GCLK``
+     - 6.6%
+     - 90.8%
+
+The datapath gate passes 6,942 edges in the whole run and 6,919 in the window,
+so nearly all row work lies inside the window. The tap gate passes another
+9,028 edges outside it, for the coefficient traffic.
+
+Two rules of signoff add to the gap:
+
+- At the top, each partition is a macro of 2.936 mW, the figure of the
+  partition's own run, because its Liberty view carries no power. The top's
+  26.55 mW is 14.80 mW of its own cells plus 4 x 2.936 mW.
+- Signoff counts the SRAMs, which the script leaves out. They are small over
+  the whole run (0.044 mW per partition) but large in the window
+  (13.27 mW per partition), since ``A_MEN`` of the coefficient banks is high
+  for 7% of the run and 90% of the window.
+
+To check that the activity is the whole cause, we set every pin of the flat
+block to signoff's activity (the top's file at the top, the partition's file
+under each ``u_partN``) and ran ``report_power`` again on the script's
+netlists and parasitics. Power in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - signoff
+     - ``power.tcl``, ``load.saif``
+     - ``power.tcl``, signoff's activity
+   * - top, clock
+     - 8.33
+     - 10.89
+     - 8.34
+   * - top, sequential
+     - 6.23
+     - 9.34
+     - 6.24
+   * - top, combinational
+     - 0.24
+     - 1.82
+     - 0.24
+   * - one partition, standard cells
+     - 2.892
+     - 25.97
+     - 2.884
+   * - one partition, SRAMs
+     - 0.044
+     - 13.27
+     - 0.042
+   * - flat block, standard cells
+     - 26.37
+     - 125.90
+     - 26.35
+
+With signoff's activity the script lands within 0.1% of signoff at the top and
+0.3% in the partition, so the extraction (one nominal OpenRCX pass against
+signoff's typical SPEF) matters little. Note that 14,945 of the 214,424 leaf
+pins have no entry in signoff's files and keep their ``load.saif`` activity.
+We did not find out which pins these are.
+
+Spread over the whole run, the window alone gives 1.88 mW per partition and
+1.59 mW at the top. The rest of signoff's figure (1.01 mW per partition and
+13.2 mW at the top) comes from the other 93% of the run, in which the top's
+ungated tree and registers keep running at 140 MHz. Signoff's figure is
+therefore an average over a mostly idle bench run, and the idle ratio must
+be taken against the script's full-load figure.
+
+The ``load.saif`` of that run had been cut off in the middle of a net (21,901,312
+bytes) when the run stopped, so the figures above come from a copy made again
+from ``load_raw.saif`` with ``saif_window.tcl`` (opening at 351,954,189 ps).
+The window step now writes beside its target and renames the file when it is
+complete.
 
 Results on the final databases
 ------------------------------

@@ -91,15 +91,23 @@ measure-reset-bad:
 	grep -q '^RESET CHECK FAIL' $(MEASURE_BUILD)/reset/bad.log
 
 # CLOCK TREE
+# The top's balance buffers and the partition's tree scale differently between corners, so
+# the figures are taken at the slow and the fast corner, each in a session of its own.
 measure-clock: measure-views-top measure-views-part
-	MEASURE_CORNER=slow MEASURE_SDC=constraints/crb_top_func.sdc $(MEASURE_FLAT) \
-	  $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock.log 2>&1; \
-	  status=$$?; $(call MEASURE_SHOW,$(MEASURE_OUT)/clock.log); exit $$status
+	@status=0; for corner in slow fast; do \
+	  log=$(MEASURE_OUT)/clock_$$corner.log; echo "clock figures at $$corner"; \
+	  MEASURE_CORNER=$$corner MEASURE_SDC=constraints/crb_top_func.sdc $(MEASURE_FLAT) \
+	    $(MEASURE_STA) scripts/measure/clock.tcl > $$log 2>&1 || status=1; \
+	  $(call MEASURE_SHOW,$$log); \
+	done; exit $$status
 
 measure-clock-part: measure-views-part
-	MEASURE_CORNER=slow MEASURE_SDC=constraints/crb_part_func.sdc $(MEASURE_PART_ALONE) \
-	  $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock_part.log 2>&1; \
-	  status=$$?; $(call MEASURE_SHOW,$(MEASURE_OUT)/clock_part.log); exit $$status
+	@status=0; for corner in slow fast; do \
+	  log=$(MEASURE_OUT)/clock_part_$$corner.log; echo "partition clock figures at $$corner"; \
+	  MEASURE_CORNER=$$corner MEASURE_SDC=constraints/crb_part_func.sdc $(MEASURE_PART_ALONE) \
+	    $(MEASURE_STA) scripts/measure/clock.tcl > $$log 2>&1 || status=1; \
+	  $(call MEASURE_SHOW,$$log); \
+	done; exit $$status
 
 measure-clock-bad: measure-views-part
 	! MEASURE_CORNER=slow MEASURE_SDC="constraints/crb_part_func.sdc tests/cases/measure_clock/slow_gate.sdc" \
@@ -154,11 +162,12 @@ $(MEASURE_POWER_SIM): $(MEASURE_POWER)/cells.v $(MEASURE_VIEWS)/crb_top.v $(MEAS
 	  $(MEASURE_BENCH) scripts/measure/crb_power_tb.sv > $(MEASURE_POWER)/build.log 2>&1
 
 # $(1) window, $(2) plusargs. The run ends itself once its window is dumped, so its status
-# is not read. The window's opening time comes from the run's own line.
+# is not read. The window's opening time comes from the run's own line. The trimmed file is
+# written beside its target first, so a stopped run leaves no partial file behind.
 MEASURE_ACTIVITY = $(MEASURE_POWER_RUN) $(2) +dump=$(basename $@)_raw.saif > $(basename $@)_sim.log 2>&1; \
   start=$$(sed -n 's/^POWER WINDOW $(1): .* from \([0-9]*\) ps .*/\1/p' $(basename $@)_sim.log); \
   grep '^POWER WINDOW' $(basename $@)_sim.log && \
-  tclsh scripts/measure/saif_window.tcl $(basename $@)_raw.saif $@ dut "$$start"
+  tclsh scripts/measure/saif_window.tcl $(basename $@)_raw.saif $@.new dut "$$start" && mv $@.new $@
 
 $(MEASURE_POWER)/load.saif: $(MEASURE_POWER_SIM)
 	$(call MEASURE_ACTIVITY,load,)

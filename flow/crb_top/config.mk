@@ -69,6 +69,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The trunk repeaters drive runs of at most 400 um of double-width Metal5.
 export CRB_TOP_TRUNK_CELL = sg13g2_buf_8
 export CRB_TOP_TRUNK_STEP = 400
+export CRB_TOP_PIN_BUFFER_CELL = sg13g2_buf_8
 export PRE_CTS_TCL = $(CRB_TOP_FLOW)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
@@ -82,6 +83,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# The repair after global routing sees the partition-pin diodes, but on estimated wires. The
+# extracted top read slew 10% over the limit at three of them and capacitance 6% over at four
+# repair buffers (run top-final-3), so repair keeps that much margin.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # ANTENNAS
 export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/route_setup.tcl

@@ -23,6 +23,12 @@ if {$stage in {cts route final}} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The clock tree paths are written for the edge that the top's pin buffer delivers, with
+# 10 ps to spare (0.132 to 0.139 ns slow and 0.066 to 0.079 ns fast in run closure-1). Written
+# with an ideal edge, they read 0.38 ns short of the flat tree behind the old tap gate, whose
+# 0.9 ns edge slowed the partition's first stage (run top-final-3).
+set_input_transition [dict get {slow 0.15 typ 0.11 fast 0.09} $corner] [get_ports clk_core]
+
 # PARASITICS
 if {$stage in {route final}} {
   define_process_corner -ext_model_index 0 nominal

@@ -66,25 +66,19 @@ set target [expr {$tap_sum / 4.0 + $part_latency}]
 puts [format "crb_top balance: partition latency %.3f ns, target %.3f ns" $part_latency $target]
 
 # BRANCH DELAYS
-# Delay is added ahead of each branch buffer until its registers reach the target. Delay
-# cells take the coarse steps and buffers the last ones, within half a buffer's delay.
-set fine_cell sg13g2_buf_2
-set coarse_cell sg13g2_dlygate4sd3_1
-set fine_step 0.1
-set coarse_step 0.6
+# Buffers are added ahead of each branch buffer until its registers reach the target, within
+# half a buffer's delay. Buffers are used rather than delay cells, so that the added delay
+# scales between corners like the partition's own tree.
+set delay_cell sg13g2_buf_2
+set delay_step 0.1
 foreach group {tap0 tap1 tap2 tap3 cfg output} {
   set branch [$block findInst clock_branch_$group]
   set registers [leaf_registers [[$branch findITerm X] getNet]]
   set before [mean_arrival $registers]
   set count 0
-  while {$count < 60} {
-    set deficit [expr {$target - [mean_arrival $registers]}]
-    if {$deficit < $fine_step / 2.0} {
-      break
-    }
-    set cell [expr {$deficit > $coarse_step ? $coarse_cell : $fine_cell}]
+  while {$count < 60 && $target - [mean_arrival $registers] >= $delay_step / 2.0} {
     lassign [$branch getLocation] x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins clock_branch_$group/A] \
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_branch_$group/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_delay_${group}_$count -net_name clock_delay_${group}_$count
     estimate_parasitics -placement

@@ -60,6 +60,21 @@ foreach index {0 1 2 3} {
 }
 set output [output_gate]
 
+# PARTITION PIN BUFFERS
+# The tap gate exists only in size 1, and alone it reached the partition pin with a 0.9 ns
+# edge, which put the partition's registers 0.38 ns later than its view says (run
+# top-final-3). A strong buffer beside each pin drives the partition instead.
+set pin_master [[ord::get_db] findMaster $::env(CRB_TOP_PIN_BUFFER_CELL)]
+foreach index {0 1 2 3} {
+  set pin [[partition_inst $index] findITerm clk_core]
+  set gated [$pin getNet]
+  set box [$pin getBBox]
+  $pin disconnect
+  set net [new_buffer clock_pin_$index $pin_master $gated \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  $pin connect $net
+}
+
 foreach group {tap0 tap1 tap2 tap3 cfg} {
   set sinks($group) {}
 }

@@ -72,6 +72,11 @@ if {[catch {
       puts [format "%s tap: %.3f at %s" $partition [lindex $first 1] [lindex $first 0]]
       figure tap_arrival_${partition}_ns [lindex $first 1]
       lappend taps $first
+
+      # The partition's timing view assumes this edge at its clock pin.
+      set slew [get_property [get_pins [lindex $first 0]] slew_max_rise]
+      if {![string is double -strict $slew]} { error "no slew at [lindex $first 0]" }
+      figure tap_slew_${partition}_ns $slew [dict get {slow 0.15 typ 0.11 fast 0.09} $::env(MEASURE_CORNER)]
     }
     spread tap_spread_ns [lsort -real -index 1 $taps] 0.2
   }
