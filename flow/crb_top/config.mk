@@ -84,10 +84,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # The repair after global routing sees the partition-pin diodes, but on estimated wires. The
-# extracted top read slew 10% over the limit at three of them and capacitance 6% over at four
-# repair buffers (run top-final-3), so repair keeps that much margin.
+# extracted top read slew 10% over the limit at three of them (run top-final-3), and with a
+# capacitance margin of 10% one buffer driving two distant taps still read 321 fF against
+# 300 (run closure-1), so repair keeps 15% on slew and 25% on capacitance.
 export SLEW_MARGIN = 15
-export CAP_MARGIN = 10
+export CAP_MARGIN = 25
 
 # ANTENNAS
 export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/route_setup.tcl
