@@ -84,11 +84,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # The repair after global routing sees the partition-pin diodes, but on estimated wires. The
-# extracted top read slew 10% over the limit at three of them (run top-final-3), and with a
-# capacitance margin of 10% one buffer driving two distant taps still read 321 fF against
-# 300 (run closure-1), so repair keeps 15% on slew and 25% on capacitance.
+# extracted top read slew 10% over the limit at three of them (run top-final-3). The
+# platform's layer capacitances give 229 fF where extraction gives 358 fF at the slow corner,
+# on a buffer that drives two distant taps (run closure-1), so repair keeps 15% on slew and
+# 40% on capacitance.
 export SLEW_MARGIN = 15
-export CAP_MARGIN = 25
+export CAP_MARGIN = 40
 
 # ANTENNAS
 export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/route_setup.tcl
