@@ -11,6 +11,8 @@ set inside 0
 set depth 0
 set nets 0
 set duration 0
+set skip -1
+set dropped 0
 
 while {[gets $input line] >= 0} {
   # HEADER
@@ -30,8 +32,21 @@ while {[gets $input line] >= 0} {
     if {![regexp "^\\s*\\(INSTANCE $instance\$" $line]} { continue }
     set inside 1
   }
+  set before $depth
   incr depth [expr {[string length $line] - [string length [string map {( {}} $line]]}]
   incr depth [expr {[string length [string map {) {}} $line]] - [string length $line]}]
+
+  # Verilator can dump an unnamed primitive inside a cell model ($unnamedudp1), a name that
+  # read_saif rejects. It holds only the model's own nets, so it is left out.
+  if {$skip < 0 && [regexp {^\s*\(INSTANCE \$} $line]} {
+    set skip $before
+    incr dropped
+  }
+  if {$skip >= 0} {
+    if {$depth <= $skip} { set skip -1 }
+    continue
+  }
+
   if {[regexp {^(.*\(T0 )(\d+)(\).*)$} $line -> head zero tail]} {
     if {$zero < $start} { error "a net left 0 before the window opened: $line" }
     set line "$head[expr {$zero - $start}]$tail"
@@ -46,4 +61,4 @@ if {$duration <= $start} { error "no DURATION after the window's opening at $sta
 if {!$inside || $depth != 0 || $nets == 0} { error "no complete instance $instance in $source" }
 puts $output ")"
 close $output
-puts "$nets nets of $instance, window of [expr {$duration - $start}] ps"
+puts "$nets nets of $instance, window of [expr {$duration - $start}] ps, $dropped unnamed instances left out"
