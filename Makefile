@@ -92,6 +92,15 @@ signoff-scripts:
 	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 
+# LAYOUT PICTURES
+# runs/crb_part.png and runs/crb_top.png are generated here from the final GDS of each level.
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/pictures/layout_png.py build/crb_part/final.gds runs/crb_part.png 500 $(LAYER_PROPERTIES)
+	$(PYTHON_EXE) scripts/pictures/layout_png.py build/crb_top/final.gds runs/crb_top.png 1200 $(LAYER_PROPERTIES)
+
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
