@@ -443,3 +443,26 @@ the hand-off reports per corner.
 
 Minimum delays are 0 ns. Ports are driven by an ``sg13g2_buf_2`` and loaded
 with 20 fF.
+
+The reference moves whenever the clock tree changes. In run signoff-1 the
+mean arrivals at the port registers, from the clock port, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 3.697 ns
+     - 2.310 ns
+     - 1.550 ns
+   * - ``clk_cfg``
+     - 3.858 ns
+     - 2.410 ns
+     - 1.628 ns
+   * - ``clk_scan`` (shift mode)
+     - 3.860 ns
+     - 2.407 ns
+     - 1.618 ns
