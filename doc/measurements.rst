@@ -311,56 +311,77 @@ complete.
 Results on the final databases
 ------------------------------
 
-The final databases of run top-final-3 (the top) and final-3 (the partition)
-give:
+The final databases of run signoff-1 (``make signoff`` from a clean
+checkout) give:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - final
+     - slow
+     - fast
      - limit
    * - ``core_insertion_ns``
-     - 4.512
+     - 3.915
+     - 1.785
      - 5.1
-   * - ``core_skew_u_partN_ns``, every partition
-     - 0.359
-     - 0.6
    * - ``core_skew_block_ns``
-     - 1.209 (fail)
+     - 0.425
+     - 0.248
      - 0.8
+   * - ``core_skew_u_partN_ns``, worst partition
+     - 0.308
+     - 0.173
+     - 0.6
+   * - ``core_skew_top_ns``
+     - 0.324
+     - 0.209
+     -
    * - ``tap_arrival_u_partN_ns``
-     - 2.596 to 2.633
+     - 2.201 to 2.237
+     - 0.970 to 0.990
      -
    * - ``tap_spread_ns``
      - 0.037
+     - 0.020
      - 0.2
-   * - flat setup WNS, func, slow
-     - -0.096 (fail)
+   * - ``tap_slew_u_partN_ns``
+     - 0.132 to 0.137
+     - 0.066 to 0.073
+     - 0.15 and 0.09
+   * - flat setup WNS, func
+     - 0.275
+     - 1.934
      - 0
-   * - flat hold WNS, func, slow and fast
-     - -0.434 and -0.223 (fail)
+   * - flat hold WNS, func
+     - 0.070
+     - 0.033
      - 0
-   * - flat hold WNS, shift, slow and fast
-     - -0.434 and -0.223 (fail)
+   * - flat setup WNS, shift
+     - 17.158
+     - 18.733
      - 0
-   * - four-state reset check, laid-out netlists
-     - fail, ``scan_out`` unknown
-     - none unknown
-   * - idle power ratio
-     - not finished at this writing; 10.8% on the ``cts`` pair (below)
-     - 15%
+   * - flat hold WNS, shift
+     - 0.070
+     - 0.033
+     - 0
 
-The block-wide skew and the boundary hold misses have one cause. The top
-balanced its registers to the clock latency in the partition's Liberty view
-(1.316 ns), while the partition's registers sit 2.09 ns behind its clock pin
-(``make measure-clock-part``), so the top's registers are clocked early
-against the partitions'.
+The four-state check passes on the RTL and on the laid-out netlists (25
+signals known for 800 cycles), since every scan chain now ends on a flop with
+a reset. Idle power is 10.9% of full load (13.61 of 124.92 mW, typical
+corner, 0 partition clock edges in the idle window). That figure comes from
+``make measure-power`` run alone on the same databases at the commit after the
+run, because the run's own ``measure-power`` stopped on an unnamed primitive
+in the SAIF (run record signoff-1).
+
+Run top-final-3 had read 1.209 ns of block-wide skew and boundary hold misses
+down to -0.434 ns. The cause and the fix are in the run record closure-1.
 
 Earlier results
 ---------------
 
-Before the final databases existed we ran the scripts on two pairs:
+These figures predate the clock fix of run closure-1. Before the final
+databases existed we ran the scripts on two pairs:
 
 - ``cts``: both CTS databases, with wires estimated from placement;
 - ``route``: the top's routed database and the partition's final one, both
@@ -488,7 +509,5 @@ top's CTS database with the final partition gave 124.49 mW, 13.46 mW and
 Open points
 -----------
 
-- The top must be balanced to the partition's measured insertion delay,
-  not to its Liberty latency.
-- Parasitics are one nominal extraction or estimate for every corner, while
-  signoff extracts maximum RC for slow and minimum RC for fast.
+- Parasitics are one nominal extraction for every corner, while signoff
+  extracts maximum RC for slow and minimum RC for fast.

@@ -40,3 +40,5 @@ top-cts-4,crb_top,cts,,,,,,,,"hold margin 0.2 ns: RSZ-0060 after 1222 hold buffe
 top-final-3,crb_top,sign-off,0.293,0.000,-0.050,0,0,161779,4338,"whole run against the partition's final views: functional setup and hold met; shift hold at rst_cfg_n, 7 electrical pins, equiv and rtl open; block-wide skew 1.209 ns flat"
 closure-1,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"chains end on reset flops, scan_out port buffers, shift-mode hold stage, hold margin 0.1 ns: SIGNOFF PASS"
 closure-1,crb_top,sign-off,0.172,0.000,0.097,0,0,161166,4338,"pin buffers, edge-aware partition views, buffer-only balance, shift hold stage: every item met but capacitance (place2972/X 358 fF slow) and the stale pending rows; DRC clean (1812 s), LVS clean; block skew 0.406 ns slow, flat timing met"
+signoff-1,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"make signoff from a clean clone of 7529fcf: SIGNOFF PASS; netlist identical to closure-1"
+signoff-1,crb_top,sign-off,0.486,0.000,0.030,0,0,163037,4338,"make signoff from a clean clone of 7529fcf: SIGNOFF PASS in both modes; DRC 1771 s; every own script passed but measure-power (SAIF name)"

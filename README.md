@@ -13,60 +13,66 @@ and the output stage.
 
 ![Partition layout](runs/crb_part.png)
 
-**Status: not signed off.** The partition `crb_part` gives SIGNOFF PASS (runs
-final-3 and final-4). The top `crb_top` went through a whole sign-off run
-(top-final-3) with misses: hold in shift mode at one reset input (-0.050 ns),
-slew and capacitance at seven pins, two undecided register proofs and the
-partition scan inputs that sign-off cannot list as inserted. Measured across
-both levels, block-wide clock skew is 1.209 ns against 0.8 and flat timing has
-hold misses at the partition boundary. Every open item is listed in
-`signoff/pending` with its figure. Two of the top's rows start with `tool:`:
-sign-off compares the partitions' `scan_in` pins with the RTL but cannot list
-them as inserted after scan stitching, so the flat scan shift simulation
-(`make crb_top-scan-shift`) stands in for them, and it passes.
+![Block layout](runs/crb_top.png)
+
+Both pictures are generated from the final GDS of run signoff-1 by `make pictures`
+(`scripts/pictures/layout_png.py`).
+
+**Status: both levels signed off; one own script to confirm in a clean run.**
+Run signoff-1, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+`7529fcf` with an empty build folder, gave SIGNOFF PASS for the partition
+`crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at the
+slow, typical and fast corners. Every project script passed in that run except
+`measure-power`, which stopped because `read_saif` rejected an unnamed
+primitive (`$unnamedudp1`) that Verilator had dumped inside one cell model. So
+that `make signoff` exited with FAIL. The SAIF window step now leaves such
+instances out (commit `dacb2d7`), and `measure-power` then passed on the
+databases of the same run, alone and not as part of a whole `make signoff`. A
+whole clean run at the current commit has not been made. No item is pending,
+so `signoff/pending` was removed.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, built from the commit that last changed this table
-(records in `runs/`). Partition timing is signoff's, on extracted parasitics
-with 5% derates, one corner per session.
+Figures come from run signoff-1 (commit `7529fcf`, `make signoff` from a clean
+checkout), whose sign-off figures are recorded in `runs/signoff.csv`. The
+idle power comes from the `measure-power` run on that run's databases at
+commit `dacb2d7`. Records of the runs that decided something are in `runs/`.
+Timing is signoff's, on extracted parasitics with 5% derates, one corner per
+session.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.693 ns slack | final-3 |
-| partition hold, fast corner | 0 ns | +0.001 ns slack | final-3 |
+| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.701 ns slack | signoff, crb_part |
+| partition hold, fast corner | 0 ns | +0.022 ns slack | signoff, crb_part |
+| top setup, slow, functional | 0 ns | +0.486 ns slack | signoff, crb_top |
+| top hold, fast, functional and shift | 0 ns | +0.030 and +0.036 ns slack | signoff, crb_top |
 | row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
 | latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
-| partition cells (planned 17,000) | | 10,763 synthesized | synth-3 |
-| partition utilization | 52% | 52.7% | final-3, floorplan check |
-| partition outline | | 952.8 x 801.36 um | final-3 |
+| partition cells (planned 17,000) | | 10,763 synthesized | signoff, crb_part |
+| top cells (planned 11,000) | | 4,338 synthesized | signoff, crb_top |
+| partition utilization | 52% | 45.0% placed (floorplan check), 53.2% final (230,365 um2 of cells over 432,631 um2) | `make crb_part-check`, signoff |
+| partition outline | at most 770,000 um2 | 952.8 x 801.36 um (763,536 um2) | signoff, crb_part |
+| block outline | about 4:1, at most 3,860,000 um2 | 3905.04 x 979.02 um (3.99:1, 3,823,112 um2) | signoff, crb_top |
 | channels between partitions | 40 um | 30 um | floorplan |
-| partition IR drop per rail | 1.5% (half of 3%) | 0.027% | final-3 |
-| coverage, lines and branches | 90% | 100% and 100% | final-3 |
-| mutants, all and control | 85% and 70% | 96.7% and 90% | final-3 |
-| partition DRC, LVS, antenna | 0 | 0, clean, 0 | final-3 |
-| top setup, slow, functional | 0 ns | +0.293 ns slack | top-final-3 |
-| top hold, fast, functional | 0 ns | +0.089 ns slack | top-final-3 |
-| top hold, shift mode | 0 ns | -0.050 ns (one reset input) | top-final-3 |
-| top cells (planned 11,000) | | 4,338 synthesized | top-final-3 |
-| block outline | about 4:1 | 3905.04 x 979.02 um (3.99:1) | top-final-3 |
-| top IR drop per rail | 1.5% (half of 3%) | 0.098% | top-final-3 |
-| core insertion delay | 5.1 ns | 4.512 ns | top-final-3, `make measure-clock` |
-| core skew in each partition | 0.6 ns | 0.359 ns | top-final-3, `make measure-clock` |
-| core skew block-wide | 0.8 ns | **1.209 ns** (open) | top-final-3, `make measure-clock` |
-| tap arrivals (hand-off figure) | within 0.2 ns | 2.596 to 2.633 ns, spread 0.037 ns | top-final-3, `make measure-clock` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | 10.8% (13.46 of 124.50 mW, typical corner) | CTS databases of both levels, `make measure-power`; the run on the final databases had not finished at this commit |
-| flat timing across both levels | 0 ns | **hold -0.434 ns, setup -0.096 ns** (open) | top-final-3, `make measure-flat` |
-| scan shift, every chain | pass | 8 chains, 7,454 flops, pass | top-final-3, `make crb_top-scan-shift` |
-| four-state reset check | no unknown control output | RTL and synthesized pass; laid-out **fails** on `scan_out` (open) | `make measure-reset*` |
-| top DRC and LVS | clean | DRC clean (1,590 s), LVS clean | top-final-3 |
+| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.033% and 0.095% | signoff |
+| coverage, lines and branches | 90% | 100% and 100%, both levels | signoff |
+| mutants, all and control | 85% and 70% | partition 96.7% and 90%, top 100% and 80% | signoff |
+| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 1,771 s) | signoff |
+| core insertion delay | 5.1 ns | 3.915 ns slow, 1.785 ns fast | `make measure-clock` |
+| core skew in each partition | 0.6 ns | 0.308 ns slow, 0.173 ns fast | `make measure-clock` |
+| core skew block-wide | 0.8 ns | 0.425 ns slow, 0.248 ns fast | `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.201 to 2.237 ns slow (spread 0.037), 0.970 to 0.990 ns fast | `make measure-clock` |
+| flat timing across both levels, both modes | 0 ns | setup +0.275 ns, hold +0.033 ns (worst of slow and fast) | `make measure-flat` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 10.9% (13.61 of 124.92 mW, typical corner) | `make measure-power` |
+| scan shift, every chain | pass | partition 2 chains, top 8 chains and 7,454 flops, pass; broken chain caught | `make scan-shift` |
+| four-state reset check | no unknown control output | RTL and laid-out netlists pass, 25 signals | `make measure-reset*` |
 
 Figures that rest on the partition's Liberty view or on a typical-only SRAM
-model (the top's timing, power at the typical corner) are estimates in that
-sense; the flat scripts read both levels' own netlists and parasitics.
+model (the top's own timing, power at the typical corner) are estimates in
+that sense; the flat scripts read both levels' own netlists and parasitics.
 
 ## Building
 
@@ -80,11 +86,14 @@ KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | model tests, case check, bench and mutants, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
-| `make signoff` | both levels from a clean checkout to GDS, then every sign-off check and the project's own measurement scripts |
+| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts (about 2.2 hours on this machine) |
+| `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
 
-`make signoff` has not yet been run as a whole from a clean checkout. Its
-stages and checks were run one at a time for the figures below.
+`make signoff` exits with failure unless both levels give SIGNOFF PASS and
+every project script passes, after all of them have run. Its verdicts are
+collected in `build/signoff/failed.txt`, and `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
 
 `build/` can be a link to a scratch folder. A flow stage is rebuilt when the
 content of its inputs changes.
@@ -95,4 +104,5 @@ content of its inputs changes.
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/design_review.rst`: the review table and what covers each finding
 - `doc/floorplan.rst`: outline, macros, pins, grid and port budgets of the partition
+- `doc/measurements.rst`: the project's own measurement scripts and their results
 - `runs/`: the table of runs and a record of each run that decided something
