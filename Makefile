@@ -102,7 +102,10 @@ pictures:
 	$(PYTHON_EXE) scripts/pictures/layout_png.py build/crb_top/final.gds runs/crb_top.png 1200 $(LAYER_PROPERTIES)
 
 # HAND-OFF VIEWS
+# SPEF per corner is the sign-off run's own extraction, so make signoff must have run on the
+# same databases.
 HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff: crb_part-final crb_top-final crb_part-views crb_top-views
 	rm -rf $(HANDOFF)
@@ -110,10 +113,13 @@ handoff: crb_part-final crb_top-final crb_part-views crb_top-views
 	cp build/crb_part/final.gds $(HANDOFF)/crb_part/crb_part.gds
 	cp build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
 	cp build/crb_top/final.gds $(HANDOFF)/crb_top/crb_top.gds
-	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.v $(HANDOFF)/crb_part/crb_part.v
-	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.spef $(HANDOFF)/crb_part/crb_part.spef
-	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.v $(HANDOFF)/crb_top/crb_top.v
-	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.spef $(HANDOFF)/crb_top/crb_top.spef
-	cp constraints/crb_part_*.sdc $(HANDOFF)/crb_part/
-	cp constraints/crb_top_*.sdc $(HANDOFF)/crb_top/
 	cp build/crb_top/views/* $(HANDOFF)/crb_top/
+	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.v $(HANDOFF)/crb_part/crb_part.v
+	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.v $(HANDOFF)/crb_top/crb_top.v
+	for level in crb_part crb_top; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_ports.sdc $(HANDOFF)/$$level/; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
