@@ -60,7 +60,7 @@ Pins
      - ``clk_core``, ``clk_scan``, ``clk_cfg`` at the south end of the strip,
        then resets, row sync and test, then ``s_axi_*``
    * - north
-     - ``pix_*`` at the middle of the die, about 4 um apart
+     - ``pix_*`` at the middle of the die, about 1 um apart (99 pins over 94 um)
    * - south
      - ``col_*`` and ``dither_sign`` straight below the partition pin that each
        one serves, on the pin's own layer

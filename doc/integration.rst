@@ -1,0 +1,246 @@
+Integration notes
+=================
+
+``crb_top`` is a hard block of 3905.04 x 979.02 um that is placed once in the
+sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
+to east in column order, lower left corners at x = 1.92 + 982.8 p um,
+y = 20 um) and the top's own logic in the strip above them. Both levels gave
+SIGNOFF PASS in run signoff-1 (commit ``7529fcf``), in the functional and the
+shift mode at the slow, typical and fast corners. Port behaviour and
+registers are in ``doc/interface.rst``.
+
+Pins and layers
+---------------
+
+Pin positions below are in block coordinates, read from the final database.
+The east edge has no pins.
+
+=========  =========  ================================================  =============================
+edge       layer      pins                                              position
+=========  =========  ================================================  =============================
+west       Metal3     ``clk_core``, ``clk_scan``, ``clk_cfg``           y = 827.40 to 830.76 um
+west       Metal3     ``scan_in``, ``scan_out``, ``rst_core_n``,        y = 835.38 to 857.22 um
+                      ``test_mode``, ``scan_en``, ``row_sync``,
+                      ``rst_cfg_n``, ``row_first``
+west       Metal3     ``s_axi_*`` (113 pins)                            y = 858.06 to 976.50 um
+north      Metal2     ``pix_valid``, ``pix_crc``, ``pix_first``,        x = 2055.84 to 2149.92 um
+                      ``pix_data`` (99 pins)
+south      Metal2     ``col_req``, ``col_sel``, ``col_valid``,          x = 801.60 to 947.52 um
+                      ``col_data``, ``dither_sign`` (252 pins), each    plus 982.8 um per partition
+                      below the partition pin that it serves
+over die   TopMetal1  ``VDD``, ``VSS`` straps                           see Power
+=========  =========  ================================================  =============================
+
+The top routes signals on Metal2 to TopMetal1 and the partitions on Metal2
+to Metal5. TopMetal2 is left free over the whole outline for the chip. Metal5
+carries no supply at the top and holds the clock trunk.
+
+Inside the outline:
+
+- each partition has a halo of 2 um, and the rows under the partitions and
+  their halos are removed;
+- the 30 um channels between partitions and the 1.92 um edges beside them
+  hold no cells and no rails;
+- every SRAM inside a partition has a halo of 20 um on each side.
+
+The repository defines no keep-out or halo outside the outline. The chip
+must set its own spacing to the block.
+
+Clocks
+------
+
+No clock is asynchronous to another. The two modes are ``func``
+(``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1).
+
+=============  ==================  ============================  ==========================================
+clock          period              source                        at the pins
+=============  ==================  ============================  ==========================================
+``clk_core``   7.142 ns (140 MHz)  sensor clock generator        reference for the other clocks
+``clk_cfg``    14.284 ns (70 MHz)  same generator as clk_core    edge-aligned, rising on every second
+                                                                 rising edge of ``clk_core``
+``clk_scan``   40 ns (25 MHz)      test controller               used on both trees when ``test_mode`` is 1
+=============  ==================  ============================  ==========================================
+
+Paths between ``clk_core`` and ``clk_cfg`` are timed as single-cycle paths
+between the nearest edges, so the chip must deliver the two edge-aligned at
+the block's pins. In ``test_mode`` the root multiplexers beside the clock
+pins put ``clk_scan`` on both trees. ``test_mode`` is a static mode select
+and is timed only as a constant.
+
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of the clock at the block's
+own port registers, measured from the clock pin, and not from the clock pin
+itself. The input and output delay of each port group are listed in
+``doc/interface.rst``. The scan pins take 3.6 ns in the functional mode. In
+the shift mode the functional budgets hold against ``clk_scan``, and the raw
+resets and the scan pins take 10 ns.
+
+.. table:: Mean arrival at the port registers, run signoff-1 (estimate, through the partition's Liberty view)
+
+   =====================  =====================  ======================  =====================
+   clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+   =====================  =====================  ======================  =====================
+   ``clk_core``           3.697 ns               2.310 ns                1.550 ns
+   ``clk_cfg``            3.858 ns               2.410 ns                1.628 ns
+   ``clk_scan`` (shift)   3.860 ns               2.407 ns                1.618 ns
+   =====================  =====================  ======================  =====================
+
+The sensor's registers on the other side of these ports must be clocked from
+the same source as the block's clock pin, delayed by the arrival above at each
+corner. Any difference between their clock and this reference comes straight
+out of the port budget. The reference moves whenever the block's clock tree
+changes, so it must be read again from each new release. Note that
+``crb_top_ports.sdc`` takes the reference from ``at_mean_arrival`` of the
+sign-off command's SDC library, so a chip timing run without that library
+must set it from this table.
+
+Resets
+------
+
+Both resets are active low and may fall or rise at any time relative to the
+clocks. Each is synchronized inside the block on assertion and on release,
+and each partition synchronizes the raw ``rst_core_n`` again on its own
+clock. Both clocks must run while a reset is asserted. No port accepts a
+transfer while the logic behind it is in reset. In ``test_mode`` the
+synchronized resets are replaced by the raw ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (57.2 ns)
+     - row sequencer, partition pipelines, write-back queues, bank
+       schedulers, output stage, BIST controller and the core side of the
+       coefficient bridge, with the pixel and column outputs back at 0
+     - SRAM contents and configuration registers
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` cycles (114.3 ns)
+     - register file, AXI4-Lite interface, coefficient staging and hold
+       registers and the configuration side of the bridge (``run`` reads 0)
+     - a row in progress, which finishes in the core domain
+
+After a core reset the sequencer starts no row until 4 cycles after the
+reset ends, and ``row_sync`` and ``col_valid`` are ignored while it lasts. A
+coefficient or write-back write in the cycle of the reset edge may or may not
+land. A coefficient access that a core reset meets completes with SLVERR,
+and its word is then either written whole or not at all.
+
+Power
+-----
+
+The block's supply pins are upright TopMetal1 straps, 2.2 um wide at a pitch
+of 75.6 um, across the whole die height:
+
+- ``VSS`` at x = 25.12 + 75.6 k um (52 straps);
+- ``VDD`` at x = 62.92 + 75.6 k um (51 straps).
+
+Over the partitions the top's straps continue the partitions' own straps, so
+every partition supply pin lies under a top strap of its net. The chip's
+TopMetal2 grid must land on these straps, and at least as densely as the
+feed points that the IR check assumed. These are horizontal TopMetal2 straps
+of each net at a pitch of 100 um (``VDD`` at y = 25 + 100 j um, ``VSS`` at
+y = 75 + 100 j um), feeding every crossing with a TopMetal1 strap of the same
+net. That gives 510 ``VDD`` and 520 ``VSS`` points at the top and 96 and 104
+for the partition alone. ``scripts/power_sources.py`` writes them into the
+``[power]`` tables of ``signoff/crb_top.toml`` and ``signoff/crb_part.toml``.
+
+The limit is 3% static drop per rail for the block, shared as 1.5% to each
+level because the drops add.
+
+.. table:: Static IR drop, worst rail, run signoff-1
+
+   ============  =====  =======
+   level         limit  drop
+   ============  =====  =======
+   ``crb_top``   1.5%   0.095%
+   ``crb_part``  1.5%   0.033%
+   sum           3%     0.128%
+   ============  =====  =======
+
+The drop is taken from the assumed feed points, so any drop in the chip's
+grid down to TopMetal2 comes on top of these figures.
+
+Hand-off figures
+----------------
+
+The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
+from the block's clock pin. They come from ``make measure-clock`` on the
+final databases of run signoff-1 (commit ``7529fcf``), with both levels read
+flat from their own netlists and parasitics.
+
+=======================================  ==============================  ==============================  ======
+figure                                   slow                            fast                            limit
+=======================================  ==============================  ==============================  ======
+tap arrival, ``u_part0`` to ``u_part3``  2.214, 2.201, 2.237, 2.232 ns   0.977, 0.970, 0.990, 0.985 ns
+tap spread                               0.037 ns                        0.020 ns                        0.2 ns
+core insertion delay                     3.915 ns                        1.785 ns                        5.1 ns
+block-wide core skew                     0.425 ns                        0.248 ns                        0.8 ns
+=======================================  ==============================  ==============================  ======
+
+Idle standard-cell power, with every region gated, is 10.9% of full load
+(13.61 of 124.92 mW) against a limit of 15%. Both figures are taken at the
+typical corner and leave the SRAMs out. Full load is the workload bench's
+24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
+no partition clock edge was seen. The activity is SAIF from Verilator on the
+final netlists. The figure comes from ``make measure-power`` run alone on the
+databases of run signoff-1 at commit ``dacb2d7``, because the run's own
+``measure-power`` stopped on an unnamed primitive in the SAIF.
+
+Hand-off files
+--------------
+
+The files are built by ``make handoff`` into ``build/handoff/``, and the
+list below is what that target collects for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ``crb_top``
+     - ``crb_part``
+   * - GDS
+     - ``crb_top.gds``, partitions included
+     - ``crb_part.gds``
+   * - LEF abstract
+     - ``crb_top.lef``
+     - ``crb_part.lef``
+   * - Liberty per corner
+     - ``crb_top_slow.lib``, ``_typ``, ``_fast``
+     - ``crb_part_slow.lib``, ``_typ``, ``_fast``
+   * - netlist
+     - ``crb_top.v``
+     - ``crb_part.v``
+   * - SPEF per corner
+     - ``crb_top_slow_1p08V_125C.spef``, ``_typ_1p20V_25C``,
+       ``_fast_1p32V_m40C``
+     - the same for ``crb_part``
+   * - SDC per mode
+     - ``crb_top_func.sdc``, ``crb_top_shift.sdc``, ``crb_top_ports.sdc``
+     - ``crb_part_func.sdc``, ``crb_part_shift.sdc``, ``crb_part_ports.sdc``
+
+``manifest.txt`` lists every file with its SHA-256. The SPEF files are the
+sign-off run's own extraction, so ``make signoff`` must have run on the same
+databases. The partition's Liberty views assume the clock edge that the
+``sg13g2_buf_8`` beside each partition clock pin delivers (0.15, 0.11 and
+0.09 ns at slow, typical and fast).
+
+Estimates and open points
+-------------------------
+
+- The port timing reference, the top's own sign-off timing and the top's
+  Liberty views read the partition through its Liberty view, so they are
+  estimates in that sense.
+- The idle power figure rests on the typical corner alone and is an
+  estimate for the other corners.
+- The flat clock figures use one nominal extraction for every corner, while
+  sign-off extracts maximum RC at slow and minimum RC at fast.
+- No chip-level IR analysis was run. The block was checked only from the
+  assumed TopMetal2 feed points above.
+- The Liberty views were not yet compared with flat timing.
+- A whole ``make signoff`` at the current commit has not been run.

@@ -105,4 +105,5 @@ content of its inputs changes.
 - `doc/design_review.rst`: the review table and what covers each finding
 - `doc/floorplan.rst`: outline, macros, pins, grid and port budgets of the partition
 - `doc/measurements.rst`: the project's own measurement scripts and their results
+- `doc/integration.rst`: pins, clocks, resets, power connection and hand-off figures for sensor integration
 - `runs/`: the table of runs and a record of each run that decided something
