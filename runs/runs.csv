@@ -42,3 +42,5 @@ closure-1,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"chains end on re
 closure-1,crb_top,sign-off,0.172,0.000,0.097,0,0,161166,4338,"pin buffers, edge-aware partition views, buffer-only balance, shift hold stage: every item met but capacitance (place2972/X 358 fF slow) and the stale pending rows; DRC clean (1812 s), LVS clean; block skew 0.406 ns slow, flat timing met"
 signoff-1,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"make signoff from a clean clone of 7529fcf: SIGNOFF PASS; netlist identical to closure-1"
 signoff-1,crb_top,sign-off,0.486,0.000,0.030,0,0,163037,4338,"make signoff from a clean clone of 7529fcf: SIGNOFF PASS in both modes; DRC 1771 s; every own script passed but measure-power (SAIF name)"
+release-1,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --release on the databases of signoff-1 (clone at d171164): SIGNOFF PASS, 29 passed"
+release-1,crb_top,sign-off,0.486,0.000,0.030,0,0,163037,4338,"signoff run --release on the databases of signoff-1 (clone at d171164): SIGNOFF PASS, 30 passed"

@@ -74,6 +74,40 @@ Figures that rest on the partition's Liberty view or on a typical-only SRAM
 model (the top's own timing, power at the typical corner) are estimates in
 that sense; the flat scripts read both levels' own netlists and parasitics.
 
+## Release 1.0
+
+Release 1.0 is commit `7529fcf` as built by run signoff-1, with the SAIF fix
+of `dacb2d7` for the power figure and the hand-off target of `d171164`.
+
+| level | `signoff run` (run signoff-1) | `signoff run --release` on the same databases |
+|---|---|---|
+| `crb_part` | SIGNOFF PASS | SIGNOFF PASS (29 passed, record included) |
+| `crb_top` | SIGNOFF PASS | SIGNOFF PASS (30 passed, record included) |
+
+Hand-off figures, from the final databases of run signoff-1:
+
+- tap arrivals of `u_part0` to `u_part3`: 2.214, 2.201, 2.237 and 2.232 ns at
+  slow (spread 0.037 ns), 0.977, 0.970, 0.990 and 0.985 ns at fast (spread
+  0.020 ns), against 0.2 ns (`make measure-clock`);
+- idle standard-cell power with every region gated: 10.9% of full load
+  (13.61 of 124.92 mW, typical corner), against 15% (`make measure-power`).
+
+The hand-off views are built by `make handoff` into `build/handoff/`: for
+each level the GDS, the LEF abstract, Liberty at the slow, typical and fast
+corners, the final netlist, SPEF for each corner from the sign-off
+extraction, and the SDC of each mode with its port file.
+`runs/handoff-manifest.txt` lists every file with its hash, as built from the
+databases of run signoff-1. `doc/integration.rst` is written for the team
+that places the block.
+
+Still open:
+
+- a whole `make signoff` at the current commit (run signoff-1 failed only on
+  `measure-power`, which was fixed after it);
+- the comparison of each Liberty view with the flat timing of its level;
+- a bench run with a faulty memory model, so that the BIST compare is
+  exercised (surviving mutants in `doc/testbench.rst`).
+
 ## Building
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
