@@ -30,9 +30,39 @@ set_clock_latency -source 0 [all_clocks]
 set_input_transition [dict get {slow 0.15 typ 0.11 fast 0.09} $corner] [get_ports clk_core]
 
 # PARASITICS
+# extract_parasitics keeps its result inside the extractor, so the timer sees only pin loads
+# until the SPEF is read back. Views written without that were up to 1.2 ns early at slow.
 if {$stage in {route final}} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $views/crb_part_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+
+  # Only drivers with nothing to drive may lack parasitics (clock load cells, unused SRAM
+  # outputs).
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    utl::error FLW 51 "Unreadable parasitic annotation report."
+  }
+  set loaded 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      incr loaded
+    }
+  }
+  if {$loaded > 0 || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    utl::error FLW 51 "Partition parasitics missing on $loaded loaded nets: $annotation"
+  }
+  puts "Parasitics read back: $unannotated unannotated drivers, none with a load."
 } else {
   estimate_parasitics -placement
 }
