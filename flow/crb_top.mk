@@ -138,10 +138,11 @@ crb_top-early: $(CRB_TOP_BUILD)/synth.v
 CRB_TOP_TYP_SRAMS := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 .PHONY: crb_top-views
 crb_top-views: $(CRB_TOP_BUILD)/final.odb
-	mkdir -p $(CRB_TOP_BUILD)/views
+	rm -rf $(CRB_TOP_BUILD)/views
 	for corner in slow typ fast; do \
-	  $(CRB_TOP_ORFS) do-generate_abstract CORNERS=$$corner ADDITIONAL_TYP_LIBS="$(CURDIR)/$(CRB_PART_VIEW_DIR)/crb_part_typ.lib $(CRB_TOP_TYP_SRAMS)" \
+	  CRB_VIEW_CORNER=$$corner CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views \
+	  CRB_TOP_VIEW_SDC=$(CURDIR)/constraints/crb_top_flow.sdc \
+	  $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/crb_top/top_views.tcl \
+	    ADDITIONAL_TYP_LIBS="$(CURDIR)/$(CRB_PART_VIEW_DIR)/crb_part_typ.lib $(CRB_TOP_TYP_SRAMS)" \
 	    > $(CRB_TOP_BUILD)/views_$$corner.log 2>&1 || exit 1; \
-	  cp $(CRB_TOP_RESULTS)/crb_top_$$corner.lib $(CRB_TOP_BUILD)/views/; \
 	done
-	cp $(CRB_TOP_RESULTS)/crb_top.lef $(CRB_TOP_BUILD)/views/
