@@ -56,6 +56,9 @@ placement.
    * - ``measure-power``
      - idle against full-load power
      - top and four partitions, flat
+   * - ``measure-views-check``
+     - Liberty views against flat timing, three corners per level
+     - each level's views and its own netlist
    * - ``measure``
      - all of the above but the partition alone and the synthesized netlists
      -
@@ -156,6 +159,191 @@ fast corner (1.32 V, -40 C, SRAMs at -55 C), one corner per session, and
 fails on any negative worst slack. The logs keep the ten worst endpoints and
 the worst path of each kind. The bad case adds a setup uncertainty of 6 ns on
 ``clk_core`` (``tests/cases/measure_flat/uncertainty.sdc``).
+
+Timing views
+------------
+
+The top reads the partition through ``crb_part_{slow,typ,fast}.lib``, and
+sensor integration reads the top through ``crb_top_{slow,typ,fast}.lib``.
+``scripts/measure/view_check.tcl`` checks that each view gives the port
+timing of its own level's netlist. ``measure-views-check`` runs it for both
+levels at the slow, typical and fast corners, with two OpenSTA sessions per
+corner:
+
+- the flat session reads the level's netlist and parasitics as exported from
+  its database (the top with the partition netlist under its four instances,
+  as for flat timing) and writes the port figures to a file in
+  ``view_check`` (``view_part_slow_flat.txt`` and so on);
+- the view session reads the view alone, links a generated netlist that holds
+  one instance of its cell, applies the same constraints, and compares its
+  figures with those of the flat session.
+
+Both sessions use the conditions under which the views are written, with
+propagated clocks and no source latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``crb_part``
+     - ``crb_top``
+   * - clocks
+     - ``clk_core`` 7.142 ns
+     - ``clk_core`` 7.142 ns, ``clk_cfg`` 14.284 ns
+   * - clock port transition
+     - 0.15, 0.11 and 0.09 ns (slow, typical, fast)
+     - ideal
+   * - other inputs
+     - ideal edge, no driving cell
+     - ideal edge, no driving cell
+   * - mode
+     - no case analysis
+     - ``test_mode`` at 0, and the reset bound of the functional
+       constraints (5.0 ns, no hold check from ``rst_core_n`` and
+       ``rst_cfg_n``)
+   * - output load
+     - 0.020 pF
+     - 0.020 pF
+   * - derates and uncertainty
+     - none
+     - none
+
+``write_timing_model`` leaves derates and clock uncertainty out of the arcs,
+so the top's views, which are written with the flow constraints, are compared
+without them too. Inputs and outputs are constrained to the first clock with zero external
+delay. Every figure is taken in ns from the clock edge at the clock port:
+
+- output max and min: the latest and the earliest arrival at the output, for
+  each launching clock;
+- input setup: the data delay from the port, less the capturing clock's
+  latency, plus the register's setup or recovery time, on the worst path to
+  each capturing clock;
+- input hold: the capturing clock's latency plus the hold or removal time,
+  less the data delay, on the worst path.
+
+These are the values that a view's clock-to-output and setup and hold arcs
+hold, so the view session reads its arcs directly. A path from an input to an
+output would be compared as well, but neither level has one.
+
+The log gives one row per bus, class and clock with its worst bit, as view
+minus flat. A negative output max or setup figure means that the view
+promises more than the netlist. ``FIGURE view_LEVEL_CORNER_CLASS_ns`` gives
+the worst difference of each class, and the corner passes when every one is
+within 30 ps. A view written with the same settings from the exported
+parasitics agrees to 3 ps at the slow corner, and the rest is left for table
+interpolation and another extraction run. The tolerance stays below the 50 ps
+hold uncertainty, so that a view that passes cannot use up a hold margin at
+the receiving level.
+
+A corner also fails on a missing or unreadable file, a line that does not
+parse, a bit that is timed on one side only, or a clock port on one side only.
+Clock ports and ports without any arc are listed with the sessions that saw
+them: ``clk_scan`` and ``test_mode`` in the top's functional mode, the
+outputs tied to a constant, and the supply pins ``VDD`` and ``VSS``, which the
+views carry and the netlists do not.
+
+The bad case (``measure-views-check-bad``) writes a partition view for the
+slow corner from the exported netlist and parasitics, with the settings of
+the partition's view, and a copy with 0.2 ns added to every clock-to-output
+table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
+pass and the copy must fail with output differences of 0.2 ns. The flow's own
+partition view cannot serve as the base, because it fails already.
+
+Results on the main checkout's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the databases in ``build`` of the main checkout
+(``build/crb_part/final.odb`` and ``build/crb_top/final.odb``), not from a
+release run. Worst difference, view minus flat, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - output max
+     - output min
+     - input setup
+     - input hold
+   * - ``crb_part``, slow
+     - -1.195
+     - -1.054
+     - -0.506
+     - 0.312
+   * - ``crb_part``, typical
+     - -0.777
+     - -0.658
+     - -0.273
+     - 0.152
+   * - ``crb_part``, fast
+     - -0.518
+     - -0.455
+     - -0.135
+     - -0.115
+   * - ``crb_top``, slow
+     - -1.393
+     - -1.236
+     - 1.329
+     - -0.960
+   * - ``crb_top``, typical
+     - no view
+     -
+     -
+     -
+   * - ``crb_top``, fast
+     - -0.574
+     - -0.505
+     - 0.590
+     - -0.374
+
+Every corner fails. The partition's views were written in a session in which
+the extraction reached no net of the timer (``report_parasitic_annotation``
+in that session finds 14,789 unannotated drivers), so every arc holds pin
+loads only. The worst output is ``col_sel[6]`` (3.061 ns flat, 1.866 ns in
+the slow view), whose register drives a long wire to the output buffer. With
+the exported parasitics read in and the same settings, ``write_timing_model``
+gives the view that the bad case passes. The view writer must read its
+parasitics back and stop on unannotated drivers. The top's sign-off and
+clock tree read these views, so both rest on the same optimistic arcs.
+
+The top's views in ``build/crb_top/views`` were written from an earlier
+final database of the top (``scan_in[0]`` and ``scan_in[3]`` are captured by
+another clock there), and there is no typical one. They inherit the partition
+views' error on the ports that reach the partitions (``col_sel``,
+``col_req``, ``dither_sign``, ``col_data``), and they were written with the
+driving cells and output load of ``crb_top_ports.sdc``. To separate the last
+cause we wrote slow views in OpenSTA from the current exported netlists of
+both levels, with the partition netlist linked in and
+``constraints/crb_top_flow.sdc`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view written with
+     - output max
+     - output min
+     - input setup
+     - input hold
+   * - driving cells and 0.020 pF load
+     - 0.148
+     - 0.140
+     - 0.604
+     - -0.479
+   * - 0.020 pF load, no driving cells
+     - 0.100
+     - 0.092
+     - 0.000
+     - 0.000
+
+The ``sg13g2_buf_2`` on the clock ports delays every output by about 40 ps,
+and the buffers on the data inputs move setup and hold by up to 0.6 ns.
+``write_timing_model`` also adds the constraint's port load to every output
+table, so a receiver that applies its own load counts it twice. Read at 0 pF,
+the view without driving cells agrees with the flat netlist to 1 ps. The
+top's views therefore must be written without driving cells and without the
+port load.
+
+The bad case gives 0.200 ns on both output classes and 0.000 on setup and
+hold, and the unchanged view passes with -0.003 ns at worst.
 
 Idle power
 ----------

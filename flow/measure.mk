@@ -200,3 +200,48 @@ measure-power-bad: measure-views-top measure-views-part $(MEASURE_POWER)/load.lo
 	  $(MEASURE_POWER_STA) > $(MEASURE_POWER)/open_gates.log 2>&1
 	$(call MEASURE_SHOW,$(MEASURE_POWER)/open_gates.log)
 	grep -q '^POWER FAIL: idle is' $(MEASURE_POWER)/open_gates.log
+
+# TIMING VIEWS
+# Each level's Liberty views against flat timing of its own netlist, each corner in sessions of its own.
+# The flat session writes the level's figures, and the view session times the view's cell
+# alone and compares. Every session runs before the target fails.
+MEASURE_VIEW_CHECK := $(MEASURE_OUT)/view_check
+MEASURE_VIEW_BAD := $(MEASURE_OUT)/view_check_bad
+MEASURE_VIEW_RUNS := crb_part:slow crb_part:typ crb_part:fast crb_top:slow crb_top:typ crb_top:fast
+
+# $(1) folder, $(2) log, then the view's Liberty for the view side.
+MEASURE_VIEW_FLAT = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=flat $(MEASURE_STA) scripts/measure/view_check.tcl \
+  > $(2) 2>&1
+MEASURE_VIEW_VIEW = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=view MEASURE_VIEW_LIB=$(3) \
+  $(MEASURE_STA) scripts/measure/view_check.tcl > $(2) 2>&1
+MEASURE_VIEW_SHOW = grep -E '^(ERROR|FLAT FIGURES)' $(1) || tail -n 5 $(1)
+
+.PHONY: measure-views-check measure-views-check-bad
+
+measure-views-check: measure-views-top measure-views-part
+	@mkdir -p $(MEASURE_VIEW_CHECK); status=0; for run in $(MEASURE_VIEW_RUNS); do \
+	  level=$${run%:*}; corner=$${run#*:}; log=$(MEASURE_VIEW_CHECK)/$${level#crb_}_$$corner; \
+	  if [ $$level = crb_top ]; then netlists="$(MEASURE_FLAT)"; else netlists="$(MEASURE_PART_ALONE)"; fi; \
+	  echo "$$level view at $$corner"; \
+	  export $$netlists MEASURE_VIEW_LEVEL=$$level MEASURE_CORNER=$$corner MEASURE_SDC=; \
+	  $(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_CHECK),$${log}_flat.log) || status=1; \
+	  $(call MEASURE_VIEW_SHOW,$${log}_flat.log); \
+	  $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_CHECK),$${log}_view.log,build/$$level/views/$${level}_$$corner.lib) || status=1; \
+	  $(call MEASURE_SHOW,$${log}_view.log); \
+	done; exit $$status
+
+# The fault is planted on a view written from the exported netlist and parasitics, and the
+# same view unchanged must pass, so that the failure comes from the 0.2 ns alone.
+measure-views-check-bad: measure-views-part
+	@mkdir -p $(MEASURE_VIEW_BAD)
+	export $(MEASURE_PART_ALONE) MEASURE_VIEW_LEVEL=crb_part MEASURE_CORNER=slow MEASURE_SDC=; \
+	MEASURE_VIEW_OUT=$(MEASURE_VIEW_BAD) $(MEASURE_STA) tests/cases/measure_views/late_view.tcl \
+	  > $(MEASURE_VIEW_BAD)/late_view.log 2>&1 && \
+	$(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/flat.log) && \
+	$(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/right.log,$(MEASURE_VIEW_BAD)/crb_part_right.lib) && \
+	! $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/late.log,$(MEASURE_VIEW_BAD)/crb_part_late.lib)
+	$(call MEASURE_SHOW,$(MEASURE_VIEW_BAD)/late.log)
+	grep -q '^VIEW CHECK PASS' $(MEASURE_VIEW_BAD)/right.log
+	grep -Eq '^FAIL view_part_slow_output_max_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
+	grep -Eq '^FAIL view_part_slow_output_min_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
+	grep -q '^PASS view_part_slow_input_setup_ns' $(MEASURE_VIEW_BAD)/late.log

@@ -1,0 +1,365 @@
+set level $::env(MEASURE_VIEW_LEVEL)
+set side $::env(MEASURE_VIEW_SIDE)
+set corner $::env(MEASURE_CORNER)
+set out $::env(MEASURE_VIEW_OUT)
+set tag [string map {crb_ ""} $level]_$corner
+set classes {output_max output_min input_setup input_hold through_max through_min}
+
+# A view written from the exported parasitics reads within 3 ps of the flat netlist, so 30 ps
+# leaves room for table interpolation and another extraction run. It stays below the 50 ps
+# hold uncertainty, which a view's error must not use up.
+set tolerance 0.030
+
+# BOUNDARY CONDITIONS
+# These are the conditions that each level's view is written under. The clock ports get an
+# input transition and no driving cell, and every other input an ideal edge. Outputs are read
+# at the load of the top's port constraints.
+set clock_periods [dict get {crb_part {clk_core 7.142} crb_top {clk_core 7.142 clk_cfg 14.284}} $level]
+set clock_transition [dict get {crb_part {slow 0.15 typ 0.11 fast 0.09} crb_top {slow 0 typ 0 fast 0}} \
+  $level $corner]
+set output_load 0.020
+
+proc apply_boundary {} {
+  global level clock_periods clock_transition output_load
+  foreach {clock period} $clock_periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  set_input_transition $clock_transition [get_ports [dict keys $clock_periods]]
+  if {$level eq "crb_top"} {
+    set_case_analysis 0 [get_ports test_mode]
+
+    # The top's view is written with the reset bound of the functional constraints, which
+    # decides the arcs that its reset ports get.
+    set resets [get_ports {rst_core_n rst_cfg_n}]
+    set_max_delay -ignore_clock_latency 5.0 -from $resets
+    set_false_path -hold -from $resets
+  }
+  set_load $output_load [all_outputs]
+}
+
+# Outputs are read off every arrival at the port, one per launching clock and edge. Arrivals
+# hold the launching edge's time, which is taken off.
+proc output_figures {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set found {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach vertex [[sta::get_port_pin $port] vertices] {
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+              $paths finish
+              error "unclocked arrival at output $name: [$path tag]"
+            }
+            set launch [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+            set time [expr {([$path arrival] - $launch) * 1e9}]
+            set key [list $name output_$side $clock]
+            if {[dict exists $found $key]} {
+              set time [tcl::mathfunc::$side $time [dict get $found $key]]
+            }
+            dict set found $key $time
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# An input's setup and hold requirement is taken from its worst path to each capturing clock.
+# The data delay runs from the port, so the launching cycle drops out.
+proc input_figures {inputs} {
+  set found {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach {side check} {max setup min hold} {
+      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 5 -endpoint_path_count 1]
+      foreach end $ends {
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        # An end without a capturing clock (a bound with -ignore_clock_latency) gives the
+        # view no arc, so it is left out here too.
+        set capture [get_property $end endpoint_clock]
+        if {$capture eq "NULL" || $capture eq ""} { continue }
+        set clock [get_name $capture]
+        if {[$end is_output_delay]} {
+          set key [list $name through_$side $clock]
+          set value $delay
+        } else {
+          set key [list $name input_$check $clock]
+          set latency [expr {[$end target_clk_delay] * 1e9}]
+          set margin [expr {[$end margin] * 1e9}]
+          if {$check eq "setup"} {
+            set value [expr {$delay - $latency + $margin}]
+          } else {
+            set value [expr {$latency + $margin - $delay}]
+          }
+        }
+        set worst [expr {[lindex $key 1] eq "through_min" ? "min" : "max"}]
+        if {[dict exists $found $key]} {
+          set value [tcl::mathfunc::$worst $value [dict get $found $key]]
+        }
+        dict set found $key $value
+      }
+    }
+  }
+  return $found
+}
+
+proc write_figures {file figures} {
+  global level corner clock_periods
+  set stream [open $file.new w]
+  puts $stream "level $level corner $corner"
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in [dict keys $clock_periods]} {
+      puts $stream "$name clock - -"
+      continue
+    }
+    set lines 0
+    dict for {key value} $figures {
+      if {[lindex $key 0] eq $name} {
+        puts $stream [format "%s %s %s %.4f" {*}$key $value]
+        incr lines
+      }
+    }
+    if {$lines == 0} {
+      puts $stream "$name none - -"
+    }
+  }
+  close $stream
+  file rename -force $file.new $file
+}
+
+# Every line must parse, so that a cut or foreign file is never read as agreement.
+proc read_figures {file} {
+  global level corner classes
+  if {![file readable $file]} { error "cannot read $file" }
+  set stream [open $file r]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  if {[lindex $lines 0] ne "level $level corner $corner"} {
+    error "$file holds [lindex $lines 0], not level $level corner $corner"
+  }
+  set figures {}
+  set kinds {}
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 4} { error "unparsed line in $file: $line" }
+    lassign $line port class clock value
+    if {$class in {clock none}} {
+      dict set kinds $port $class
+    } elseif {$class in $classes && [string is double -strict $value]} {
+      dict set figures [list $port $class $clock] $value
+      dict set kinds $port timed
+    } else {
+      error "unparsed line in $file: $line"
+    }
+  }
+  return [list $kinds $figures]
+}
+
+# WRAPPER
+# The view's cell is linked under a netlist of its own ports, so that the same commands
+# constrain both sessions.
+proc write_wrapper {file cell} {
+  set ports {}
+  set declarations {}
+  set connections {}
+  set members [$cell liberty_port_iterator]
+  while {[$members has_next]} {
+    set port [$members next]
+    set name [$port name]
+    set direction [sta::liberty_port_direction $port]
+    if {$direction ni {input output}} {
+      error "port $name of the view is $direction"
+    }
+    set range ""
+    if {[$port is_bus]} {
+      set bits [$port member_iterator]
+      set first [$bits next]
+      set last $first
+      while {[$bits has_next]} { set last [$bits next] }
+      $bits finish
+      regexp {\[(\d+)\]$} [$first name] -> high
+      regexp {\[(\d+)\]$} [$last name] -> low
+      set range "\[$high:$low\] "
+    }
+    lappend ports $name
+    lappend declarations "  $direction $range$name;"
+    lappend connections "    .$name\($name\)"
+  }
+  $members finish
+  set stream [open $file w]
+  puts $stream "module [$cell name]_view ([join $ports {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  [$cell name] u_view ("
+  puts $stream [join $connections ",\n"]
+  puts $stream "  );"
+  puts $stream "endmodule"
+  close $stream
+}
+
+if {[catch {
+  if {$side eq "flat"} {
+    # FLAT NETLIST
+    file delete $out/view_${tag}_flat.txt
+    source [file dirname [info script]]/session.tcl
+    if {$design ne $level} { error "session linked $design, not $level" }
+  } else {
+    # VIEW
+    set view $::env(MEASURE_VIEW_LIB)
+    if {![file readable $view]} { error "cannot read $view" }
+    read_liberty $view
+    set cell [sta::find_liberty_cell $level]
+    if {$cell eq "NULL" || $cell eq ""} { error "$view holds no cell $level" }
+    write_wrapper $out/view_${tag}_wrapper.v $cell
+    read_verilog $out/view_${tag}_wrapper.v
+    link_design ${level}_view
+  }
+
+  # CLOCK TO OUTPUT
+  apply_boundary
+  set_output_delay 0 -clock [lindex $clock_periods 0] [all_outputs]
+  set figures [output_figures]
+
+  # SETUP AND HOLD
+  # Inputs are launched by the first clock, and every capturing clock is reached from it.
+  set inputs [delete_from_list [all_inputs] [get_ports [dict keys $clock_periods]]]
+  set_input_delay 0 -clock [lindex $clock_periods 0] $inputs
+  set figures [dict merge $figures [input_figures $inputs]]
+  write_figures $out/view_${tag}_$side.txt $figures
+} message]} {
+  puts "ERROR: $message"
+  puts "VIEW CHECK FAIL: $level at $corner could not be measured on the $side side"
+  exit 1
+}
+
+if {$side eq "flat"} {
+  puts "FLAT FIGURES $level at $corner: $out/view_${tag}_flat.txt"
+  exit 0
+}
+
+if {[catch {
+  lassign [read_figures $out/view_${tag}_flat.txt] flat_kinds flat
+  lassign [read_figures $out/view_${tag}_view.txt] view_kinds view
+} message]} {
+  puts "ERROR: $message"
+  puts "VIEW CHECK FAIL: $level at $corner could not be compared"
+  exit 1
+}
+
+# DIFFERENCES BY BUS
+# A bus gets one row per class and clock, with its worst bit. A bit that is timed on one
+# side only is counted as missing and fails.
+set rows {}
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $view]]] {
+  lassign $key port class clock
+  set row [list [regsub {\[\d+\]$} $port ""] $class $clock]
+  if {![dict exists $rows $row]} {
+    dict set rows $row {bits 0 missing 0 port "" flat - view - difference ""}
+  }
+  dict set rows $row bits [expr {[dict get $rows $row bits] + 1}]
+  set flat_value [expr {[dict exists $flat $key] ? [dict get $flat $key] : "none"}]
+  set view_value [expr {[dict exists $view $key] ? [dict get $view $key] : "none"}]
+  if {"none" in [list $flat_value $view_value]} {
+    dict set rows $row missing [expr {[dict get $rows $row missing] + 1}]
+    if {[dict get $rows $row difference] ne ""} { continue }
+    set difference ""
+  } else {
+    set difference [expr {$view_value - $flat_value}]
+    set worst [dict get $rows $row difference]
+    if {$worst ne "" && abs($difference) <= abs($worst)} { continue }
+  }
+  dict set rows $row port $port
+  dict set rows $row flat $flat_value
+  dict set rows $row view $view_value
+  dict set rows $row difference $difference
+}
+
+# Clock ports and ports without a timing figure are listed on their own rows.
+set others {}
+foreach port [lsort -unique [concat [dict keys $flat_kinds] [dict keys $view_kinds]]] {
+  set kinds [list [expr {[dict exists $flat_kinds $port] ? [dict get $flat_kinds $port] : "absent"}] \
+    [expr {[dict exists $view_kinds $port] ? [dict get $view_kinds $port] : "absent"}]]
+  if {$kinds eq {timed timed}} {
+    continue
+  }
+  set bus [regsub {\[\d+\]$} $port ""]
+  dict lappend others [list $bus {*}$kinds] $port
+}
+
+puts [format "\n%s at %s, view minus flat in ns, tolerance %.3f" $level $corner $tolerance]
+set format "%-16s %-12s %-8s %5s %-18s %9s %9s %9s %s"
+puts [format $format port class clock bits "worst bit" flat view diff ""]
+set worst_by_class {}
+set failures 0
+foreach class $classes {
+  foreach row [lsort -index 0 [dict keys $rows]] {
+    set fields [dict get $rows $row]
+    lassign $row bus row_class clock
+    if {$row_class ne $class} { continue }
+    set difference [dict get $fields difference]
+    set note ""
+    if {[dict get $fields missing] > 0} {
+      set note "[dict get $fields missing] bits timed on one side only"
+      incr failures
+    }
+    set shown {}
+    foreach value [list [dict get $fields flat] [dict get $fields view] $difference] {
+      if {[string is double -strict $value]} {
+        set value [format %.3f [expr {abs($value) < 0.0005 ? 0.0 : $value}]]
+      } elseif {$value eq ""} {
+        set value -
+      }
+      lappend shown $value
+    }
+    puts [format $format $bus $class $clock [dict get $fields bits] [dict get $fields port] {*}$shown $note]
+    if {$difference ne "" && (![dict exists $worst_by_class $class] ||
+        abs($difference) > abs([dict get $worst_by_class $class]))} {
+      dict set worst_by_class $class $difference
+    }
+  }
+}
+foreach row [lsort -index 0 [dict keys $others]] {
+  set ports [dict get $others $row]
+  lassign $row bus flat_kind view_kind
+  set class [expr {$flat_kind eq "clock" || $view_kind eq "clock" ? "clock" : "no arc"}]
+  set note "flat $flat_kind, view $view_kind"
+  # The view's supply pins are absent from the flat netlist and carry no arc, so a port
+  # on one side only fails only when the other side times it.
+  if {"timed" in [list $flat_kind $view_kind] || "clock" in [list $flat_kind $view_kind] && $flat_kind ne $view_kind} {
+    append note ", mismatch"
+    incr failures
+  }
+  puts [format $format $bus $class - [llength $ports] [lindex $ports 0] - - - $note]
+}
+
+# FIGURES AND VERDICT
+puts ""
+foreach class $classes {
+  if {![dict exists $worst_by_class $class]} {
+    if {[string match through_* $class]} { continue }
+    puts "FAIL view_${tag}_${class}_ns: no port compared"
+    incr failures
+    continue
+  }
+  set difference [dict get $worst_by_class $class]
+  if {abs($difference) < 0.0005} { set difference 0.0 }
+  puts [format "FIGURE view_%s_%s_ns %.3f" $tag $class $difference]
+  set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
+  puts [format "%s view_%s_%s_ns %.3f, tolerance %.3f" $verdict $tag $class $difference $tolerance]
+  if {$verdict eq "FAIL"} { incr failures }
+}
+if {$failures > 0} {
+  puts "VIEW CHECK FAIL: $level at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
+  exit 1
+}
+puts "VIEW CHECK PASS: $level at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
+exit 0
