@@ -46,17 +46,65 @@ The partition is tested where it stands, as ``dut.u_part0`` to
    * - ``frames``
      - a four-row window over three frames with a masked partition and an
        ignored ``row_sync`` per frame; all eight calibration phases visited
+   * - ``bistfault`` (16 runs)
+     - BIST with every region gated and one stuck bit in one macro, once for
+       each of the 16 macros, with ``done`` set and ``BIST_FAIL`` holding
+       exactly the bit of the faulty macro
 
 Each check was seen to fail on a broken copy of the RTL made for the purpose
-(outside the repository).
+(outside the repository). The ``bistfault`` check was also seen to fail
+(``BENCH FAIL``, ``BIST_FAIL`` reads 0x00000001, expected 0x00000002) on a
+copy of the testbench that expected the neighbouring macro's bit.
+
+SRAM models
+-----------
+
+The macros are simulated by our own models, ``tb/crb_sram_sp_model.sv`` for
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``tb/crb_sram_tp_model.sv`` for
+``RM_IHPSG13_2P_256x16_c2_bm_bist``. Both configurations name them as the
+``model`` of their ``[[macro]]`` entries, so signoff uses them for the bench,
+the gate-level simulations and the mutants alike. Each model instantiates the
+PDK's behavioral core (``SRAM_1P_behavioral_bm_bist`` or
+``SRAM_2P_behavioral_bm_bist``) as the PDK's functional wrapper does. The
+PDK's models return every word as it was written, so a BIST compare can never
+fail with them. Our model can stick one bit of one word of one macro, chosen
+by plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - value
+   * - ``+fault_macro``
+     - end of the macro's instance path (``u_part2.u_odd_history.u_macro``)
+   * - ``+fault_address``
+     - word, 0 to 255
+   * - ``+fault_bit``
+     - bit, 0 to 63 in a coefficient bank and 0 to 15 in a history bank
+   * - ``+fault_value``
+     - stuck value, 0 or 1
+
+Without ``+fault_macro`` the model behaves as the PDK's. The stuck value
+replaces that bit in the data of every write to the faulty word, on the
+functional and the BIST inputs of every port, so the core's own multiplexing,
+masks and write-through apply unchanged and every read of the word returns
+the stuck bit. The cell keeps its start value until the first write. This
+does not matter for BIST, whose first element writes every word.
+
+The ``bistfault`` runs form the ``[[extra_bench]]`` entry of both
+configurations, with the same top ``crb_tb`` and files and a plusargs entry
+per macro that also gives the word, bit and value. Ten faults are stuck at 0 and
+six at 1, and one run takes about 0.06 s. signoff counts an extra bench for
+coverage and mutants, but gate-level simulation runs only the design's own
+bench, and at a release an extra bench does not count.
 
 Surviving mutants
 -----------------
 
-Each level draws its own mutants. We ran both draws on the bench as it stands
-(``signoff run signoff/crb_part.toml --only mutants`` and the same for
-``crb_top``), and both pass their bars. The first row is the partition draw on
-the bench before the ``sweep`` run got its row cases.
+Each level draws its own mutants. We ran both draws on the bench and the
+``bistfault`` runs (``signoff run signoff/crb_part.toml --only bench,mutants``
+and the same for ``crb_top``), and both pass their bars. The rows marked
+"before" are the same draws on the eleven runs alone.
 
 .. list-table::
    :header-rows: 1
@@ -67,38 +115,53 @@ the bench before the ``sweep`` run got its row cases.
      - survivors
    * - ``crb_part``, before
      - 29 of 30
-     - 17 of 20
-     - 15, 100, 101, 110
-   * - ``crb_part``
-     - 29 of 30
      - 18 of 20
      - 15, 101, 110
-   * - ``crb_top``
+   * - ``crb_part``
+     - 30 of 30
+     - 18 of 20
+     - 101, 110
+   * - ``crb_top``, before
      - 30 of 30
      - 16 of 20
      - 93, 100, 102, 110
+   * - ``crb_top``
+     - 30 of 30
+     - 17 of 20
+     - 93, 102, 110
 
-Partition mutant 100 loaded the host write data register in every cycle
-instead of only with ``coef_req``. It shows only if ``coef_wdata`` changes while
-an access waits for its slot. That happens when a configuration reset clears
-the register file behind a write that the bridge has already taken, and the
-write waits in a row for its bank's write slot. The ``sweep`` run now puts such
-a reset at six offsets after the accept, with the accept at each of the nine
-positions between two write slots, and requires the old or the new word. On a
-copy of the RTL with the mutant, 30 of these 54 cases failed, and the draw now
-catches it.
+The ``bistfault`` runs catch two mutants:
+
+- Partition 15 (``crb_part.sv``, ``bist_check_q`` stuck at 0) keeps every fail
+  bit clear, so each fault run fails.
+- Top 100 (``crb_top_bist.sv``, ``two_ops && !second_op`` stuck at 0 in
+  ``read_op``) turns the reads of elements M1 to M4 into writes and leaves
+  only the final r0. A bit stuck at 1 is still found there, but a bit stuck
+  at 0 is not, so the runs with a fault stuck at 0 fail.
+
+Because an extra bench does not count at a release, the release figures are
+those of the eleven runs: 29 of 30 and 18 of 20 for the partition, 30 of 30
+and 16 of 20 for the top, which also pass the bars.
+
+The partition's ``sweep`` run catches an earlier survivor, partition mutant
+100, which loaded the host write data register in every cycle instead of only
+with ``coef_req``. It shows only if ``coef_wdata`` changes while an access
+waits for its slot. That happens when a configuration reset clears the
+register file behind a write that the bridge has already taken, and the write
+waits in a row for its bank's write slot. The run puts such a reset at six
+offsets after the accept, with the accept at each of the nine positions
+between two write slots, and requires the old or the new word. On a copy of
+the RTL with the mutant, 30 of these 54 cases failed.
 
 We believe that no test at the ports can catch the remaining survivors:
 
-- Partition 15 (``crb_part.sv``, ``bist_check_q`` stuck at 0) keeps every fail
-  bit clear. A fail bit needs a macro that returns another word than the march
-  wrote. The kit's macro models hold what was written and ignore their
-  functional ports while ``bist_en`` is high, and the bench may not reach
-  inside the design, so no run can make a compare fail. A faulty memory model
-  would be needed. The same holds for top mutants 100 (``crb_top_bist.sv``, the
-  march reads turned into writes) and 102 (``crb_part.sv``, ``bist_ren_q``
-  stuck at 1), which remove or add reads whose data no output uses while the
-  memory is good.
+- Top 102 (``crb_part.sv``, ``bist_ren_q`` of ``u_part3`` stuck at 1) turns
+  every march write of that partition into a write with write-through. The
+  core then loads its output register with the written word, but the
+  comparators sample that register only after a read, which loads it again.
+  The march ends with reads, and ``A_BIST_REN`` is ignored while ``bist_en``
+  is low, so no compare and no functional read sees the extra reads, with a
+  good memory or with a stuck bit.
 - Partition 101 (``crb_part_bank.sv``, ``last_write_pair`` of the odd bank
   loaded in every cycle) makes the record follow ``host_pair``, which changes
   only when the next access arrives. The record is used only in the five cycles
@@ -117,7 +180,7 @@ We believe that no test at the ports can catch the remaining survivors:
 - Top 110 (``crb_top_sequencer.sv``, ``accept`` inverted in the ``row_phase``
   logic) changes ``row_phase`` only in cycles where no partition samples it.
 
-The draws ran every survivor against all eleven runs. The reasons above come
-from reading the RTL against the interface rules, not from a proof. Partition
+The draws ran every survivor against all 27 runs. The reasons above come from
+reading the RTL against the interface rules, not from a proof. Partition
 mutants 12 and 13 and top mutants 95 and 97 were set aside by the tool's rule
 for RAM pins and scan mode, and redrawn.

@@ -19,11 +19,45 @@ sdc = ["constraints/crb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crb_top_shift.sdc"]
 
+# The models are the PDK's behavioral cores with a stuck bit that only the
+# BIST fault runs select.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/crb_sram_sp_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/crb_sram_tp_model.sv"]
+
+# BIST FAULT RUNS
+# One run per macro, each with one stuck bit, so that a compare can fail.
+[[extra_bench]]
+top = "crb_tb"
+files = [
+  "tb/crb_tb_pkg.sv",
+  "tb/crb_axi_master.sv",
+  "tb/crb_array_model.sv",
+  "tb/crb_pixel_monitor.sv",
+  "tb/crb_tb.sv",
+]
+
+[extra_bench.plusargs]
+"bistfault,part0,even_coefficients" = "+test=bistfault +seed=20 +fault_macro=u_part0.u_even_coefficients.u_macro +fault_address=0 +fault_bit=33 +fault_value=0"
+"bistfault,part0,odd_coefficients" = "+test=bistfault +seed=21 +fault_macro=u_part0.u_odd_coefficients.u_macro +fault_address=84 +fault_bit=63 +fault_value=1"
+"bistfault,part0,even_history" = "+test=bistfault +seed=22 +fault_macro=u_part0.u_even_history.u_macro +fault_address=71 +fault_bit=7 +fault_value=0"
+"bistfault,part0,odd_history" = "+test=bistfault +seed=23 +fault_macro=u_part0.u_odd_history.u_macro +fault_address=148 +fault_bit=2 +fault_value=0"
+"bistfault,part1,even_coefficients" = "+test=bistfault +seed=24 +fault_macro=u_part1.u_even_coefficients.u_macro +fault_address=196 +fault_bit=23 +fault_value=0"
+"bistfault,part1,odd_coefficients" = "+test=bistfault +seed=25 +fault_macro=u_part1.u_odd_coefficients.u_macro +fault_address=193 +fault_bit=1 +fault_value=0"
+"bistfault,part1,even_history" = "+test=bistfault +seed=26 +fault_macro=u_part1.u_even_history.u_macro +fault_address=103 +fault_bit=6 +fault_value=1"
+"bistfault,part1,odd_history" = "+test=bistfault +seed=27 +fault_macro=u_part1.u_odd_history.u_macro +fault_address=245 +fault_bit=8 +fault_value=1"
+"bistfault,part2,even_coefficients" = "+test=bistfault +seed=28 +fault_macro=u_part2.u_even_coefficients.u_macro +fault_address=57 +fault_bit=16 +fault_value=0"
+"bistfault,part2,odd_coefficients" = "+test=bistfault +seed=29 +fault_macro=u_part2.u_odd_coefficients.u_macro +fault_address=38 +fault_bit=44 +fault_value=1"
+"bistfault,part2,even_history" = "+test=bistfault +seed=30 +fault_macro=u_part2.u_even_history.u_macro +fault_address=148 +fault_bit=0 +fault_value=0"
+"bistfault,part2,odd_history" = "+test=bistfault +seed=31 +fault_macro=u_part2.u_odd_history.u_macro +fault_address=6 +fault_bit=15 +fault_value=0"
+"bistfault,part3,even_coefficients" = "+test=bistfault +seed=32 +fault_macro=u_part3.u_even_coefficients.u_macro +fault_address=39 +fault_bit=27 +fault_value=0"
+"bistfault,part3,odd_coefficients" = "+test=bistfault +seed=33 +fault_macro=u_part3.u_odd_coefficients.u_macro +fault_address=85 +fault_bit=29 +fault_value=1"
+"bistfault,part3,even_history" = "+test=bistfault +seed=34 +fault_macro=u_part3.u_even_history.u_macro +fault_address=182 +fault_bit=0 +fault_value=0"
+"bistfault,part3,odd_history" = "+test=bistfault +seed=35 +fault_macro=u_part3.u_odd_history.u_macro +fault_address=255 +fault_bit=4 +fault_value=1"
 
 [[macro]]
 name = "crb_part"

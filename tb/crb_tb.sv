@@ -1863,7 +1863,8 @@ module crb_tb;
   endtask
 
   // BIST RUN
-  task automatic bist_until_done(longint started, longint minimum_cycles, string what);
+  task automatic bist_until_done(longint started, longint minimum_cycles, string what,
+                                 logic [31:0] expected_fail = 32'd0);
     logic [31:0] data;
     int polls;
     polls = 0;
@@ -1875,7 +1876,7 @@ module crb_tb;
       fail($sformatf("%s: BIST_CTRL 0x%08h at the end", what, data));
     if (cycle - started < minimum_cycles)
       fail($sformatf("%s: BIST ran only %0d cycles", what, cycle - started));
-    reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFFFFFF, {what, " BIST_FAIL"});
+    reg_check(ADDR_BIST_FAIL, expected_fail, 32'hFFFFFFFF, {what, " BIST_FAIL"});
   endtask
 
   task automatic test_bist();
@@ -1972,6 +1973,37 @@ module crb_tb;
     reg_check(ADDR_STATUS, status, STATUS_FIELDS, "STATUS at the end");
   endtask
 
+  // BIST WITH A FAULTY MACRO
+  // The SRAM models stick one bit of the macro that +fault_macro names, and
+  // BIST_FAIL must then hold that macro's bit alone.
+  task automatic test_bist_fault();
+    string banks [4] = '{"u_even_coefficients", "u_odd_coefficients", "u_even_history", "u_odd_history"};
+    string faulty;
+    int fail_bit;
+    longint started;
+    fail_bit = -1;
+    void'($value$plusargs("fault_macro=%s", faulty));
+    for (int p = 0; p < 4; p++)
+      for (int m = 0; m < 4; m++)
+        if (faulty == $sformatf("u_part%0d.%s.u_macro", p, banks[m]))
+          fail_bit = 4 * p + m;
+    if (fail_bit < 0) begin
+      fail($sformatf("+fault_macro=%s names no macro", faulty));
+      return;
+    end
+
+    noise = 1'b1;
+    u_axi.random_strobes = 1'b1;
+    reset_both(20, 20);
+    wait_cycles(10);
+    reg_write(ADDR_CTRL, 32'h00000000);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    started = u_axi.write_accept_cycle;
+    bist_running = 1'b1;
+    bist_until_done(started, 2560, "BIST with a stuck bit", 32'd1 << fail_bit);
+    bist_running = 1'b0;
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     $display("checked %0d output words in %0d lines; longest coefficient access %0d clk_cfg cycles", words_checked,
@@ -2007,6 +2039,7 @@ module crb_tb;
       "cancel": test_cancel();
       "frames": test_frames();
       "bist": test_bist();
+      "bistfault": test_bist_fault();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
