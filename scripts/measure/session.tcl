@@ -24,7 +24,9 @@ if {$::env(MEASURE_TOP_V) ne ""} {
   link_design crb_top
   read_spef $::env(MEASURE_TOP_SPEF)
   foreach partition $partitions {
-    read_spef -path $partition $::env(MEASURE_PART_SPEF)
+    # Coupling capacitors that the partition's SPEF lists at a port node are dropped
+    # unless coupling is kept, which leaves its boundary nets up to 8 fF light.
+    read_spef -keep_capacitive_coupling -path $partition $::env(MEASURE_PART_SPEF)
   }
   set design crb_top
 } else {

@@ -84,8 +84,8 @@ proc input_figures {inputs} {
       foreach end $ends {
         set points [get_property $end points]
         set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        # An end without a capturing clock (a bound with -ignore_clock_latency) gives the
-        # view no arc, so it is left out here too.
+        # An end without a capturing clock (a pin that case analysis or an antenna diode
+        # leaves at the end of the reset bound) gives the view no arc.
         set capture [get_property $end endpoint_clock]
         if {$capture eq "NULL" || $capture eq ""} { continue }
         set clock [get_name $capture]
@@ -95,6 +95,11 @@ proc input_figures {inputs} {
         } else {
           set key [list $name input_$check $clock]
           set latency [expr {[$end target_clk_delay] * 1e9}]
+          # The reset bound ignores clock latency, so its requirement is the data delay plus
+          # setup. An arc that has the latency taken off would pass the bound that much early.
+          if {[$end is_path_delay]} {
+            set latency 0.0
+          }
           set margin [expr {[$end margin] * 1e9}]
           if {$check eq "setup"} {
             set value [expr {$delay - $latency + $margin}]
