@@ -87,6 +87,28 @@ foreach group {tap0 tap1 tap2 tap3 cfg output} {
   puts [format "crb_top balance: %-8s %4d registers, %.3f ns to %.3f ns with %d cells" $group \
     [llength $registers] $before [mean_arrival $registers] $count]
 }
+
+# TEST MODE NET
+# test_mode is a constant in both modes, so repair leaves its net alone, and the port's
+# driver alone drove the whole block to the root multiplexers and the four partitions
+# (2.506 ns of slew at slow against 2.507 in run signoff-1, 3.2 ns once the partition views
+# carried their parasitics). A buffer beside the port drives a buffer beside each partition
+# pin.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set test_mode_box [[$block findBTerm test_mode] getBBox]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets test_mode] \
+  -location [list [expr {([$test_mode_box xMin] + [$test_mode_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$test_mode_box yMin] + [$test_mode_box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name test_mode_port_buffer -net_name test_mode_trunk
+foreach index {0 1 2 3} {
+  set pin [[partition_inst $index] findITerm test_mode]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$pin getName]] -location [pin_location $pin] \
+    -buffer_name test_mode_part${index}_buffer -net_name test_mode_part$index
+}
 detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
