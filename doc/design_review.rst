@@ -65,7 +65,7 @@ missing.
      - serious
      - Clock, reset, test and scan pins are not registered at the partition
        edge; synchronized resets are bypassed in test mode.
-     - ``make scan-shift`` in run signoff-1 on the final netlists
+     - ``make scan-shift`` in run signoff-2 on the final netlists
        (partition 2 chains, top 8 chains of 7,454 flops, broken chain
        caught), and shift-mode timing in sign-off at both levels and in
        ``make measure-flat``
@@ -110,7 +110,7 @@ missing.
        the top's pattern.
      - minor
      - The partition step is a whole number of strap pitches.
-     - run signoff-1: ``flow/crb_top/straps.tcl`` stops the floorplan if a
+     - run signoff-2: ``flow/crb_top/straps.tcl`` stops the floorplan if a
        partition TopMetal1 supply pin lies under no top strap of its net,
        and the top's grid, IR drop (0.095%), routing, DRC and LVS pass in
        sign-off

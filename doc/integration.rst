@@ -5,7 +5,7 @@ Integration notes
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. Both levels gave
-SIGNOFF PASS in run signoff-1 (commit ``7529fcf``), in the functional and the
+SIGNOFF PASS in run signoff-2 (commit ``91aef28``), in the functional and the
 shift mode at the slow, typical and fast corners. Port behaviour and
 registers are in ``doc/interface.rst``.
 
@@ -77,14 +77,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-1 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-2 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.697 ns               2.310 ns                1.550 ns
-   ``clk_cfg``            3.858 ns               2.410 ns                1.628 ns
-   ``clk_scan`` (shift)   3.860 ns               2.407 ns                1.618 ns
+   ``clk_core``           3.900 ns               2.434 ns                1.630 ns
+   ``clk_cfg``            4.051 ns               2.533 ns                1.717 ns
+   ``clk_scan`` (shift)   4.056 ns               2.527 ns                1.698 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -131,6 +131,14 @@ coefficient or write-back write in the cycle of the reset edge may or may not
 land. A coefficient access that a core reset meets completes with SLVERR,
 and its word is then either written whole or not at all.
 
+The functional constraints bound both raw resets to 5.0 ns from the pin to
+every synchronizer, with clock latency ignored, so that the synchronizers of
+the top and of the four partitions release within one core cycle of each
+other. The Liberty views cannot carry such a bound, because their setup arcs
+take the capture clock's latency off, and they pass it early by about that
+latency (1.9 ns on ``rst_core_n`` at slow). The chip's timing must therefore
+keep the bound on the reset nets as ``crb_top_func.sdc`` states it.
+
 Power
 -----
 
@@ -153,14 +161,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-1
+.. table:: Static IR drop, worst rail, run signoff-2
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
-   ``crb_top``   1.5%   0.095%
+   ``crb_top``   1.5%   0.091%
    ``crb_part``  1.5%   0.033%
-   sum           3%     0.128%
+   sum           3%     0.124%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -171,26 +179,25 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-1 (commit ``7529fcf``), with both levels read
+final databases of run signoff-2 (commit ``91aef28``), with both levels read
 flat from their own netlists and parasitics.
 
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.214, 2.201, 2.237, 2.232 ns   0.977, 0.970, 0.990, 0.985 ns
-tap spread                               0.037 ns                        0.020 ns                        0.2 ns
-core insertion delay                     3.915 ns                        1.785 ns                        5.1 ns
-block-wide core skew                     0.425 ns                        0.248 ns                        0.8 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.186, 2.189, 2.177, 2.179 ns   0.970, 0.971, 0.965, 0.964 ns
+tap spread                               0.012 ns                        0.007 ns                        0.2 ns
+core insertion delay                     3.883 ns                        1.767 ns                        5.1 ns
+block-wide core skew                     0.337 ns                        0.183 ns                        0.8 ns
 =======================================  ==============================  ==============================  ======
 
-Idle standard-cell power, with every region gated, is 10.9% of full load
-(13.61 of 124.92 mW) against a limit of 15%. Both figures are taken at the
+Idle standard-cell power, with every region gated, is 11.5% of full load
+(14.46 of 125.46 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
-final netlists. The figure comes from ``make measure-power`` run alone on the
-databases of run signoff-1 at commit ``dacb2d7``, because the run's own
-``measure-power`` stopped on an unnamed primitive in the SAIF.
+final netlists. The figure comes from the ``make measure-power`` step of run
+signoff-2.
 
 Hand-off files
 --------------
@@ -224,11 +231,17 @@ list below is what that target collects for each level.
      - ``crb_top_func.sdc``, ``crb_top_shift.sdc``, ``crb_top_ports.sdc``
      - ``crb_part_func.sdc``, ``crb_part_shift.sdc``, ``crb_part_ports.sdc``
 
-``manifest.txt`` lists every file with its SHA-256. The SPEF files are the
+``manifest.txt`` lists every file with its SHA-256. Every file of the
+current hand-off was built by ``make handoff`` in the clean clone of run
+signoff-2 (commit ``91aef28``) from that run's databases, and its manifest is
+kept as ``runs/handoff-manifest.txt``. The SPEF files are the
 sign-off run's own extraction, so ``make signoff`` must have run on the same
 databases. The partition's Liberty views assume the clock edge that the
 ``sg13g2_buf_8`` beside each partition clock pin delivers (0.15, 0.11 and
-0.09 ns at slow, typical and fast).
+0.09 ns at slow, typical and fast), and are written with the partition's
+extracted parasitics read back. The top's Liberty views count every arc from
+an ideal edge at the pin and hold no port load, so the chip's own drivers and
+loads come on top of them. Both are written one corner per session.
 
 Estimates and open points
 -------------------------
@@ -242,5 +255,15 @@ Estimates and open points
   sign-off extracts maximum RC at slow and minimum RC at fast.
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
-- The Liberty views were not yet compared with flat timing.
-- A whole ``make signoff`` at the current commit has not been run.
+- ``make measure-views-check`` compared every Liberty view with the flat
+  timing of its level on the databases of run signoff-2. The partition's
+  views agree to 3 ps at every corner. The top's views agree to 4 ps on
+  every port whose paths stay in the top, but are up to 0.034 ns late on
+  outputs through a partition and up to 0.10 ns optimistic on ``col_data``
+  setup at slow, because the partition's view is written with a fixed clock
+  edge and ideal data edges. Their reset arcs cannot carry the reset bound
+  (see Resets). The figures per corner are in ``doc/measurements.rst``.
+- The top's Liberty views and the top's own sign-off read the partition
+  through the same partition views, so the top's sign-off shares those
+  differences. Flat timing, which reads both netlists, is met in both modes
+  (setup +0.491 ns, hold +0.024 ns worst, run signoff-2).

@@ -444,7 +444,7 @@ the hand-off reports per corner.
 Minimum delays are 0 ns. Ports are driven by an ``sg13g2_buf_2`` and loaded
 with 20 fF.
 
-The reference moves whenever the clock tree changes. In run signoff-1 the
+The reference moves whenever the clock tree changes. In run signoff-2 the
 mean arrivals at the port registers, from the clock port, were:
 
 .. list-table::
@@ -455,14 +455,14 @@ mean arrivals at the port registers, from the clock port, were:
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 3.697 ns
-     - 2.310 ns
-     - 1.550 ns
+     - 3.900 ns
+     - 2.434 ns
+     - 1.630 ns
    * - ``clk_cfg``
-     - 3.858 ns
-     - 2.410 ns
-     - 1.628 ns
+     - 4.051 ns
+     - 2.533 ns
+     - 1.717 ns
    * - ``clk_scan`` (shift mode)
-     - 3.860 ns
-     - 2.407 ns
-     - 1.618 ns
+     - 4.056 ns
+     - 2.527 ns
+     - 1.698 ns

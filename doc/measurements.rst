@@ -246,15 +246,14 @@ The bad case (``measure-views-check-bad``) writes a partition view for the
 slow corner from the exported netlist and parasitics, with the settings of
 the partition's view, and a copy with 0.2 ns added to every clock-to-output
 table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
-pass and the copy must fail with output differences of 0.2 ns. The flow's own
-partition view cannot serve as the base, because it fails already.
+pass and the copy must fail with output differences of 0.2 ns.
 
-Results on the main checkout's build
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of run signoff-2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the databases in ``build`` of the main checkout
-(``build/crb_part/final.odb`` and ``build/crb_top/final.odb``), not from a
-release run. Worst difference, view minus flat, in ns:
+``make measure-views-check`` ran on the final databases of run signoff-2
+after ``make handoff`` had written the top's views. Worst difference, view
+minus flat, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -264,86 +263,61 @@ release run. Worst difference, view minus flat, in ns:
      - output min
      - input setup
      - input hold
+     - verdict
    * - ``crb_part``, slow
-     - -1.195
-     - -1.054
-     - -0.506
-     - 0.312
+     - -0.003
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
    * - ``crb_part``, typical
-     - -0.777
-     - -0.658
-     - -0.273
-     - 0.152
+     - -0.003
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
    * - ``crb_part``, fast
-     - -0.518
-     - -0.455
-     - -0.135
-     - -0.115
+     - -0.003
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
    * - ``crb_top``, slow
-     - -1.393
-     - -1.236
-     - 1.329
-     - -0.960
+     - 0.032
+     - 0.034
+     - -3.994
+     - 0.103
+     - fail
    * - ``crb_top``, typical
-     - no view
-     -
-     -
-     -
+     - 0.029
+     - 0.031
+     - -2.543
+     - 0.071
+     - fail
    * - ``crb_top``, fast
-     - -0.574
-     - -0.505
-     - 0.590
-     - -0.374
+     - 0.028
+     - 0.029
+     - -1.758
+     - 0.050
+     - fail
 
-Every corner fails. The partition's views were written in a session in which
-the extraction reached no net of the timer (``report_parasitic_annotation``
-in that session finds 14,789 unannotated drivers), so every arc holds pin
-loads only. The worst output is ``col_sel[6]`` (3.061 ns flat, 1.866 ns in
-the slow view), whose register drives a long wire to the output buffer. With
-the exported parasitics read in and the same settings, ``write_timing_model``
-gives the view that the bad case passes. The view writer must read its
-parasitics back and stop on unannotated drivers. The top's sign-off and
-clock tree read these views, so both rest on the same optimistic arcs.
+The top's ports whose paths stay in the top agree to 4 ps. The misses are
+on the ports whose paths cross a partition, and on the raw resets:
 
-The top's views in ``build/crb_top/views`` were written from an earlier
-final database of the top (``scan_in[0]`` and ``scan_in[3]`` are captured by
-another clock there), and there is no typical one. They inherit the partition
-views' error on the ports that reach the partitions (``col_sel``,
-``col_req``, ``dither_sign``, ``col_data``), and they were written with the
-driving cells and output load of ``crb_top_ports.sdc``. To separate the last
-cause we wrote slow views in OpenSTA from the current exported netlists of
-both levels, with the partition netlist linked in and
-``constraints/crb_top_flow.sdc`` read:
+- ``rst_core_n`` and ``rst_cfg_n`` setup, the worst figures: the reset bound
+  ignores clock latency, and a Liberty arc cannot, so the view passes the
+  bound early by about the capture latency;
+- ``col_data`` and ``col_valid`` setup and hold, up to 0.10 ns at slow, and
+  ``scan_en`` setup against ``clk_core`` (-0.125 ns): the partition's view is
+  written with ideal data edges, while the top delivers 0.05 to 0.14 ns at
+  the column pins and up to 0.34 ns at ``scan_en``;
+- outputs through a partition (``col_sel``, ``col_req``, ``dither_sign``,
+  ``scan_out``), about 0.03 ns late: the partition's view is written with a
+  0.15 ns clock edge at the pin, which its own input wire slows to 0.173 ns,
+  while the flat top gives 0.124 to 0.129 ns there.
 
-.. list-table::
-   :header-rows: 1
-
-   * - view written with
-     - output max
-     - output min
-     - input setup
-     - input hold
-   * - driving cells and 0.020 pF load
-     - 0.148
-     - 0.140
-     - 0.604
-     - -0.479
-   * - 0.020 pF load, no driving cells
-     - 0.100
-     - 0.092
-     - 0.000
-     - 0.000
-
-The ``sg13g2_buf_2`` on the clock ports delays every output by about 40 ps,
-and the buffers on the data inputs move setup and hold by up to 0.6 ns.
-``write_timing_model`` also adds the constraint's port load to every output
-table, so a receiver that applies its own load counts it twice. Read at 0 pF,
-the view without driving cells agrees with the flat netlist to 1 ps. The
-top's views therefore must be written without driving cells and without the
-port load.
-
-The bad case gives 0.200 ns on both output classes and 0.000 on setup and
-hold, and the unchanged view passes with -0.003 ns at worst.
+Run record views-1 holds the first results, from views written without
+parasitics (up to 1.2 ns off), and the experiments that found these causes.
 
 Idle power
 ----------
@@ -499,8 +473,8 @@ complete.
 Results on the final databases
 ------------------------------
 
-The final databases of run signoff-1 (``make signoff`` from a clean
-checkout) give:
+The final databases of run signoff-2 (``make signoff`` from a clean
+checkout of ``91aef28``) give, with run signoff-1 for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -509,58 +483,74 @@ checkout) give:
      - slow
      - fast
      - limit
+     - signoff-1, slow and fast
    * - ``core_insertion_ns``
-     - 3.915
-     - 1.785
+     - 3.883
+     - 1.767
      - 5.1
+     - 3.915, 1.785
    * - ``core_skew_block_ns``
-     - 0.425
-     - 0.248
+     - 0.337
+     - 0.183
      - 0.8
+     - 0.425, 0.248
    * - ``core_skew_u_partN_ns``, worst partition
      - 0.308
      - 0.173
      - 0.6
+     - 0.308, 0.173
    * - ``core_skew_top_ns``
-     - 0.324
-     - 0.209
+     - 0.233
+     - 0.145
      -
+     - 0.324, 0.209
    * - ``tap_arrival_u_partN_ns``
-     - 2.201 to 2.237
-     - 0.970 to 0.990
+     - 2.177 to 2.189
+     - 0.964 to 0.971
      -
+     - 2.201 to 2.237, 0.970 to 0.990
    * - ``tap_spread_ns``
-     - 0.037
-     - 0.020
+     - 0.012
+     - 0.007
      - 0.2
+     - 0.037, 0.020
    * - ``tap_slew_u_partN_ns``
-     - 0.132 to 0.137
-     - 0.066 to 0.073
+     - 0.131 to 0.138
+     - 0.065 to 0.073
      - 0.15 and 0.09
+     - 0.132 to 0.137, 0.066 to 0.073
    * - flat setup WNS, func
-     - 0.275
-     - 1.934
+     - 0.491
+     - 2.061
      - 0
+     - 0.275, 1.934
    * - flat hold WNS, func
      - 0.070
-     - 0.033
+     - 0.024
      - 0
+     - 0.070, 0.033
    * - flat setup WNS, shift
-     - 17.158
-     - 18.733
+     - 16.854
+     - 18.627
      - 0
+     - 17.158, 18.733
    * - flat hold WNS, shift
      - 0.070
-     - 0.033
+     - 0.024
      - 0
+     - 0.070, 0.033
+
+The flat sessions of signoff-2 read the partition's SPEF with its coupling
+at port nodes, which those of signoff-1 dropped (run record views-1). The
+top's balance now aims at the partition latency of the corrected views, so
+the block-wide skew fell.
 
 The four-state check passes on the RTL and on the laid-out netlists (25
-signals known for 800 cycles), since every scan chain now ends on a flop with
-a reset. Idle power is 10.9% of full load (13.61 of 124.92 mW, typical
-corner, 0 partition clock edges in the idle window). That figure comes from
-``make measure-power`` run alone on the same databases at the commit after the
-run, because the run's own ``measure-power`` stopped on an unnamed primitive
-in the SAIF (run record signoff-1).
+signals known for 800 cycles). Idle power is 11.5% of full load (14.46 of 125.46 mW,
+typical corner, 0 partition clock edges in the idle window), from the run's
+own ``measure-power``. It was 10.9% in run signoff-1. The rise of 0.85 mW
+was not traced to its cells. The top's clock branches now hold 72 balance
+buffers against 60, since they aim at a later partition latency.
 
 Run top-final-3 had read 1.209 ns of block-wide skew and boundary hold misses
 down to -0.434 ns. The cause and the fix are in the run record closure-1.

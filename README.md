@@ -15,40 +15,32 @@ and the output stage.
 
 ![Block layout](runs/crb_top.png)
 
-Both pictures are generated from the final GDS of run signoff-1 by `make pictures`
+Both pictures are generated from the final GDS of run signoff-2 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: both levels signed off; one own script to confirm in a clean run.**
-Run signoff-1, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-`7529fcf` with an empty build folder, gave SIGNOFF PASS for the partition
+**Status: both levels signed off in a clean `make signoff` run.**
+Run signoff-2, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+`91aef28` with an empty build folder, gave SIGNOFF PASS for the partition
 `crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at the
-slow, typical and fast corners. Every project script passed in that run except
-`measure-power`, which stopped because `read_saif` rejected an unnamed
-primitive (`$unnamedudp1`) that Verilator had dumped inside one cell model. So
-that `make signoff` exited with FAIL. The SAIF window step now leaves such
-instances out (commit `dacb2d7`), and `measure-power` then passed on the
-databases of the same run, alone and not as part of a whole `make signoff`. A
-whole clean run at the current commit has not been made. No item is pending,
-so `signoff/pending` was removed.
+slow, typical and fast corners, and every project script passed. No item is
+pending.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run signoff-1 (commit `7529fcf`, `make signoff` from a clean
-checkout), whose sign-off figures are recorded in `runs/signoff.csv`. The
-idle power comes from the `measure-power` run on that run's databases at
-commit `dacb2d7`. Records of the runs that decided something are in `runs/`.
-Timing is signoff's, on extracted parasitics with 5% derates, one corner per
-session.
+Figures come from run signoff-2 (commit `91aef28`, `make signoff` from a clean
+checkout), whose sign-off figures are recorded in `runs/signoff.csv`. Records
+of the runs that decided something are in `runs/`. Timing is signoff's, on
+extracted parasitics with 5% derates, one corner per session.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.701 ns slack | signoff, crb_part |
 | partition hold, fast corner | 0 ns | +0.022 ns slack | signoff, crb_part |
-| top setup, slow, functional | 0 ns | +0.486 ns slack | signoff, crb_top |
-| top hold, fast, functional and shift | 0 ns | +0.030 and +0.036 ns slack | signoff, crb_top |
+| top setup, slow, functional | 0 ns | +0.302 ns slack | signoff, crb_top |
+| top hold, fast, functional and shift | 0 ns | +0.060 and +0.035 ns slack | signoff, crb_top |
 | row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
 | latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
 | partition cells (planned 17,000) | | 10,763 synthesized | signoff, crb_part |
@@ -57,56 +49,66 @@ session.
 | partition outline | at most 770,000 um2 | 952.8 x 801.36 um (763,536 um2) | signoff, crb_part |
 | block outline | about 4:1, at most 3,860,000 um2 | 3905.04 x 979.02 um (3.99:1, 3,823,112 um2) | signoff, crb_top |
 | channels between partitions | 40 um | 30 um | floorplan |
-| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.033% and 0.095% | signoff |
+| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.033% and 0.091% | signoff |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | signoff |
-| mutants, all and control | 85% and 70% | partition 96.7% and 90%, top 100% and 80% | signoff |
-| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 1,771 s) | signoff |
-| core insertion delay | 5.1 ns | 3.915 ns slow, 1.785 ns fast | `make measure-clock` |
+| mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% (own bench alone, as at a release: 96.7% and 90%, 100% and 80%) | signoff |
+| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 1,735 s) | signoff |
+| core insertion delay | 5.1 ns | 3.883 ns slow, 1.767 ns fast | `make measure-clock` |
 | core skew in each partition | 0.6 ns | 0.308 ns slow, 0.173 ns fast | `make measure-clock` |
-| core skew block-wide | 0.8 ns | 0.425 ns slow, 0.248 ns fast | `make measure-clock` |
-| tap arrivals (hand-off figure) | within 0.2 ns | 2.201 to 2.237 ns slow (spread 0.037), 0.970 to 0.990 ns fast | `make measure-clock` |
-| flat timing across both levels, both modes | 0 ns | setup +0.275 ns, hold +0.033 ns (worst of slow and fast) | `make measure-flat` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | 10.9% (13.61 of 124.92 mW, typical corner) | `make measure-power` |
+| core skew block-wide | 0.8 ns | 0.337 ns slow, 0.183 ns fast | `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.177 to 2.189 ns slow (spread 0.012), 0.964 to 0.971 ns fast (spread 0.007) | `make measure-clock` |
+| flat timing across both levels, both modes | 0 ns | setup +0.491 ns, hold +0.024 ns (worst of slow and fast) | `make measure-flat` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 11.5% (14.46 of 125.46 mW, typical corner) | `make measure-power` |
+| Liberty views against flat timing | 30 ps | partition 3 ps at every corner; top: see below | `make measure-views-check` |
 | scan shift, every chain | pass | partition 2 chains, top 8 chains and 7,454 flops, pass; broken chain caught | `make scan-shift` |
 | four-state reset check | no unknown control output | RTL and laid-out netlists pass, 25 signals | `make measure-reset*` |
 
-Figures that rest on the partition's Liberty view or on a typical-only SRAM
-model (the top's own timing, power at the typical corner) are estimates in
-that sense; the flat scripts read both levels' own netlists and parasitics.
+The top's own sign-off reads the partition through its Liberty view, and the
+power figures rest on the typical corner, so both are estimates in that
+sense. The flat scripts read both levels' own netlists and parasitics.
 
 ## Release 1.0
 
-Release 1.0 is commit `7529fcf` as built by run signoff-1, with the SAIF fix
-of `dacb2d7` for the power figure and the hand-off target of `d171164`.
+Release 1.0 is commit `91aef28` as built by run signoff-2.
 
-| level | `signoff run` (run signoff-1) | `signoff run --release` on the same databases |
+| level | `signoff run` (run signoff-2) | `signoff run --release` on the same databases |
 |---|---|---|
-| `crb_part` | SIGNOFF PASS | SIGNOFF PASS (29 passed, record included) |
-| `crb_top` | SIGNOFF PASS | SIGNOFF PASS (30 passed, record included) |
+| `crb_part` | SIGNOFF PASS (28 passed) | running |
+| `crb_top` | SIGNOFF PASS (29 passed) | running |
 
-Hand-off figures, from the final databases of run signoff-1:
+Hand-off figures, from the final databases of run signoff-2:
 
-- tap arrivals of `u_part0` to `u_part3`: 2.214, 2.201, 2.237 and 2.232 ns at
-  slow (spread 0.037 ns), 0.977, 0.970, 0.990 and 0.985 ns at fast (spread
-  0.020 ns), against 0.2 ns (`make measure-clock`);
-- idle standard-cell power with every region gated: 10.9% of full load
-  (13.61 of 124.92 mW, typical corner), against 15% (`make measure-power`).
+- tap arrivals of `u_part0` to `u_part3`: 2.186, 2.189, 2.177 and 2.179 ns at
+  slow (spread 0.012 ns), 0.970, 0.971, 0.965 and 0.964 ns at fast (spread
+  0.007 ns), against 0.2 ns (`make measure-clock`);
+- idle standard-cell power with every region gated: 11.5% of full load
+  (14.46 of 125.46 mW, typical corner), against 15%
+  (`make measure-power`).
 
 The hand-off views are built by `make handoff` into `build/handoff/`: for
 each level the GDS, the LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist, SPEF for each corner from the sign-off
 extraction, and the SDC of each mode with its port file.
 `runs/handoff-manifest.txt` lists every file with its hash, as built from the
-databases of run signoff-1. `doc/integration.rst` is written for the team
+databases of run signoff-2. `doc/integration.rst` is written for the team
 that places the block.
+
+The partition's views match its flat timing to 3 ps. The top's views match
+the flat top to 4 ps on every port whose paths stay in the top, and differ on
+ports whose paths cross a partition (up to 0.034 ns on outputs and 0.10 ns on `col_data` at slow, worst with the raw resets, whose 5.0 ns bound a Liberty arc cannot carry). The causes are in
+`runs/views-1.rst`.
 
 Still open:
 
-- a whole `make signoff` at the current commit (run signoff-1 failed only on
-  `measure-power`, which was fixed after it);
-- the comparison of each Liberty view with the flat timing of its level;
-- a bench run with a faulty memory model, so that the BIST compare is
-  exercised (surviving mutants in `doc/testbench.rst`).
+- the top's views on ports that cross a partition, whose differences come
+  from how the partition view is written (clock edge at the pin, ideal data
+  edges, no functional-only view); fixing them changes the top's flow, and
+  was not done;
+- the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
+  timing must keep it from `crb_top_func.sdc`;
+- partition mutants 101 and 110 and top mutants 93, 102 and 110 survive, for
+  the reasons in `doc/testbench.rst`, and the BIST fault runs count only
+  outside a release, since signoff leaves extra benches out there.
 
 ## Building
 
