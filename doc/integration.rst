@@ -257,7 +257,7 @@ Estimates and open points
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view with the flat
   timing of its level on the databases of run signoff-2. The partition's
-  views agree to 3 ps at every corner. The top's views agree to 4 ps on
+  views agree to 3 ps at every corner. The top's views agree to 5 ps on
   every port whose paths stay in the top, but are up to 0.034 ns late on
   outputs through a partition and up to 0.10 ns optimistic on ``col_data``
   setup at slow, because the partition's view is written with a fixed clock

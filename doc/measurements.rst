@@ -301,7 +301,7 @@ minus flat, in ns:
      - 0.050
      - fail
 
-The top's ports whose paths stay in the top agree to 4 ps. The misses are
+The top's ports whose paths stay in the top agree to 5 ps (``s_axi_rdata`` at fast). The misses are
 on the ports whose paths cross a partition, and on the raw resets:
 
 - ``rst_core_n`` and ``rst_cfg_n`` setup, the worst figures: the reset bound

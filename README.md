@@ -73,7 +73,7 @@ Release 1.0 is commit `91aef28` as built by run signoff-2.
 
 | level | `signoff run` (run signoff-2) | `signoff run --release` on the same databases |
 |---|---|---|
-| `crb_part` | SIGNOFF PASS (28 passed) | running |
+| `crb_part` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, record included) |
 | `crb_top` | SIGNOFF PASS (29 passed) | running |
 
 Hand-off figures, from the final databases of run signoff-2:
@@ -94,7 +94,7 @@ databases of run signoff-2. `doc/integration.rst` is written for the team
 that places the block.
 
 The partition's views match its flat timing to 3 ps. The top's views match
-the flat top to 4 ps on every port whose paths stay in the top, and differ on
+the flat top to 5 ps on every port whose paths stay in the top, and differ on
 ports whose paths cross a partition (up to 0.034 ns on outputs and 0.10 ns on `col_data` at slow, worst with the raw resets, whose 5.0 ns bound a Liberty arc cannot carry). The causes are in
 `runs/views-1.rst`.
 
