@@ -48,3 +48,5 @@ views-1,crb_part,views,,,,,,,,"measure-views-check on the main build: partition 
 views-1,crb_top,views,,,,,,,,"top views with port drivers and loads, and the partition views' error; after both fixes within 4 ps on top-only ports, up to 0.10 ns on ports crossing a partition, reset bound not expressible"
 signoff-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"make signoff from a clean clone of 91aef28: SIGNOFF PASS; netlist as signoff-1"
 signoff-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"make signoff from a clean clone of 91aef28: SIGNOFF PASS in both modes; DRC 1735 s; views with parasitics, test_mode net buffered; block skew 0.337 ns slow"
+release-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 29 passed"
+release-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 30 passed"

@@ -100,3 +100,7 @@ clone on the run's databases. The partition's views agree with flat timing
 to 3 ps at every corner. The top's views fail the 30 ps tolerance on ports
 that cross a partition and on the raw resets, for the causes in run record
 views-1 (figures in ``doc/measurements.rst``).
+
+``signoff run --release`` on the same databases (run release-2) gave SIGNOFF
+PASS for ``crb_part`` (29 passed) and ``crb_top`` (30 passed), each with the
+record check included.

@@ -74,7 +74,7 @@ Release 1.0 is commit `91aef28` as built by run signoff-2.
 | level | `signoff run` (run signoff-2) | `signoff run --release` on the same databases |
 |---|---|---|
 | `crb_part` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, record included) |
-| `crb_top` | SIGNOFF PASS (29 passed) | running |
+| `crb_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, record included) |
 
 Hand-off figures, from the final databases of run signoff-2:
 
