@@ -65,7 +65,7 @@ SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SCRIPTS := crb_part-check scan-shift measure-reset measure-reset-netlist measure-clock \
-  measure-clock-part measure-flat measure-power
+  measure-clock-part measure-flat measure-power measure-part-pins measure-views-check
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:
@@ -73,6 +73,7 @@ signoff:
 	$(MAKE) crb_part-final
 	$(MAKE) crb_part-views
 	$(MAKE) crb_top-final
+	$(MAKE) crb_top-views
 	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \

@@ -110,7 +110,9 @@ CRB_PART_VIEW_RUN = CRB_PART_DB=$(CURDIR)/$(CRB_PART_NEWEST) \
 crb_part-views:
 	@test -n "$(CRB_PART_NEWEST)" || { echo "No placed partition database in build/crb_part"; exit 1; }
 	@if [ ! -f $(CRB_PART_VIEW_DIR)/crb_part.lef ] || [ $(CRB_PART_NEWEST) -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
-	  [ flow/crb_top/part_views.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ]; then \
+	  [ flow/crb_top/part_views.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
+	  [ flow/crb_top/part_edges.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
+	  [ scripts/measure/view_boundary.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ]; then \
 	  mkdir -p $(CRB_TOP_BUILD) && \
 	  $(call CRB_PART_VIEW_RUN,slow) > $(CRB_TOP_BUILD)/part_views_slow.log 2>&1 && \
 	  $(call CRB_PART_VIEW_RUN,fast) > $(CRB_TOP_BUILD)/part_views_fast.log 2>&1 && \
@@ -132,17 +134,24 @@ crb_top-early: $(CRB_TOP_BUILD)/synth.v
 	signoff run signoff/crb_top.toml --early $< --out $(CRB_TOP_BUILD)/early
 
 # HAND-OFF VIEWS
-# The top's abstract and one Liberty file per corner, each corner in a session of its own so
-# that the fast view keeps its own clock-to-output delays. The typical corner reads the
-# partition's typical view, which the flow's own corners do not need.
-CRB_TOP_TYP_SRAMS := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+# The top's abstract, and one Liberty file for each mode and corner from flat timing of both
+# levels' final netlists and parasitics. Each view is written by an sta session of its own,
+# so that the fast view keeps its own clock-to-output delays.
+CRB_TOP_VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 .PHONY: crb_top-views
-crb_top-views: $(CRB_TOP_BUILD)/final.odb
+crb_top-views: $(CRB_TOP_BUILD)/final.odb measure-views-top measure-views-part
 	rm -rf $(CRB_TOP_BUILD)/views
-	for corner in slow typ fast; do \
-	  CRB_VIEW_CORNER=$$corner CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views \
-	  CRB_TOP_VIEW_SDC=$(CURDIR)/constraints/crb_top_flow.sdc \
-	  $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=views_$$corner RUN_SCRIPT=$(CURDIR)/flow/crb_top/top_views.tcl \
-	    ADDITIONAL_TYP_LIBS="$(CURDIR)/$(CRB_PART_VIEW_DIR)/crb_part_typ.lib $(CRB_TOP_TYP_SRAMS)" \
-	    > $(CRB_TOP_BUILD)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	mkdir -p $(CRB_TOP_BUILD)/views
+	CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views \
+	  $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=abstract RUN_SCRIPT=$(CURDIR)/flow/crb_top/top_abstract.tcl \
+	  > $(CRB_TOP_BUILD)/views_abstract.log 2>&1
+	@status=0; pids=; for run in $(CRB_TOP_VIEW_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
+	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
+	    > $(CRB_TOP_BUILD)/views_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(CRB_TOP_VIEW_RUNS); do \
+	  view=$(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}.lib; \
+	  test -s $$view || { echo "missing $$view"; status=1; }; \
+	done; exit $$status

@@ -21,7 +21,7 @@ MEASURE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 # Prints a log's figures and verdicts, or its end when it has none. A -bad target asks for
 # the script's own failure line, so that a crash or a tool error does not count as the fault.
-MEASURE_SHOW = grep -E '^(FIGURE|PASS|FAIL|ERROR|unknown:|[A-Z ]+ (PASS|FAIL))' $(1) || tail -n 20 $(1)
+MEASURE_SHOW = grep -E '^(FIGURE|PASS|FAIL|OPEN|ERROR|unknown:|[A-Z ]+ (PASS|FAIL))' $(1) || tail -n 20 $(1)
 
 .PHONY: measure measure-bad measure-views-top measure-views-part measure-force
 .PHONY: measure-reset measure-reset-synth measure-reset-netlist measure-reset-bad
@@ -207,7 +207,8 @@ measure-power-bad: measure-views-top measure-views-part $(MEASURE_POWER)/load.lo
 # alone and compares. Every session runs before the target fails.
 MEASURE_VIEW_CHECK := $(MEASURE_OUT)/view_check
 MEASURE_VIEW_BAD := $(MEASURE_OUT)/view_check_bad
-MEASURE_VIEW_RUNS := crb_part:slow crb_part:typ crb_part:fast crb_top:slow crb_top:typ crb_top:fast
+MEASURE_VIEW_RUNS := crb_part:all:slow crb_part:all:typ crb_part:all:fast \
+  crb_top:func:slow crb_top:func:typ crb_top:func:fast crb_top:shift:slow crb_top:shift:typ crb_top:shift:fast
 
 # $(1) folder, $(2) log, then the view's Liberty for the view side.
 MEASURE_VIEW_FLAT = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=flat $(MEASURE_STA) scripts/measure/view_check.tcl \
@@ -218,23 +219,34 @@ MEASURE_VIEW_SHOW = grep -E '^(ERROR|FLAT FIGURES)' $(1) || tail -n 5 $(1)
 
 .PHONY: measure-views-check measure-views-check-bad
 
+# Each level, mode and corner runs in the background, and every result is shown before the
+# target fails.
 measure-views-check: measure-views-top measure-views-part
-	@mkdir -p $(MEASURE_VIEW_CHECK); status=0; for run in $(MEASURE_VIEW_RUNS); do \
-	  level=$${run%:*}; corner=$${run#*:}; log=$(MEASURE_VIEW_CHECK)/$${level#crb_}_$$corner; \
-	  if [ $$level = crb_top ]; then netlists="$(MEASURE_FLAT)"; else netlists="$(MEASURE_PART_ALONE)"; fi; \
-	  echo "$$level view at $$corner"; \
-	  export $$netlists MEASURE_VIEW_LEVEL=$$level MEASURE_CORNER=$$corner MEASURE_SDC=; \
-	  $(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_CHECK),$${log}_flat.log) || status=1; \
+	@mkdir -p $(MEASURE_VIEW_CHECK); status=0; pids=; for run in $(MEASURE_VIEW_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  if [ $$level = crb_top ]; then \
+	    netlists="$(MEASURE_FLAT)"; view=build/crb_top/views/crb_top_$${mode}_$$corner.lib; \
+	  else \
+	    netlists="$(MEASURE_PART_ALONE)"; view=build/crb_part/views/crb_part_$$corner.lib; \
+	  fi; \
+	  log=$(MEASURE_VIEW_CHECK)/$${level#crb_}_$${mode}_$$corner; \
+	  ( export $$netlists MEASURE_VIEW_LEVEL=$$level MEASURE_VIEW_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_SDC=; \
+	    $(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_CHECK),$${log}_flat.log) && \
+	    $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_CHECK),$${log}_view.log,$$view) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(MEASURE_VIEW_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  log=$(MEASURE_VIEW_CHECK)/$${level#crb_}_$${mode}_$$corner; \
+	  echo "$$level $$mode view at $$corner"; \
 	  $(call MEASURE_VIEW_SHOW,$${log}_flat.log); \
-	  $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_CHECK),$${log}_view.log,build/$$level/views/$${level}_$$corner.lib) || status=1; \
-	  $(call MEASURE_SHOW,$${log}_view.log); \
+	  if [ -f $${log}_view.log ]; then $(call MEASURE_SHOW,$${log}_view.log); fi; \
 	done; exit $$status
 
 # The fault is planted on a view written from the exported netlist and parasitics, and the
 # same view unchanged must pass, so that the failure comes from the 0.2 ns alone.
 measure-views-check-bad: measure-views-part
 	@mkdir -p $(MEASURE_VIEW_BAD)
-	export $(MEASURE_PART_ALONE) MEASURE_VIEW_LEVEL=crb_part MEASURE_CORNER=slow MEASURE_SDC=; \
+	export $(MEASURE_PART_ALONE) MEASURE_VIEW_LEVEL=crb_part MEASURE_VIEW_MODE=all MEASURE_CORNER=slow MEASURE_SDC=; \
 	MEASURE_VIEW_OUT=$(MEASURE_VIEW_BAD) $(MEASURE_STA) tests/cases/measure_views/late_view.tcl \
 	  > $(MEASURE_VIEW_BAD)/late_view.log 2>&1 && \
 	$(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/flat.log) && \
@@ -245,3 +257,42 @@ measure-views-check-bad: measure-views-part
 	grep -Eq '^FAIL view_part_slow_output_max_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
 	grep -Eq '^FAIL view_part_slow_output_min_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
 	grep -q '^PASS view_part_slow_input_setup_ns' $(MEASURE_VIEW_BAD)/late.log
+	grep -Eq '^FAIL view_part_slow_output_min_optimism_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
+
+# PARTITION PIN EDGES
+# part-edges writes the edge bounds that the partition's views are written with, from the
+# top's database in the build, and measure-part-pins requires every edge of the final top to
+# lie inside them. The ceiling is the top flow's maximum transition at the partition pins.
+PART_EDGES := flow/crb_top/part_edges.tcl
+PART_EDGE_CEILING := 0.6
+MEASURE_PINS = $(MEASURE_TOP_ONLY) MEASURE_PART_LIB=build/crb_part/views/crb_part_$(1).lib MEASURE_CORNER=$(1)
+MEASURE_TOP_ONLY = MEASURE_TOP_V=$(MEASURE_VIEWS)/crb_top.v MEASURE_TOP_SPEF=$(MEASURE_VIEWS)/crb_top.spef
+
+.PHONY: part-edges measure-part-pins measure-part-pins-bad
+part-edges: measure-views-top
+	@mkdir -p $(MEASURE_OUT)/part_pins
+	for corner in slow typ fast; do \
+	  $(call MEASURE_PINS,$$corner) MEASURE_PINS_ACTION=write MEASURE_PINS_CEILING=$(PART_EDGE_CEILING) \
+	    MEASURE_PINS_OUT=$(MEASURE_OUT)/part_pins/edges_$$corner.txt \
+	    $(MEASURE_STA) scripts/measure/part_pins.tcl > $(MEASURE_OUT)/part_pins/write_$$corner.log 2>&1 || exit 1; \
+	done
+	{ echo "# Generated by make part-edges (scripts/measure/part_pins.tcl) from the top's final database."; \
+	  echo "set part_pin_edges {"; \
+	  for corner in slow typ fast; do echo "  $$corner {"; cat $(MEASURE_OUT)/part_pins/edges_$$corner.txt; echo "  }"; done; \
+	  echo "}"; } > $(PART_EDGES)
+
+measure-part-pins: measure-views-top
+	@mkdir -p $(MEASURE_OUT)/part_pins; status=0; for corner in slow typ fast; do \
+	  log=$(MEASURE_OUT)/part_pins/check_$$corner.log; echo "partition pin edges at $$corner"; \
+	  $(call MEASURE_PINS,$$corner) MEASURE_PINS_ACTION=check MEASURE_PINS_BOUNDS=$(PART_EDGES) \
+	    $(MEASURE_STA) scripts/measure/part_pins.tcl > $$log 2>&1 || status=1; \
+	  $(call MEASURE_SHOW,$$log); \
+	done; exit $$status
+
+# Bounds with col_data cut below every edge that the top delivers there must fail.
+measure-part-pins-bad: measure-views-top
+	@mkdir -p $(MEASURE_OUT)/part_pins
+	! $(call MEASURE_PINS,slow) MEASURE_PINS_ACTION=check MEASURE_PINS_BOUNDS=tests/cases/part_pins/narrow_edges.tcl \
+	  $(MEASURE_STA) scripts/measure/part_pins.tcl > $(MEASURE_OUT)/part_pins/check_bad.log 2>&1
+	$(call MEASURE_SHOW,$(MEASURE_OUT)/part_pins/check_bad.log)
+	grep -q '^FAIL part_pins_slow_col_data: ' $(MEASURE_OUT)/part_pins/check_bad.log

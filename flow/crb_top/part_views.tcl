@@ -13,21 +13,15 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# CLOCK
+# CLOCK AND INPUT EDGES
 # Only the clock is constrained, with no case analysis, so the model keeps the functional and
 # the scan arcs. Drivers and derates are left out, because the top times its own drivers and
 # applies its own derates to these arcs.
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
-if {$stage in {cts route final}} {
-  set_propagated_clock [all_clocks]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  scripts measure view_boundary.tcl]
+if {[catch {apply_view_boundary crb_part all $corner [expr {$stage in {cts route final}}]} message]} {
+  utl::error FLW 52 "Partition view boundary: $message"
 }
-set_clock_latency -source 0 [all_clocks]
-
-# The clock tree paths are written for the edge that the top's pin buffer delivers, with
-# 10 ps to spare (0.132 to 0.139 ns slow and 0.066 to 0.079 ns fast in run closure-1). Written
-# with an ideal edge, they read 0.38 ns short of the flat tree behind the old tap gate, whose
-# 0.9 ns edge slowed the partition's first stage (run top-final-3).
-set_input_transition [dict get {slow 0.15 typ 0.11 fast 0.09} $corner] [get_ports clk_core]
 
 # PARASITICS
 # extract_parasitics keeps its result inside the extractor, so the timer sees only pin loads

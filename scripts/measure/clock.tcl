@@ -1,4 +1,7 @@
 set failures 0
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  flow crb_top part_edges.tcl]
+
 proc figure {name value {limit ""}} {
   puts [format "FIGURE %s %.3f" $name $value]
   if {$limit ne ""} {
@@ -76,7 +79,7 @@ if {[catch {
       # The partition's timing view assumes this edge at its clock pin.
       set slew [get_property [get_pins [lindex $first 0]] slew_max_rise]
       if {![string is double -strict $slew]} { error "no slew at [lindex $first 0]" }
-      figure tap_slew_${partition}_ns $slew [dict get {slow 0.15 typ 0.11 fast 0.09} $::env(MEASURE_CORNER)]
+      figure tap_slew_${partition}_ns $slew [lindex [dict get $part_pin_edges $::env(MEASURE_CORNER) clk_core] 1]
     }
     spread tap_spread_ns [lsort -real -index 1 $taps] 0.2
   }

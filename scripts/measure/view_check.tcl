@@ -1,8 +1,9 @@
 set level $::env(MEASURE_VIEW_LEVEL)
+set mode $::env(MEASURE_VIEW_MODE)
 set side $::env(MEASURE_VIEW_SIDE)
 set corner $::env(MEASURE_CORNER)
 set out $::env(MEASURE_VIEW_OUT)
-set tag [string map {crb_ ""} $level]_$corner
+set tag [string map {crb_ "" _all ""} ${level}_$mode]_$corner
 set classes {output_max output_min input_setup input_hold through_max through_min}
 
 # A view written from the exported parasitics reads within 3 ps of the flat netlist, so 30 ps
@@ -10,32 +11,37 @@ set classes {output_max output_min input_setup input_hold through_max through_mi
 # hold uncertainty, which a view's error must not use up.
 set tolerance 0.030
 
+# Where a view differs from flat timing it must be pessimistic: later for a maximum arrival,
+# earlier for a minimum, tighter for a check. The output tables are indexed at 1 and 23.4 fF
+# around the 20 fF port load, and linear interpolation between them reads up to 5 ps early,
+# so optimism within the resolution counts as agreement.
+set pessimistic {output_max 1 output_min -1 input_setup 1 input_hold 1 through_max 1 through_min -1}
+set resolution 0.010
+
+# A figure that is known to miss stands in signoff/pending under its own name, with its cause.
+# It is printed as open, and a row whose figure passes fails the check.
+set open_rows {}
+set pending_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  signoff pending]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file r]
+  foreach line [split [read $stream] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match view_* $key]} { lappend open_rows $key }
+  }
+  close $stream
+}
+
 # BOUNDARY CONDITIONS
-# These are the conditions that each level's view is written under. The clock ports get an
-# input transition and no driving cell, and every other input an ideal edge. Outputs are read
-# at the load of the top's port constraints.
-set clock_periods [dict get {crb_part {clk_core 7.142} crb_top {clk_core 7.142 clk_cfg 14.284}} $level]
-set clock_transition [dict get {crb_part {slow 0.15 typ 0.11 fast 0.09} crb_top {slow 0 typ 0 fast 0}} \
-  $level $corner]
+# Both sides are constrained as the level's views are written. Outputs are read at the load
+# of the top's port constraints.
+source [file join [file dirname [file normalize [info script]]] view_boundary.tcl]
+set clock_periods [dict get $view_clocks $level $mode]
 set output_load 0.020
 
 proc apply_boundary {} {
-  global level clock_periods clock_transition output_load
-  foreach {clock period} $clock_periods {
-    create_clock -name $clock -period $period [get_ports $clock]
-  }
-  set_propagated_clock [all_clocks]
-  set_clock_latency -source 0 [all_clocks]
-  set_input_transition $clock_transition [get_ports [dict keys $clock_periods]]
-  if {$level eq "crb_top"} {
-    set_case_analysis 0 [get_ports test_mode]
-
-    # The top's view is written with the reset bound of the functional constraints, which
-    # decides the arcs that its reset ports get.
-    set resets [get_ports {rst_core_n rst_cfg_n}]
-    set_max_delay -ignore_clock_latency 5.0 -from $resets
-    set_false_path -hold -from $resets
-  }
+  global level mode corner output_load
+  apply_view_boundary $level $mode $corner
   set_load $output_load [all_outputs]
 }
 
@@ -119,9 +125,9 @@ proc input_figures {inputs} {
 }
 
 proc write_figures {file figures} {
-  global level corner clock_periods
+  global level mode corner clock_periods
   set stream [open $file.new w]
-  puts $stream "level $level corner $corner"
+  puts $stream "level $level mode $mode corner $corner"
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in [dict keys $clock_periods]} {
@@ -145,13 +151,13 @@ proc write_figures {file figures} {
 
 # Every line must parse, so that a cut or foreign file is never read as agreement.
 proc read_figures {file} {
-  global level corner classes
+  global level mode corner classes
   if {![file readable $file]} { error "cannot read $file" }
   set stream [open $file r]
   set lines [split [string trimright [read $stream] \n] \n]
   close $stream
-  if {[lindex $lines 0] ne "level $level corner $corner"} {
-    error "$file holds [lindex $lines 0], not level $level corner $corner"
+  if {[lindex $lines 0] ne "level $level mode $mode corner $corner"} {
+    error "$file holds [lindex $lines 0], not level $level mode $mode corner $corner"
   }
   set figures {}
   set kinds {}
@@ -242,12 +248,12 @@ if {[catch {
   write_figures $out/view_${tag}_$side.txt $figures
 } message]} {
   puts "ERROR: $message"
-  puts "VIEW CHECK FAIL: $level at $corner could not be measured on the $side side"
+  puts "VIEW CHECK FAIL: $level $mode at $corner could not be measured on the $side side"
   exit 1
 }
 
 if {$side eq "flat"} {
-  puts "FLAT FIGURES $level at $corner: $out/view_${tag}_flat.txt"
+  puts "FLAT FIGURES $level $mode at $corner: $out/view_${tag}_flat.txt"
   exit 0
 }
 
@@ -256,7 +262,7 @@ if {[catch {
   lassign [read_figures $out/view_${tag}_view.txt] view_kinds view
 } message]} {
   puts "ERROR: $message"
-  puts "VIEW CHECK FAIL: $level at $corner could not be compared"
+  puts "VIEW CHECK FAIL: $level $mode at $corner could not be compared"
   exit 1
 }
 
@@ -300,10 +306,11 @@ foreach port [lsort -unique [concat [dict keys $flat_kinds] [dict keys $view_kin
   dict lappend others [list $bus {*}$kinds] $port
 }
 
-puts [format "\n%s at %s, view minus flat in ns, tolerance %.3f" $level $corner $tolerance]
+puts [format "\n%s %s at %s, view minus flat in ns, tolerance %.3f" $level $mode $corner $tolerance]
 set format "%-16s %-12s %-8s %5s %-18s %9s %9s %9s %s"
 puts [format $format port class clock bits "worst bit" flat view diff ""]
 set worst_by_class {}
+set optimism_by_class {}
 set failures 0
 foreach class $classes {
   foreach row [lsort -index 0 [dict keys $rows]] {
@@ -330,6 +337,12 @@ foreach class $classes {
         abs($difference) > abs([dict get $worst_by_class $class]))} {
       dict set worst_by_class $class $difference
     }
+    if {$difference ne ""} {
+      set optimism [expr {-[dict get $pessimistic $class] * $difference}]
+      if {![dict exists $optimism_by_class $class] || $optimism > [dict get $optimism_by_class $class]} {
+        dict set optimism_by_class $class $optimism
+      }
+    }
   }
 }
 foreach row [lsort -index 0 [dict keys $others]] {
@@ -347,6 +360,23 @@ foreach row [lsort -index 0 [dict keys $others]] {
 }
 
 # FIGURES AND VERDICT
+proc verdict {name value met limit} {
+  global open_rows failures
+  puts [format "FIGURE %s %.3f" $name $value]
+  set listed [expr {$name in $open_rows}]
+  if {$met && $listed} {
+    puts [format "FAIL %s %.3f, %s, but listed as open in signoff/pending" $name $value $limit]
+    incr failures
+  } elseif {$met} {
+    puts [format "PASS %s %.3f, %s" $name $value $limit]
+  } elseif {$listed} {
+    puts [format "OPEN %s %.3f, %s, listed in signoff/pending" $name $value $limit]
+  } else {
+    puts [format "FAIL %s %.3f, %s" $name $value $limit]
+    incr failures
+  }
+}
+
 puts ""
 foreach class $classes {
   if {![dict exists $worst_by_class $class]} {
@@ -357,14 +387,16 @@ foreach class $classes {
   }
   set difference [dict get $worst_by_class $class]
   if {abs($difference) < 0.0005} { set difference 0.0 }
-  puts [format "FIGURE view_%s_%s_ns %.3f" $tag $class $difference]
-  set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
-  puts [format "%s view_%s_%s_ns %.3f, tolerance %.3f" $verdict $tag $class $difference $tolerance]
-  if {$verdict eq "FAIL"} { incr failures }
+  verdict view_${tag}_${class}_ns $difference [expr {abs($difference) <= $tolerance}] \
+    [format "tolerance %.3f" $tolerance]
+  set optimism [expr {max(0.0, [dict get $optimism_by_class $class])}]
+  if {$optimism < 0.0005} { set optimism 0.0 }
+  verdict view_${tag}_${class}_optimism_ns $optimism [expr {$optimism <= $resolution}] \
+    [format "resolution %.3f" $resolution]
 }
 if {$failures > 0} {
-  puts "VIEW CHECK FAIL: $level at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
+  puts "VIEW CHECK FAIL: $level $mode at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
   exit 1
 }
-puts "VIEW CHECK PASS: $level at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
+puts "VIEW CHECK PASS: $level $mode at $corner, view [file tail $::env(MEASURE_VIEW_LIB)]"
 exit 0

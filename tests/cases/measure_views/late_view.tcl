@@ -4,10 +4,8 @@ set out $::env(MEASURE_VIEW_OUT)
 # RIGHT VIEW
 # Written from the exported netlist and parasitics with the partition's view settings, so
 # that the check passes it. The flow's own view cannot serve as the base while it fails.
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
-set_input_transition [dict get {slow 0.15 typ 0.11 fast 0.09} $corner] [get_ports clk_core]
+source scripts/measure/view_boundary.tcl
+apply_view_boundary crb_part all $corner
 write_timing_model -library_name crb_part_$corner $out/crb_part_right.lib
 
 # LATE OUTPUTS
