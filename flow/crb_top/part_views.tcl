@@ -62,7 +62,35 @@ if {$stage in {route final}} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name crb_part_$corner $views/crb_part_$corner.lib
+# The setup arcs hold only up to the ceiling of the edge bounds, so every data input carries
+# it as its maximum transition, which the top's repair and sign-off then hold.
+source [file join [file dirname [file normalize [info script]]] part_edges.tcl]
+set view $views/crb_part_$corner.lib
+write_timing_model -library_name crb_part_$corner $view.written
+set input [open $view.written r]
+set output [open $view w]
+set pin ""
+set limited 0
+while {[gets $input line] >= 0} {
+  puts $output $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+    continue
+  }
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {"" clk_core VDD VSS}} {
+    puts $output "${indent}max_transition : $part_pin_ceiling;"
+    incr limited
+  }
+}
+close $input
+close $output
+file delete $view.written
+if {$limited == 0} {
+  utl::error FLW 54 "No input pin of $view got a maximum transition."
+}
 
 if {$corner ne "typ"} {
   exit

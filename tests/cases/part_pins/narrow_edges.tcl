@@ -1,5 +1,6 @@
 # Partition pin edge bounds of run signoff-2, with the slow upper bound of col_data cut to 0.05 ns,
 # below every edge that the top delivers there.
+set part_pin_ceiling 0.6
 set part_pin_edges {
   slow {
     bist_check   {0.000 0.276}
