@@ -105,21 +105,78 @@ pictures:
 # SPEF per corner is the sign-off run's own extraction, so make signoff must have run on the
 # same databases.
 HANDOFF := build/handoff
+HANDOFF_LOGS := build/handoff-logs
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_JOBS ?= 4
+HANDOFF_RUNS := $(foreach level,crb_part crb_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(mode)_$(corner))))
 
+.PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-bad
 handoff: crb_part-final crb_top-final crb_part-views crb_top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/crb_part $(HANDOFF)/crb_top
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/crb_part $(HANDOFF)/crb_top $(HANDOFF_LOGS)
 	cp build/crb_part/final.gds $(HANDOFF)/crb_part/crb_part.gds
 	cp build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
 	cp build/crb_top/final.gds $(HANDOFF)/crb_top/crb_top.gds
 	cp build/crb_top/views/* $(HANDOFF)/crb_top/
-	cp build/crb_part/orfs/results/ihp-sg13g2/crb_part/base/6_final.v $(HANDOFF)/crb_part/crb_part.v
-	cp build/crb_top/orfs/results/ihp-sg13g2/crb_top/base/6_final.v $(HANDOFF)/crb_top/crb_top.v
 	for level in crb_part crb_top; do \
+	  HANDOFF_ODB=build/$$level/final.odb HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/handoff/netlist.tcl \
+	    > $(HANDOFF_LOGS)/$${level}_netlist.log 2>&1 || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_ports.sdc $(HANDOFF)/$$level/; \
 	done
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+
+# SDC PER MODE AND CORNER
+# Each file is the project's SDC with the port file written in and the reference pin that
+# at_mean_arrival picks in a session set up as the sign-off timing, one session per file.
+handoff-sdc: $(addprefix $(HANDOFF)/,$(addsuffix .sdc,$(HANDOFF_RUNS)))
+
+$(HANDOFF)/%.sdc: scripts/handoff/sdc_write.tcl $(wildcard constraints/crb_*_func.sdc constraints/crb_*_shift.sdc constraints/crb_*_ports.sdc)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_SDC=$@ openroad -no_init -no_splash -threads 1 -exit scripts/handoff/sdc_write.tcl \
+	  > $(HANDOFF_LOGS)/$(notdir $*).log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/$(notdir $*).log; rm -f $@; exit 1; }
+
+# HAND-OFF SDC CHECK
+# Each mode and corner is timed in a plain OpenSTA session from the hand-off files alone and
+# held to the sign-off run's worst slack of every path group. The cell libraries are the
+# flow's own, which the sign-off timing reads. A log without its PASS line counts as failed.
+HANDOFF_CHECK := build/handoff-check
+HANDOFF_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_CHECK_RUN = HANDOFF_CHECK_SDC=$(1) HANDOFF_DIR=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_BUILD) \
+  HANDOFF_CELL_LIBS=$(HANDOFF_CELL_LIBS) TMPDIR=/tmp sta -no_init -exit scripts/handoff/sdc_check.tcl
+
+handoff-sdc-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	echo $(HANDOFF_RUNS) | tr ' ' '\n' | xargs -P $(HANDOFF_JOBS) -I RUN sh -c \
+	  '$(call HANDOFF_CHECK_RUN,$(HANDOFF)/RUN.sdc) > $(HANDOFF_CHECK)/$$(basename RUN).log 2>&1' || true
+	@printf 'ROW %-8s %-6s %-16s %-6s %-20s %10s %10s %8s\n' level mode corner check group signoff handoff 'diff (ps)'; \
+	status=0; for run in $(HANDOFF_RUNS); do \
+	  log=$(HANDOFF_CHECK)/$$(basename $$run).log; \
+	  grep -E '^(ROW|FAIL|ENDPOINTS)' $$log; \
+	  grep -q '^HANDOFF SDC CHECK PASS' $$log || { echo "FAIL $$run"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "HANDOFF SDC CHECK PASS"; else echo "HANDOFF SDC CHECK FAIL"; fi; exit $$status
+
+# Each case in tests/cases/handoff_sdc edits one line of a copy of one hand-off SDC. The
+# check must fail on every copy with its own verdict and the failure that the case expects.
+HANDOFF_BAD := build/handoff-check-bad
+HANDOFF_BAD_RUN := crb_top/crb_top_func_slow_1p08V_125C
+
+handoff-sdc-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	@status=0; for case in tests/cases/handoff_sdc/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(HANDOFF_BAD)/$$name; mkdir -p $$folder; \
+	  sdc=$$folder/$(notdir $(HANDOFF_BAD_RUN)).sdc; \
+	  sed -f $$case $(HANDOFF)/$(HANDOFF_BAD_RUN).sdc > $$sdc; \
+	  expect=$$(sed -n 's/^# expect //p' $$case); \
+	  $(call HANDOFF_CHECK_RUN,$$sdc) > $$folder/check.log 2>&1; \
+	  echo "$$name: $$(grep '^FAIL' $$folder/check.log | head -n 3 | tr '\n' ' ')"; \
+	  if [ $$(diff $(HANDOFF)/$(HANDOFF_BAD_RUN).sdc $$sdc | grep -c '^[<>]') -lt 1 ] || [ -z "$$expect" ] || \
+	    ! grep -q '^HANDOFF SDC CHECK FAIL' $$folder/check.log || ! grep -q "^FAIL .*$$expect" $$folder/check.log; then \
+	    echo "$$name: not caught as expected"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "HANDOFF SDC CHECK BAD CASES PASS"; else echo "HANDOFF SDC CHECK BAD CASES FAIL"; fi; exit $$status
