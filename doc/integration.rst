@@ -91,10 +91,10 @@ The sensor's registers on the other side of these ports must be clocked from
 the same source as the block's clock pin, delayed by the arrival above at each
 corner. Any difference between their clock and this reference comes straight
 out of the port budget. The reference moves whenever the block's clock tree
-changes, so it must be read again from each new release. Note that
-``crb_top_ports.sdc`` takes the reference from ``at_mean_arrival`` of the
-sign-off command's SDC library, so a chip timing run without that library
-must set it from this table.
+changes, so it must be read again from each new release. The hand-off SDC
+names the register that carries the reference at each corner (see Hand-off
+SDC). A chip timing run that reads the block through its Liberty view has no
+such register and must set the reference from this table.
 
 Resets
 ------
@@ -220,21 +220,28 @@ list below is what that target collects for each level.
    * - Liberty per corner
      - ``crb_top_slow.lib``, ``_typ``, ``_fast``
      - ``crb_part_slow.lib``, ``_typ``, ``_fast``
-   * - netlist
+   * - netlist, with antenna diodes
      - ``crb_top.v``
      - ``crb_part.v``
    * - SPEF per corner
      - ``crb_top_slow_1p08V_125C.spef``, ``_typ_1p20V_25C``,
        ``_fast_1p32V_m40C``
      - the same for ``crb_part``
-   * - SDC per mode
-     - ``crb_top_func.sdc``, ``crb_top_shift.sdc``, ``crb_top_ports.sdc``
-     - ``crb_part_func.sdc``, ``crb_part_shift.sdc``, ``crb_part_ports.sdc``
+   * - SDC per mode and corner
+     - ``crb_top_func_slow_1p08V_125C.sdc`` and the same for ``shift``,
+       ``_typ_1p20V_25C`` and ``_fast_1p32V_m40C``
+     - the same for ``crb_part``
 
-``manifest.txt`` lists every file with its SHA-256. Every file of the
-current hand-off was built by ``make handoff`` in the clean clone of run
-signoff-2 (commit ``91aef28``) from that run's databases, and its manifest is
-kept as ``runs/handoff-manifest.txt``. The SPEF files are the
+``manifest.txt`` lists every file with its SHA-256. The current hand-off was
+built by ``make handoff`` in run handoff-sdc-1 from the databases and
+extraction of run signoff-2 (commit ``91aef28``), and its manifest is kept as
+``runs/handoff-manifest.txt``. Every file but the netlists and the SDC is the
+same as in the hand-off that the clean clone of run signoff-2 built. The
+netlists are written from the final databases with the antenna diodes kept,
+because the SPEF names their pins. The flow's own final netlist leaves them
+out, and read with the SPEF it gave 315 warnings on ``crb_part`` and 6,550 on
+``crb_top`` (53 and 1,134 unknown diode instances), with 4 and 73 nets left
+with only part of their parasitics. The SPEF files are the
 sign-off run's own extraction, so ``make signoff`` must have run on the same
 databases. The partition's Liberty views assume the clock edge that the
 ``sg13g2_buf_8`` beside each partition clock pin delivers (0.15, 0.11 and
@@ -243,9 +250,201 @@ extracted parasitics read back. The top's Liberty views count every arc from
 an ideal edge at the pin and hold no port load, so the chip's own drivers and
 loads come on top of them. Both are written one corner per session.
 
+Hand-off SDC
+------------
+
+The block was signed off with ``constraints/crb_top_func.sdc`` and
+``crb_top_shift.sdc`` (and the same for ``crb_part``), which take every port
+budget from ``at_mean_arrival`` in the sign-off command's own SDC library.
+That library is not part of the hand-off. ``make handoff`` therefore writes one
+SDC per level, mode and corner that reads in a plain OpenSTA session with no
+other file. Each is the mode's SDC with the port file written in, so the
+clocks, port delays, exceptions with their written reasons, derates, drivers,
+loads and case analysis stay as signed off. Only the reference changes from a
+call to a named pin. It is the clock pin of the register that
+``at_mean_arrival`` chose for each clock, the one nearest the mean arrival of
+that clock over the block's registers. The choice differs between corners,
+so each corner has a file of its own, and the file states the pin and the
+mean arrival in a comment. The pins belong to the final databases of run
+signoff-2 and are chosen again from each new database.
+
+``scripts/handoff/sdc_write.tcl`` writes the files. It reads the final
+database, the sign-off extraction and the libraries of one corner in an
+OpenROAD session as the sign-off timing does, sources the project's SDC there
+and writes its text with the chosen pins in place. In run handoff-sdc-1 every
+chosen pin was the one that the sign-off run reports for the same mode and
+corner.
+
+Each corner is timed with these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - SDC
+     - SPEF
+     - cell and SRAM Liberty
+   * - slow
+     - ``crb_top_func_slow_1p08V_125C.sdc``, ``crb_top_shift_slow_1p08V_125C.sdc``
+     - ``crb_top_slow_1p08V_125C.spef``
+     - ``sg13g2_stdcell_slow_1p08V_125C``, SRAMs ``slow_1p08V_125C``
+   * - typical
+     - ``crb_top_func_typ_1p20V_25C.sdc``, ``crb_top_shift_typ_1p20V_25C.sdc``
+     - ``crb_top_typ_1p20V_25C.spef``
+     - ``sg13g2_stdcell_typ_1p20V_25C``, SRAMs ``typ_1p20V_25C``
+   * - fast
+     - ``crb_top_func_fast_1p32V_m40C.sdc``, ``crb_top_shift_fast_1p32V_m40C.sdc``
+     - ``crb_top_fast_1p32V_m40C.spef``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``, SRAMs ``fast_1p32V_m55C``
+
+The partition's files carry ``crb_part`` in place of ``crb_top``. The top is
+timed with the four partitions read through ``crb_part_slow.lib``,
+``_typ`` or ``_fast``, as in its sign-off. The session reads the Liberty,
+links the netlist, reads the SDC and then the SPEF, and times with on-chip
+variation and with recovery, removal and clock gating checks enabled. The
+SDC sets the clocks propagated itself.
+
+The cell Liberty must be the revision that the flow and the sign-off read,
+the copy in OpenROAD-flow-scripts' ``ihp-sg13g2`` platform (revision 0.1.3).
+The kit in ``PDK_ROOT`` holds revision 0.1.4, whose tables differ in 75 of
+its 84 cells. With the kit's files the same check moved the worst slacks of
+run handoff-sdc-1 by up to 121 ps (``clk_cfg`` setup of ``crb_top`` at slow,
+0.302 to 0.182 ns), and hold at fast fell below zero (-6 ps in ``crb_part``
+in both modes, -13 ps in ``crb_top`` shift mode). The SRAM Liberty is the
+kit's.
+
+Check
+~~~~~
+
+``make handoff-sdc-check`` times each of the twelve files in its own OpenSTA
+session that reads only the hand-off netlist, SPEF and SDC, the partition's
+hand-off Liberty at the top, and the Liberty named above. A session fails on:
+
+- any warning while the files are read, such as an unknown file, object or
+  command;
+- a net with only part of its parasitics;
+- a number of timed endpoints, setup or hold, other than the sign-off run's;
+- a worst slack of any path group, setup or hold, more than 5 ps from the
+  sign-off run's report for the same level, mode and corner, or a group found
+  on one side only;
+- a figure that cannot be read, or a session that stops before its verdict.
+
+The endpoint count is there because a port delay that is left out removes
+its port's paths from timing without moving any group's worst slack.
+``make handoff-sdc-check-bad`` runs the check on three edited copies of
+``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
+passes only when every copy fails as its case expects.
+
+Results of run handoff-sdc-1, on the databases of run signoff-2, worst slack
+over all path groups in ns. Every path group agreed with the sign-off run to
+better than 0.1 ps, and the timed endpoints agreed in number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - groups (setup, hold)
+     - setup
+     - hold
+   * - ``crb_part``
+     - func
+     - slow
+     - 3, 2
+     - 0.701
+     - 0.101
+   * - ``crb_part``
+     - func
+     - typical
+     - 3, 2
+     - 1.219
+     - 0.063
+   * - ``crb_part``
+     - func
+     - fast
+     - 3, 2
+     - 1.498
+     - 0.022
+   * - ``crb_part``
+     - shift
+     - slow
+     - 2, 2
+     - 26.111
+     - 0.101
+   * - ``crb_part``
+     - shift
+     - typical
+     - 2, 2
+     - 27.537
+     - 0.063
+   * - ``crb_part``
+     - shift
+     - fast
+     - 2, 2
+     - 28.347
+     - 0.022
+   * - ``crb_top``
+     - func
+     - slow
+     - 4, 3
+     - 0.302
+     - 0.122
+   * - ``crb_top``
+     - func
+     - typical
+     - 4, 3
+     - 1.552
+     - 0.070
+   * - ``crb_top``
+     - func
+     - fast
+     - 4, 3
+     - 2.081
+     - 0.060
+   * - ``crb_top``
+     - shift
+     - slow
+     - 2, 2
+     - 17.171
+     - 0.122
+   * - ``crb_top``
+     - shift
+     - typical
+     - 2, 2
+     - 18.180
+     - 0.070
+   * - ``crb_top``
+     - shift
+     - fast
+     - 2, 2
+     - 18.815
+     - 0.035
+
+The bad cases failed as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edit
+     - failure
+   * - ``pixel_delay_removed``
+     - setup output delay of ``pix_*`` removed
+     - 5,102 setup endpoints against 5,201, every worst slack unchanged
+   * - ``cfg_uncertainty_removed``
+     - setup uncertainty of ``clk_cfg`` removed
+     - ``clk_cfg`` setup 0.200 ns above the sign-off figure
+   * - ``row_port_misspelled``
+     - ``row_first`` named ``row_start`` in its setup input delay
+     - warning of an unknown port, and one setup endpoint short
+
 Estimates and open points
 -------------------------
 
+- The block was signed off with the cell Liberty revision 0.1.3 of the flow's
+  platform folder. With revision 0.1.4 from ``PDK_ROOT`` hold at fast is
+  negative (see Hand-off SDC), and no run has closed the block against it.
 - The port timing reference, the top's own sign-off timing and the top's
   Liberty views read the partition through its Liberty view, so they are
   estimates in that sense.

@@ -50,3 +50,5 @@ signoff-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"make signoff fro
 signoff-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"make signoff from a clean clone of 91aef28: SIGNOFF PASS in both modes; DRC 1735 s; views with parasitics, test_mode net buffered; block skew 0.337 ns slow"
 release-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 29 passed"
 release-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 30 passed"
+handoff-sdc-1,crb_part,hand-off,0.701,0.000,0.022,,,,,"make handoff and make handoff-sdc-check on the databases of signoff-2: plain OpenSTA with the hand-off SDC per mode and corner matches every path group to 0.1 ps; with the PDK_ROOT cell Liberty 0.1.4 hold at fast -0.006"
+handoff-sdc-1,crb_top,hand-off,0.302,0.000,0.035,,,,,"make handoff and make handoff-sdc-check on the databases of signoff-2: every path group to 0.1 ps; with the PDK_ROOT cell Liberty 0.1.4 setup moves up to 121 ps and shift hold at fast is -0.013"

@@ -87,11 +87,17 @@ Hand-off figures, from the final databases of run signoff-2:
 
 The hand-off views are built by `make handoff` into `build/handoff/`: for
 each level the GDS, the LEF abstract, Liberty at the slow, typical and fast
-corners, the final netlist, SPEF for each corner from the sign-off
-extraction, and the SDC of each mode with its port file.
+corners, the final netlist with its antenna diodes, SPEF for each corner from
+the sign-off extraction, and an SDC for each mode and corner that names its
+port reference pin and reads without the sign-off command's SDC library.
 `runs/handoff-manifest.txt` lists every file with its hash, as built from the
-databases of run signoff-2. `doc/integration.rst` is written for the team
-that places the block.
+databases of run signoff-2 in run handoff-sdc-1. `make handoff-sdc-check`
+times every mode and corner from the hand-off files alone, and matched the
+sign-off run's worst slack of every path group to 0.1 ps, but only with the
+flow's cell Liberty (revision 0.1.3). With the kit's newer revision in
+`PDK_ROOT`, hold at fast falls to -6 ps in `crb_part` and -13 ps in the top's
+shift mode. `doc/integration.rst` gives these figures and is written for the
+team that places the block.
 
 The partition's views match its flat timing to 3 ps. The top's views match
 the flat top to 5 ps on every port whose paths stay in the top, and differ on
@@ -100,6 +106,11 @@ ports whose paths cross a partition (up to 0.034 ns on outputs and 0.10 ns on `c
 
 Still open:
 
+- the cell Liberty revision: sign-off and the flow read the platform copy of
+  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4, with which
+  the hand-off check fails by up to 121 ps and hold at fast is negative;
+  the chip must time the block with 0.1.3 until the block is signed off again
+  with 0.1.4;
 - the top's views on ports that cross a partition, whose differences come
   from how the partition view is written (clock edge at the pin, ideal data
   edges, no functional-only view); fixing them changes the top's flow, and
@@ -124,7 +135,8 @@ KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts (about 2.2 hours on this machine) |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
+| `make handoff-sdc-check` | times every level, mode and corner from the hand-off files in plain OpenSTA against the sign-off run's slacks; `make handoff-sdc-check-bad` feeds it broken copies |
 
 `make signoff` exits with failure unless both levels give SIGNOFF PASS and
 every project script passes, after all of them have run. Its verdicts are
