@@ -63,8 +63,8 @@ proc read_text {file} {
 
 if {[catch {
   # LIBRARIES
-  # The kit's own cell and SRAM libraries, and at the top the partition's hand-off view, as
-  # the sign-off timing reads the partitions.
+  # The cell libraries that the sign-off timing reads, the kit's SRAM libraries, and at the
+  # top the partition's hand-off view, through which the sign-off times the partitions.
   set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $role]
   set libraries [list $::env(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$corner.lib]
   foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {

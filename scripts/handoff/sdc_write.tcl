@@ -8,6 +8,21 @@ foreach file [list $odb $spef] {
   if {![file readable $file]} { error "cannot read $file" }
 }
 
+# Exactly the expected number of each replacement must be made, so that a changed project
+# SDC stops the generator instead of slipping through unresolved.
+proc replace {text pattern replacement count} {
+  set made [regsub -all -- $pattern $text $replacement text]
+  if {$made != $count} { error "expected $count of /$pattern/, found $made" }
+  return $text
+}
+
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # LIBRARIES
 # The same files as the sign-off timing session, which reads the flow's cell libraries.
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $role]
@@ -33,31 +48,22 @@ foreach clock [all_clocks] {
 }
 
 # REFERENCE PINS
-# at_mean_arrival keeps the pin that it chose for each clock.
+# The port file calls at_mean_arrival once for each variable that holds a port clock. The
+# call is made again here for each clock, after the constraints, to learn the pin it picks.
+set ports_text [read_text $ports_file]
+set calls [regexp -all -inline {\[at_mean_arrival \$(\w+)\]} $ports_text]
+if {![llength $calls]} { error "no at_mean_arrival in $ports_file" }
 set reference {}
-foreach key [array names ::clock_arrival::chosen] {
-  regexp {^([^,]+),(.+)$} $key -> clock pin
-  if {[dict exists $reference $clock]} { error "$clock has more than one reference pin" }
-  dict set reference $clock $pin
+foreach {call variable} $calls {
+  set clock [set ::$variable]
+  if {[dict exists $reference $clock]} continue
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} { error "at_mean_arrival gives no reference pin for $clock: $words" }
+  dict set reference $clock [get_full_name [lindex $words $at+1]]
 }
-if {![dict size $reference]} { error "at_mean_arrival chose no reference pin" }
 
 # TEXT
-# Exactly the expected number of each replacement must be made, so that a changed project
-# SDC stops the generator instead of slipping through unresolved.
-proc replace {text pattern replacement count} {
-  set made [regsub -all -- $pattern $text $replacement text]
-  if {$made != $count} { error "expected $count of /$pattern/, found $made" }
-  return $text
-}
-
-proc read_text {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
 set reference_note [list "# PORT REFERENCE"]
 lappend reference_note \
   "# Port budgets count from the clock arrival at one register, the one nearest the mean arrival" \
@@ -67,14 +73,10 @@ dict for {clock pin} $reference {
   lappend reference_note [format "# %s: %s, mean arrival %.3f ns" $clock $pin \
     [mean_clock_arrival $clock]]
 }
-set ports_text [read_text $ports_file]
 set ports_text [replace $ports_text {source /opt/signoff/sdc\.tcl\n} "[join $reference_note \n]\n" 1]
 
-set calls [regexp -all -inline {\[at_mean_arrival \$(\w+)\]} $ports_text]
-if {![llength $calls]} { error "no at_mean_arrival in $ports_file" }
 foreach {call variable} $calls {
   set clock [set ::$variable]
-  if {![dict exists $reference $clock]} { error "no reference pin for $clock" }
   set words "\[list -clock \$$variable -reference_pin \[get_pins {[dict get $reference $clock]}\]\]"
   set ports_text [string map [list $call $words] $ports_text]
 }
