@@ -302,7 +302,8 @@ timed with the four partitions read through ``crb_part_slow.lib``,
 ``_typ`` or ``_fast``, as in its sign-off. The session reads the Liberty,
 links the netlist, reads the SDC and then the SPEF, and times with on-chip
 variation and with recovery, removal and clock gating checks enabled. The
-SDC sets the clocks propagated itself.
+SDC sets the clocks propagated itself. The SPEF can also be read ahead of the
+SDC, which gave the same slacks on two of the files in run handoff-sdc-1.
 
 The cell Liberty must be the revision that the flow and the sign-off read,
 the copy in OpenROAD-flow-scripts' ``ihp-sg13g2`` platform (revision 0.1.3).
