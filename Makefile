@@ -57,9 +57,10 @@ ci: model-test cases-check
 
 # FULL SIGN-OFF
 # Both levels from a clean build to GDS, then every check of the sign-off command and the
-# project's own scripts. It takes hours and runs outside CI. The two sign-off runs go side by
-# side with the scripts, and every verdict is collected before the target fails, so that one
-# run shows every miss. SIGNOFF_ARGS can add --record.
+# project's own scripts, then the hand-off files with their SDC check, which read the sign-off
+# run's parasitics, and the bad cases of the view checks. It takes hours and runs outside CI.
+# The two sign-off runs go side by side with the scripts, and every verdict is collected
+# before the target fails, so that one run shows every miss. SIGNOFF_ARGS can add --record.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
@@ -77,6 +78,10 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \
+	for target in handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad \
+	  measure-part-pins-bad; do \
+	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
+	done; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "make signoff: PASS, both levels signed off and every own script passed"
 
