@@ -41,6 +41,42 @@ bench-part:
 mutants:
 	$(SIGNOFF) run signoff/crb_top.toml --only mutants --out build/signoff-mutants/crb_top
 
+# MUTANT PROOFS
+# Each survivor that no test can reach is proved equivalent on its unit, a miter of the
+# original and a copy that proofs/mutate.tcl writes into build/. The bad targets run the
+# same proofs on mutants that the bench catches, and each of them must end in FAIL with a
+# counterexample, also without the induction invariants (task suffix _ports), so that a
+# port assertion is seen to fail. Entries are UNIT:MUTANT, the sby file and its task.
+PROOF_BUILD := build/proofs
+MUTANT_PROOFS := scheduler:part101 queue:part110 sequencer:top110
+MUTANT_PROOFS_BAD := scheduler:part91 scheduler:part91_ports queue:part30 queue:part30_ports \
+  sequencer:top1 sequencer:top1_ports
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	@rm -rf $(PROOF_BUILD)/pass && mkdir -p $(PROOF_BUILD)/pass
+	@failed=""; for proof in $(MUTANT_PROOFS); do \
+	  unit=$${proof%%:*}; mutant=$${proof#*:}; \
+	  tclsh proofs/mutate.tcl $$mutant $(PROOF_BUILD)/rtl/$$mutant || exit 1; \
+	  sby -f -d $(PROOF_BUILD)/pass/$$mutant proofs/$$unit.sby $$mutant > $(PROOF_BUILD)/pass/$$mutant.log 2>&1; \
+	  echo "$$unit $$mutant: $$(cat $(PROOF_BUILD)/pass/$$mutant/status 2>/dev/null || echo no status)"; \
+	  grep -q '^PASS' $(PROOF_BUILD)/pass/$$mutant/status 2>/dev/null || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs: FAIL:$$failed"; exit 1; fi; \
+	echo "mutant-proofs: PASS"
+
+mutant-proofs-bad:
+	@rm -rf $(PROOF_BUILD)/bad && mkdir -p $(PROOF_BUILD)/bad
+	@failed=""; for proof in $(MUTANT_PROOFS_BAD); do \
+	  unit=$${proof%%:*}; mutant=$${proof#*:}; \
+	  tclsh proofs/mutate.tcl $${mutant%_ports} $(PROOF_BUILD)/rtl/$${mutant%_ports} || exit 1; \
+	  sby -f -d $(PROOF_BUILD)/bad/$$mutant proofs/$$unit.sby $$mutant > $(PROOF_BUILD)/bad/$$mutant.log 2>&1; \
+	  echo "$$unit $$mutant: $$(cat $(PROOF_BUILD)/bad/$$mutant/status 2>/dev/null || echo no status)"; \
+	  grep -q '^FAIL' $(PROOF_BUILD)/bad/$$mutant/status 2>/dev/null || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant-proofs-bad: FAIL, no counterexample for:$$failed"; exit 1; fi; \
+	echo "mutant-proofs-bad: PASS, every bad mutant gave a counterexample"
+
 # CONTINUOUS INTEGRATION
 # Each level's constraints are held to the limits on the placed partition and on the top's
 # synthesized netlist. The partition's flow stops after placement, where the floorplan and
