@@ -153,34 +153,63 @@ offsets after the accept, with the accept at each of the nine positions
 between two write slots, and requires the old or the new word. On a copy of
 the RTL with the mutant, 30 of these 54 cases failed.
 
-We believe that no test at the ports can catch the remaining survivors:
+We re-ran both draws in run mutants-1 and they left the same survivors. Top 93
+is the change of partition 110, drawn in ``u_part3``, so there are four
+changes. Three of them are proved equivalent to the original RTL at the ports
+of a unit around them, and one is still a survivor:
 
-- Top 102 (``crb_part.sv``, ``bist_ren_q`` of ``u_part3`` stuck at 1) turns
-  every march write of that partition into a write with write-through. The
-  core then loads its output register with the written word, but the
-  comparators sample that register only after a read, which loads it again.
-  The march ends with reads, and ``A_BIST_REN`` is ignored while ``bist_en``
-  is low, so no compare and no functional read sees the extra reads, with a
-  good memory or with a stuck bit.
-- Partition 101 (``crb_part_bank.sv``, ``last_write_pair`` of the odd bank
-  loaded in every cycle) makes the record follow ``host_pair``, which changes
-  only when the next access arrives. The record is used only in the five cycles
-  after a host write's slot (age below ``AGE_RECENT``). ``coef_done`` leaves
-  three cycles after the slot and the next request may come only after it, so
-  the mutant's record can first differ seven cycles after the slot.
-- Partition 110 and top 93 (``crb_part_bank.sv``, the queue's ``older`` flag
-  updated in every cycle instead of only at a push) change the flag only while
-  it is not used. It matters only while both entries are eligible. A queue gets
-  at most one calibrated pair per group of nine cycles, and every write slot
-  removes one entry, written or dropped by a host access. Both entries are
-  therefore valid only in the cycle that decides a slot, just after the push
-  that made them two, and that push sets the flag alike in both versions. The
-  phase-0 backlog rows of the ``cancel`` run hold the queue in this state in
-  every group and do not tell them apart.
-- Top 110 (``crb_top_sequencer.sv``, ``accept`` inverted in the ``row_phase``
-  logic) changes ``row_phase`` only in cycles where no partition samples it.
+.. list-table::
+   :header-rows: 1
 
-The draws ran every survivor against all 27 runs. The reasons above come from
-reading the RTL against the interface rules, not from a proof. Partition
-mutants 12 and 13 and top mutants 95 and 97 were set aside by the tool's rule
-for RAM pins and scan mode, and redrawn.
+   * - mutant
+     - change
+     - fate
+   * - partition 101
+     - ``last_write_pair`` of the odd bank loaded in every cycle
+     - proved equivalent on the bank scheduler, assuming one outstanding
+       coefficient access and no access in reset
+   * - partition 110, top 93
+     - the odd queue's ``older`` flag updated in every cycle instead of only
+       at a push
+     - proved equivalent on the column controller and the bank scheduler,
+       assuming the access rule above and rows at least 288 cycles apart
+   * - top 110
+     - ``accept`` inverted in the ``row_phase`` logic
+     - proved equivalent on the row sequencer, with ``row_phase`` compared
+       where the partitions sample it, and with no input assumptions
+   * - top 102
+     - ``bist_ren_q`` of ``u_part3`` stuck at 1
+     - survivor, no test and no proof
+
+The proofs ran in run mutants-1 (``make mutant-proofs``), and the same
+proofs fail on mutants that the bench catches (``make mutant-proofs-bad``).
+The units, what each miter compares and the assumptions with their sources
+are given in the notes beside the proofs (*Mutant proofs*, sections
+"Assumptions" and "Why these units"). In short:
+
+- Partition 101 makes the record follow ``host_pair``, which changes only
+  when the next access arrives. The record is used only in the five cycles
+  after a host write's slot (age below ``AGE_RECENT``), and ``coef_done``
+  leaves three cycles after the slot, so the next access cannot change the
+  record while it is used.
+- Partition 110 changes the flag only while it is not used. The flag matters
+  only while both entries are eligible. With rows at least 288 cycles apart,
+  both entries are valid only in a cycle that decides a write slot, just
+  after the push that made them two, and that push sets the flag alike in
+  both versions.
+- Top 110 changes ``row_phase`` only in cycles where no partition samples
+  it. The partitions take it only with ``row_start``, through registers that
+  delay both alike.
+
+Top 102 turns every march write of ``u_part3`` into a write with
+write-through. The core then loads its output register with the written
+word, but the comparators sample that register only after a read, which
+loads it again. The march ends with reads, and ``A_BIST_REN`` is ignored
+while ``bist_en`` is low, so no compare and no functional read sees the extra
+loads, with a good memory or with a stuck bit. This comes from reading the
+RTL and the PDK's behavioral core, not from a proof. A proof would need a
+unit that holds the four macros with their arrays and every reader of their
+output registers, which we have not built.
+
+Partition mutants 12 and 13 and top mutants 95 and 97 were set aside by the
+tool's rule for RAM pins and scan mode, and redrawn.

@@ -50,3 +50,5 @@ signoff-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"make signoff fro
 signoff-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"make signoff from a clean clone of 91aef28: SIGNOFF PASS in both modes; DRC 1735 s; views with parasitics, test_mode net buffered; block skew 0.337 ns slow"
 release-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 29 passed"
 release-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 30 passed"
+mutants-1,crb_part,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 18 of 20, survivors 101 and 110; both proved equivalent by make mutant-proofs at 1eaa0b6"
+mutants-1,crb_top,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 17 of 20, survivors 93, 102 and 110; 93 and 110 proved equivalent by make mutant-proofs at 1eaa0b6, 102 open"

@@ -106,22 +106,27 @@ Still open:
   was not done;
 - the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
   timing must keep it from `crb_top_func.sdc`;
-- partition mutants 101 and 110 and top mutants 93, 102 and 110 survive, for
-  the reasons in `doc/testbench.rst`, and the BIST fault runs count only
-  outside a release, since signoff leaves extra benches out there.
+- top mutant 102 survives the bench and has no proof, for the reason given
+  in *Testbench*, section "Surviving mutants". Partition mutants 101 and 110
+  and top mutants 93 and 110 also survive the bench, but are proved
+  equivalent at the ports of their units in run mutants-1 (`make
+  mutant-proofs`). signoff does not read these proofs and still lists all
+  five. The BIST fault runs count only outside a release, since signoff
+  leaves extra benches out there.
 
 ## Building
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 required: only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Icarus Verilog, Verilator,
-KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
+SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | model tests, case check, bench and mutants, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 4 minutes), and the same proofs on caught mutants, which must fail |
 | `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts (about 2.2 hours on this machine) |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/handoff/` |
