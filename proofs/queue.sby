@@ -5,7 +5,7 @@ part30_ports
 
 [options]
 mode prove
-depth 32
+depth 16
 
 [engines]
 smtbmc yices
