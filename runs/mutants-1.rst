@@ -66,6 +66,12 @@ induction invariants.
 basecase of the ``queue`` proof, and ``make mutant-proofs-bad`` took 19 s.
 Other worktrees were running their flows on the machine at the same time.
 
+The ``queue`` induction needs far less than 32 steps. At depth 12 it ended
+UNKNOWN, and at 16 and 24 it passed in 20 s and 71 s. Commit ``06ab932`` set
+the depth to 16, and there ``make mutant-proofs`` passed in 31 s (14 s, 18 s
+and 1 s for the three proofs) and ``make mutant-proofs-bad`` in 19 s, with
+the same counterexamples as above.
+
 Failed attempts
 ---------------
 
