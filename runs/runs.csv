@@ -52,3 +52,5 @@ release-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --re
 release-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 30 passed"
 handoff-sdc-1,crb_part,hand-off,0.701,0.000,0.022,,,,,"make handoff and make handoff-sdc-check on the databases of signoff-2: plain OpenSTA with the hand-off SDC per mode and corner matches every path group to 0.1 ps; with the PDK_ROOT cell Liberty 0.1.4 hold at fast -0.006"
 handoff-sdc-1,crb_top,hand-off,0.302,0.000,0.035,,,,,"make handoff and make handoff-sdc-check on the databases of signoff-2: every path group to 0.1 ps; with the PDK_ROOT cell Liberty 0.1.4 setup moves up to 121 ps and shift hold at fast is -0.013"
+mutants-1,crb_part,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 18 of 20, survivors 101 and 110; both proved equivalent by make mutant-proofs at 1eaa0b6"
+mutants-1,crb_top,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 17 of 20, survivors 93, 102 and 110; 93 and 110 proved equivalent by make mutant-proofs at 1eaa0b6, 102 open"
