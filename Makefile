@@ -84,7 +84,7 @@ mutant-proofs-bad:
 early: crb_part-early crb_top-early
 
 ci: model-test cases-check
-	$(MAKE) bench bench-part mutants
+	$(MAKE) bench bench-part mutants mutant-proofs mutant-proofs-bad
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad
 	$(MAKE) crb_part-scan-shift crb_part-scan-shift-broken

@@ -134,10 +134,10 @@ and its word is then either written whole or not at all.
 The functional constraints bound both raw resets to 5.0 ns from the pin to
 every synchronizer, with clock latency ignored, so that the synchronizers of
 the top and of the four partitions release within one core cycle of each
-other. The Liberty views cannot carry such a bound, because their setup arcs
-take the capture clock's latency off, and they pass it early by about that
-latency (1.9 ns on ``rst_core_n`` at slow). The chip's timing must therefore
-keep the bound on the reset nets as ``crb_top_func.sdc`` states it.
+other. No Liberty arc can carry such a bound, because a setup arc takes the
+capture clock's latency off. The functional view therefore gives the resets
+their recovery arcs to the synchronizers instead, and the chip's timing must
+keep the bound on the reset nets as the hand-off SDC states it.
 
 Power
 -----
@@ -218,7 +218,8 @@ list below is what that target collects for each level.
      - ``crb_top.lef``
      - ``crb_part.lef``
    * - Liberty per corner
-     - ``crb_top_slow.lib``, ``_typ``, ``_fast``
+     - ``crb_top_func_slow.lib``, ``_typ``, ``_fast``, and the same for
+       ``shift`` (see Timing views)
      - ``crb_part_slow.lib``, ``_typ``, ``_fast``
    * - netlist, with antenna diodes
      - ``crb_top.v``
@@ -243,12 +244,60 @@ out, and read with the SPEF it gave 315 warnings on ``crb_part`` and 6,550 on
 ``crb_top`` (53 and 1,134 unknown diode instances), with 4 and 73 nets left
 with only part of their parasitics. The SPEF files are the
 sign-off run's own extraction, so ``make signoff`` must have run on the same
-databases. The partition's Liberty views assume the clock edge that the
-``sg13g2_buf_8`` beside each partition clock pin delivers (0.15, 0.11 and
-0.09 ns at slow, typical and fast), and are written with the partition's
-extracted parasitics read back. The top's Liberty views count every arc from
-an ideal edge at the pin and hold no port load, so the chip's own drivers and
-loads come on top of them. Both are written one corner per session.
+databases.
+
+Timing views
+------------
+
+The top has one Liberty view per mode and corner, because its arcs differ
+between the modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - mode
+     - clocks
+     - use
+   * - ``crb_top_func_slow.lib``, ``_typ``, ``_fast``
+     - functional, ``test_mode`` and ``scan_en`` at 0
+     - ``clk_core``, ``clk_cfg``
+     - every functional timing run of the chip
+   * - ``crb_top_shift_slow.lib``, ``_typ``, ``_fast``
+     - scan shift, ``test_mode`` and ``scan_en`` at 1
+     - ``clk_scan``
+     - the chip's scan shift mode
+
+The functional view has no arc through the test-mode reset bypass and no
+arc on ``scan_en``, ``test_mode`` or ``clk_scan``. The shift view has no arc
+on ``clk_core``, ``clk_cfg``, ``scan_en`` or ``test_mode``. Both mode
+controls are static in each mode and must be held by case analysis in the
+chip's constraints, as the hand-off SDC does. A chip mode in which
+``scan_en`` switches between shift and capture is not covered by either
+view.
+
+The views are written by ``flow/crb_top/top_views.tcl`` from flat timing of
+the top's and the partition's final netlists with their own parasitics, one
+OpenSTA session per mode and corner, so no partition abstraction sits inside
+them. Each arc is counted from an ideal edge at the block's pin and holds no
+port load, so the chip's own drivers and loads come on top of it. The clock
+to output tables are indexed by load only, so the chip's clock edge at the
+pin is not counted either.
+
+In the functional view the raw resets get recovery arcs to their
+synchronizers. Their 5.0 ns bound ignores clock latency, which no Liberty arc
+can hold, so the chip's timing must keep it from the hand-off SDC (see
+Resets).
+
+The partition's views serve the top's own flow and sign-off. Their setup and
+hold arcs are scalar, so they are written with the slowest and the fastest
+edge that the top delivers at each partition pin (``make part-edges``, in
+``flow/crb_top/part_edges.tcl``): setup with the slowest data edge and the
+fastest clock edge, hold with an ideal data edge and the slowest clock edge.
+Every data pin carries a maximum transition of 0.6 ns, the ceiling of those
+bounds, which the top's repair and its sign-off hold.
+``make measure-part-pins`` requires every edge of the final top to lie inside
+the bounds.
 
 Hand-off SDC
 ------------

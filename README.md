@@ -135,7 +135,7 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model tests, case check, bench and mutants, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
 | `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts (about 2.2 hours on this machine) |
