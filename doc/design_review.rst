@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. A second review of the plan followed with five more
-cases (S1 to S5). Each row gives the failing case, its severity, the fix and
+cases (S1 to S5). Rows H1 to H4 are findings on the hand-off of release 1.0,
+fixed in release 1.1. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -177,3 +178,40 @@ missing.
        offset), or calibration must use another conversion. The block
        calibrates whatever changes.
      - ``python3 model/converge.py``
+   * - H1
+     - The top's Liberty views were up to 0.10 ns optimistic on ``col_data``
+       and ``col_valid`` setup at slow, 0.18 ns on ``scan_en`` and 0.03 ns late
+       on outputs through a partition (run views-1), because they read the
+       partition through a view written with a fixed clock edge and ideal data
+       edges, and kept the test-mode arcs.
+     - serious
+     - The top's views are written per mode from flat timing of both
+       netlists. The partition's views take the slowest and fastest edge that
+       the top delivers at each pin, and every data pin carries the 0.6 ns
+       ceiling as its maximum transition. A difference from flat timing must be
+       pessimistic.
+     - ``make measure-views-check`` and ``make measure-part-pins`` in run
+       signoff-3, with their bad cases
+   * - H2
+     - The hand-off SDC sourced the sign-off command's own SDC library, which
+       the chip team does not have.
+     - serious
+     - One SDC per level, mode and corner with the port file written in and the
+       reference pin named.
+     - ``make handoff-sdc-check`` and its three bad cases in runs handoff-sdc-1
+       and signoff-3
+   * - H3
+     - Neither level had spare cells, so a late functional change needed a new
+       layout.
+     - minor
+     - A spare pool on a grid in each partition and along the top's strip,
+       placed after global placement (floorplan notes).
+     - the spare count of the floorplan and scan check in CI, with a copy
+       without spares failing it; run signoff-3
+   * - H4
+     - Five mutants survived the benches, argued unobservable by reading only.
+     - minor
+     - Equivalence proofs by k-induction of the mutated units against the
+       originals, under written input assumptions.
+     - ``make mutant-proofs`` and its bad cases in CI (run mutants-1); top
+       mutant 102 stays a survivor (``doc/testbench.rst``)

@@ -44,9 +44,10 @@ if {[catch {
 }
 
 # WRITE
-# The bounds for the next build of the top. A clock edge is widened by 10 ps each way. A
-# data edge gets 15% and 10 ps above, up to the ceiling that the top's flow holds at every
-# partition data pin, and no lower bound, so that hold arcs keep an ideal edge.
+# The bounds for the next build of the top. A clock edge comes from the pin buffer beside
+# each partition and is widened by 10 ps each way. A data edge moves with every placement of
+# the top (up to 70% between two builds), so its bound is the ceiling that the views hold as
+# the pins' maximum transition, and hold arcs keep an ideal edge.
 if {$action eq "write"} {
   set ceiling $::env(MEASURE_PINS_CEILING)
   set stream [open $::env(MEASURE_PINS_OUT) w]
@@ -57,7 +58,7 @@ if {$action eq "write"} {
       set high [expr {ceil(($high + 0.010) * 1000) / 1000}]
     } else {
       set low 0.0
-      set high [expr {min($ceiling, ceil(($high * 1.15 + 0.010) * 1000) / 1000)}]
+      set high $ceiling
     }
     puts $stream [format "    %-12s {%.3f %.3f}" $port $low $high]
   }
