@@ -50,7 +50,7 @@ early: crb_part-early crb_top-early
 ci: model-test cases-check
 	$(MAKE) bench bench-part mutants
 	$(MAKE) crb_part-place
-	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad
+	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
 	$(MAKE) crb_part-scan-shift crb_part-scan-shift-broken
 	$(MAKE) crb_top-synth
 	$(MAKE) crb_top-early
@@ -64,8 +64,8 @@ SIGNOFF_BUILD := build/signoff
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-SIGNOFF_SCRIPTS := crb_part-check scan-shift measure-reset measure-reset-netlist measure-clock \
-  measure-clock-part measure-flat measure-power
+SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad scan-shift measure-reset \
+  measure-reset-netlist measure-clock measure-clock-part measure-flat measure-power
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:

@@ -290,3 +290,92 @@ end of the floorplan step, ahead of the power grid, and ``flow/scan/stitch.tcl``
 stitches two chains by location after global placement (``doc/scan.rst``).
 The flow reads ``constraints/crb_part_flow.sdc``, which is the functional mode
 with ``scan_en`` left free, so that hold repair also covers the shift paths.
+
+Spare cells
+-----------
+
+A late functional change must be possible as a metal-only ECO, so the
+partition carries spare cells from placement on. They are added by
+``flow/spares.tcl``, which both levels share, right after the chains are
+stitched at the end of global placement (``flow/post_global_place.tcl``). No
+spare can therefore join a chain, and the spare flops are plain
+``sg13g2_dfrbpq_1``, which the scan check never counts.
+
+Mix
+~~~
+
+Every cluster holds the same 13 cells. The mix builds a small change of a few
+gates or a bus bit, and up to two new registers, without leaving the
+cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44 um
+     - inversion, polarity fixes
+   * - ``sg13g2_buf_1``
+     - 1
+     - 1.92 um
+     - a delay or a repeated net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1.92 um
+     - any two-input function with the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 2.40 um
+     - an enable or a qualified condition
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84 um
+     - a parity or CRC term, a compare bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80 um
+     - a select or a hold path
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - 12.96 um
+     - registers with the design's own reset
+
+Each spare has an ``sg13g2_tielo`` of its own, on a net of its own, so an ECO
+frees one spare's inputs without touching the others, and no tie net drives
+more than three pins. Outputs stay open. A cluster takes 51.84 um of row for
+the spares and 24.96 um for the ties, 290 um2 in all.
+
+The tie cells, the tie nets and every combinational spare are
+``dont_touch``. The spare flops are not, because the tree builder stops on a
+``dont_touch`` flop (ODB-0370). Their clock pin is on the tie net, never on a
+clock, so the tree builder never sees them. ``global_connect`` skips
+``dont_touch`` cells (ODB-0383), so the script joins the supplies before it
+sets the flag.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+The final database of run signoff-2 holds 14,485 standard cells without
+fill (10,763 synthesized). One to two percent of that is 145 to 290 cells.
+
+The core is cut into a grid of 4 x 3 tiles of 233.4 x 262.1 um. A tile is a
+spare region when the rows cover at least a tenth of it, because west of the
+middle band the only rows are the three channels between the banks, which
+cover 14 to 20% of a tile there. All 12 tiles qualify. Each region gets one
+cluster at the row point nearest its centre. The row and bank control gets
+two more clusters, one at the mean place of the cells of
+``u_scheduler.u_even`` and one at that of ``u_scheduler.u_odd``. That is
+14 clusters and 182 spares (1.3% of the final cells, 1.7% of the
+synthesized).
+
+Spares are placed by the detailed placer like other cells, so they are legal
+after every stage. The floorplan check cuts the same tiles
+(``flow/spare_tiles.tcl``) and fails when a region holds no spare, when a
+spare is unplaced or without its supplies, when an input is not tied or an
+output is connected, or when a combinational spare lost ``dont_touch``.
+``make crb_part-check-spares-bad`` removes every spare from a copy of the
+placed database and must see that check fail on its regions.

@@ -178,6 +178,32 @@ The top's flops are swapped for scan flops after the floorplan
 placement (``flow/scan/stitch.tcl``). Run top-place-4 stitched 1,450 flops
 into 8 chains, each continuing into its partition's scan input.
 
+Spare cells
+-----------
+
+The top carries the same spare clusters as the partition, added by
+``flow/spares.tcl`` after the chains are stitched, with the top's own
+settings in ``flow/crb_top/config.mk``. The mix, the ties and the
+``dont_touch`` rules are given in the partition's floorplan notes (section
+Spare cells).
+
+The final database of run signoff-2 holds 7,714 standard cells without fill
+(4,338 synthesized, the rest mostly buffers, delay cells and 1,134 antenna
+diodes). One to two percent is 77 to 154 cells. The core is cut into
+tiles of 975.7 x 161.9 um, four along the die and six high. A tile is a spare
+region when the rows cover at least half of it, so the four tiles of the
+north strip qualify, one above each partition, and the south strip (an
+eighth of its tile) does not. Each region gets one cluster. The logic that a
+late change is most likely to touch gets a cluster of its own at the mean
+place of its cells: the row sequencer (``u_sequencer``), the line CRC
+(``u_output.crc``) and the register file (``u_regs``). That is 7 clusters and
+91 spares (1.2% of the final cells).
+
+``make crb_top-spare-check`` counts the spares in every region of the top's
+newest database, with the partition's rules, and ``make
+crb_top-spare-check-bad`` must see it fail on a copy without spares. Both run
+in ``make signoff``.
+
 Runs
 ----
 

@@ -31,7 +31,8 @@ $(CRB_PART_BUILD)/floorplan.key: crb_part-force
 	$(call crb_part_key,$(addprefix flow/crb_part/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl rows.tcl pdn.tcl),FLOORPLAN ROUTING)
 
 $(CRB_PART_BUILD)/place.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/post_place.tcl flow/scan/stitch.tcl,PLACEMENT)
+	$(call crb_part_key,flow/crb_part/post_place.tcl flow/post_global_place.tcl flow/scan/stitch.tcl \
+	  flow/spares.tcl flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_PART_BUILD)/cts.key: crb_part-force
 	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/scan/shift_hold.tcl,CTS)
@@ -102,7 +103,7 @@ crb_part-final: $(CRB_PART_BUILD)/final.odb
 # CHECKS
 CRB_PART_RUN = $(CRB_PART_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-.PHONY: crb_part-check crb_part-check-bad crb_part-timing crb_part-cts-timing crb_part-early crb_part-placed-checks
+.PHONY: crb_part-check crb_part-check-bad crb_part-check-spares-bad crb_part-timing crb_part-cts-timing crb_part-early crb_part-placed-checks
 crb_part-check: $(CRB_PART_BUILD)/place.odb
 	CRB_PART_ODB=$(CURDIR)/$< $(call CRB_PART_RUN,floorplan_check,scripts/floorplan_check.tcl)
 
@@ -111,6 +112,14 @@ crb_part-check-bad: $(CRB_PART_BUILD)/place.odb
 	CRB_PART_ODB=$(CURDIR)/$< CRB_PART_BAD=$(CURDIR)/$(CRB_PART_BUILD)/bad.odb \
 	  $(call CRB_PART_RUN,floorplan_bad,tests/cases/floorplan_bad.tcl)
 	! CRB_PART_ODB=$(CURDIR)/$(CRB_PART_BUILD)/bad.odb $(call CRB_PART_RUN,floorplan_check_bad,scripts/floorplan_check.tcl)
+
+# A copy of the placed database without its spares must fail the check on its spare regions.
+crb_part-check-spares-bad: $(CRB_PART_BUILD)/place.odb
+	CRB_SPARE_ODB=$(CURDIR)/$< CRB_SPARE_BAD=$(CURDIR)/$(CRB_PART_BUILD)/spares_removed.odb \
+	  $(call CRB_PART_RUN,spares_removed,tests/cases/spares_removed.tcl)
+	! CRB_PART_ODB=$(CURDIR)/$(CRB_PART_BUILD)/spares_removed.odb \
+	  $(call CRB_PART_RUN,floorplan_check_spares,scripts/floorplan_check.tcl) > $(CRB_PART_BUILD)/check_spares_bad.txt 2>&1
+	grep 'holds no spare cell' $(CRB_PART_BUILD)/check_spares_bad.txt
 
 crb_part-timing: $(CRB_PART_BUILD)/place.odb
 	$(call CRB_PART_RUN,place_timing,flow/crb_part/report_timing.tcl) > $(CRB_PART_BUILD)/place_timing.txt

@@ -35,7 +35,8 @@ $(CRB_TOP_BUILD)/floorplan.key: crb_top-force crb_part-views
 	  flow/crb_part/scan_replace.tcl,MACROS FLOORPLAN ROUTING)
 
 $(CRB_TOP_BUILD)/place.key: crb_top-force
-	$(call crb_top_key,flow/scan/stitch.tcl,PLACEMENT)
+	$(call crb_top_key,flow/post_global_place.tcl flow/scan/stitch.tcl flow/spares.tcl \
+	  flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_TOP_BUILD)/cts.key: crb_top-force
 	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl) flow/scan/shift_hold.tcl,CTS)
@@ -127,6 +128,25 @@ CRB_TOP_RUN = $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(
 crb_top-timing: $(CRB_TOP_BUILD)/place.odb
 	$(call CRB_TOP_RUN,place_timing,flow/crb_top/report_timing.tcl) \
 	  > $(CRB_TOP_BUILD)/place_timing.txt
+
+# SPARES
+# The spares are counted on the top's newest database. The partition's count is part of its
+# floorplan check.
+CRB_TOP_SPARE_DB ?= $(firstword $(wildcard $(addprefix $(CRB_TOP_BUILD)/,final.odb route.odb cts.odb place.odb)))
+
+.PHONY: crb_top-spare-check crb_top-spare-check-bad
+crb_top-spare-check:
+	@test -n "$(CRB_TOP_SPARE_DB)" || { echo "No placed top database in $(CRB_TOP_BUILD)"; exit 1; }
+	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) $(call CRB_TOP_RUN,spare_check,scripts/spare_check.tcl)
+
+# A copy without its spares must fail on its spare regions.
+crb_top-spare-check-bad:
+	@test -n "$(CRB_TOP_SPARE_DB)" || { echo "No placed top database in $(CRB_TOP_BUILD)"; exit 1; }
+	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) CRB_SPARE_BAD=$(CURDIR)/$(CRB_TOP_BUILD)/spares_removed.odb \
+	  $(call CRB_TOP_RUN,spares_removed,tests/cases/spares_removed.tcl)
+	! CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_BUILD)/spares_removed.odb \
+	  $(call CRB_TOP_RUN,spare_check_bad,scripts/spare_check.tcl) > $(CRB_TOP_BUILD)/spare_check_bad.txt 2>&1
+	grep 'holds no spare cell' $(CRB_TOP_BUILD)/spare_check_bad.txt
 
 crb_top-early: $(CRB_TOP_BUILD)/synth.v
 	signoff run signoff/crb_top.toml --early $< --out $(CRB_TOP_BUILD)/early

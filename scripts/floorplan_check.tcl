@@ -319,6 +319,9 @@ if {[llength $scan_flops] == 0} {
   }
 }
 
+# SPARES
+source [file join [file dirname [info script]] spare_count.tcl]
+
 # VERDICT
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL ($failures)"

@@ -60,8 +60,14 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The chains are stitched by location after global placement, ahead of the resizer.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch.tcl
+# The chains are stitched by location after global placement, ahead of the resizer, and
+# the spares are added after them.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+# Four by three tiles of 233.4 x 262.1 um. The west part has rows only in its three
+# channels, which cover 14 to 20% of a tile there, so a tenth of a tile is enough.
+export CRB_SPARE_TILE = 233.4 262.1
+export CRB_SPARE_ROW_SHARE = 0.1
+export CRB_SPARE_MODULES = u_scheduler.u_even u_scheduler.u_odd
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_place.tcl
 
 # CTS

@@ -59,8 +59,14 @@ export PDN_TCL = $(CRB_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CRB_TOP_FLOW)/straps.tcl
 
 # PLACEMENT
-# The chains are stitched by location after global placement, ahead of the resizer.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/stitch.tcl
+# The chains are stitched by location after global placement, ahead of the resizer, and
+# the spares are added after them.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+# One tile above each partition, the height of the north strip. The south strip's rows
+# cover an eighth of the tile below them, so it takes no spares.
+export CRB_SPARE_TILE = 976 162
+export CRB_SPARE_ROW_SHARE = 0.5
+export CRB_SPARE_MODULES = u_sequencer u_output.crc u_regs
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
