@@ -75,7 +75,8 @@ foreach pattern $::env(CRB_SPARE_MODULES) {
 }
 
 # CLUSTERS
-# Inputs are tied low and outputs stay open. The tree builder stops on a dont_touch flop
+# Inputs are tied low and outputs stay open. A tie net must not share its cell's name, or the
+# written netlist and SPEF name two objects alike. The tree builder stops on a dont_touch flop
 # (ODB-0370), so flops are left free. Their clock pin is on a tie net, never on a clock.
 set spares 0
 set held {}
@@ -88,7 +89,7 @@ foreach {region site} $sites {
       set name spare_${region}_$index
       set spare [odb::dbInst_create $block $master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-      set net [odb::dbNet_create $block ${name}_tie]
+      set net [odb::dbNet_create $block ${name}_low]
       [$tie findITerm L_LO] connect $net
       foreach iterm [$spare getITerms] {
         if {[$iterm isInputSignal]} {
