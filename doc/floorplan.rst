@@ -379,3 +379,56 @@ spare is unplaced or without its supplies, when an input is not tied or an
 output is connected, or when a combinational spare lost ``dont_touch``.
 ``make crb_part-check-spares-bad`` removes every spare from a copy of the
 placed database and must see that check fail on its regions.
+
+Runs with spares
+~~~~~~~~~~~~~~~~
+
+Run spares-1 took the partition from placement to its final database with
+the spares (``make crb_part-final``) and ran ``signoff run`` on it. Every
+region kept its cluster through repair, the tree, detailed placement, the
+ECO and fill, and the tree builder took only the design's 1,501 flops as
+sinks (597, 484 and 420 on its three nets). Timing, placement, routing, LVS
+and DRC passed, but sign-off failed, because each tie net had the name of
+its tie cell. The written netlist then named a net and a cell alike:
+
+.. code-block:: none
+
+   ERROR: Cannot add cell `\spare_u_scheduler_u_even_0_tie' because a signal
+   with the same name was already created
+   fail slow_1p08V_125C: 164 of 14782 loaded nets have no or partial parasitics
+
+Yosys stopped on it in equivalence, gate-level simulation, power and IR
+drop, and the extraction lost 164 of the 182 tie nets. The tie nets are now
+named ``spare_*_low``. Run spares-2 is the same flow after that fix.
+
+.. list-table:: Spares per region, partition (runs spares-1 and spares-2)
+   :header-rows: 1
+
+   * - region
+     - rows
+     - spares
+     - flops
+   * - x0y0, x0y1, x0y2
+     - 20%, 14%, 20%
+     - 13 each
+     - 2 each
+   * - x1y0, x1y2 (with the ``u_scheduler`` clusters)
+     - 23%
+     - 26 each
+     - 4 each
+   * - x1y1
+     - 24%
+     - 13
+     - 2
+   * - x2y0, x2y1, x2y2
+     - 47%, 100%, 47%
+     - 13 each
+     - 2 each
+   * - x3y0, x3y1, x3y2
+     - 76%, 100%, 76%
+     - 13 each
+     - 2 each
+   * - total, 12 regions
+     -
+     - 182
+     - 28

@@ -204,6 +204,30 @@ newest database, with the partition's rules, and ``make
 crb_top-spare-check-bad`` must see it fail on a copy without spares. Both run
 in ``make signoff``.
 
+Run spares-1 took the top from placement through the tree and routing
+against the partition views of run signoff-2. Every region kept its
+clusters, the tree builder's leaf nets carried 1,462 sinks, none of them a
+spare, and detailed routing ended with no violation. The top was not taken
+to its final database or signed off with spares. Its tie nets still had the
+names of their tie cells, which run spares-2 corrected in the partition (see
+the partition's floorplan notes, section Runs with spares).
+
+.. list-table:: Spares per region, top (run spares-1, routed database)
+   :header-rows: 1
+
+   * - region
+     - spares
+     - flops
+   * - x0y5, x1y5, x2y5 (with the ``u_regs``, ``u_sequencer`` and ``u_output.crc`` clusters)
+     - 26 each
+     - 4 each
+   * - x3y5
+     - 13
+     - 2
+   * - total, 4 regions
+     - 91
+     - 14
+
 Runs
 ----
 
