@@ -108,6 +108,16 @@ prints the figure with macros counted, which is what sign-off reports as
      - 227,822 um2
      - 52.7%
      - 72.1%
+   * - spares-2
+     - placement, with 182 spares
+     - 198,664 um2
+     - 45.9%
+     - 68.1%
+   * - spares-2
+     - final, with 182 spares
+     - 234,938 um2
+     - 54.3%
+     - 73.1%
 
 Macros
 ------
@@ -432,3 +442,41 @@ named ``spare_*_low``. Run spares-2 is the same flow after that fix.
      -
      - 182
      - 28
+
+Run spares-2 gave the same placement and the same regions as spares-1. The
+floorplan check, the check without spares, the scan shift of both levels
+(the top from its database of signoff-2), the four-state reset check on the
+netlists, the partition clock figures (skew 0.333 ns slow, 0.193 ns fast) and
+flat timing (setup +0.457 ns, hold +0.024 ns) all passed on it.
+
+.. list-table:: Partition before and after the spares
+   :header-rows: 1
+
+   * - figure
+     - signoff-2, no spares
+     - spares-2
+   * - spare cells (ties not counted)
+     - 0
+     - 182
+   * - utilization after placement
+     - 45.0%
+     - 45.9%
+   * - utilization at the final stage
+     - 53.2% (230,365 um2)
+     - 54.3% (234,938 um2)
+   * - setup slack, slow corner (signoff)
+     - +0.701 ns
+     - +0.681 ns (spares-1, same placement)
+   * - hold slack, fast corner (signoff)
+     - +0.022 ns
+     - +0.021 ns (spares-1, same placement)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - 27 checks passed, DRC not finished in this run (it passed in spares-1)
+
+The spares and their ties cover 4,064 um2, 0.94 points of the free core. The
+final stage grew by 4,573 um2, so repair added about 500 um2 more than
+without spares. ``CRB_PART_UTILIZATION`` stays 0.52. Without spares the final stage was
+already 1.2 points over it. With them it is 2.3 points over, and 0.7 points
+under the floorplan check's bar of 55%, which leaves little room for another
+repair round.
