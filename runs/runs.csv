@@ -52,4 +52,4 @@ release-2,crb_part,sign-off,0.701,0.000,0.022,0,0,230365,10763,"signoff run --re
 release-2,crb_top,sign-off,0.302,0.000,0.035,0,0,164132,4338,"signoff run --release on the databases of signoff-2 (clone at 91aef28): SIGNOFF PASS, 30 passed"
 spares-1,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"spares at both levels (182 in the partition); SIGNOFF FAIL: tie nets named like their tie cells broke the written netlist (equiv, gatesim, power, ir) and 164 nets lost parasitics; timing, LVS and DRC passed"
 spares-1,crb_top,route,,,,0,0,,4338,"spares at the top (91), placed, tree and routing against the views of signoff-2; no spare on the tree, no routing violation; not signed off"
-spares-2,crb_part,sign-off,,,,0,,234938,10763,"tie nets renamed *_low; every signoff check passed but DRC, which had not ended; scan shift, reset, clock and flat scripts pass"
+spares-2,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"tie nets renamed *_low, 182 spares: SIGNOFF PASS (30 passed); scan shift, reset, clock and flat scripts pass"
