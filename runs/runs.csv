@@ -54,3 +54,6 @@ handoff-sdc-1,crb_part,hand-off,0.701,0.000,0.022,,,,,"make handoff and make han
 handoff-sdc-1,crb_top,hand-off,0.302,0.000,0.035,,,,,"make handoff and make handoff-sdc-check on the databases of signoff-2: every path group to 0.1 ps; with the PDK_ROOT cell Liberty 0.1.4 setup moves up to 121 ps and shift hold at fast is -0.013"
 mutants-1,crb_part,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 18 of 20, survivors 101 and 110; both proved equivalent by make mutant-proofs at 1eaa0b6"
 mutants-1,crb_top,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 17 of 20, survivors 93, 102 and 110; 93 and 110 proved equivalent by make mutant-proofs at 1eaa0b6, 102 open"
+spares-1,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"spares at both levels (182 in the partition); SIGNOFF FAIL: tie nets named like their tie cells broke the written netlist (equiv, gatesim, power, ir) and 164 nets lost parasitics; timing, LVS and DRC passed"
+spares-1,crb_top,route,,,,0,0,,4338,"spares at the top (91), placed, tree and routing against the views of signoff-2; no spare on the tree, no routing violation; not signed off"
+spares-2,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"tie nets renamed *_low, 182 spares: SIGNOFF PASS (30 passed); scan shift, reset, clock and flat scripts pass"
