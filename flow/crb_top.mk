@@ -39,10 +39,10 @@ $(CRB_TOP_BUILD)/place.key: crb_top-force
 	  flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_TOP_BUILD)/cts.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl) flow/scan/shift_hold.tcl,CTS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl rc_corners.tcl) flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl),ROUTING ANTENNAS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl rc_corners.tcl),ROUTING ANTENNAS)
 
 $(CRB_TOP_BUILD)/final.key: crb_top-force
 	$(call crb_top_key,,FINISH)

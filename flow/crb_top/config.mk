@@ -85,6 +85,9 @@ export POST_CTS_TCL = $(CRB_TOP_FLOW)/post_cts.tcl
 # worse at the partition outputs (run top-final-2), so it keeps a wider margin. A margin of
 # 0.2 ns ran out of buffers (RSZ-0060 after 1,222).
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair sees the sign-off RC corners (rc_corners.tcl) but still estimated wires, so it
+# keeps 50 ps.
+export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -31,8 +31,11 @@ if {$stage in {route final}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $views/crb_part_$corner.spef
   write_spef $spef
-  read_spef $spef
-  file delete $spef
+  source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+    scripts measure corner_spef.tcl]
+  set corner_parasitics [corner_spef $spef $corner]
+  read_spef $corner_parasitics
+  file delete $spef $corner_parasitics
 
   # Only drivers with nothing to drive may lack parasitics (clock load cells, unused SRAM
   # outputs).

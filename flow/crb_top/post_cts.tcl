@@ -115,6 +115,7 @@ detailed_placement
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(CRB_TOP_SDC)
+source $::env(CRB_TOP_FLOW)/rc_corners.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR

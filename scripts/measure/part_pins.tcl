@@ -14,7 +14,8 @@ if {[catch {
   read_liberty $::env(MEASURE_PART_LIB)
   read_verilog $::env(MEASURE_TOP_V)
   link_design crb_top
-  read_spef $::env(MEASURE_TOP_SPEF)
+  source [file join [file dirname [file normalize [info script]]] corner_spef.tcl]
+  read_spef [corner_spef $::env(MEASURE_TOP_SPEF) $corner]
   set ::clock_tree_built 1
   read_sdc constraints/crb_top_func.sdc
 

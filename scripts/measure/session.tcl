@@ -9,6 +9,7 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
 }
 
 # NETLISTS AND PARASITICS
+source [file join [file dirname [file normalize [info script]]] corner_spef.tcl]
 # With a top netlist the partition netlist is linked under each of its four instances, and
 # its parasitics are read once for every instance. Without one the partition stands alone.
 set partitions {u_part0 u_part1 u_part2 u_part3}
@@ -22,17 +23,17 @@ if {$::env(MEASURE_TOP_V) ne ""} {
   read_verilog $::env(MEASURE_TOP_V)
   read_verilog $::env(MEASURE_PART_V)
   link_design crb_top
-  read_spef $::env(MEASURE_TOP_SPEF)
+  read_spef [corner_spef $::env(MEASURE_TOP_SPEF) $corner]
   foreach partition $partitions {
     # Coupling capacitors that the partition's SPEF lists at a port node are dropped
     # unless coupling is kept, which leaves its boundary nets up to 8 fF light.
-    read_spef -keep_capacitive_coupling -path $partition $::env(MEASURE_PART_SPEF)
+    read_spef -keep_capacitive_coupling -path $partition [corner_spef $::env(MEASURE_PART_SPEF) $corner]
   }
   set design crb_top
 } else {
   read_verilog $::env(MEASURE_PART_V)
   link_design crb_part
-  read_spef $::env(MEASURE_PART_SPEF)
+  read_spef [corner_spef $::env(MEASURE_PART_SPEF) $corner]
   set design crb_part
 }
 
