@@ -500,8 +500,10 @@ Estimates and open points
   estimates in that sense.
 - The idle power figure rests on the typical corner alone and is an
   estimate for the other corners.
-- The flat clock figures use one nominal extraction for every corner, while
-  sign-off extracts maximum RC at slow and minimum RC at fast.
+- The sign-off extraction is nominal, with the wire capacitance taken 12%
+  higher at slow and 12% lower at fast. The SPEF files of the hand-off carry
+  that scale in their capacitance unit, and the flat figures and the views
+  use the same.
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view with the flat

@@ -27,7 +27,10 @@ databases are not prerequisites, so no target starts a flow. Before each run
 the netlist and parasitics of both databases are written out again
 (``scripts/measure/export.tcl``). A routed database is extracted with
 the platform's OpenRCX rules, an unrouted one gets wires estimated from
-placement.
+placement. The rules are nominal only, and signoff reads their extraction
+with the capacitance scaled by 1.12 at slow and 0.88 at fast, so a session at
+those corners reads a copy of the SPEF with that capacitance unit
+(``scripts/measure/corner_spef.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -164,54 +167,60 @@ Timing views
 ------------
 
 The top reads the partition through ``crb_part_{slow,typ,fast}.lib``, and
-sensor integration reads the top through ``crb_top_{slow,typ,fast}.lib``.
-``scripts/measure/view_check.tcl`` checks that each view gives the port
-timing of its own level's netlist. ``measure-views-check`` runs it for both
-levels at the slow, typical and fast corners, with two OpenSTA sessions per
-corner:
+sensor integration reads the top through ``crb_top_func_{slow,typ,fast}.lib``
+and ``crb_top_shift_{slow,typ,fast}.lib``. ``scripts/measure/view_check.tcl``
+checks that each view gives the port timing of its own level's netlist.
+``measure-views-check`` runs it for the partition's view and for both of the
+top's modes at the slow, typical and fast corners, with two OpenSTA sessions
+each:
 
 - the flat session reads the level's netlist and parasitics as exported from
   its database (the top with the partition netlist under its four instances,
   as for flat timing) and writes the port figures to a file in
-  ``view_check`` (``view_part_slow_flat.txt`` and so on);
+  ``view_check`` (``view_part_slow_flat.txt``, ``view_top_func_slow_flat.txt``
+  and so on);
 - the view session reads the view alone, links a generated netlist that holds
   one instance of its cell, applies the same constraints, and compares its
   figures with those of the flat session.
 
-Both sessions use the conditions under which the views are written, with
-propagated clocks and no source latency:
+Both sessions apply the conditions under which the views are written
+(``scripts/measure/view_boundary.tcl``), with propagated clocks and no source
+latency:
 
 .. list-table::
    :header-rows: 1
 
    * - condition
      - ``crb_part``
-     - ``crb_top``
+     - ``crb_top``, func
+     - ``crb_top``, shift
    * - clocks
      - ``clk_core`` 7.142 ns
      - ``clk_core`` 7.142 ns, ``clk_cfg`` 14.284 ns
+     - ``clk_scan`` 40 ns
    * - clock port transition
-     - 0.15, 0.11 and 0.09 ns (slow, typical, fast)
+     - 0.108 to 0.150 ns at slow, 0.060 to 0.097 at typical, 0.035 to 0.065
+       at fast
+     - ideal
      - ideal
    * - other inputs
+     - ideal to 0.6 ns, no driving cell
      - ideal edge, no driving cell
      - ideal edge, no driving cell
    * - mode
      - no case analysis
-     - ``test_mode`` at 0, and the reset bound of the functional
-       constraints (5.0 ns, no hold check from ``rst_core_n`` and
-       ``rst_cfg_n``)
+     - ``test_mode`` and ``scan_en`` at 0, no hold check from the raw resets
+     - ``test_mode`` and ``scan_en`` at 1
    * - output load
      - 0.020 pF
      - 0.020 pF
-   * - derates and uncertainty
-     - none
-     - none
+     - 0.020 pF
 
-``write_timing_model`` leaves derates and clock uncertainty out of the arcs,
-so the top's views, which are written with the flow constraints, are compared
-without them too. Inputs and outputs are constrained to the first clock with zero external
-delay. Every figure is taken in ns from the clock edge at the clock port:
+A range sets the fastest edge with ``set_input_transition -min`` and the
+slowest with ``-max``. ``write_timing_model`` leaves derates and clock
+uncertainty out of the arcs, so neither session has them. Inputs and outputs
+are constrained to the first clock with zero external delay. Every figure is
+taken in ns from the clock edge at the clock port:
 
 - output max and min: the latest and the earliest arrival at the output, for
   each launching clock;
@@ -226,98 +235,47 @@ hold, so the view session reads its arcs directly. A path from an input to an
 output would be compared as well, but neither level has one.
 
 The log gives one row per bus, class and clock with its worst bit, as view
-minus flat. A negative output max or setup figure means that the view
-promises more than the netlist. ``FIGURE view_LEVEL_CORNER_CLASS_ns`` gives
-the worst difference of each class, and the corner passes when every one is
-within 30 ps. A view written with the same settings from the exported
-parasitics agrees to 3 ps at the slow corner, and the rest is left for table
-interpolation and another extraction run. The tolerance stays below the 50 ps
-hold uncertainty, so that a view that passes cannot use up a hold margin at
-the receiving level.
+minus flat. ``FIGURE view_TAG_CLASS_ns`` gives the worst difference of each
+class, which must be within 30 ps. The tolerance stays below the 50 ps hold
+uncertainty, so that a view that passes cannot use up a hold margin at the
+receiving level. ``FIGURE view_TAG_CLASS_optimism_ns`` gives the largest
+difference on the optimistic side (an output max or a setup or hold
+requirement below flat, an output min above it), which must be within 10 ps.
+Linear interpolation between the output tables' load indices (1 and 23.4 fF
+around the 20 fF load) reads up to 5 ps early, and the rest is left for
+another extraction run. A figure that is listed in ``signoff/pending`` under
+its own name is printed as open and does not fail the check, and a listed
+figure that passes fails it.
 
-A corner also fails on a missing or unreadable file, a line that does not
-parse, a bit that is timed on one side only, or a clock port on one side only.
+A run also fails on a missing or unreadable file, a line that does not parse,
+a bit that is timed on one side only, or a clock port on one side only.
 Clock ports and ports without any arc are listed with the sessions that saw
-them: ``clk_scan`` and ``test_mode`` in the top's functional mode, the
-outputs tied to a constant, and the supply pins ``VDD`` and ``VSS``, which the
-views carry and the netlists do not.
+them: in the top's functional view ``clk_scan``, ``scan_en`` and
+``test_mode``, in its shift view ``clk_core``, ``clk_cfg``, ``scan_en`` and
+``test_mode``, the outputs tied to a constant, and the supply pins ``VDD`` and
+``VSS``, which the views carry and the netlists do not.
 
 The bad case (``measure-views-check-bad``) writes a partition view for the
 slow corner from the exported netlist and parasitics, with the settings of
 the partition's view, and a copy with 0.2 ns added to every clock-to-output
 table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
-pass and the copy must fail with output differences of 0.2 ns.
+pass and the copy must fail with output differences of 0.2 ns, its earliest
+outputs counted as 0.2 ns optimistic.
 
-Results of run signoff-2
-~~~~~~~~~~~~~~~~~~~~~~~~
+Partition pin edges
+~~~~~~~~~~~~~~~~~~~
 
-``make measure-views-check`` ran on the final databases of run signoff-2
-after ``make handoff`` had written the top's views. Worst difference, view
-minus flat, in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level, corner
-     - output max
-     - output min
-     - input setup
-     - input hold
-     - verdict
-   * - ``crb_part``, slow
-     - -0.003
-     - -0.002
-     - 0.000
-     - 0.000
-     - pass
-   * - ``crb_part``, typical
-     - -0.003
-     - -0.002
-     - 0.000
-     - 0.000
-     - pass
-   * - ``crb_part``, fast
-     - -0.003
-     - -0.002
-     - 0.000
-     - 0.000
-     - pass
-   * - ``crb_top``, slow
-     - 0.032
-     - 0.034
-     - -3.994
-     - 0.103
-     - fail
-   * - ``crb_top``, typical
-     - 0.029
-     - 0.031
-     - -2.543
-     - 0.071
-     - fail
-   * - ``crb_top``, fast
-     - 0.028
-     - 0.029
-     - -1.758
-     - 0.050
-     - fail
-
-The top's ports whose paths stay in the top agree to 5 ps (``s_axi_rdata`` at fast). The misses are
-on the ports whose paths cross a partition, and on the raw resets:
-
-- ``rst_core_n`` and ``rst_cfg_n`` setup, the worst figures: the reset bound
-  ignores clock latency, and a Liberty arc cannot, so the view passes the
-  bound early by about the capture latency;
-- ``col_data`` and ``col_valid`` setup and hold, up to 0.10 ns at slow, and
-  ``scan_en`` setup against ``clk_core`` (-0.125 ns): the partition's view is
-  written with ideal data edges, while the top delivers 0.05 to 0.14 ns at
-  the column pins and up to 0.34 ns at ``scan_en``;
-- outputs through a partition (``col_sel``, ``col_req``, ``dither_sign``,
-  ``scan_out``), about 0.03 ns late: the partition's view is written with a
-  0.15 ns clock edge at the pin, which its own input wire slows to 0.173 ns,
-  while the flat top gives 0.124 to 0.129 ns there.
-
-Run record views-1 holds the first results, from views written without
-parasitics (up to 1.2 ns off), and the experiments that found these causes.
+The partition's setup and hold arcs are scalar, so they hold only for the
+edges that the view was written with. ``scripts/measure/part_pins.tcl``
+reads every edge that the top delivers at the partition pins, in the top's
+own timing through the partition's view. ``make part-edges`` writes the
+bounds into ``flow/crb_top/part_edges.tcl``: the clock edge measured on the
+top of run views-2 and widened by 10 ps each way, and for every data
+pin the 0.6 ns ceiling, which the views hold as each data pin's maximum
+transition. ``make measure-part-pins`` requires every edge of the final top to
+lie inside the bounds, and its bad case
+(``tests/cases/part_pins/narrow_edges.tcl``, ``col_data`` cut to 0.05 ns at
+slow) must fail. Run record views-2 gives the reasons.
 
 Idle power
 ----------
@@ -687,5 +645,5 @@ top's CTS database with the final partition gave 124.49 mW, 13.46 mW and
 Open points
 -----------
 
-- Parasitics are one nominal extraction for every corner, while signoff
-  extracts maximum RC for slow and minimum RC for fast.
+- Parasitics are one nominal extraction with the capacitance scaled at slow
+  and fast, as signoff does. Resistance is not scaled in either.

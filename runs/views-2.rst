@@ -79,11 +79,44 @@ view. In that first build every partition data pin still had at least 0.886
 ns of setup slack at slow, while the ceiling moves a setup arc by about
 0.25 ns.
 
-The clock bound stays measured, widened by 10 ps each way (0.098 to 0.139 ns
-at slow), since the pin buffers beside the partitions set it.
+The clock bound stays measured, widened by 10 ps each way, since the pin
+buffers beside the partitions set it.
 
 One class of the partition's views cannot be pessimistic: each output has
 one clock-to-output arc, which OpenSTA writes at the slowest clock edge, so
 the earliest outputs read later than flat timing at the fastest clock edge
 (0.019 ns at slow). That row stands in ``signoff/pending`` and the check
 prints it as open.
+
+Sign-off RC corners
+-------------------
+
+A second build of the top in the main checkout, with spares and the views
+above, passed every project check, but ``signoff run --only
+timing,equiv,structure,placement`` on it failed setup by 0.027 ns at slow::
+
+  fail setup/func/slow_1p08V_125C: -0.02705 ns (at least 0), scan_in[4] to
+  u_tap3.coef_rdata[4]$_DFF_PN0_/SCD; 1 of 3569 endpoints miss
+
+The path ends in a ``sg13g2_buf_1`` that drives 173 fF over 1.34 ns. Its
+slack was +0.24 ns on the nominal extraction and -0.02 ns with the
+capacitance scaled by 1.12. signoff's corners check says why: its SPEF for
+the slow corner carries ``*C_UNIT 1.12 PF`` and the fast one ``0.88 PF``
+over the same nominal extraction. The flow's repair, the flat sessions and
+the views all read nominal wires, so each was optimistic at slow.
+
+Each now reads the same corners. The top's repairs after the tree and after
+global routing set the platform's layer capacitances per corner
+(``flow/crb_top/rc_corners.tcl``) and keep 50 ps of setup margin. The flat
+sessions, the partition's views and the edge measurement read a copy of the
+SPEF with the scaled unit (``scripts/measure/corner_spef.tcl``). On the
+scaled parasitics the clock edge at the partition pins reads 0.119 to 0.140 ns
+at slow, against 0.109 to 0.129 ns nominal, so the clock bounds were measured
+again on that build (``make part-edges``): 0.108 to 0.150 ns at slow, 0.060
+to 0.097 ns at typical and 0.035 to 0.065 ns at fast. Every view check then
+passed on that build, with the partition's earliest outputs open as before
+(0.019, 0.016 and 0.013 ns).
+
+Not run here: the top's flow with the corner settings. Run signoff-3 is its
+first build.
+

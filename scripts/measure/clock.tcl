@@ -1,7 +1,4 @@
 set failures 0
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
-  flow crb_top part_edges.tcl]
-
 proc figure {name value {limit ""}} {
   puts [format "FIGURE %s %.3f" $name $value]
   if {$limit ne ""} {
@@ -76,10 +73,11 @@ if {[catch {
       figure tap_arrival_${partition}_ns [lindex $first 1]
       lappend taps $first
 
-      # The partition's timing view assumes this edge at its clock pin.
+      # The edge behind the partition's input wire, for the record. The edge at the pin is
+      # held against the partition view's bounds by measure-part-pins.
       set slew [get_property [get_pins [lindex $first 0]] slew_max_rise]
       if {![string is double -strict $slew]} { error "no slew at [lindex $first 0]" }
-      figure tap_slew_${partition}_ns $slew [lindex [dict get $part_pin_edges $::env(MEASURE_CORNER) clk_core] 1]
+      figure tap_slew_${partition}_ns $slew
     }
     spread tap_spread_ns [lsort -real -index 1 $taps] 0.2
   }
