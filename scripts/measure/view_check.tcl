@@ -18,16 +18,23 @@ set tolerance 0.030
 set pessimistic {output_max 1 output_min -1 input_setup 1 input_hold 1 through_max 1 through_min -1}
 set resolution 0.010
 
-# A figure that is known to miss stands in signoff/pending under its own name, with its cause.
-# It is printed as open, and a row whose figure passes fails the check.
+# A figure that is known to miss stands in signoff/pending under its own name, with the
+# largest value that is accepted and its cause. It is printed as open up to that value, and a
+# row whose figure passes fails the check.
 set open_rows {}
 set pending_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
   signoff pending]
 if {[file exists $pending_file]} {
   set stream [open $pending_file r]
   foreach line [split [read $stream] \n] {
-    set key [lindex [split [string trim $line]] 0]
-    if {[string match view_* $key]} { lappend open_rows $key }
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+    if {![string match view_* $key]} { continue }
+    set accepted [lindex $words 1]
+    if {![string is double -strict $accepted]} {
+      error "signoff/pending row $key gives no accepted value"
+    }
+    dict set open_rows $key $accepted
   }
   close $stream
 }
@@ -363,14 +370,19 @@ foreach row [lsort -index 0 [dict keys $others]] {
 proc verdict {name value met limit} {
   global open_rows failures
   puts [format "FIGURE %s %.3f" $name $value]
-  set listed [expr {$name in $open_rows}]
+  set listed [dict exists $open_rows $name]
   if {$met && $listed} {
     puts [format "FAIL %s %.3f, %s, but listed as open in signoff/pending" $name $value $limit]
     incr failures
   } elseif {$met} {
     puts [format "PASS %s %.3f, %s" $name $value $limit]
+  } elseif {$listed && $value <= [dict get $open_rows $name]} {
+    puts [format "OPEN %s %.3f, %s, listed in signoff/pending up to %.3f" $name $value $limit \
+      [dict get $open_rows $name]]
   } elseif {$listed} {
-    puts [format "OPEN %s %.3f, %s, listed in signoff/pending" $name $value $limit]
+    puts [format "FAIL %s %.3f, %s, above %.3f listed in signoff/pending" $name $value $limit \
+      [dict get $open_rows $name]]
+    incr failures
   } else {
     puts [format "FAIL %s %.3f, %s" $name $value $limit]
     incr failures
