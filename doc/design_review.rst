@@ -190,8 +190,8 @@ missing.
        the top delivers at each pin, and every data pin carries the 0.6 ns
        ceiling as its maximum transition. A difference from flat timing must be
        pessimistic.
-     - ``make measure-views-check`` and ``make measure-part-pins`` in run
-       signoff-3, with their bad cases
+     - ``make measure-views-check`` and ``make measure-part-pins`` on the
+       databases of run signoff-3, with their bad cases
    * - H2
      - The hand-off SDC sourced the sign-off command's own SDC library, which
        the chip team does not have.
@@ -207,7 +207,8 @@ missing.
      - A spare pool on a grid in each partition and along the top's strip,
        placed after global placement (floorplan notes).
      - the spare count of the floorplan and scan check in CI, with a copy
-       without spares failing it; run signoff-3
+       without spares failing it; the spare checks of both levels in run
+       signoff-3
    * - H4
      - Five mutants survived the benches, argued unobservable by reading only.
      - minor

@@ -9,6 +9,12 @@ SIGNOFF PASS in run signoff-2 (commit ``91aef28``), in the functional and the
 shift mode at the slow, typical and fast corners. Port behaviour and
 registers are in ``doc/interface.rst``.
 
+The hand-off files described here (views per mode, SDC per corner, spare
+cells) are those of the current flow. Their first clean build, run signoff-3
+at commit ``8a6f2ac``, signed off the partition but missed the top's setup
+at slow by 0.392 ns, so no hand-off of them is released yet. Figures name
+the run that made them.
+
 Pins and layers
 ---------------
 

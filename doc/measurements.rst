@@ -262,6 +262,81 @@ table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
 pass and the copy must fail with output differences of 0.2 ns, its earliest
 outputs counted as 0.2 ns optimistic.
 
+Results of run signoff-3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-views-check`` and ``make measure-part-pins`` ran on the final
+databases of run signoff-3, in the run's clone with a measurement folder of
+their own, while the run itself was still in its power step. Every view
+passed. The three open figures are the partition's earliest outputs, listed
+in ``signoff/pending``. The largest optimism of a top view is 5 ps (output
+max at fast), within the 10 ps resolution. Every partition pin edge of the
+top lay inside the views' bounds at all three corners.
+
+.. list-table:: View minus flat timing in ns, worst bit of each class, run signoff-3
+   :header-rows: 1
+
+   * - view
+     - output max
+     - output min
+     - input setup
+     - input hold
+     - verdict
+   * - ``crb_part``, slow
+     - -0.003
+     - 0.019 (open)
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_part``, typical
+     - -0.003
+     - 0.015 (open)
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_part``, fast
+     - -0.002
+     - 0.012 (open)
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func, slow
+     - -0.004
+     - 0.004
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func, typical
+     - -0.004
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func, fast
+     - -0.005
+     - -0.004
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` shift, slow
+     - -0.004
+     - 0.004
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` shift, typical
+     - -0.004
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` shift, fast
+     - -0.005
+     - -0.004
+     - 0.000
+     - 0.000
+     - pass
+
 Partition pin edges
 ~~~~~~~~~~~~~~~~~~~
 

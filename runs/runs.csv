@@ -57,3 +57,7 @@ mutants-1,crb_top,mutants,,,,,,,,"draw at c2a86f0: 30 of 30 and 17 of 20, surviv
 spares-1,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"spares at both levels (182 in the partition); SIGNOFF FAIL: tie nets named like their tie cells broke the written netlist (equiv, gatesim, power, ir) and 164 nets lost parasitics; timing, LVS and DRC passed"
 spares-1,crb_top,route,,,,0,0,,4338,"spares at the top (91), placed, tree and routing against the views of signoff-2; no spare on the tree, no routing violation; not signed off"
 spares-2,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"tie nets renamed *_low, 182 spares: SIGNOFF PASS (30 passed); scan shift, reset, clock and flat scripts pass"
+views-2,crb_top,views,,,,,,,,"main build: top views per mode from flat timing agree to 5 ps; partition edge bounds per pin moved out in a rebuild, replaced by the 0.6 ns ceiling; trial top failed sign-off setup by 0.027 ns at slow on nominal-RC repair, hence the sign-off RC corners"
+signoff-3,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"make signoff from a clean clone of 8a6f2ac (release 1.1 changes, 182 spares): SIGNOFF PASS, 28 passed"
+signoff-3,crb_top,sign-off,-0.392,-2.888,0.084,0,0,165520,4338,"make signoff from a clean clone of 8a6f2ac: SIGNOFF FAIL on setup at slow (12 AXI4-Lite input endpoints), every other item passed; flat timing fails the same paths"
+fix-grt-1,crb_top,global route,0.256,0.000,0.099,,,,4338,"top from synthesis to global routing at 5e1db44 (no setup repair from scan_en in the flow): the AXI4-Lite paths repaired from -0.410 to +0.256 ns in the flow's timing; not routed"

@@ -18,12 +18,14 @@ and the output stage.
 Both pictures are generated from the final GDS of run signoff-2 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: both levels signed off in a clean `make signoff` run.**
+**Status: release 1.0 is signed off; release 1.1 is not yet.**
 Run signoff-2, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 `91aef28` with an empty build folder, gave SIGNOFF PASS for the partition
 `crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at the
-slow, typical and fast corners, and every project script passed. No item is
-pending.
+slow, typical and fast corners, and every project script passed. The table
+below gives its figures. Run signoff-3, the same command at commit `8a6f2ac`
+with the changes of release 1.1, gave SIGNOFF PASS for `crb_part` but missed
+the top's setup at slow by 0.392 ns (see Release 1.1).
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -67,6 +69,94 @@ The top's own sign-off reads the partition through its Liberty view, and the
 power figures rest on the typical corner, so both are estimates in that
 sense. The flat scripts read both levels' own netlists and parasitics.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 carries the changes below, and was built once from a clean clone
+in run signoff-3 (commit `8a6f2ac`, `runs/signoff-3.rst`). That run did not
+sign off, so release 1.1 has no verdict yet.
+
+| level | `signoff run` (run signoff-3) |
+|---|---|
+| `crb_part` | SIGNOFF PASS (28 passed) |
+| `crb_top` | SIGNOFF FAIL: setup at slow -0.392 ns on 12 AXI4-Lite input paths (`s_axi_awaddr[11]` to `u_regs.request_column[4]`); every other check passed |
+
+What changed since release 1.0 (`doc/design_review.rst`, rows H1 to H4):
+
+- Timing views. The top's Liberty views are written per mode (`func` and
+  `shift`) from flat timing of both levels' netlists and parasitics, and
+  `make measure-views-check` requires every view to agree with flat timing
+  within 30 ps and to differ only on the pessimistic side, with 10 ps left
+  for table interpolation. The partition's views, which the top's own flow
+  and sign-off read, are written with the slowest and fastest edge that the
+  top delivers at each pin and hold a 0.6 ns maximum transition on every
+  data pin, and `make measure-part-pins` checks the final top against those
+  bounds (`runs/views-2.rst`).
+- RC corners. signoff reads the nominal extraction with the capacitance
+  scaled by 1.12 at slow and 0.88 at fast. The top's repairs, the flat
+  scripts and both levels' views now use the same corners.
+- Hand-off SDC. One SDC per level, mode and corner reads in plain OpenSTA
+  from the hand-off folder alone, and `make handoff-sdc-check` holds it to
+  the sign-off slacks of every path group (runs handoff-sdc-1 and
+  signoff-3).
+- Spare cells. 182 spares in 14 clusters over the partition's 12 regions,
+  and 91 in 7 clusters along the top's strip, with tied inputs and open
+  outputs, off the scan chains and the clock tree (floorplan notes). The
+  floorplan and scan check counts them per region.
+- Surviving mutants. Partition mutants 101 and 110 and top mutants 93 and
+  110 are proved equivalent at their units' ports by k-induction
+  (`make mutant-proofs`, run mutants-1, in CI).
+
+Other results of run signoff-3 (`runs/signoff-3.rst` compares every figure
+of the table above with release 1.0):
+
+- partition setup +0.681 ns, hold +0.021 ns; top hold +0.085 ns (func) and
+  +0.084 ns (shift) at fast; DRC, LVS and antenna clean at both levels;
+- every Liberty view agrees with flat timing within 30 ps, and only on the
+  pessimistic side beyond 10 ps, except the partition view's earliest
+  outputs (up to 0.019 ns late, listed in `signoff/pending`); every
+  partition pin edge lies inside the views' bounds
+  (`make measure-views-check`, `make measure-part-pins`);
+- tap arrivals 2.197 to 2.235 ns at slow (spread 0.038 ns) and 0.914 to
+  0.929 ns at fast (spread 0.015 ns), block-wide skew 0.466 and 0.221 ns,
+  insertion 4.054 and 1.737 ns, now read on the sign-off RC corners;
+- flat timing fails the same AXI4-Lite paths (-0.392 ns) and passes
+  elsewhere (hold +0.022 ns);
+- scan shift, the four-state reset check, the floorplan check and the spare
+  counts of both levels pass;
+- `make handoff` and `make handoff-sdc-check` on the databases of run
+  signoff-3 (in the run's clone, beside the run's own power step): every
+  path group of every level, mode and corner agrees with the sign-off
+  run's worst slack to 0.1 ps, the failing setup of the top included.
+
+The fix of the setup miss (commit `5e1db44`) took the top through global
+routing in run fix-grt-1, where the flow repaired the same paths to
++0.256 ns. It has not been routed or signed off.
+
+Still open:
+
+- the top's setup miss of run signoff-3. The flow's setup repair stopped on
+  scan-enable paths that sign-off never times. Commit `5e1db44` takes them
+  out of the flow constraints, but no clean run has been made with it;
+- the cell Liberty revision: sign-off and the flow read the platform copy of
+  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4, with which
+  the hand-off check fails by up to 121 ps and hold at fast is negative;
+  the chip must time the block with 0.1.3 until the block is signed off
+  again with 0.1.4;
+- the partition view's earliest outputs read up to 0.019 ns later than flat
+  timing (one clock-to-output arc per output, written at the slowest clock
+  edge), listed in `signoff/pending`; flat timing of both levels covers the
+  top's hold;
+- the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
+  timing must keep it from the hand-off SDC;
+- top mutant 102 survives the bench and has no proof, for the reason given
+  in *Testbench*, section "Surviving mutants". Partition mutants 101 and 110
+  and top mutants 93 and 110 also survive the bench but are proved
+  equivalent; signoff does not read these proofs and still lists all five.
+  The BIST fault runs count only outside a release, since signoff leaves
+  extra benches out there;
+- the locked cell limits (34,000 and 22,000), which are twice the
+  requirements' estimates.
+
 ## Release 1.0
 
 Release 1.0 is commit `91aef28` as built by run signoff-2.
@@ -103,27 +193,6 @@ The partition's views match its flat timing to 3 ps. The top's views match
 the flat top to 5 ps on every port whose paths stay in the top, and differ on
 ports whose paths cross a partition (up to 0.034 ns on outputs and 0.10 ns on `col_data` at slow, worst with the raw resets, whose 5.0 ns bound a Liberty arc cannot carry). The causes are in
 `runs/views-1.rst`.
-
-Still open:
-
-- the cell Liberty revision: sign-off and the flow read the platform copy of
-  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4, with which
-  the hand-off check fails by up to 121 ps and hold at fast is negative;
-  the chip must time the block with 0.1.3 until the block is signed off again
-  with 0.1.4;
-- the top's views on ports that cross a partition, whose differences come
-  from how the partition view is written (clock edge at the pin, ideal data
-  edges, no functional-only view); fixing them changes the top's flow, and
-  was not done;
-- the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
-  timing must keep it from `crb_top_func.sdc`;
-- top mutant 102 survives the bench and has no proof, for the reason given
-  in *Testbench*, section "Surviving mutants". Partition mutants 101 and 110
-  and top mutants 93 and 110 also survive the bench, but are proved
-  equivalent at the ports of their units in run mutants-1 (`make
-  mutant-proofs`). signoff does not read these proofs and still lists all
-  five. The BIST fault runs count only outside a release, since signoff
-  leaves extra benches out there.
 
 ## Building
 
