@@ -207,7 +207,9 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
-| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts (about 2.2 hours on this machine) |
+| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2.5 hours on this machine) |
+| `make measure-views-check`, `make measure-part-pins` | every Liberty view against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
+| `make part-edges` | writes the partition views' edge bounds (`flow/crb_top/part_edges.tcl`) from the top's final database |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
 | `make handoff-sdc-check` | times every level, mode and corner from the hand-off files in plain OpenSTA against the sign-off run's slacks; `make handoff-sdc-check-bad` feeds it broken copies |
