@@ -135,7 +135,7 @@ Changes of more than 2% or 20 ps are explained below the table.
      - -0.392 and +0.022 ns
    * - idle power
      - 11.5%
-     - not available (see below)
+     - 11.5% (14.41 mW idle)
 
 - Top setup and flat setup: the AXI4-Lite miss above.
 - Top hold: the repairs now see the fast corner's lower capacitance, as
@@ -167,9 +167,10 @@ Project checks
 In the run: the floorplan check and both spare counts, scan shift of both
 levels (2 and 8 chains, 1,501 and 7,454 flops), the four-state reset check on
 the RTL and the final netlists, and the clock figures passed, and flat timing
-failed as above. The power step was still simulating the workload when this
-record was written, so the run's idle power, its view checks and its hand-off
-steps are not recorded here.
+failed as above. Idle power is 11.5% of full load (14.41 mW idle, typical
+corner). The run then wrote the hand-off files, and the hand-off SDC check,
+the view checks and the pin edge check passed, as did the bad cases of all
+three. The run ended with ``make signoff: FAIL: measure-flat crb_top``.
 
 Beside the run, in its clone and on its final databases, with folders of
 their own:

@@ -123,10 +123,13 @@ of the table above with release 1.0):
   elsewhere (hold +0.022 ns);
 - scan shift, the four-state reset check, the floorplan check and the spare
   counts of both levels pass;
-- `make handoff` and `make handoff-sdc-check` on the databases of run
-  signoff-3 (in the run's clone, beside the run's own power step): every
-  path group of every level, mode and corner agrees with the sign-off
-  run's worst slack to 0.1 ps, the failing setup of the top included.
+- idle power 11.5% of full load (14.41 mW idle, typical corner);
+- `make handoff` and `make handoff-sdc-check`: every path group of every
+  level, mode and corner agrees with the sign-off run's worst slack to
+  0.1 ps, the failing setup of the top included; the bad cases of the
+  hand-off, view and pin edge checks fail as they must.
+
+The run ended with `make signoff: FAIL: measure-flat crb_top`.
 
 The fix of the setup miss (commit `5e1db44`) took the top through global
 routing in run fix-grt-1, where the flow repaired the same paths to
