@@ -6,6 +6,30 @@
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl r]
 set rc_lines [split [read $rc_file] \n]
 close $rc_file
+
+# METAL5 CAPACITANCE
+# The platform gives Metal5 0.086 fF/um. On the routed top of run signoff-4, 306 nets routed
+# mostly on Metal5 extracted at 0.221 fF/um (median; 0.156 to 0.261 from the tenth to the
+# ninetieth percentile), and the long Metal5 nets read 2.8 to 3.0 times their global-route
+# estimate, while Metal2 to Metal4 read within their estimates. The repair after global
+# routing then saw an AXI4-Lite address net of 648 um at 0.056 pF that extracted at 0.168 pF,
+# and setup that it read as met missed by 0.33 ns once routed. The repairs use the median.
+set rc_calibrated {Metal5 2.21E-04}
+set calibrated_lines {}
+foreach line $rc_lines {
+  if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+(.*)-capacitance\s+(\S+)\s*$} $line -> layer options capacitance]
+      && [dict exists $rc_calibrated $layer]} {
+    set line "set_layer_rc -layer $layer $options-capacitance [dict get $rc_calibrated $layer]"
+    set_layer_rc -layer $layer {*}$options -capacitance [dict get $rc_calibrated $layer]
+    dict unset rc_calibrated $layer
+  }
+  lappend calibrated_lines $line
+}
+if {[dict size $rc_calibrated] > 0} {
+  error "no platform capacitance found for [dict keys $rc_calibrated] in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+set rc_lines $calibrated_lines
+
 set rc_scaled 0
 foreach {corner scale} {slow 1.12 fast 0.88} {
   foreach line $rc_lines {
