@@ -61,3 +61,5 @@ views-2,crb_top,views,,,,,,,,"main build: top views per mode from flat timing ag
 signoff-3,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"make signoff from a clean clone of 8a6f2ac (release 1.1 changes, 182 spares): SIGNOFF PASS, 28 passed"
 signoff-3,crb_top,sign-off,-0.392,-2.888,0.084,0,0,165520,4338,"make signoff from a clean clone of 8a6f2ac: SIGNOFF FAIL on setup at slow (12 AXI4-Lite input endpoints), every other item passed; flat timing fails the same paths"
 fix-grt-1,crb_top,global route,0.256,0.000,0.099,,,,4338,"top from synthesis to global routing at 5e1db44 (no setup repair from scan_en in the flow): the AXI4-Lite paths repaired from -0.410 to +0.256 ns in the flow's timing; not routed"
+signoff-4,crb_top,final,-0.330,-4.010,,,,,4338,"make signoff from a clean clone of 3e4915b, stopped after the top's final stage: the flow's report missed setup by 0.33 ns on the AXI4-Lite paths; Metal5 nets extracted at 2.8 to 3 times their global-route estimate"
+fix-top-1,crb_top,sign-off,0.305,0.000,0.068,0,,,4338,"top at 082b5b3 (Metal5 capacitance calibrated in the repairs) on signoff-4's partition: signoff --only slack,electrical,clocks,sdc passed; flat timing setup +0.333, hold +0.022 ns; not a sign-off run"
