@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. A second review of the plan followed with five more
-cases (S1 to S5). Rows H1 to H4 are findings on the hand-off of release 1.0,
-fixed in release 1.1. Each row gives the failing case, its severity, the fix and
+Rows R1 onwards are findings on the plan, raised before any design work
+from the requirements and the plan alone, and rows S1 to S5 are five more
+cases from a second pass over the plan. Rows H1 to H4 are findings on the
+hand-off of release 1.0, fixed in release 1.1, and row H5 is a miss found
+while release 1.1 was built. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -191,7 +192,7 @@ missing.
        ceiling as its maximum transition. A difference from flat timing must be
        pessimistic.
      - ``make measure-views-check`` and ``make measure-part-pins`` on the
-       databases of run signoff-3, with their bad cases
+       databases of run signoff-5, with their bad cases
    * - H2
      - The hand-off SDC sourced the sign-off command's own SDC library, which
        the chip team does not have.
@@ -199,7 +200,7 @@ missing.
      - One SDC per level, mode and corner with the port file written in and the
        reference pin named.
      - ``make handoff-sdc-check`` and its three bad cases in runs handoff-sdc-1
-       and signoff-3
+       and signoff-5
    * - H3
      - Neither level had spare cells, so a late functional change needed a new
        layout.
@@ -208,7 +209,7 @@ missing.
        placed after global placement (floorplan notes).
      - the spare count of the floorplan and scan check in CI, with a copy
        without spares failing it; the spare checks of both levels in run
-       signoff-3
+       signoff-5
    * - H4
      - Five mutants survived the benches, argued unobservable by reading only.
      - minor
@@ -216,3 +217,18 @@ missing.
        originals, under written input assumptions.
      - ``make mutant-proofs`` and its bad cases in CI (run mutants-1); top
        mutant 102 stays a survivor (``doc/testbench.rst``)
+   * - H5
+     - The top's setup repair read the AXI4-Lite address paths as met, and
+       they missed setup at slow by 0.392 ns in sign-off (run signoff-3) and
+       by 0.33 ns in the flow's final report (run signoff-4). The flow
+       constraints left ``scan_en`` free, so the repair after global routing
+       stopped on 1,314 scan-enable endpoints that sign-off never times; and
+       the platform gives Metal5 0.086 fF/um where extraction reads
+       0.221 fF/um, so long Metal5 nets were estimated at a third of their
+       load.
+     - serious
+     - No setup paths from ``scan_en`` in the top's flow constraints, which
+       keep its hold paths; the top's repairs use the extracted Metal5
+       median (``flow/crb_top/rc_corners.tcl``).
+     - run signoff-5: top setup +0.305 ns at slow in sign-off, flat timing
+       +0.333 ns; the probe of run signoff-4 for the Metal5 figures

@@ -4,16 +4,11 @@ Integration notes
 ``crb_top`` is a hard block of 3905.04 x 979.02 um that is placed once in the
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
-y = 20 um) and the top's own logic in the strip above them. Both levels gave
-SIGNOFF PASS in run signoff-2 (commit ``91aef28``), in the functional and the
-shift mode at the slow, typical and fast corners. Port behaviour and
-registers are in ``doc/interface.rst``.
-
-The hand-off files described here (views per mode, SDC per corner, spare
-cells) are those of the current flow. Their first clean build, run signoff-3
-at commit ``8a6f2ac``, signed off the partition but missed the top's setup
-at slow by 0.392 ns, so no hand-off of them is released yet. Figures name
-the run that made them.
+y = 20 um) and the top's own logic in the strip above them. This is release
+1.1: both levels gave SIGNOFF PASS in run signoff-5 (commit ``082b5b3``), in
+the functional and the shift mode at the slow, typical and fast corners.
+Port behaviour and registers are in ``doc/interface.rst``. Figures name the
+run that made them.
 
 Pins and layers
 ---------------
@@ -83,14 +78,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-2 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-5 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.900 ns               2.434 ns                1.630 ns
-   ``clk_cfg``            4.051 ns               2.533 ns                1.717 ns
-   ``clk_scan`` (shift)   4.056 ns               2.527 ns                1.698 ns
+   ``clk_core``           3.955 ns               2.468 ns                1.654 ns
+   ``clk_cfg``            3.918 ns               2.451 ns                1.666 ns
+   ``clk_scan`` (shift)   4.075 ns               2.539 ns                1.708 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -167,14 +162,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-2
+.. table:: Static IR drop, worst rail, run signoff-5
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
    ``crb_top``   1.5%   0.091%
-   ``crb_part``  1.5%   0.033%
-   sum           3%     0.124%
+   ``crb_part``  1.5%   0.030%
+   sum           3%     0.121%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -185,25 +180,25 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-2 (commit ``91aef28``), with both levels read
+final databases of run signoff-5 (commit ``082b5b3``), with both levels read
 flat from their own netlists and parasitics.
 
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.186, 2.189, 2.177, 2.179 ns   0.970, 0.971, 0.965, 0.964 ns
-tap spread                               0.012 ns                        0.007 ns                        0.2 ns
-core insertion delay                     3.883 ns                        1.767 ns                        5.1 ns
-block-wide core skew                     0.337 ns                        0.183 ns                        0.8 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.241, 2.231, 2.237, 2.233 ns   0.926, 0.923, 0.926, 0.922 ns
+tap spread                               0.010 ns                        0.005 ns                        0.2 ns
+core insertion delay                     4.197 ns                        1.741 ns                        5.1 ns
+block-wide core skew                     0.575 ns                        0.207 ns                        0.8 ns
 =======================================  ==============================  ==============================  ======
 
-Idle standard-cell power, with every region gated, is 11.5% of full load
-(14.46 of 125.46 mW) against a limit of 15%. Both figures are taken at the
+Idle standard-cell power, with every region gated, is 11.3% of full load
+(14.11 of 124.74 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
-signoff-2.
+signoff-5.
 
 Hand-off files
 --------------
@@ -240,10 +235,9 @@ list below is what that target collects for each level.
      - the same for ``crb_part``
 
 ``manifest.txt`` lists every file with its SHA-256. The current hand-off was
-built by ``make handoff`` in run handoff-sdc-1 from the databases and
-extraction of run signoff-2 (commit ``91aef28``), and its manifest is kept as
-``runs/handoff-manifest.txt``. Every file but the netlists and the SDC is the
-same as in the hand-off that the clean clone of run signoff-2 built. The
+built by ``make handoff`` in run signoff-5 from that run's databases and
+extraction (commit ``082b5b3``), and its manifest is kept as
+``runs/handoff-manifest.txt``. The
 netlists are written from the final databases with the antenna diodes kept,
 because the SPEF names their pins. The flow's own final netlist leaves them
 out, and read with the SPEF it gave 315 warnings on ``crb_part`` and 6,550 on
@@ -321,7 +315,7 @@ call to a named pin. It is the clock pin of the register that
 that clock over the block's registers. The choice differs between corners,
 so each corner has a file of its own, and the file states the pin and the
 mean arrival in a comment. The pins belong to the final databases of run
-signoff-2 and are chosen again from each new database.
+signoff-5 and are chosen again from each new database.
 
 ``scripts/handoff/sdc_write.tcl`` writes the files. It reads the final
 database, the sign-off extraction and the libraries of one corner in an
@@ -366,8 +360,9 @@ The kit in ``PDK_ROOT`` holds revision 0.1.4, whose tables differ in 75 of
 its 84 cells. With the kit's files the same check moved the worst slacks of
 run handoff-sdc-1 by up to 121 ps (``clk_cfg`` setup of ``crb_top`` at slow,
 0.302 to 0.182 ns), and hold at fast fell below zero (-6 ps in ``crb_part``
-in both modes, -13 ps in ``crb_top`` shift mode). The SRAM Liberty is the
-kit's.
+in both modes, -13 ps in ``crb_top`` shift mode). Those are the databases of
+release 1.0; release 1.1 was not timed with revision 0.1.4. The SRAM Liberty
+is the kit's.
 
 Check
 ~~~~~
@@ -391,9 +386,10 @@ its port's paths from timing without moving any group's worst slack.
 ``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
 passes only when every copy fails as its case expects.
 
-Results of run handoff-sdc-1, on the databases of run signoff-2, worst slack
-over all path groups in ns. Every path group agreed with the sign-off run to
-better than 0.1 ps, and the timed endpoints agreed in number.
+Results of ``make handoff-sdc-check`` in run signoff-5, on that run's
+databases, worst slack over all path groups in ns. Every path group agreed
+with the sign-off run to better than 0.1 ps, and the timed endpoints agreed
+in number.
 
 .. list-table::
    :header-rows: 1
@@ -408,76 +404,76 @@ better than 0.1 ps, and the timed endpoints agreed in number.
      - func
      - slow
      - 3, 2
-     - 0.701
-     - 0.101
+     - 0.681
+     - 0.094
    * - ``crb_part``
      - func
      - typical
      - 3, 2
-     - 1.219
-     - 0.063
+     - 1.228
+     - 0.057
    * - ``crb_part``
      - func
      - fast
      - 3, 2
-     - 1.498
-     - 0.022
+     - 1.503
+     - 0.021
    * - ``crb_part``
      - shift
      - slow
      - 2, 2
-     - 26.111
-     - 0.101
+     - 26.012
+     - 0.094
    * - ``crb_part``
      - shift
      - typical
      - 2, 2
-     - 27.537
-     - 0.063
+     - 27.485
+     - 0.057
    * - ``crb_part``
      - shift
      - fast
      - 2, 2
-     - 28.347
-     - 0.022
+     - 28.320
+     - 0.021
    * - ``crb_top``
      - func
      - slow
      - 4, 3
-     - 0.302
-     - 0.122
+     - 0.305
+     - 0.124
    * - ``crb_top``
      - func
      - typical
      - 4, 3
-     - 1.552
-     - 0.070
+     - 1.451
+     - 0.074
    * - ``crb_top``
      - func
      - fast
      - 4, 3
-     - 2.081
-     - 0.060
+     - 2.131
+     - 0.068
    * - ``crb_top``
      - shift
      - slow
      - 2, 2
-     - 17.171
-     - 0.122
+     - 16.742
+     - 0.124
    * - ``crb_top``
      - shift
      - typical
      - 2, 2
-     - 18.180
-     - 0.070
+     - 17.880
+     - 0.074
    * - ``crb_top``
      - shift
      - fast
      - 2, 2
-     - 18.815
-     - 0.035
+     - 18.579
+     - 0.068
 
-The bad cases failed as expected:
+The bad cases failed as expected in run signoff-5:
 
 .. list-table::
    :header-rows: 1
@@ -499,11 +495,12 @@ Estimates and open points
 -------------------------
 
 - The block was signed off with the cell Liberty revision 0.1.3 of the flow's
-  platform folder. With revision 0.1.4 from ``PDK_ROOT`` hold at fast is
-  negative (see Hand-off SDC), and no run has closed the block against it.
-- The port timing reference, the top's own sign-off timing and the top's
-  Liberty views read the partition through its Liberty view, so they are
-  estimates in that sense.
+  platform folder. With revision 0.1.4 from ``PDK_ROOT``, hold at fast was
+  negative on the databases of release 1.0 (see Hand-off SDC). Release 1.1
+  was not timed with 0.1.4, and no run has closed the block against it.
+- The port timing reference and the top's own sign-off timing read the
+  partition through its Liberty view, so they are estimates in that sense.
+  The top's hand-off views do not: they are written from flat timing.
 - The idle power figure rests on the typical corner alone and is an
   estimate for the other corners.
 - The sign-off extraction is nominal, with the wire capacitance taken 12%
@@ -513,14 +510,15 @@ Estimates and open points
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view with the flat
-  timing of its level on the databases of run signoff-2. The partition's
-  views agree to 3 ps at every corner. The top's views agree to 5 ps on
-  every port whose paths stay in the top, but are up to 0.034 ns late on
-  outputs through a partition and up to 0.10 ns optimistic on ``col_data``
-  setup at slow, because the partition's view is written with a fixed clock
-  edge and ideal data edges. Their reset arcs cannot carry the reset bound
-  (see Resets). The figures per corner are in ``doc/measurements.rst``.
-- The top's Liberty views and the top's own sign-off read the partition
-  through the same partition views, so the top's sign-off shares those
-  differences. Flat timing, which reads both netlists, is met in both modes
-  (setup +0.491 ns, hold +0.024 ns worst, run signoff-2).
+  timing of its level on the databases of run signoff-5. Every view agrees
+  within 30 ps at every corner, and beyond 10 ps only on the pessimistic
+  side, except the partition view's earliest outputs, which read 0.019,
+  0.015 and 0.012 ns later than flat timing at slow, typical and fast (one
+  clock-to-output arc per output, written at the slowest clock edge; open in
+  ``signoff/pending`` up to 0.025 ns). That view serves only the top's own
+  flow and sign-off; a chip that times the partition through it must add
+  0.025 ns to its hold margin at those outputs. The top's views carry no
+  reset bound (see Resets). The figures per corner are in
+  ``doc/measurements.rst``.
+- Flat timing, which reads both netlists, is met in both modes (setup
+  +0.333 ns, hold +0.022 ns worst, run signoff-5).

@@ -262,18 +262,19 @@ table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
 pass and the copy must fail with output differences of 0.2 ns, its earliest
 outputs counted as 0.2 ns optimistic.
 
-Results of run signoff-3
+Results of run signoff-5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make measure-views-check`` and ``make measure-part-pins`` ran on the final
-databases of run signoff-3, in the run's clone with a measurement folder of
-their own, while the run itself was still in its power step. Every view
-passed. The three open figures are the partition's earliest outputs, listed
-in ``signoff/pending``. The largest optimism of a top view is 5 ps (output
-max at fast), within the 10 ps resolution. Every partition pin edge of the
-top lay inside the views' bounds at all three corners.
+``make measure-views-check`` and ``make measure-part-pins`` ran inside run
+signoff-5 (``make signoff`` at commit ``082b5b3``) on its final databases.
+Every view passed. The three open figures are the partition's earliest
+outputs, listed in ``signoff/pending``. The largest optimism of a top view is
+5 ps (output max at fast), within the 10 ps resolution. Every partition pin
+edge of the top lay inside the views' bounds at all three corners. The
+figures equal those of run signoff-3, whose partition was the same layout,
+except the top's earliest outputs at typical (0.002 ns, against -0.002).
 
-.. list-table:: View minus flat timing in ns, worst bit of each class, run signoff-3
+.. list-table:: View minus flat timing in ns, worst bit of each class, run signoff-5
    :header-rows: 1
 
    * - view
@@ -308,7 +309,7 @@ top lay inside the views' bounds at all three corners.
      - pass
    * - ``crb_top`` func, typical
      - -0.004
-     - -0.002
+     - 0.002
      - 0.000
      - 0.000
      - pass
@@ -326,7 +327,7 @@ top lay inside the views' bounds at all three corners.
      - pass
    * - ``crb_top`` shift, typical
      - -0.004
-     - -0.002
+     - 0.002
      - 0.000
      - 0.000
      - pass
@@ -506,6 +507,80 @@ complete.
 Results on the final databases
 ------------------------------
 
+Run signoff-5 (``make signoff`` from a clean checkout of ``082b5b3``,
+release 1.1) gives, with run signoff-2 (release 1.0) for comparison. Since
+release 1.1 the scripts read the sign-off RC corners (capacitance 1.12 times
+nominal at slow, 0.88 at fast), so the two columns differ by that as well.
+The run record signoff-5 explains each change of more than 2% or 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+     - signoff-2, slow and fast
+   * - ``core_insertion_ns``
+     - 4.197
+     - 1.741
+     - 5.1
+     - 3.883, 1.767
+   * - ``core_skew_block_ns``
+     - 0.575
+     - 0.207
+     - 0.8
+     - 0.337, 0.183
+   * - ``core_skew_u_partN_ns``, worst partition
+     - 0.348
+     - 0.192
+     - 0.6
+     - 0.308, 0.173
+   * - ``core_skew_top_ns``
+     - 0.343
+     - 0.157
+     - 
+     - 0.233, 0.145
+   * - ``tap_arrival_u_partN_ns``
+     - 2.231 to 2.241
+     - 0.922 to 0.926
+     - 
+     - 2.177 to 2.189, 0.964 to 0.971
+   * - ``tap_spread_ns``
+     - 0.010
+     - 0.005
+     - 0.2
+     - 0.012, 0.007
+   * - ``tap_slew_u_partN_ns``
+     - 0.148 to 0.154
+     - 0.061 to 0.068
+     - figure only
+     - 0.131 to 0.138, 0.065 to 0.073
+   * - flat setup WNS, func
+     - 0.333
+     - 2.121
+     - 0
+     - 0.491, 2.061
+   * - flat hold WNS, func
+     - 0.095
+     - 0.022
+     - 0
+     - 0.070, 0.024
+   * - flat setup WNS, shift
+     - 16.770
+     - 18.629
+     - 0
+     - 16.854, 18.627
+   * - flat hold WNS, shift
+     - 0.095
+     - 0.022
+     - 0
+     - 0.070, 0.024
+
+The four-state check passes on the RTL and on the laid-out netlists, and idle
+power is 11.3% of full load (14.11 of 124.74 mW, typical corner, 0 partition
+clock edges in the idle window), from the run's own ``measure-power``.
+
 The final databases of run signoff-2 (``make signoff`` from a clean
 checkout of ``91aef28``) give, with run signoff-1 for comparison:
 
@@ -592,7 +667,7 @@ Earlier results
 ---------------
 
 These figures predate the clock fix of run closure-1. Before the final
-databases existed we ran the scripts on two pairs:
+databases existed the scripts ran on two pairs:
 
 - ``cts``: both CTS databases, with wires estimated from placement;
 - ``route``: the top's routed database and the partition's final one, both

@@ -63,3 +63,7 @@ signoff-3,crb_top,sign-off,-0.392,-2.888,0.084,0,0,165520,4338,"make signoff fro
 fix-grt-1,crb_top,global route,0.256,0.000,0.099,,,,4338,"top from synthesis to global routing at 5e1db44 (no setup repair from scan_en in the flow): the AXI4-Lite paths repaired from -0.410 to +0.256 ns in the flow's timing; not routed"
 signoff-4,crb_top,final,-0.330,-4.010,,,,,4338,"make signoff from a clean clone of 3e4915b, stopped after the top's final stage: the flow's report missed setup by 0.33 ns on the AXI4-Lite paths; Metal5 nets extracted at 2.8 to 3 times their global-route estimate"
 fix-top-1,crb_top,sign-off,0.305,0.000,0.068,0,,,4338,"top at 082b5b3 (Metal5 capacitance calibrated in the repairs) on signoff-4's partition: signoff --only slack,electrical,clocks,sdc passed; flat timing setup +0.333, hold +0.022 ns; not a sign-off run"
+signoff-5,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"make signoff from a clean clone of 082b5b3 (release 1.1): SIGNOFF PASS, 28 passed; same partition layout as signoff-3"
+signoff-5,crb_top,sign-off,0.305,0.000,0.068,0,0,165479,4338,"make signoff from a clean clone of 082b5b3 (release 1.1): SIGNOFF PASS, 29 passed; make signoff: PASS, every own script passed; idle 11.3%"
+release-3,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"signoff run --release on the databases of signoff-5 (clone at 082b5b3): SIGNOFF PASS, 29 passed"
+release-3,crb_top,sign-off,0.305,0.000,0.068,0,0,165479,4338,"signoff run --release on the databases of signoff-5 (clone at 082b5b3): SIGNOFF PASS, 30 passed"
