@@ -361,8 +361,13 @@ its 84 cells. With the kit's files the same check moved the worst slacks of
 run handoff-sdc-1 by up to 121 ps (``clk_cfg`` setup of ``crb_top`` at slow,
 0.302 to 0.182 ns), and hold at fast fell below zero (-6 ps in ``crb_part``
 in both modes, -13 ps in ``crb_top`` shift mode). Those are the databases of
-release 1.0; release 1.1 was not timed with revision 0.1.4. The SRAM Liberty
-is the kit's.
+release 1.0. On the databases of release 1.1 (run kit-lib-1: ``make
+handoff-sdc-check`` with ``HANDOFF_CELL_LIBS`` set to the kit's folder, in
+the clone of run signoff-5) the worst slacks moved by up to 127 ps (the same
+``clk_cfg`` setup group, 0.403 to 0.276 ns), and hold at fast fell to
+-0.007 ns in ``crb_part`` in both modes; ``crb_top`` kept +0.034 ns there,
+with its partitions still read through the view written with revision
+0.1.3. The SRAM Liberty is the kit's.
 
 Check
 ~~~~~
@@ -495,9 +500,9 @@ Estimates and open points
 -------------------------
 
 - The block was signed off with the cell Liberty revision 0.1.3 of the flow's
-  platform folder. With revision 0.1.4 from ``PDK_ROOT``, hold at fast was
-  negative on the databases of release 1.0 (see Hand-off SDC). Release 1.1
-  was not timed with 0.1.4, and no run has closed the block against it.
+  platform folder. With revision 0.1.4 from ``PDK_ROOT``, the partition's
+  hold at fast is -0.007 ns on the databases of release 1.1 (run kit-lib-1,
+  see Hand-off SDC), and no run has closed the block against it.
 - The port timing reference and the top's own sign-off timing read the
   partition through its Liberty view, so they are estimates in that sense.
   The top's hand-off views do not: they are written from flat timing.

@@ -67,3 +67,5 @@ signoff-5,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"make signoff fro
 signoff-5,crb_top,sign-off,0.305,0.000,0.068,0,0,165479,4338,"make signoff from a clean clone of 082b5b3 (release 1.1): SIGNOFF PASS, 29 passed; make signoff: PASS, every own script passed; idle 11.3%"
 release-3,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"signoff run --release on the databases of signoff-5 (clone at 082b5b3): SIGNOFF PASS, 29 passed"
 release-3,crb_top,sign-off,0.305,0.000,0.068,0,0,165479,4338,"signoff run --release on the databases of signoff-5 (clone at 082b5b3): SIGNOFF PASS, 30 passed"
+kit-lib-1,crb_part,hand-off check,0.642,,-0.007,,,,,"make handoff-sdc-check with HANDOFF_CELL_LIBS at the kit's cell Liberty 0.1.4, on signoff-5's databases: fails as expected against sign-off's 0.1.3; hold at fast -0.007 ns in both modes"
+kit-lib-1,crb_top,hand-off check,0.276,,0.034,,,,,"same run: worst group moved 127 ps (clk_cfg setup at slow, 0.403 to 0.276 ns); partitions read through their 0.1.3 view"

@@ -139,11 +139,12 @@ What changed since release 1.0 (`doc/design_review.rst`, rows H1 to H5):
 Still open:
 
 - the cell Liberty revision: sign-off and the flow read the platform copy of
-  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4, with which
-  the hand-off check of release 1.0's databases moved worst slacks by up to
-  121 ps and hold at fast was negative (run handoff-sdc-1); release 1.1 was
-  not timed with 0.1.4. The chip must time the block with 0.1.3 until the
-  block is signed off again with 0.1.4;
+  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4. The hand-off
+  check with 0.1.4 on the databases of run signoff-5 (run kit-lib-1) moved
+  worst slacks by up to 127 ps, and the partition's hold at fast fell to
+  -0.007 ns in both modes; the top's own cells kept hold at +0.034 ns, read
+  through the partition view written with 0.1.3. The chip must time the
+  block with 0.1.3 until the block is signed off again with 0.1.4;
 - the partition view's earliest outputs read up to 0.019 ns later than flat
   timing (one clock-to-output arc per output, written at the slowest clock
   edge), listed in `signoff/pending`; flat timing of both levels covers the
