@@ -87,9 +87,39 @@ ci: model-test cases-check
 	$(MAKE) bench bench-part mutants mutant-proofs mutant-proofs-bad
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
+	$(MAKE) kit-views-check kit-views-check-bad
 	$(MAKE) crb_part-scan-shift crb_part-scan-shift-broken
 	$(MAKE) crb_top-synth
 	$(MAKE) crb_top-early
+
+# KIT VIEWS
+# Every cell view that the flows and the sign-off configurations name is the kit's own,
+# revision 0.1.4, and the project's scripts name none from the flow's platform folder. The bad
+# target runs the check on copies of the partition's configurations edited to name the
+# platform folder, and passes only when the check fails on them.
+KIT_VIEWS := build/kit-views
+KIT_VIEWS_SCAN := $(wildcard Makefile flow/*.mk flow/*.tcl flow/*/*.tcl flow/*/config.mk \
+  scripts/*.py scripts/*.tcl scripts/*/*.tcl scripts/*/*.sh scripts/*/*.py)
+.PHONY: kit-views-check kit-views-check-bad
+kit-views-check:
+	@mkdir -p $(KIT_VIEWS)
+	@$(PYTHON) scripts/kit_views_check.py --flow flow/crb_part/config.mk flow/crb_top/config.mk \
+	  --signoff signoff/crb_part.toml signoff/crb_top.toml --scan $(KIT_VIEWS_SCAN) > $(KIT_VIEWS)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR|KIT VIEWS)' $(KIT_VIEWS)/check.log; exit $$status
+
+kit-views-check-bad:
+	@mkdir -p $(KIT_VIEWS)/bad
+	sed -f tests/cases/kit_views/platform.sed flow/crb_part/config.mk > $(KIT_VIEWS)/bad/config.mk
+	sed -f tests/cases/kit_views/platform.sed signoff/crb_part.toml > $(KIT_VIEWS)/bad/crb_part.toml
+	! cmp -s flow/crb_part/config.mk $(KIT_VIEWS)/bad/config.mk
+	! cmp -s signoff/crb_part.toml $(KIT_VIEWS)/bad/crb_part.toml
+	! $(PYTHON) scripts/kit_views_check.py --flow $(KIT_VIEWS)/bad/config.mk \
+	  --signoff $(KIT_VIEWS)/bad/crb_part.toml > $(KIT_VIEWS)/bad/check.log 2>&1
+	grep -c "is not under the kit's folder" $(KIT_VIEWS)/bad/check.log
+	grep -q '^FAIL $(KIT_VIEWS)/bad/config.mk TECH_LEF: .* is not under the kit' $(KIT_VIEWS)/bad/check.log
+	grep -q '^FAIL $(KIT_VIEWS)/bad/crb_part.toml corner fast_1p32V_m40C: .* is not under the kit' $(KIT_VIEWS)/bad/check.log
+	grep -q '^FAIL $(KIT_VIEWS)/bad/crb_part.toml \[platform\] netlist: .* is not under the kit' $(KIT_VIEWS)/bad/check.log
+	grep -q '^KIT VIEWS CHECK FAIL: [0-9]* findings' $(KIT_VIEWS)/bad/check.log
 
 # FULL SIGN-OFF
 # Both levels from a clean build to GDS, then every check of the sign-off command and the
@@ -115,7 +145,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \
-	for target in handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad \
+	for target in handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
 	  measure-part-pins-bad; do \
 	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done; \
@@ -185,9 +215,10 @@ $(HANDOFF)/%.sdc: scripts/handoff/sdc_write.tcl $(wildcard constraints/crb_*_fun
 # HAND-OFF SDC CHECK
 # Each mode and corner is timed in a plain OpenSTA session from the hand-off files alone and
 # held to the sign-off run's worst slack of every path group. The cell libraries are the
-# flow's own, which the sign-off timing reads. A log without its PASS line counts as failed.
+# kit's (revision 0.1.4), which the flow and the sign-off timing read. A log without its PASS
+# line counts as failed.
 HANDOFF_CHECK := build/handoff-check
-HANDOFF_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_CELL_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_CHECK_RUN = HANDOFF_CHECK_SDC=$(1) HANDOFF_DIR=$(HANDOFF) SIGNOFF_DIR=$(SIGNOFF_BUILD) \
   HANDOFF_CELL_LIBS=$(HANDOFF_CELL_LIBS) TMPDIR=/tmp sta -no_init -exit scripts/handoff/sdc_check.tcl
 

@@ -25,7 +25,7 @@ endef
 crb_part-force:
 
 $(CRB_PART_BUILD)/synth.key: crb_part-force
-	$(call crb_part_key,$(CRB_PART_RTL) designs/crb_part.json $(CRB_PART_SDC),DESIGN MACROS CORNERS SYNTHESIS)
+	$(call crb_part_key,$(CRB_PART_RTL) designs/crb_part.json $(CRB_PART_SDC),DESIGN MACROS KIT CORNERS SYNTHESIS)
 
 $(CRB_PART_BUILD)/floorplan.key: crb_part-force
 	$(call crb_part_key,$(addprefix flow/crb_part/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl pins.tcl macros.tcl rows.tcl pdn.tcl),FLOORPLAN ROUTING)
@@ -35,10 +35,10 @@ $(CRB_PART_BUILD)/place.key: crb_part-force
 	  flow/spares.tcl flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_PART_BUILD)/cts.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/scan/shift_hold.tcl,CTS)
+	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/clock_gate_roots.tcl flow/rc_corners.tcl flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_PART_BUILD)/route.key: crb_part-force
-	$(call crb_part_key,,ROUTING)
+	$(call crb_part_key,flow/rc_corners.tcl,ROUTING)
 
 $(CRB_PART_BUILD)/eco.key: crb_part-force
 	$(call crb_part_key,flow/crb_part/eco.tcl,)

@@ -27,7 +27,7 @@ endef
 crb_top-force:
 
 $(CRB_TOP_BUILD)/synth.key: crb_top-force
-	$(call crb_top_key,$(CRB_TOP_RTL) designs/crb_top.json $(CRB_TOP_SDC),DESIGN CORNERS SYNTHESIS)
+	$(call crb_top_key,$(CRB_TOP_RTL) designs/crb_top.json $(CRB_TOP_SDC),DESIGN MACROS KIT CORNERS SYNTHESIS)
 
 $(CRB_TOP_BUILD)/floorplan.key: crb_top-force crb_part-views
 	$(call crb_top_key,$(CRB_PART_VIEW_FILES) $(addprefix flow/crb_top/,outline.tcl frame.tcl tracks.tcl \
@@ -39,10 +39,10 @@ $(CRB_TOP_BUILD)/place.key: crb_top-force
 	  flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_TOP_BUILD)/cts.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl rc_corners.tcl) flow/scan/shift_hold.tcl,CTS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl) flow/rc_corners.tcl flow/clock_gate_roots.tcl flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl rc_corners.tcl),ROUTING ANTENNAS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl) flow/rc_corners.tcl,ROUTING ANTENNAS)
 
 $(CRB_TOP_BUILD)/final.key: crb_top-force
 	$(call crb_top_key,,FINISH)

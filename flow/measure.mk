@@ -114,6 +114,10 @@ measure-clock-bad: measure-views-part
 	  $(MEASURE_PART_ALONE) $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock_bad.log 2>&1
 	$(call MEASURE_SHOW,$(MEASURE_OUT)/clock_bad.log)
 	grep -q '^FAIL core_skew_part_ns' $(MEASURE_OUT)/clock_bad.log
+	! MEASURE_CORNER=slow MEASURE_SDC="constraints/crb_part_func.sdc tests/cases/measure_clock/slow_edge.sdc" \
+	  $(MEASURE_PART_ALONE) $(MEASURE_STA) scripts/measure/clock.tcl > $(MEASURE_OUT)/clock_edge_bad.log 2>&1
+	$(call MEASURE_SHOW,$(MEASURE_OUT)/clock_edge_bad.log)
+	grep -q '^FAIL clock_transition_crb_part_ns' $(MEASURE_OUT)/clock_edge_bad.log
 
 # FLAT TIMING
 # One session for each mode and corner. Every session runs before the target fails.

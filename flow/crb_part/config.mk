@@ -23,6 +23,20 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
+# KIT
+# Every cell view is the kit's own in PDK_ROOT (revision 0.1.4): Liberty at the three corners,
+# technology and cell LEF, cell GDS and the cell netlist for LVS. The flow's platform folder
+# keeps only its scripts and RC settings. The kit-views check holds these names.
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+export TECH_LEF = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+export GDS_FILES = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export CDL_FILE = $(KIT_CELLS)/cdl/sg13g2_stdcell.cdl
+
 # CORNERS
 export CORNERS = slow fast
 
@@ -74,7 +88,15 @@ export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every clock gate drives at most 25 um of wire: where its output reaches farther, a buffer
+# beside it becomes the tree's first stage (clock_gate_roots.tcl, after the tree is built).
+export CRB_GATE_ROOTS = $(PROJECT_ROOT)/flow/clock_gate_roots.tcl
+export CRB_GATE_ROOT_DISTANCE = 25
+export CRB_GATE_ROOT_CELL = sg13g2_buf_16
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
+# The repairs after the tree and after global routing see the sign-off RC corners: 12% more
+# wire capacitance at slow and 12% less at fast (flow/rc_corners.tcl).
+export CRB_RC_CORNERS = $(PROJECT_ROOT)/flow/rc_corners.tcl
 # A margin of 0.05 ns left +0.001 ns at the fast corner after routing (run final-3), which a
 # rebuild could lose, so hold is repaired to 0.1 ns on the estimated wires.
 export HOLD_SLACK_MARGIN = 0.1
@@ -82,6 +104,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(CRB_RC_CORNERS)
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,7 +1,11 @@
+# CLOCK GATE ROOTS
+source $::env(CRB_GATE_ROOTS)
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(CRB_PART_SDC)
+source $::env(CRB_RC_CORNERS)
 estimate_parasitics -placement
 
 # TIMING REPAIR

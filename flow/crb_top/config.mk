@@ -27,6 +27,20 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
+# KIT
+# Every cell view is the kit's own in PDK_ROOT (revision 0.1.4): Liberty at the three corners,
+# technology and cell LEF, cell GDS and the cell netlist for LVS. The flow's platform folder
+# keeps only its scripts and RC settings. The kit-views check holds these names.
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+export TECH_LEF = $(KIT_CELLS)/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_CELLS)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+export GDS_FILES = $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export CDL_FILE = $(KIT_CELLS)/cdl/sg13g2_stdcell.cdl
+
 # CORNERS
 export CORNERS = slow fast
 
@@ -80,7 +94,16 @@ export PRE_CTS_TCL = $(CRB_TOP_FLOW)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every clock gate drives at most 25 um of wire: where its output reaches farther, a buffer
+# beside it becomes the tree's first stage (clock_gate_roots.tcl, after the tree is built).
+export CRB_GATE_ROOTS = $(PROJECT_ROOT)/flow/clock_gate_roots.tcl
+export CRB_GATE_ROOT_DISTANCE = 25
+export CRB_GATE_ROOT_CELL = sg13g2_buf_16
 export POST_CTS_TCL = $(CRB_TOP_FLOW)/post_cts.tcl
+# The repairs after the tree and after global routing see the sign-off RC corners, with
+# Metal5 calibrated to the extraction (flow/rc_corners.tcl).
+export CRB_RC_CORNERS = $(PROJECT_ROOT)/flow/rc_corners.tcl
+export CRB_RC_CALIBRATED = Metal5 2.21E-04
 # Hold repair works on estimated wires, and the extracted top read up to 0.17 ns of hold
 # worse at the partition outputs (run top-final-2), so it keeps a wider margin. A margin of
 # 0.2 ns ran out of buffers (RSZ-0060 after 1,222).

@@ -4,6 +4,11 @@ source $::env(CRB_TOP_FLOW)/clock_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATE ROOTS
+# The output stage's gate lies beside its enable logic, far from the root of its tree. The
+# buffer that this adds beside it is part of the output branch that is balanced below.
+source $::env(CRB_GATE_ROOTS)
+
 # PARTITION LATENCY
 # The partition's slow view gives the range of its internal clock latency from clk_core to
 # its registers. The top's registers are balanced to the middle of that range.
@@ -115,7 +120,7 @@ detailed_placement
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(CRB_TOP_SDC)
-source $::env(CRB_TOP_FLOW)/rc_corners.tcl
+source $::env(CRB_RC_CORNERS)
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -7,4 +7,4 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 
 source $::env(CRB_TOP_FLOW)/antennas.tcl
-source $::env(CRB_TOP_FLOW)/rc_corners.tcl
+source $::env(CRB_RC_CORNERS)

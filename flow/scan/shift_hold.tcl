@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # check, so the shift-only paths are repaired here with the shift constraints on the built tree.
 set ::clock_tree_built 1
 load_design 4_cts.odb 4_cts_shift.sdc
+source $::env(CRB_RC_CORNERS)
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 

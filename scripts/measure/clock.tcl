@@ -31,6 +31,52 @@ proc spread {name times limit} {
   figure $name [expr {[lindex $last 1] - [lindex $first 1]}] $limit
 }
 
+
+# CLOCK TRANSITION
+# The worst transition at any input pin of the clock network (tree buffers, clock gates, and
+# register and SRAM clock pins), with the cell that drives that pin's net, for the pins of one
+# level. The bound is derived in the clock plan: the library's delay tables are dense up to an
+# input transition of 0.6408 ns and the next point is 1.263 ns, and a tenth of the 7.142 ns
+# clk_core period is 0.714 ns, so clock edges stay within 0.64 ns at every corner.
+set transition_bound 0.64
+proc clock_transition {level pins} {
+  set worst -1.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} { error "no transition at [get_full_name $pin]" }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+  }
+  if {$worst_pin eq ""} { error "no clock network pin found for $level" }
+  set driver ""
+  foreach pin [get_fanin -to $worst_pin -flat -pin_levels 1] {
+    if {[get_property $pin direction] eq "output" || [get_property $pin is_port]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq ""} { error "no driver found for [get_full_name $worst_pin]" }
+  set driver_cell [expr {[get_property $driver is_port] ? "port" :
+    [get_property [get_cells -of_objects $driver] ref_name]}]
+  puts [format "%s clock transition: %.3f ns at %s, %d pins, driven by %s (%s)" $level $worst \
+    [get_full_name $worst_pin] [llength $pins] [get_full_name $driver] $driver_cell]
+  figure clock_transition_${level}_ns $worst $::transition_bound
+}
+
+# The input pins of the clock network, which every clock of the mode reaches as a clock.
+proc clock_network_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"
+        && [get_property $pin clocks] ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 if {[catch {
   source [file dirname [info script]]/session.tcl
   unset_timing_derate
@@ -47,6 +93,7 @@ if {[catch {
     # PARTITION ALONE
     figure part_insertion_ns [lindex $registers end 1]
     spread core_skew_part_ns $registers 0.6
+    clock_transition crb_part [clock_network_pins]
   } else {
     # INSERTION AND BLOCK-WIDE SKEW
     figure core_insertion_ns [lindex $registers end 1] 5.1
@@ -80,6 +127,19 @@ if {[catch {
       figure tap_slew_${partition}_ns $slew
     }
     spread tap_spread_ns [lsort -real -index 1 $taps] 0.2
+
+    # CLOCK TRANSITION AT EACH LEVEL
+    set top_pins {}
+    set part_pins {}
+    foreach pin [clock_network_pins] {
+      if {[string match u_part?/* [get_full_name $pin]]} {
+        lappend part_pins $pin
+      } else {
+        lappend top_pins $pin
+      }
+    }
+    clock_transition crb_top $top_pins
+    clock_transition crb_part $part_pins
   }
 } message]} {
   puts "ERROR: $message"

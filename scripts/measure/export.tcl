@@ -1,7 +1,9 @@
+# The cell Liberty is the kit's; the extraction rules and layer values are the flow platform's.
+set kit_cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(MEASURE_VIEWS)
 
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit_cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db $::env(MEASURE_ODB)
 set block [ord::get_db_block]
 set name [$block getName]
