@@ -229,6 +229,6 @@ missing.
      - serious
      - No setup paths from ``scan_en`` in the top's flow constraints, which
        keep its hold paths; the top's repairs use the extracted Metal5
-       median (``flow/crb_top/rc_corners.tcl``).
+       median (``flow/rc_corners.tcl``).
      - run signoff-5: top setup +0.305 ns at slow in sign-off, flat timing
        +0.333 ns; the probe of run signoff-4 for the Metal5 figures

@@ -23,7 +23,7 @@ Width
 The partitions stand 30 um apart, and the top repeats the partition's
 TopMetal1 straps across the whole die. The partition step (width plus channel)
 must therefore be a whole number of strap pitches. We keep the platform's
-TopMetal1 pitch of 75.6 um (20 rows) and take 13 pitches:
+TopMetal1 strap pitch of 75.6 um (20 rows) and take 13 pitches:
 
 - step 13 x 75.6 = 982.8 um, width 982.8 - 30 = 952.8 um (1985 sites);
 - block width 4 x 952.8 + 3 x 30 = 3901.2 um.
@@ -227,6 +227,33 @@ Power grid
   SRAMs' Metal4 pins and the TopMetal1 straps. At 20 um pitch each net crosses
   the 38.8 um periphery rows and the array rows of every macro at least once.
 - The partition leaves TopMetal2 to the top, which connects from there.
+
+Grid pitches with the kit's revision 0.1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 0.1.4 of the technology LEF sets the TopMetal1 routing pitch to
+3.28 um, which is the layer's minimum width plus its minimum spacing (1.64 um
+each). Revision 0.1.3 gave 2.28 um, a pitch at which two neighbouring wires
+could not both be drawn. The TopMetal1 tracks of both levels now use 3.28 um
+with an offset of 1.64 um (``flow/*/tracks.tcl``).
+
+The strap pitch is set by the partition step, not by the routing pitch, so it
+stays at 75.6 um:
+
+- the straps are special wires, and the router treats them as blockages
+  wherever they fall on the track grid;
+- 13 strap pitches still make the 982.8 um step, so the top's straps cover
+  every partition strap with the same offsets as before;
+- the 35.6 um between two neighbouring straps of different nets holds 10
+  TopMetal1 tracks at 3.28 um, where 14 were counted at the old pitch. The partition routes
+  only up to Metal5, and the top's TopMetal1 signal wires cross the
+  partitions between these straps.
+
+The via rule between Metal5 and TopMetal1 is now ``viaTop1Array``, with a
+Metal5 enclosure of 0.1 um (0 before) and a TopMetal1 enclosure of 0.42 um
+(0.61 before). pdngen takes the rule from the LEF, so the grid script is
+unchanged. The IR-drop figures on this grid are those of the release 1.2
+sign-off run (``runs/signoff-6.rst``).
 - For the IR-drop check the partition is fed where its TopMetal1 straps cross
   an assumed chip TopMetal2 grid of 100 um pitch (``scripts/power_sources.py``
   writes the points into ``signoff/crb_part.toml``).

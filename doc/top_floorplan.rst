@@ -150,6 +150,40 @@ balanced to the same target, since ``clk_cfg`` is timed synchronously with
 The tap arrival of 2.34 ns lies within the plan's 2.7 ns for root, trunk and
 tap gate. Each corner was read in a session of its own.
 
+Clock gates and clock transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gate exists only in size 1. The output stage's gate stands
+fixed in the middle of the strip, under the pixel pins, while the tree
+builder puts the root of its tree at the middle of the output-stage
+registers. In run signoff-5 the gate drove 621 um of wire to that root:
+0.17 pF, a 1.07 ns edge and 0.84 ns of delay at slow.
+
+``flow/clock_gate_roots.tcl`` runs at both levels right after the tree is
+built, before the balance step and timing repair. It finds every clock gate
+by its ``GCLK`` output and measures the distance to each load. Where a load
+lies more than 25 um away, an ``sg13g2_buf_16`` is placed beside the gate and
+takes over the whole net, so the gate drives only that buffer and the buffer
+drives the wire to the tree's root. The tap gates drive their partition pin
+buffers within 8 um, and the partition's datapath and calibration gates drive
+their roots within 10 um (run signoff-5), so only the output gate is expected
+to get a buffer.
+
+The bound on clock transitions follows from the period and the library:
+
+- a tenth of the 7.142 ns ``clk_core`` period is 0.714 ns;
+- the cell delay tables are characterised at input transitions of 0.6408 ns
+  and then 1.263 ns, so an edge above 0.64 ns is timed by interpolation over
+  a wide step.
+
+Every input pin of the clock network (tree buffers, gates, register and SRAM
+clock pins) must therefore see at most 0.64 ns, at every corner.
+``make measure-clock`` reports the worst pin of each level with the cell that
+drives it, and fails above the bound. ``make measure-clock-bad`` gives the
+datapath gates a 1 ns edge and must see that figure fail. On the databases of
+run signoff-5 the check read 1.086 ns at slow at the output stage's tree root,
+driven by ``u_output.u_gate.u_gate``, and 0.181 ns inside the partitions.
+
 Power grid
 ----------
 

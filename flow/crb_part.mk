@@ -41,7 +41,7 @@ $(CRB_PART_BUILD)/route.key: crb_part-force
 	$(call crb_part_key,flow/rc_corners.tcl,ROUTING)
 
 $(CRB_PART_BUILD)/eco.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/eco.tcl,)
+	$(call crb_part_key,flow/crb_part/eco.tcl flow/crb_part/eco_extract.tcl scripts/measure/corner_spef.tcl,)
 
 $(CRB_PART_BUILD)/final.key: crb_part-force
 	$(call crb_part_key,,FINISH)

@@ -4,19 +4,60 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # EDITS
-# Each edit answers a miss of the first sign-off run on the routed partition (run final-1).
-# Port buffers: the stitched chains reached these ports straight from a flop.
+# Port buffers: the stitched chains reached these ports straight from a flop (run final-1).
 set port_buffers {scan_in[0] scan_out[0] scan_out[1]}
-# Hold at the fast corner: 0.038 ns short at the odd coefficient bank's data input.
-set hold_pins {u_odd_coefficients.u_macro/A_DIN[39]}
-# Slew at the slow corner: the BIST enables and address bit 0 run to all four banks, and
-# reached the north banks at up to 0.602 ns against 0.595 (runs final-1 and final-2).
-set slew_nets {
-  {u_even_history.u_macro/A_BIST_MEN u_even_coefficients.u_macro/A_BIST_MEN}
-  {u_even_history.u_macro/A_BIST_ADDR[0] u_even_coefficients.u_macro/A_BIST_ADDR[0]}
-  {u_even_history.u_macro/A_BIST_WEN u_even_coefficients.u_macro/A_BIST_WEN}
-  {u_even_history.u_macro/A_BIST_REN u_even_coefficients.u_macro/A_BIST_REN}
+
+# ROUTED TIMING
+# The repairs before routing work on estimated wires, so a few hold and slew misses reach
+# the routed partition. It is extracted here as sign-off extracts it (the kit's rules,
+# capacitance 1.12 times at slow and 0.88 times at fast), and every miss gets an edit below.
+# Extraction runs in a session of its own, because write_spef crashed in this one with the
+# timing libraries and constraints loaded.
+set eco_spef $::env(RESULTS_DIR)/eco_nominal.spef
+set ::env(CRB_ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(CRB_ECO_SPEF) $eco_spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [file normalize [info script]]] eco_extract.tcl] \
+  > $::env(LOG_DIR)/eco_extract.log 2>@1
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  scripts measure corner_spef.tcl]
+foreach corner {slow fast} {
+  read_spef -corner $corner [corner_spef $eco_spef $corner]
 }
+
+# Hold at fast below 0.02 ns: a delay cell ahead of the endpoint, where setup at slow has at
+# least 1 ns to spare. The path objects of one search are freed by the next, so the
+# endpoints are read first.
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 0.02] {
+  dict set hold_misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_pins {}
+dict for {pin slack} $hold_misses {
+  set setup [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -scenes slow] 0] slack]
+  if {$setup < 1.0} {
+    utl::error FLW 91 "Hold miss at $pin ($slack ns) with only $setup ns of setup slack."
+  }
+  lappend hold_pins $pin
+  puts [format "crb_part eco: hold %.4f ns at %s, setup %.3f ns" $slack $pin $setup]
+}
+
+# Slew at slow over a pin's limit: a buffer beside the pin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow -digits 4 -max_count 200
+set slew_report [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    lappend slew_pins $pin
+    puts "crb_part eco: slew $slew ns at $pin, limit $limit ns"
+  } elseif {[string match *VIOLATED* $line]} {
+    utl::error FLW 92 "Unread slew report line: $line"
+  }
+}
+puts "crb_part eco: [llength $hold_pins] hold pins, [llength $slew_pins] slew pins"
+file delete $eco_spef [corner_spef $eco_spef slow] [corner_spef $eco_spef fast]
 
 remove_fillers
 global_route -start_incremental
@@ -66,9 +107,9 @@ foreach pin $hold_pins {
 }
 
 set index 0
-foreach pins $slew_nets {
-  lappend touched [[[$block findITerm [lindex $pins 0]] getNet] getName]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [pin_location [lindex $pins 0]] \
+foreach pin $slew_pins {
+  lappend touched [[[$block findITerm $pin] getNet] getName]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location [pin_location $pin] \
     -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
   lappend touched eco_slew_net_$index
   incr index
