@@ -56,6 +56,16 @@ foreach line [split $slew_report "\n"] {
     utl::error FLW 92 "Unread slew report line: $line"
   }
 }
+# The new buffer's input and diode load the old net, so every other SRAM pin on it gets a
+# buffer as well (one such pin went from under its limit to 0.710 ns in the first round).
+foreach pin $slew_pins {
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend slew_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set slew_pins [lsort -unique $slew_pins]
 puts "crb_part eco: [llength $hold_pins] hold pins, [llength $slew_pins] slew pins"
 file delete $eco_spef [corner_spef $eco_spef slow] [corner_spef $eco_spef fast]
 
@@ -63,8 +73,13 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 
+# Names with escaped characters are looked up through the timer.
+proc pin_iterm {pin} {
+  return [sta::sta_to_db_pin [get_pins $pin]]
+}
+
 proc pin_location {pin} {
-  set box [[[ord::get_db_block] findITerm $pin] getBBox]
+  set box [[pin_iterm $pin] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -99,7 +114,7 @@ foreach port $port_buffers {
 
 set index 0
 foreach pin $hold_pins {
-  lappend touched [[[$block findITerm $pin] getNet] getName]
+  lappend touched [[[pin_iterm $pin] getNet] getName]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -location [pin_location $pin] \
     -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
   lappend touched eco_hold_net_$index
@@ -108,7 +123,7 @@ foreach pin $hold_pins {
 
 set index 0
 foreach pin $slew_pins {
-  lappend touched [[[$block findITerm $pin] getNet] getName]
+  lappend touched [[[pin_iterm $pin] getNet] getName]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location [pin_location $pin] \
     -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
   lappend touched eco_slew_net_$index
