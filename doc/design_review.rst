@@ -5,7 +5,8 @@ Rows R1 onwards are findings on the plan, raised before any design work
 from the requirements and the plan alone, and rows S1 to S5 are five more
 cases from a second pass over the plan. Rows H1 to H4 are findings on the
 hand-off of release 1.0, fixed in release 1.1, and row H5 is a miss found
-while release 1.1 was built. Each row gives the failing case, its severity, the fix and
+while release 1.1 was built. Rows H6 and H7 are the library revision and the
+clock gate weakness that release 1.2 fixes. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -232,3 +233,27 @@ missing.
        median (``flow/rc_corners.tcl``).
      - run signoff-5: top setup +0.305 ns at slow in sign-off, flat timing
        +0.333 ns; the probe of run signoff-4 for the Metal5 figures
+   * - H6
+     - Release 1.1 was signed off on the cell views of the flow's platform
+       folder (revision 0.1.3), while the kit holds 0.1.4. Timed with the
+       0.1.4 Liberty, the routed partition missed hold at fast by 0.007 ns
+       in both modes (run kit-lib-1). Revision 0.1.4 gives every input pin a
+       capacitance range, so early paths see less load and late paths more.
+     - serious
+     - Every cell view of the flow and of the sign-off comes from the kit
+       (``make kit-views-check``, with a copy naming the platform folder as
+       its bad case). The partition's repairs read the sign-off RC corners,
+       and its ECO extracts the routed partition and mends the hold and slew
+       misses left by the repairs on estimated wires.
+     - runs kit-move-1 and signoff-6
+   * - H7
+     - The output stage's clock gate, a size-1 cell, drove 621 um of wire
+       to its tree's root: 0.17 pF, a 1.07 ns edge at slow, block-wide skew
+       0.575 ns and insertion 4.197 ns (run signoff-5).
+     - minor
+     - A buffer beside every clock gate whose output reaches a load more than
+       25 um away (``flow/clock_gate_roots.tcl``). ``make measure-clock``
+       holds every clock pin to a 0.64 ns transition and names the driver of
+       the worst one.
+     - ``make measure-clock`` and ``make measure-clock-bad`` in runs
+       kit-move-1 and signoff-6

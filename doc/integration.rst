@@ -354,20 +354,14 @@ variation and with recovery, removal and clock gating checks enabled. The
 SDC sets the clocks propagated itself. The SPEF can also be read ahead of the
 SDC, which gave the same slacks on two of the files in run handoff-sdc-1.
 
-The cell Liberty must be the revision that the flow and the sign-off read,
-the copy in OpenROAD-flow-scripts' ``ihp-sg13g2`` platform (revision 0.1.3).
-The kit in ``PDK_ROOT`` holds revision 0.1.4, whose tables differ in 75 of
-its 84 cells. With the kit's files the same check moved the worst slacks of
-run handoff-sdc-1 by up to 121 ps (``clk_cfg`` setup of ``crb_top`` at slow,
-0.302 to 0.182 ns), and hold at fast fell below zero (-6 ps in ``crb_part``
-in both modes, -13 ps in ``crb_top`` shift mode). Those are the databases of
-release 1.0. On the databases of release 1.1 (run kit-lib-1: ``make
-handoff-sdc-check`` with ``HANDOFF_CELL_LIBS`` set to the kit's folder, in
-the clone of run signoff-5) the worst slacks moved by up to 127 ps (the same
-``clk_cfg`` setup group, 0.403 to 0.276 ns), and hold at fast fell to
--0.007 ns in ``crb_part`` in both modes; ``crb_top`` kept +0.034 ns there,
-with its partitions still read through the view written with revision
-0.1.3. The SRAM Liberty is the kit's.
+The cell Liberty is the kit's own in ``PDK_ROOT``, revision 0.1.4, which the
+flow and the sign-off read from release 1.2 on. Release 1.1 was signed off
+with the copy in OpenROAD-flow-scripts' platform folder (revision 0.1.3); its
+views must not be mixed with these. Revision 0.1.4 gives every input pin a
+capacitance range, which OpenSTA applies as a smaller load on early paths and
+a larger one on late paths (``runs/kit-move-1.rst``). A chip timed with
+another revision, or with a tool that ignores the ranges, will read up to
+about 30 ps of hold more than the sign-off did. The SRAM Liberty is the kit's.
 
 Check
 ~~~~~
@@ -499,10 +493,6 @@ The bad cases failed as expected in run signoff-5:
 Estimates and open points
 -------------------------
 
-- The block was signed off with the cell Liberty revision 0.1.3 of the flow's
-  platform folder. With revision 0.1.4 from ``PDK_ROOT``, the partition's
-  hold at fast is -0.007 ns on the databases of release 1.1 (run kit-lib-1,
-  see Hand-off SDC), and no run has closed the block against it.
 - The port timing reference and the top's own sign-off timing read the
   partition through its Liberty view, so they are estimates in that sense.
   The top's hand-off views do not: they are written from flat timing.

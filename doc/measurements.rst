@@ -139,6 +139,11 @@ left out, since they only matter in shift mode.
    * - ``tap_slew_u_partN_ns``
      - rising slew at the partition's clock pin
      - 0.15 ns slow, 0.09 ns fast
+   * - ``clock_transition_LEVEL_ns``
+     - worst transition at any input pin of the clock network of the level
+       (``crb_top`` outside the partitions, ``crb_part`` inside them), with the
+       cell that drives it
+     - 0.64 ns
 
 A hierarchical pin has no arrival of its own in OpenSTA. The earliest cell
 input on the partition's ``clk_core`` net stands for it, which adds the same
@@ -149,7 +154,12 @@ to them. The partition alone (``measure-clock-part``) gives
 ``part_insertion_ns`` without a limit and ``core_skew_part_ns`` against
 0.6 ns. The bad case adds 1 ns to every datapath clock gate
 (``tests/cases/measure_clock/slow_gate.sdc``), which breaks the partition's
-skew limit.
+skew limit, and a second run gives every datapath clock gate a 1 ns output
+edge (``tests/cases/measure_clock/slow_edge.sdc``), which breaks the clock
+transition bound. The bound is derived in the top floorplan notes (Clock
+gates and clock transition). A pin belongs to the clock network when a clock
+reaches it as a clock, so the lockup latches' and SRAMs' clock pins count and
+data pins never do.
 
 Flat timing
 -----------

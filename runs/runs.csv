@@ -69,3 +69,6 @@ release-3,crb_part,sign-off,0.681,0.000,0.021,0,0,234938,10763,"signoff run --re
 release-3,crb_top,sign-off,0.305,0.000,0.068,0,0,165479,4338,"signoff run --release on the databases of signoff-5 (clone at 082b5b3): SIGNOFF PASS, 30 passed"
 kit-lib-1,crb_part,hand-off check,0.642,,-0.007,,,,,"make handoff-sdc-check with HANDOFF_CELL_LIBS at the kit's cell Liberty 0.1.4, on signoff-5's databases: fails as expected against sign-off's 0.1.3; hold at fast -0.007 ns in both modes"
 kit-lib-1,crb_top,hand-off check,0.276,,0.034,,,,,"same run: worst group moved 127 ps (clk_cfg setup at slow, 0.403 to 0.276 ns); partitions read through their 0.1.3 view"
+kit-move-1,crb_part,sign-off timing,0.737,0.000,-0.013,0,0,235745,10763,"first build on the kit's 0.1.4 views (de7a6ca), signoff --only in its own folder: hold at fast missed at one coefficient bank data pin, slew at slow over on six history bank address pins; 720 hold buffers after the tree"
+kit-move-1,crb_part,ECO,0.738,0.000,0.021,0,0,,,"ECO on the extracted routed partition (427b631): 2 delay cells, 12 slew buffers; slack, electrical, routing and antenna pass"
+kit-move-1,crb_top,sign-off timing,0.063,0.000,0.019,0,0,,4338,"top on the partition views from before the ECO: slack, electrical, clocks, sdc pass; worst setup a scan lockup hop into u_part0/scan_in[0] in func mode; one buffer added beside the output stage's clock gate"
