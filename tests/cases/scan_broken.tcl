@@ -10,7 +10,8 @@ proc scan_loads {net} {
     }
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads $iterm
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+              || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
     }
   }
