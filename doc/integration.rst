@@ -5,8 +5,11 @@ Integration notes
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
-1.1: both levels gave SIGNOFF PASS in run signoff-5 (commit ``082b5b3``), in
-the functional and the shift mode at the slow, typical and fast corners.
+1.2, built on the kit's cell views of revision 0.1.4: both levels gave
+SIGNOFF PASS in run signoff-6 (commit ``427b631``), in the functional and
+the shift mode at the slow, typical and fast corners. The release is not
+complete, because four of the project's own checks missed in that run (see
+Estimates and open points).
 Port behaviour and registers are in ``doc/interface.rst``. Figures name the
 run that made them.
 
@@ -78,14 +81,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-5 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-6 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.955 ns               2.468 ns                1.654 ns
-   ``clk_cfg``            3.918 ns               2.451 ns                1.666 ns
-   ``clk_scan`` (shift)   4.075 ns               2.539 ns                1.708 ns
+   ``clk_core``           3.928 ns               2.469 ns                1.672 ns
+   ``clk_cfg``            4.009 ns               2.504 ns                1.695 ns
+   ``clk_scan`` (shift)   4.107 ns               2.571 ns                1.740 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -162,14 +165,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-5
+.. table:: Static IR drop, worst rail, run signoff-6
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
-   ``crb_top``   1.5%   0.091%
-   ``crb_part``  1.5%   0.030%
-   sum           3%     0.121%
+   ``crb_top``   1.5%   0.111%
+   ``crb_part``  1.5%   0.032%
+   sum           3%     0.143%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -180,25 +183,26 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-5 (commit ``082b5b3``), with both levels read
+final databases of run signoff-6 (commit ``427b631``), with both levels read
 flat from their own netlists and parasitics.
 
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.241, 2.231, 2.237, 2.233 ns   0.926, 0.923, 0.926, 0.922 ns
-tap spread                               0.010 ns                        0.005 ns                        0.2 ns
-core insertion delay                     4.197 ns                        1.741 ns                        5.1 ns
-block-wide core skew                     0.575 ns                        0.207 ns                        0.8 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.303, 2.299, 2.249, 2.243 ns   0.962, 0.965, 0.941, 0.940 ns
+tap spread                               0.060 ns                        0.024 ns                        0.2 ns
+core insertion delay                     4.116 ns                        1.811 ns                        5.1 ns
+block-wide core skew                     0.481 ns                        0.239 ns                        0.8 ns
+worst clock transition                   0.311 ns                        0.207 ns                        0.64 ns
 =======================================  ==============================  ==============================  ======
 
-Idle standard-cell power, with every region gated, is 11.3% of full load
-(14.11 of 124.74 mW) against a limit of 15%. Both figures are taken at the
+Idle standard-cell power, with every region gated, is 11.1% of full load
+(14.15 of 127.43 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
-signoff-5.
+signoff-6.
 
 Hand-off files
 --------------
@@ -235,8 +239,8 @@ list below is what that target collects for each level.
      - the same for ``crb_part``
 
 ``manifest.txt`` lists every file with its SHA-256. The current hand-off was
-built by ``make handoff`` in run signoff-5 from that run's databases and
-extraction (commit ``082b5b3``), and its manifest is kept as
+built by ``make handoff`` in run signoff-6 from that run's databases and
+extraction (commit ``427b631``), and its manifest is kept as
 ``runs/handoff-manifest.txt``. The
 netlists are written from the final databases with the antenna diodes kept,
 because the SPEF names their pins. The flow's own final netlist leaves them
@@ -385,8 +389,13 @@ its port's paths from timing without moving any group's worst slack.
 ``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
 passes only when every copy fails as its case expects.
 
-Results of ``make handoff-sdc-check`` in run signoff-5, on that run's
-databases, worst slack over all path groups in ns. Every path group agreed
+In run signoff-6 the check, reading the kit's 0.1.4 Liberty, again agreed
+with the sign-off run to better than 0.1 ps in every path group at every
+level, mode and corner, with the same endpoint counts, and its bad cases
+failed as expected; the worst slacks are those of ``runs/signoff-6.rst``.
+Results of ``make handoff-sdc-check`` in run signoff-5 (release 1.1, cell
+views 0.1.3), on that run's databases, worst slack over all path groups in
+ns. Every path group agreed
 with the sign-off run to better than 0.1 ps, and the timed endpoints agreed
 in number.
 
@@ -505,15 +514,21 @@ Estimates and open points
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view with the flat
-  timing of its level on the databases of run signoff-5. Every view agrees
-  within 30 ps at every corner, and beyond 10 ps only on the pessimistic
-  side, except the partition view's earliest outputs, which read 0.019,
-  0.015 and 0.012 ns later than flat timing at slow, typical and fast (one
-  clock-to-output arc per output, written at the slowest clock edge; open in
-  ``signoff/pending`` up to 0.025 ns). That view serves only the top's own
-  flow and sign-off; a chip that times the partition through it must add
-  0.025 ns to its hold margin at those outputs. The top's views carry no
-  reset bound (see Resets). The figures per corner are in
-  ``doc/measurements.rst``.
+  timing of its level on the databases of run signoff-6 and missed. Output
+  max, input setup and input hold agree within 5 ps, but every view's
+  earliest outputs read later than flat timing: up to 0.081, 0.062 and
+  0.047 ns in the partition view at slow, typical and fast (``scan_out[1]``,
+  then ``pix_valid``), and up to 0.130, 0.099 and 0.080 ns in the top's
+  views (shift mode; 0.123, 0.094 and 0.076 ns in func). Each view has one
+  clock-to-output arc per output, and revision 0.1.4 times early paths with
+  the low end of every pin's capacitance range, which puts the early clock
+  at an output register up to 0.1 ns ahead of the late one. A chip that
+  times the block through the top's views must add these figures to its
+  hold margin at the block's outputs, or time the block flat from the
+  hand-off netlists and SPEF. The top's views carry no reset bound (see
+  Resets). The figures per corner are in ``doc/measurements.rst``.
+- The top's ``clk_core`` edge at the partition pins reaches 0.1503 ns at
+  slow, 0.3 ps above the bound that the partition views were written with
+  (``make measure-part-pins``).
 - Flat timing, which reads both netlists, is met in both modes (setup
-  +0.333 ns, hold +0.022 ns worst, run signoff-5).
+  +0.044 ns, hold +0.004 ns worst, run signoff-6).

@@ -275,6 +275,10 @@ outputs counted as 0.2 ns optimistic.
 Results of run signoff-5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+These are the results of release 1.1 (cell views 0.1.3). On the databases of
+run signoff-6 (cell views 0.1.4) the check missed, as given under Results on
+the final databases.
+
 ``make measure-views-check`` and ``make measure-part-pins`` ran inside run
 signoff-5 (``make signoff`` at commit ``082b5b3``) on its final databases.
 Every view passed. The three open figures are the partition's earliest
@@ -516,6 +520,89 @@ complete.
 
 Results on the final databases
 ------------------------------
+
+Run signoff-6 (``make signoff`` from a clean checkout of ``427b631``,
+release 1.2, cell views of revision 0.1.4) gives, with run signoff-5 for
+comparison. The run record signoff-6 explains each change of more than 2% or
+20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+     - signoff-5, slow and fast
+   * - ``core_insertion_ns``
+     - 4.116
+     - 1.811
+     - 5.1
+     - 4.197, 1.741
+   * - ``core_skew_block_ns``
+     - 0.481
+     - 0.239
+     - 0.8
+     - 0.575, 0.207
+   * - ``core_skew_u_partN_ns``, worst partition
+     - 0.421
+     - 0.213
+     - 0.6
+     - 0.348, 0.192
+   * - ``core_skew_top_ns``
+     - 0.238
+     - 0.153
+     - 
+     - 0.343, 0.157
+   * - ``clock_transition_crb_top_ns``
+     - 0.311
+     - 0.207
+     - 0.64
+     - 1.086 at slow with 0.1.4 (run kit-move-1)
+   * - ``clock_transition_crb_part_ns``
+     - 0.213
+     - 0.164
+     - 0.64
+     - 0.181 at slow with 0.1.4 (run kit-move-1)
+   * - ``tap_arrival_u_partN_ns``
+     - 2.243 to 2.303
+     - 0.940 to 0.965
+     - 
+     - 2.231 to 2.241, 0.922 to 0.926
+   * - ``tap_spread_ns``
+     - 0.060
+     - 0.024
+     - 0.2
+     - 0.010, 0.005
+   * - flat setup WNS, func
+     - 0.044
+     - 2.093
+     - 0
+     - 0.333, 2.121
+   * - flat hold WNS, func
+     - 0.150
+     - 0.018
+     - 0
+     - 0.095, 0.022
+   * - flat setup WNS, shift
+     - 16.490
+     - 18.527
+     - 0
+     - 16.770, 18.629
+   * - flat hold WNS, shift
+     - 0.140
+     - 0.004
+     - 0
+     - 0.095, 0.022
+
+The partition alone (``measure-clock-part``) reads 2.257 ns of insertion and
+0.427 ns of skew at slow. The four-state check passes on the RTL and on the
+laid-out netlists, and idle power is 11.1% of full load (14.15 of 127.43 mW,
+typical corner, 0 partition clock edges in the idle window). The views check
+missed in this run: output max, input setup and input hold agree within 5 ps,
+but the earliest outputs of every view read later than flat timing by up to
+0.081 ns (partition) and 0.130 ns (top). The partition pin check found the
+``clk_core`` edge 0.3 ps above its bound at slow (``runs/signoff-6.rst``).
 
 Run signoff-5 (``make signoff`` from a clean checkout of ``082b5b3``,
 release 1.1) gives, with run signoff-2 (release 1.0) for comparison. Since

@@ -183,6 +183,10 @@ drives it, and fails above the bound. ``make measure-clock-bad`` gives the
 datapath gates a 1 ns edge and must see that figure fail. On the databases of
 run signoff-5 the check read 1.086 ns at slow at the output stage's tree root,
 driven by ``u_output.u_gate.u_gate``, and 0.181 ns inside the partitions.
+In run signoff-6 the script added one buffer, beside the output stage's gate,
+whose tree root lay 515 um away. The worst clock transition was then 0.311 ns
+at slow in the top (a leaf buffer of the output stage's tree) and 0.213 ns in
+the partitions.
 
 Power grid
 ----------

@@ -72,3 +72,7 @@ kit-lib-1,crb_top,hand-off check,0.276,,0.034,,,,,"same run: worst group moved 1
 kit-move-1,crb_part,sign-off timing,0.737,0.000,-0.013,0,0,235745,10763,"first build on the kit's 0.1.4 views (de7a6ca), signoff --only in its own folder: hold at fast missed at one coefficient bank data pin, slew at slow over on six history bank address pins; 720 hold buffers after the tree"
 kit-move-1,crb_part,ECO,0.738,0.000,0.021,0,0,,,"ECO on the extracted routed partition (427b631): 2 delay cells, 12 slew buffers; slack, electrical, routing and antenna pass"
 kit-move-1,crb_top,sign-off timing,0.063,0.000,0.019,0,0,,4338,"top on the partition views from before the ECO: slack, electrical, clocks, sdc pass; worst setup a scan lockup hop into u_part0/scan_in[0] in func mode; one buffer added beside the output stage's clock gate"
+signoff-6,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"make signoff --record, clean clone of 427b631, cell views 0.1.4: SIGNOFF PASS (28 passed); make signoff FAIL on scan-shift, measure-part-pins, measure-views-check and its bad case"
+signoff-6,crb_top,sign-off,0.072,0.000,0.029,0,0,168086,4338,"same run: SIGNOFF PASS (29 passed); worst setup a functional-mode scan hop into u_part2/scan_in[0]; flat setup +0.044, hold +0.004; clock transition 0.311 ns; block skew 0.481 ns at slow"
+scan-shift-6,both,scan shift,,,,,,,,"make scan-shift at ebebaa7 on the databases of signoff-6: partition 2 chains and 1,501 flops pass, broken chain 0 caught, top 8 chains and 7,454 flops pass"
+release-4,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-6 (clone at 427b631): SIGNOFF PASS, 29 passed; mutants by the own bench 96.7% and 90%"

@@ -1,31 +1,31 @@
 name,figure,value
 crb_part,bench_latency_cycles,9
 crb_part,bench_row_cycles,288
-crb_part,cell_area_um2,234938
+crb_part,cell_area_um2,235948
 crb_part,core_area_um2,734034
 crb_part,die_area_um2,763536
 crb_part,excepted_endpoints,4
 crb_part,exceptions,6
-crb_part,hold_slack_ns,0.021401
+crb_part,hold_slack_ns,0.021495
 crb_part,max_delays_ns,2
 crb_part,period_ns,7.142
-crb_part,power_mw,2.92028
-crb_part,setup_slack_ns,0.680604
+crb_part,power_mw,2.97952
+crb_part,setup_slack_ns,0.738304
 crb_part,synth_cells,10763
 crb_part,timed_endpoints,7515
-crb_part,wire_length_um,718736
+crb_part,wire_length_um,741508
 crb_top,bench_latency_cycles,9
 crb_top,bench_row_cycles,288
-crb_top,cell_area_um2,165479
+crb_top,cell_area_um2,168086
 crb_top,core_area_um2,3.79149e+06
 crb_top,die_area_um2,3.82311e+06
-crb_top,excepted_endpoints,24
+crb_top,excepted_endpoints,28
 crb_top,exceptions,6
-crb_top,hold_slack_ns,0.067894
+crb_top,hold_slack_ns,0.028823
 crb_top,max_delays_ns,5
 crb_top,period_ns,7.142
-crb_top,power_mw,26.2117
-crb_top,setup_slack_ns,0.305077
+crb_top,power_mw,26.5223
+crb_top,setup_slack_ns,0.072485
 crb_top,synth_cells,4338
-crb_top,timed_endpoints,10396
-crb_top,wire_length_um,1.20868e+06
+crb_top,timed_endpoints,10398
+crb_top,wire_length_um,1.21465e+06

@@ -15,153 +15,185 @@ and the output stage.
 
 ![Block layout](runs/crb_top.png)
 
-Both pictures are generated from the final GDS of run signoff-5 by `make pictures`
+Both pictures are generated from the final GDS of run signoff-6 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: release 1.1 is signed off.**
-Run signoff-5, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-`082b5b3` with an empty build folder, gave SIGNOFF PASS for the partition
-`crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at the
-slow, typical and fast corners, and every project script passed. The table
-below gives its figures, and Release 1.1 gives its release run. Release 1.0
-(commit `91aef28`, run signoff-2) stays in history and is described at the
-end.
+**Status: release 1.2 is built on the kit's cell views (revision 0.1.4) and
+signed off by the sign-off command at both levels, but four of the project's
+own checks missed, so the release is not complete.** Run signoff-6,
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `427b631` with
+an empty build folder, gave SIGNOFF PASS for the partition `crb_part` and for
+the top `crb_top`, in both modes (`func` and `shift`) at the slow, typical and
+fast corners. It ended with `make signoff: FAIL` on the scan shift (a test
+input, fixed since), the partition pin edges, the Liberty views check and its
+bad case (see Release 1.2). Release 1.1 (commit `082b5b3`, run signoff-5),
+signed off on the cell views of revision 0.1.3, and release 1.0 stay in
+history and are described at the end.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run signoff-5 (commit `082b5b3`, `make signoff` from a clean
-checkout), whose sign-off figures are recorded in `runs/signoff.csv`. Records
-of the runs that decided something are in `runs/`. Timing is signoff's, on
-extracted parasitics with 5% derates, one corner per session.
+Figures come from run signoff-6 (commit `427b631`, `make signoff` from a clean
+checkout, cell views of revision 0.1.4), whose sign-off figures are recorded
+in `runs/signoff.csv`. Records of the runs that decided something are in
+`runs/`. Timing is signoff's, on extracted parasitics with 5% derates, one
+corner per session.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.681 ns slack | signoff, crb_part |
+| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.738 ns slack | signoff, crb_part |
 | partition hold, fast corner | 0 ns | +0.021 ns slack | signoff, crb_part |
-| top setup, slow, functional | 0 ns | +0.305 ns slack | signoff, crb_top |
-| top hold, fast, functional and shift | 0 ns | +0.068 and +0.068 ns slack | signoff, crb_top |
+| top setup, slow, functional | 0 ns | +0.072 ns slack | signoff, crb_top |
+| top hold, fast, functional and shift | 0 ns | +0.036 and +0.029 ns slack | signoff, crb_top |
 | row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
 | latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
 | partition cells (planned 17,000) | | 10,763 synthesized | signoff, crb_part |
 | top cells (planned 11,000) | | 4,338 synthesized | signoff, crb_top |
-| partition utilization | 52% | 45.9% placed with the spares (floorplan check), 54.3% final (234,938 um2 of cells over 432,631 um2) | `make crb_part-check`, signoff |
+| partition utilization | 52% | 45.9% placed with the spares (floorplan check), 54.5% final (235,948 um2 of cells over 432,631 um2) | `make crb_part-check`, signoff |
 | partition outline | at most 770,000 um2 | 952.8 x 801.36 um (763,536 um2) | signoff, crb_part |
 | block outline | about 4:1, at most 3,860,000 um2 | 3905.04 x 979.02 um (3.99:1, 3,823,112 um2) | signoff, crb_top |
 | channels between partitions | 40 um | 30 um | floorplan |
-| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.030% and 0.091% | signoff |
+| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.032% and 0.111% | signoff |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | signoff |
 | mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% (own bench alone, as at a release: 96.7% and 90%, 100% and 80%) | signoff |
-| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 2,014 s) | signoff |
-| core insertion delay | 5.1 ns | 4.197 ns slow, 1.741 ns fast | `make measure-clock` |
-| core skew in each partition | 0.6 ns | 0.348 ns slow, 0.192 ns fast | `make measure-clock` |
-| core skew block-wide | 0.8 ns | 0.575 ns slow, 0.207 ns fast | `make measure-clock` |
-| tap arrivals (hand-off figure) | within 0.2 ns | 2.231 to 2.241 ns slow (spread 0.010), 0.922 to 0.926 ns fast (spread 0.005) | `make measure-clock` |
-| flat timing across both levels, both modes | 0 ns | setup +0.333 ns, hold +0.022 ns (worst of slow and fast) | `make measure-flat` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | 11.3% (14.11 of 124.74 mW, typical corner) | `make measure-power` |
-| Liberty views against flat timing | 30 ps, and pessimistic beyond 10 ps | every view and corner within 30 ps; pessimistic but for the partition's earliest outputs (0.019 ns, open in `signoff/pending`) | `make measure-views-check` |
-| scan shift, every chain | pass | partition 2 chains, top 8 chains and 7,454 flops, pass; broken chain caught | `make scan-shift` |
+| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 2,046 s) | signoff |
+| core insertion delay | 5.1 ns | 4.116 ns slow, 1.811 ns fast | `make measure-clock` |
+| core skew in each partition | 0.6 ns | 0.421 ns slow, 0.213 ns fast | `make measure-clock` |
+| core skew block-wide | 0.8 ns | 0.481 ns slow, 0.239 ns fast | `make measure-clock` |
+| worst clock transition, top and partition | 0.64 ns (clock plan) | 0.311 and 0.213 ns slow, 0.207 and 0.164 ns fast | `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.243 to 2.303 ns slow (spread 0.060), 0.940 to 0.965 ns fast (spread 0.024) | `make measure-clock` |
+| flat timing across both levels, both modes | 0 ns | setup +0.044 ns, hold +0.004 ns (worst of slow and fast) | `make measure-flat` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 11.1% (14.15 of 127.43 mW, typical corner) | `make measure-power` |
+| Liberty views against flat timing | 30 ps, and pessimistic beyond 10 ps | **missed**: output max, input setup and hold within 5 ps, but every view's earliest outputs read later than flat timing, by up to 0.081 ns (partition) and 0.130 ns (top) | `make measure-views-check` |
+| scan shift, every chain | pass | partition 2 chains, top 8 chains and 7,454 flops, pass, broken chain caught (run scan-shift-6, after the case fix; in run signoff-6 the broken-chain case stopped the target) | `make scan-shift` |
 | four-state reset check | no unknown control output | RTL and laid-out netlists pass, 25 signals | `make measure-reset*` |
 
 The top's own sign-off reads the partition through its Liberty view, and the
 power figures rest on the typical corner, so both are estimates in that
 sense. The flat scripts read both levels' own netlists and parasitics.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `082b5b3` as built by run signoff-5
-(`runs/signoff-5.rst`, which compares every figure of the table above with
-release 1.0 and explains each change of more than 2% or 20 ps).
+Release 1.2 moves both levels to the kit's own cell views in `PDK_ROOT`,
+revision 0.1.4 (Liberty at the three corners, technology and cell LEF, cell
+GDS and the CDL for LVS), for the flow, the sign-off configuration, the
+project's scripts and the hand-off. The RTL is unchanged. It is built by run
+signoff-6 (`runs/signoff-6.rst`, which compares every figure of the table
+above with release 1.1 and explains each change of more than 2% or 20 ps);
+run kit-move-1 (`runs/kit-move-1.rst`) records the move itself.
 
-| level | `signoff run` (run signoff-5) | `signoff run --release` on the same databases (run release-3) |
+| level | `signoff run` (run signoff-6) | `signoff run --release` on the same databases (run release-4) |
 |---|---|---|
 | `crb_part` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, record included) |
-| `crb_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, record included) |
+| `crb_top` | SIGNOFF PASS (29 passed) | RELEASE_TOP |
 
-Hand-off figures, from the final databases of run signoff-5:
+Slack before and after the move, worst over both modes, in ns:
 
-- tap arrivals of `u_part0` to `u_part3`: 2.241, 2.231, 2.237 and 2.233 ns at
-  slow (spread 0.010 ns), 0.926, 0.923, 0.926 and 0.922 ns at fast (spread
-  0.005 ns), against 0.2 ns (`make measure-clock`);
-- idle standard-cell power with every region gated: 11.3% of full load
-  (14.11 of 124.74 mW, typical corner), against 15%
-  (`make measure-power`).
+| level | 1.1 on 0.1.3 (signoff-5) | 1.1 timed with 0.1.4 (kit-lib-1) | 1.2 on 0.1.4 (signoff-6) |
+|---|---|---|---|
+| `crb_part` setup, slow | +0.681 | +0.642 | +0.738 |
+| `crb_part` hold, fast | +0.021 | -0.007 | +0.021 |
+| `crb_top` setup, slow | +0.305 | +0.276 (hand-off check) | +0.072 |
+| `crb_top` hold, fast | +0.068 | +0.034 (hand-off check) | +0.029 |
+
+Hand-off figures, from the final databases of run signoff-6:
+
+- tap arrivals of `u_part0` to `u_part3`: 2.303, 2.299, 2.249 and 2.243 ns at
+  slow (spread 0.060 ns), 0.962, 0.965, 0.941 and 0.940 ns at fast (spread
+  0.024 ns), against 0.2 ns (`make measure-clock`);
+- idle standard-cell power with every region gated: 11.1% of full load
+  (14.15 of 127.43 mW, typical corner), against 15% (`make measure-power`);
+- worst clock transition 0.311 ns at slow in the top (a leaf buffer of the
+  output stage's tree) and 0.213 ns in the partitions, against the clock
+  plan's 0.64 ns.
 
 The same run built the hand-off (`make handoff`, listed with hashes in
-`runs/handoff-manifest.txt`), and on the same databases
-`make handoff-sdc-check` matched the sign-off run's worst slack of every path
-group at every level, mode and corner to 0.1 ps, `make measure-views-check`
-passed every view at every corner, and `make measure-part-pins` found every
-partition pin edge inside the views' bounds. The bad cases of these three
-checks and of the spare check failed as they must.
+`runs/handoff-manifest.txt`), and `make handoff-sdc-check` matched the
+sign-off run's worst slack of every path group at every level, mode and
+corner to 0.1 ps, reading the kit's 0.1.4 Liberty.
 
-What changed since release 1.0 (`doc/design_review.rst`, rows H1 to H5):
+What changed since release 1.1 (`doc/design_review.rst`, rows H6 and H7):
 
-- Timing views. The top's Liberty views are written per mode (`func` and
-  `shift`) from flat timing of both levels' netlists and parasitics, and
-  `make measure-views-check` requires every view to agree with flat timing
-  within 30 ps and to differ only on the pessimistic side, with 10 ps left
-  for table interpolation. The partition's views, which the top's own flow
-  and sign-off read, are written with the slowest and fastest edge that the
-  top delivers at each pin and hold a 0.6 ns maximum transition on every
-  data pin, and `make measure-part-pins` checks the final top against those
-  bounds (`runs/views-2.rst`). View minus flat timing, worst bit of each
-  class, run signoff-5, in ns:
-
-  | view | output max | output min | input setup and hold |
-  |---|---|---|---|
-  | `crb_part`, slow, typical, fast | -0.003, -0.003, -0.002 | 0.019, 0.015, 0.012 (open) | 0.000 |
-  | `crb_top` func and shift, slow, typical, fast | -0.004, -0.004, -0.005 | 0.004, 0.002, -0.004 | 0.000 |
-
-- RC corners. signoff reads the nominal extraction with the capacitance
-  scaled by 1.12 at slow and 0.88 at fast. The top's repairs, the flat
-  scripts and both levels' views now use the same corners.
-- The top's setup repair (row H5). The flow constraints take no setup paths
-  from `scan_en` (sign-off holds it constant; hold repair still sees its
-  paths), and the top's repairs give Metal5 the capacitance that extraction
-  reads (0.221 fF/um, against the platform's 0.086). Without them the
-  AXI4-Lite address paths missed setup at slow by 0.392 ns (run signoff-3)
-  and 0.33 ns (run signoff-4).
-- Hand-off SDC. One SDC per level, mode and corner reads in plain OpenSTA
-  from the hand-off folder alone, and `make handoff-sdc-check` holds it to
-  the sign-off slacks of every path group.
-- Spare cells. 182 spares in 14 clusters over the partition's 12 regions,
-  and 91 in 7 clusters along the top's strip, with tied inputs and open
-  outputs, off the scan chains and the clock tree (floorplan notes). The
-  floorplan and scan check counts them per region.
-- Surviving mutants. Partition mutants 101 and 110 and top mutants 93 and
-  110 are proved equivalent at their units' ports by k-induction
-  (`make mutant-proofs`, run mutants-1, in CI). Top mutant 102 has no test
-  and no proof.
+- Cell views. Both flows set every cell view from the kit, and the sign-off
+  configurations give a `lib` for each locked corner and `[platform]` lef,
+  gds and netlist. `make kit-views-check` (in CI) confirms that every cell
+  view that the flows and the sign-off configurations name lies in the kit's
+  folder and carries revision 0.1.4, and that no project script names the
+  platform folder's cell views; `make kit-views-check-bad` runs it on copies
+  that name the platform folder, which must fail (15 findings).
+- Tracks and grid. TopMetal1 tracks use the 0.1.4 pitch of 3.28 um; the
+  strap pitch of 75.6 um stays, as derived in the floorplan notes. The new
+  via rule names and enclosures are taken by pdngen from the LEF.
+- Hold at the cause. Revision 0.1.4 gives every input pin a capacitance
+  range, which widens the early and late spread of every path; the delay
+  tables on the partition's worst hold paths are unchanged. The repairs now
+  read 0.1.4, the partition's repairs read the sign-off RC corners, and the
+  partition ECO extracts the routed partition and mends the hold and slew
+  misses that the repairs on estimated wires leave (`runs/kit-move-1.rst`).
+- Clock gates. Every clock gate whose output reaches a load more than 25 um
+  away gets a buffer beside it after the tree (`flow/clock_gate_roots.tcl`);
+  in this run only the output stage's gate, whose tree root lay 515 um away.
+  `make measure-clock` reports the worst clock transition per level with its
+  driver, against 0.64 ns, and `make measure-clock-bad` gives the datapath
+  gates a 1 ns edge, which must fail it.
 
 Still open:
 
-- the cell Liberty revision: sign-off and the flow read the platform copy of
-  the kit's cell Liberty (0.1.3), while `PDK_ROOT` holds 0.1.4. The hand-off
-  check with 0.1.4 on the databases of run signoff-5 (run kit-lib-1) moved
-  worst slacks by up to 127 ps, and the partition's hold at fast fell to
-  -0.007 ns in both modes; the top's own cells kept hold at +0.034 ns, read
-  through the partition view written with 0.1.3. The chip must time the
-  block with 0.1.3 until the block is signed off again with 0.1.4;
-- the partition view's earliest outputs read up to 0.019 ns later than flat
-  timing (one clock-to-output arc per output, written at the slowest clock
-  edge), listed in `signoff/pending`; flat timing of both levels covers the
-  top's hold;
+- four own checks missed in run signoff-6, so `make signoff` ended with
+  FAIL:
+  - the Liberty views check (`make measure-views-check`) and its bad case:
+    every view's earliest outputs read later than flat timing, by up to
+    0.081 ns in the partition view (`scan_out[1]`, slow) and 0.130 ns in the
+    top's views (shift, slow), against 30 ps. The views carry one
+    clock-to-output arc per output, and under 0.1.4 the early clock through
+    the partition tree is 0.06 to 0.1 ns earlier than the late one. The
+    views are optimistic for hold at their outputs: the top's own sign-off
+    reads the partition through such a view, and the chip must not rely on
+    the top views' output min arcs. Flat timing of both levels passes hold
+    (+0.004 ns in shift mode at fast);
+  - the partition pin edges (`make measure-part-pins`): the top's `clk_core`
+    edge at the partition pins reaches 0.1503 ns at slow against the bound
+    of 0.150 ns from run views-2. New bounds (`make part-edges`) change the
+    partition views, which the top's flow reads, so they need a new build;
+  - the top's scan shift: the broken-chain case could not follow the new
+    hold delay cell at `scan_in[0]` and stopped `make scan-shift` before the
+    top's run. Commit `ebebaa7` fixes the case; `make scan-shift` at that
+    commit on the databases of run signoff-6 (run scan-shift-6) then passed
+    on both levels, with the broken chain caught;
+- no single `make signoff` has yet passed with every script on revision
+  0.1.4;
+- block-wide skew at slow is 0.481 ns (release 1.0: 0.337 ns), set by the
+  partition's own tree (0.427 ns between its calibration branch and its
+  register branch), and insertion at slow is 4.116 ns (release 1.0:
+  3.883 ns);
+- the top's setup margin at slow is +0.072 ns, on a functional-mode scan hop
+  through a hold delay cell in the partition; flat setup is +0.044 ns on the
+  same kind of path;
+- the IR drop of the top rose from 0.091% to 0.111% with the same straps and
+  via counts, and the cause was not traced;
 - the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
   timing must keep it from the hand-off SDC;
 - top mutant 102 survives the bench and has no proof, for the reason given
   in *Testbench*, section "Surviving mutants". Partition mutants 101 and 110
   and top mutants 93 and 110 also survive the bench but are proved
-  equivalent; signoff does not read these proofs and still lists them. The
-  BIST fault runs count only outside a release, since signoff leaves extra
-  benches out there;
-- the block-wide skew at slow rose to 0.575 ns (limit 0.8), driven by the
-  output stage's clock gate, a size-1 cell that drives the wire to its
-  tree's root (`runs/signoff-5.rst`);
+  equivalent; signoff does not read these proofs and still lists them;
 - the locked cell limits (34,000 and 22,000), which are twice the
   requirements' estimates.
+
+## Release 1.1
+
+Release 1.1 is commit `082b5b3` as built by run signoff-5
+(`runs/signoff-5.rst`), signed off on the cell views of the flow's platform
+folder (revision 0.1.3): SIGNOFF PASS at both levels in `signoff run` and in
+`signoff run --release` (run release-3), with every project script passing.
+Its hand-off figures were tap arrivals of 2.231 to 2.241 ns at slow and 0.922
+to 0.926 ns at fast, and idle power of 11.3% of full load. It added the
+per-mode top views written from flat timing, the sign-off RC corners in the
+repairs and scripts, the hand-off SDC and its check, the spare cells and the
+mutant proofs (`doc/design_review.rst`, rows H1 to H5). Its views and figures
+were made with revision 0.1.3 and do not apply to release 1.2.
 
 ## Release 1.0
 
@@ -193,15 +225,16 @@ up to 0.034 ns late on outputs through a partition and 0.10 ns optimistic on
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 required: only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Icarus Verilog, Verilator,
-SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`.
+SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg13g2 in `PDK_ROOT`, whose standard cells must be revision 0.1.4.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check, the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check, the kit-views check with its bad case, the top's synthesis with its early sign-off |
+| `make kit-views-check`, `make kit-views-check-bad` | every cell view that the flows and the sign-off configurations name is the kit's, revision 0.1.4; the bad target runs it on copies that name the platform folder |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
-| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2.5 hours on this machine; run signoff-5 took 2 h 28 min) |
+| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2.5 hours on this machine; run signoff-6 took 2 h 19 min) |
 | `make measure-views-check`, `make measure-part-pins` | every Liberty view against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
 | `make part-edges` | writes the partition views' edge bounds (`flow/crb_top/part_edges.tcl`) from the top's final database |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
