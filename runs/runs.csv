@@ -76,3 +76,4 @@ signoff-6,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"make signoff --r
 signoff-6,crb_top,sign-off,0.072,0.000,0.029,0,0,168086,4338,"same run: SIGNOFF PASS (29 passed); worst setup a functional-mode scan hop into u_part2/scan_in[0]; flat setup +0.044, hold +0.004; clock transition 0.311 ns; block skew 0.481 ns at slow"
 scan-shift-6,both,scan shift,,,,,,,,"make scan-shift at ebebaa7 on the databases of signoff-6: partition 2 chains and 1,501 flops pass, broken chain 0 caught, top 8 chains and 7,454 flops pass"
 release-4,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-6 (clone at 427b631): SIGNOFF PASS, 29 passed; mutants by the own bench 96.7% and 90%"
+release-4,crb_top,sign-off,0.072,0.000,0.029,0,0,168086,4338,"signoff run --release on the databases of signoff-6: SIGNOFF PASS, 30 passed, record included (a first attempt read a runs/signoff.csv restored to release 1.1's and failed its record check); mutants by the own bench 100% and 80%; top DRC 1,517 s"

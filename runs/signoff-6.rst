@@ -18,7 +18,10 @@ partition's final database and the top's ``cts.odb`` and partition views are
 byte for byte those of run kit-move-1, built at the same thread count.
 ``signoff run --release`` on the same databases, each level with its own
 output folder (run release-4), gave SIGNOFF PASS for ``crb_part`` (29 passed)
-and ``crb_top`` (see ``runs/runs.csv``).
+and ``crb_top`` (30 passed), each with the record check included. The top's
+first release run read a copy of ``runs/signoff.csv`` that had been restored
+to release 1.1's while it ran, and failed its record check on that; the
+second, with this run's record in place, passed.
 
 Timing, worst slack in ns:
 

@@ -87,7 +87,7 @@ run kit-move-1 (`runs/kit-move-1.rst`) records the move itself.
 | level | `signoff run` (run signoff-6) | `signoff run --release` on the same databases (run release-4) |
 |---|---|---|
 | `crb_part` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, record included) |
-| `crb_top` | SIGNOFF PASS (29 passed) | RELEASE_TOP |
+| `crb_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, record included) |
 
 Slack before and after the move, worst over both modes, in ns:
 
