@@ -11,7 +11,7 @@ CRB_TOP_ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 CRB_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/crb_top.json"))["files"]))' 2>/dev/null)
 CRB_TOP_SDC := $(wildcard constraints/crb_top_*.sdc)
 CRB_PART_VIEW_DIR := build/crb_part/views
-CRB_PART_VIEW_FILES := $(addprefix $(CRB_PART_VIEW_DIR)/,crb_part.lef crb_part_slow.lib crb_part_fast.lib)
+CRB_PART_VIEW_FILES := $(addprefix $(CRB_PART_VIEW_DIR)/,crb_part.lef crb_part_slow.lib crb_part_fast_early.lib)
 
 # A key is the hash of the stage's files and of its sections of the configuration. It is
 # rewritten only when that hash changes, so its date marks the last real change.
@@ -93,6 +93,26 @@ crb_top-cts: $(CRB_TOP_BUILD)/cts.odb
 crb_top-route: $(CRB_TOP_BUILD)/route.odb
 crb_top-final: $(CRB_TOP_BUILD)/final.odb
 
+# EARLY CELL LIBRARY
+# The early views (scripts/measure/early_view.tcl) are written from copies of the kit's cell
+# Liberty in which every input pin's capacitance range ends at its lower bound. The copies
+# are made in the build from the kit's own files and written again whenever they differ.
+CRB_EARLY_LIB_DIR := build/early_lib
+CRB_EARLY_LIB_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: early-liberty
+early-liberty:
+	@mkdir -p $(CRB_EARLY_LIB_DIR)
+	@for corner in $(CRB_EARLY_LIB_CORNERS); do \
+	  kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib; \
+	  copy=$(CRB_EARLY_LIB_DIR)/sg13g2_stdcell_$$corner.lib; \
+	  sed -E -f scripts/measure/early_liberty.sed $$kit > $$copy.new || exit 1; \
+	  ranges=$$(grep -c '_capacitance_range' $$kit); \
+	  lowered=$$(grep -cE '_capacitance_range \(([^,]+), \1\);' $$copy.new); \
+	  if [ $$ranges -eq 0 ] || [ $$ranges -ne $$lowered ]; then \
+	    echo "early-liberty: $$lowered of $$ranges ranges lowered in $$copy.new"; exit 1; fi; \
+	  cmp -s $$copy.new $$copy && rm $$copy.new || mv $$copy.new $$copy; \
+	done
+
 # PARTITION VIEWS
 # The abstract and one Liberty file per corner come from the partition's newest database
 # from placement on, since its pins are placed there. Each corner runs in a session of its
@@ -102,22 +122,28 @@ CRB_PART_VIEW_RUN = CRB_PART_DB=$(CURDIR)/$(CRB_PART_NEWEST) \
   CRB_PART_STAGE=$(basename $(notdir $(CRB_PART_NEWEST))) CRB_PART_VIEWS=$(CURDIR)/$(CRB_PART_VIEW_DIR) \
   CRB_VIEW_CORNER=$(1) TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/crb_part/config.mk WORK_HOME=$(CURDIR)/$(CRB_TOP_BUILD)/part_views \
-  NUM_CORES=$(CRB_TOP_CORES) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/flow/crb_top/part_views.tcl
+  NUM_CORES=$(CRB_TOP_CORES) run RUN_LOG_NAME_STEM=views_$(1)$(if $(2),_early) \
+  RUN_SCRIPT=$(CURDIR)/flow/crb_top/part_views.tcl $(if $(2),CRB_EARLY_LIB_DIR=$(CURDIR)/$(CRB_EARLY_LIB_DIR))
 
 # The partition's databases are not prerequisites, so this target never starts the
 # partition's own flow. The views are written again when the newest database or this
 # script is newer than them.
 .PHONY: crb_part-views
-crb_part-views:
+crb_part-views: early-liberty
 	@test -n "$(CRB_PART_NEWEST)" || { echo "No placed partition database in build/crb_part"; exit 1; }
 	@if [ ! -f $(CRB_PART_VIEW_DIR)/crb_part.lef ] || [ $(CRB_PART_NEWEST) -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
 	  [ flow/crb_top/part_views.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
 	  [ flow/crb_top/part_edges.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
-	  [ scripts/measure/view_boundary.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ]; then \
+	  [ scripts/measure/view_boundary.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
+	  [ scripts/measure/early_view.tcl -nt $(CRB_PART_VIEW_DIR)/crb_part.lef ] || \
+	  [ ! -f $(CRB_PART_VIEW_DIR)/crb_part_slow_early.lib ]; then \
 	  mkdir -p $(CRB_TOP_BUILD) && \
 	  $(call CRB_PART_VIEW_RUN,slow) > $(CRB_TOP_BUILD)/part_views_slow.log 2>&1 && \
+	  $(call CRB_PART_VIEW_RUN,slow,early) > $(CRB_TOP_BUILD)/part_views_slow_early.log 2>&1 && \
 	  $(call CRB_PART_VIEW_RUN,fast) > $(CRB_TOP_BUILD)/part_views_fast.log 2>&1 && \
+	  $(call CRB_PART_VIEW_RUN,fast,early) > $(CRB_TOP_BUILD)/part_views_fast_early.log 2>&1 && \
 	  $(call CRB_PART_VIEW_RUN,typ) > $(CRB_TOP_BUILD)/part_views_typ.log 2>&1 && \
+	  $(call CRB_PART_VIEW_RUN,typ,early) > $(CRB_TOP_BUILD)/part_views_typ_early.log 2>&1 && \
 	  if [ -f build/crb_part/final.gds ] && [ $(CRB_PART_NEWEST) = build/crb_part/final.odb ]; then \
 	    cp build/crb_part/final.gds $(CRB_PART_VIEW_DIR)/crb_part.gds; fi && \
 	  echo "$(CRB_PART_NEWEST) $$(sha256sum < $(CRB_PART_NEWEST) | cut -c1-16)" > $(CRB_PART_VIEW_DIR)/source.txt; \
@@ -159,7 +185,7 @@ crb_top-early: $(CRB_TOP_BUILD)/synth.v
 # so that the fast view keeps its own clock-to-output delays.
 CRB_TOP_VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 .PHONY: crb_top-views
-crb_top-views: $(CRB_TOP_BUILD)/final.odb measure-views-top measure-views-part
+crb_top-views: $(CRB_TOP_BUILD)/final.odb measure-views-top measure-views-part early-liberty
 	rm -rf $(CRB_TOP_BUILD)/views
 	mkdir -p $(CRB_TOP_BUILD)/views
 	CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views \
@@ -167,11 +193,17 @@ crb_top-views: $(CRB_TOP_BUILD)/final.odb measure-views-top measure-views-part
 	  > $(CRB_TOP_BUILD)/views_abstract.log 2>&1
 	@status=0; pids=; for run in $(CRB_TOP_VIEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
+	  ( env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
 	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
-	    > $(CRB_TOP_BUILD)/views_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    > $(CRB_TOP_BUILD)/views_$${mode}_$$corner.log 2>&1 && \
+	  env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
+	    CRB_EARLY_LIB_DIR=$(CURDIR)/$(CRB_EARLY_LIB_DIR) \
+	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
+	    > $(CRB_TOP_BUILD)/views_$${mode}_$${corner}_early.log 2>&1 ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(CRB_TOP_VIEW_RUNS); do \
-	  view=$(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}.lib; \
-	  test -s $$view || { echo "missing $$view"; status=1; }; \
+	  for view in $(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}.lib \
+	    $(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}_early.lib; do \
+	    test -s $$view || { echo "missing $$view"; status=1; }; \
+	  done; \
 	done; exit $$status

@@ -214,11 +214,12 @@ MEASURE_VIEW_BAD := $(MEASURE_OUT)/view_check_bad
 MEASURE_VIEW_RUNS := crb_part:all:slow crb_part:all:typ crb_part:all:fast \
   crb_top:func:slow crb_top:func:typ crb_top:func:fast crb_top:shift:slow crb_top:shift:typ crb_top:shift:fast
 
-# $(1) folder, $(2) log, then the view's Liberty for the view side.
+# $(1) folder, $(2) log, then for the view side the view's Liberty without .lib, which is
+# read as the late view beside its early view (NAME_early.lib).
 MEASURE_VIEW_FLAT = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=flat $(MEASURE_STA) scripts/measure/view_check.tcl \
   > $(2) 2>&1
-MEASURE_VIEW_VIEW = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=view MEASURE_VIEW_LIB=$(3) \
-  $(MEASURE_STA) scripts/measure/view_check.tcl > $(2) 2>&1
+MEASURE_VIEW_VIEW = MEASURE_VIEW_OUT=$(1) MEASURE_VIEW_SIDE=view MEASURE_VIEW_LIB=$(3).lib \
+  MEASURE_VIEW_EARLY_LIB=$(3)_early.lib $(MEASURE_STA) scripts/measure/view_check.tcl > $(2) 2>&1
 MEASURE_VIEW_SHOW = grep -E '^(ERROR|FLAT FIGURES)' $(1) || tail -n 5 $(1)
 
 .PHONY: measure-views-check measure-views-check-bad
@@ -229,14 +230,14 @@ measure-views-check: measure-views-top measure-views-part
 	@mkdir -p $(MEASURE_VIEW_CHECK); status=0; pids=; for run in $(MEASURE_VIEW_RUNS); do \
 	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
 	  if [ $$level = crb_top ]; then \
-	    netlists="$(MEASURE_FLAT)"; view=build/crb_top/views/crb_top_$${mode}_$$corner.lib; \
+	    netlists="$(MEASURE_FLAT)"; view=build/crb_top/views/crb_top_$${mode}_$$corner; \
 	  else \
-	    netlists="$(MEASURE_PART_ALONE)"; view=build/crb_part/views/crb_part_$$corner.lib; \
+	    netlists="$(MEASURE_PART_ALONE)"; view=build/crb_part/views/crb_part_$$corner; \
 	  fi; \
 	  log=$(MEASURE_VIEW_CHECK)/$${level#crb_}_$${mode}_$$corner; \
 	  ( export $$netlists MEASURE_VIEW_LEVEL=$$level MEASURE_VIEW_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_SDC=; \
 	    $(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_CHECK),$${log}_flat.log) && \
-	    $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_CHECK),$${log}_view.log,$$view) ) & pids="$$pids $$!"; \
+	    $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_CHECK),$${log}_view.log,$${view}) ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(MEASURE_VIEW_RUNS); do \
 	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
@@ -246,22 +247,28 @@ measure-views-check: measure-views-top measure-views-part
 	  if [ -f $${log}_view.log ]; then $(call MEASURE_SHOW,$${log}_view.log); fi; \
 	done; exit $$status
 
-# The fault is planted on a view written from the exported netlist and parasitics, and the
-# same view unchanged must pass, so that the failure comes from the 0.2 ns alone.
+# The fault is planted on copies of the partition's slow view pair, and the same pair
+# unchanged must pass, so that the failure comes from the 0.2 ns alone. The late view
+# standing in for the early one must fail on its earliest outputs.
 measure-views-check-bad: measure-views-part
 	@mkdir -p $(MEASURE_VIEW_BAD)
 	export $(MEASURE_PART_ALONE) MEASURE_VIEW_LEVEL=crb_part MEASURE_VIEW_MODE=all MEASURE_CORNER=slow MEASURE_SDC=; \
-	MEASURE_VIEW_OUT=$(MEASURE_VIEW_BAD) $(MEASURE_STA) tests/cases/measure_views/late_view.tcl \
+	MEASURE_VIEW_OUT=$(MEASURE_VIEW_BAD) MEASURE_VIEW_BASE=build/crb_part/views/crb_part_slow \
+	  $(MEASURE_STA) tests/cases/measure_views/late_view.tcl \
 	  > $(MEASURE_VIEW_BAD)/late_view.log 2>&1 && \
 	$(call MEASURE_VIEW_FLAT,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/flat.log) && \
-	$(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/right.log,$(MEASURE_VIEW_BAD)/crb_part_right.lib) && \
-	! $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/late.log,$(MEASURE_VIEW_BAD)/crb_part_late.lib)
+	$(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/right.log,build/crb_part/views/crb_part_slow) && \
+	! $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/late.log,$(MEASURE_VIEW_BAD)/crb_part_late) && \
+	! $(call MEASURE_VIEW_VIEW,$(MEASURE_VIEW_BAD),$(MEASURE_VIEW_BAD)/single.log,$(MEASURE_VIEW_BAD)/crb_part_single)
 	$(call MEASURE_SHOW,$(MEASURE_VIEW_BAD)/late.log)
+	$(call MEASURE_SHOW,$(MEASURE_VIEW_BAD)/single.log)
 	grep -q '^VIEW CHECK PASS' $(MEASURE_VIEW_BAD)/right.log
 	grep -Eq '^FAIL view_part_slow_output_max_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
 	grep -Eq '^FAIL view_part_slow_output_min_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
 	grep -q '^PASS view_part_slow_input_setup_ns' $(MEASURE_VIEW_BAD)/late.log
 	grep -Eq '^FAIL view_part_slow_output_min_optimism_ns 0\.(19|20|21)' $(MEASURE_VIEW_BAD)/late.log
+	grep -q '^PASS view_part_slow_output_max_ns' $(MEASURE_VIEW_BAD)/single.log
+	grep -q '^FAIL view_part_slow_output_min_optimism_ns' $(MEASURE_VIEW_BAD)/single.log
 
 # PARTITION PIN EDGES
 # part-edges writes the edge bounds that the partition's views are written with, from the

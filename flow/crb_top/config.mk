@@ -19,7 +19,10 @@ PART_VIEWS = $(PROJECT_ROOT)/build/crb_part/views
 export CRB_PART_VIEWS = $(PART_VIEWS)
 export ADDITIONAL_LEFS = $(PART_VIEWS)/crb_part.lef
 export ADDITIONAL_SLOW_LIBS = $(PART_VIEWS)/crb_part_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PART_VIEWS)/crb_part_fast.lib
+# Hold is repaired at the fast corner, so that corner reads the partition's early view, whose
+# clock-to-output arcs carry the partition's early clock (scripts/measure/early_view.tcl).
+# Its setup and hold arcs are those of the late view.
+export ADDITIONAL_FAST_LIBS = $(PART_VIEWS)/crb_part_fast_early.lib
 export SYNTH_BLACKBOXES = crb_part
 # The partition's RTL is parsed with the top's, and its SRAM wrappers name the kit's macros.
 # Their typical Liberty lets synthesis resolve those names, though the partitions stay black boxes.

@@ -7,9 +7,14 @@ file mkdir $views
 # DESIGN AND ONE CORNER
 # Each corner is written in a session of its own. With several corners loaded, every view
 # gets the slow corner's clock-to-output.
+# An early view's session reads the early copies of the cell library (CRB_EARLY_LIB_DIR).
+set scripts [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  scripts measure]
+source $scripts/early_view.tcl
+set early [expr {[info exists ::env(CRB_EARLY_LIB_DIR)] && $::env(CRB_EARLY_LIB_DIR) ne ""}]
 read_db $database
 foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
+  read_liberty [early_view_library $library]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -17,9 +22,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Only the clock is constrained, with no case analysis, so the model keeps the functional and
 # the scan arcs. Drivers and derates are left out, because the top times its own drivers and
 # applies its own derates to these arcs.
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
-  scripts measure view_boundary.tcl]
-if {[catch {apply_view_boundary crb_part all $corner [expr {$stage in {cts route final}}]} message]} {
+source $scripts/view_boundary.tcl
+if {[catch {apply_view_boundary crb_part all $corner [expr {$stage in {cts route final}}] $early} message]} {
   utl::error FLW 52 "Partition view boundary: $message"
 }
 
@@ -31,8 +35,7 @@ if {$stage in {route final}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $views/crb_part_$corner.spef
   write_spef $spef
-  source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
-    scripts measure corner_spef.tcl]
+  source $scripts/corner_spef.tcl
   set corner_parasitics [corner_spef $spef $corner]
   read_spef $corner_parasitics
   file delete $spef $corner_parasitics
@@ -69,6 +72,22 @@ if {$stage in {route final}} {
 # it as its maximum transition, which the top's repair and sign-off then hold.
 source [file join [file dirname [file normalize [info script]]] part_edges.tcl]
 set view $views/crb_part_$corner.lib
+
+# EARLY VIEW
+# Written after the corner's late view, whose lines it keeps apart from the clock-to-output
+# tables (scripts/measure/early_view.tcl).
+if {$early} {
+  if {![file readable $view]} {
+    utl::error FLW 55 "The early view needs the late view $view first."
+  }
+  write_timing_model -library_name crb_part_${corner}_early $views/crb_part_${corner}_early.written
+  set merged [early_view_merge $view $views/crb_part_${corner}_early.written \
+    $views/crb_part_${corner}_early.lib crb_part_${corner}_early]
+  file delete $views/crb_part_${corner}_early.written
+  puts "Early view: $merged clock-to-output tables from the early session."
+  exit
+}
+
 write_timing_model -library_name crb_part_$corner $view.written
 set input [open $view.written r]
 set output [open $view w]

@@ -8,7 +8,7 @@ set view_clocks {
   crb_top {func {clk_core 7.142 clk_cfg 14.284} shift {clk_scan 40.0}}
 }
 
-proc apply_view_boundary {level mode corner {propagated 1}} {
+proc apply_view_boundary {level mode corner {propagated 1} {early 0}} {
   global view_clocks view_edges
   set clocks [dict get $view_clocks $level $mode]
   foreach {clock period} $clocks {
@@ -22,7 +22,8 @@ proc apply_view_boundary {level mode corner {propagated 1}} {
   # PARTITION EDGES
   # Setup and hold arcs are scalar, so each input is written with the slowest and fastest
   # edge that the top delivers to it (make part-edges). Setup then takes the slow data edge
-  # and the fast clock edge, hold the reverse.
+  # and the fast clock edge, hold the reverse. An early view takes its clock-to-output arcs
+  # from the fastest edges alone.
   if {$level eq "crb_part"} {
     source $view_edges
     set bounded {}
@@ -35,7 +36,7 @@ proc apply_view_boundary {level mode corner {propagated 1}} {
         error "edge bound for $port, which $level does not have"
       }
       set_input_transition -min [lindex $range 0] $pins
-      set_input_transition -max [lindex $range 1] $pins
+      set_input_transition -max [lindex $range [expr {$early ? 0 : 1}]] $pins
       lappend bounded {*}[lmap pin $pins { get_full_name $pin }]
     }
     foreach port [lmap pin [all_inputs] { get_full_name $pin }] {

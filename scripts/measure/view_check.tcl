@@ -232,9 +232,15 @@ if {[catch {
     if {$design ne $level} { error "session linked $design, not $level" }
   } else {
     # VIEW
+    # The late view times the maximum arrivals and the early view the minimum ones, as a
+    # timer reads a pair of libraries (read_liberty -max and -min).
     set view $::env(MEASURE_VIEW_LIB)
-    if {![file readable $view]} { error "cannot read $view" }
-    read_liberty $view
+    set early_view $::env(MEASURE_VIEW_EARLY_LIB)
+    foreach file [list $view $early_view] {
+      if {![file readable $file]} { error "cannot read $file" }
+    }
+    read_liberty -max $view
+    read_liberty -min $early_view
     set cell [sta::find_liberty_cell $level]
     if {$cell eq "NULL" || $cell eq ""} { error "$view holds no cell $level" }
     write_wrapper $out/view_${tag}_wrapper.v $cell
