@@ -5,8 +5,8 @@ Rows R1 onwards are findings on the plan, raised before any design work
 from the requirements and the plan alone, and rows S1 to S5 are five more
 cases from a second pass over the plan. Rows H1 to H4 are findings on the
 hand-off of release 1.0, fixed in release 1.1, and row H5 is a miss found
-while release 1.1 was built. Rows H6 and H7 are the library revision and the
-clock gate weakness that release 1.2 fixes. Each row gives the failing case, its severity, the fix and
+while release 1.1 was built. Rows H6 to H8 are the library revision, the
+clock gate weakness and the views' early outputs that release 1.2 fixes. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -245,7 +245,7 @@ missing.
        its bad case). The partition's repairs read the sign-off RC corners,
        and its ECO extracts the routed partition and mends the hold and slew
        misses left by the repairs on estimated wires.
-     - runs kit-move-1 and signoff-6
+     - runs kit-move-1, signoff-6 and signoff-7
    * - H7
      - The output stage's clock gate, a size-1 cell, drove 621 um of wire
        to its tree's root: 0.17 pF, a 1.07 ns edge at slow, block-wide skew
@@ -256,4 +256,19 @@ missing.
        holds every clock pin to a 0.64 ns transition and names the driver of
        the worst one.
      - ``make measure-clock`` and ``make measure-clock-bad`` in runs
-       kit-move-1 and signoff-6
+       kit-move-1, signoff-6 and signoff-7
+   * - H8
+     - Every Liberty view has one clock-to-output arc per output, written
+       from late arrivals. With the capacitance ranges of revision 0.1.4 the
+       early clock inside a level runs up to 0.1 ns ahead of the late one, so
+       the views gave the earliest outputs up to 0.081 ns (partition) and
+       0.130 ns (top) too late, optimistic for hold (run signoff-6).
+     - serious
+     - Each level also hands off an early view per corner, written with the
+       capacitance ranges at their lower end and the fastest clock edge, and
+       read as the minimum library (``scripts/measure/early_view.tcl``). The
+       top's hold repair at fast reads the partition's early view. The
+       sign-off command takes one view per corner for a hardened block, which
+       stays open as a ``tool:`` row with flat timing standing in.
+     - ``make measure-views-check`` and ``make measure-views-check-bad``
+       (the late view as its own early view must fail) in run signoff-7

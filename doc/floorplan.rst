@@ -253,7 +253,8 @@ The via rule between Metal5 and TopMetal1 is now ``viaTop1Array``, with a
 Metal5 enclosure of 0.1 um (0 before) and a TopMetal1 enclosure of 0.42 um
 (0.61 before). pdngen takes the rule from the LEF, so the grid script is
 unchanged. The IR-drop figures on this grid are those of the release 1.2
-sign-off run (``runs/signoff-6.rst``).
+sign-off run (``runs/signoff-7.rst``; run signoff-6 read the same to
+0.001 points).
 - For the IR-drop check the partition is fed where its TopMetal1 straps cross
   an assumed chip TopMetal2 grid of 100 um pitch (``scripts/power_sources.py``
   writes the points into ``signoff/crb_part.toml``).

@@ -6,10 +6,9 @@ sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
 1.2, built on the kit's cell views of revision 0.1.4: both levels gave
-SIGNOFF PASS in run signoff-6 (commit ``427b631``), in the functional and
-the shift mode at the slow, typical and fast corners. The release is not
-complete, because four of the project's own checks missed in that run (see
-Estimates and open points).
+SIGNOFF PASS in run signoff-7 (commit ``2f7b89f``), in the functional and
+the shift mode at the slow, typical and fast corners, and every project check
+passed in the same run.
 Port behaviour and registers are in ``doc/interface.rst``. Figures name the
 run that made them.
 
@@ -81,14 +80,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-6 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-7 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.928 ns               2.469 ns                1.672 ns
-   ``clk_cfg``            4.009 ns               2.504 ns                1.695 ns
-   ``clk_scan`` (shift)   4.107 ns               2.571 ns                1.740 ns
+   ``clk_core``           3.863 ns               2.427 ns                1.643 ns
+   ``clk_cfg``            3.966 ns               2.480 ns                1.683 ns
+   ``clk_scan`` (shift)   4.032 ns               2.523 ns                1.709 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -165,14 +164,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-6
+.. table:: Static IR drop, worst rail, run signoff-7
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
-   ``crb_top``   1.5%   0.111%
+   ``crb_top``   1.5%   0.110%
    ``crb_part``  1.5%   0.032%
-   sum           3%     0.143%
+   sum           3%     0.142%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -183,26 +182,26 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-6 (commit ``427b631``), with both levels read
+final databases of run signoff-7 (commit ``2f7b89f``), with both levels read
 flat from their own netlists and parasitics.
 
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.303, 2.299, 2.249, 2.243 ns   0.962, 0.965, 0.941, 0.940 ns
-tap spread                               0.060 ns                        0.024 ns                        0.2 ns
-core insertion delay                     4.116 ns                        1.811 ns                        5.1 ns
-block-wide core skew                     0.481 ns                        0.239 ns                        0.8 ns
-worst clock transition                   0.311 ns                        0.207 ns                        0.64 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.266, 2.272, 2.230, 2.222 ns   0.945, 0.944, 0.932, 0.931 ns
+tap spread                               0.050 ns                        0.013 ns                        0.2 ns
+core insertion delay                     4.082 ns                        1.788 ns                        5.1 ns
+block-wide core skew                     0.466 ns                        0.224 ns                        0.8 ns
+worst clock transition                   0.250 ns                        0.168 ns                        0.64 ns
 =======================================  ==============================  ==============================  ======
 
-Idle standard-cell power, with every region gated, is 11.1% of full load
-(14.15 of 127.43 mW) against a limit of 15%. Both figures are taken at the
+Idle standard-cell power, with every region gated, is 10.9% of full load
+(13.87 of 127.09 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
-signoff-6.
+signoff-7.
 
 Hand-off files
 --------------
@@ -224,8 +223,10 @@ list below is what that target collects for each level.
      - ``crb_part.lef``
    * - Liberty per corner
      - ``crb_top_func_slow.lib``, ``_typ``, ``_fast``, and the same for
-       ``shift`` (see Timing views)
-     - ``crb_part_slow.lib``, ``_typ``, ``_fast``
+       ``shift``, each with its early view ``crb_top_MODE_CORNER_early.lib``
+       (see Timing views)
+     - ``crb_part_slow.lib``, ``_typ``, ``_fast``, each with its early view
+       ``crb_part_CORNER_early.lib``
    * - netlist, with antenna diodes
      - ``crb_top.v``
      - ``crb_part.v``
@@ -239,8 +240,8 @@ list below is what that target collects for each level.
      - the same for ``crb_part``
 
 ``manifest.txt`` lists every file with its SHA-256. The current hand-off was
-built by ``make handoff`` in run signoff-6 from that run's databases and
-extraction (commit ``427b631``), and its manifest is kept as
+built by ``make handoff`` in run signoff-7 from that run's databases and
+extraction (commit ``2f7b89f``), and its manifest is kept as
 ``runs/handoff-manifest.txt``. The
 netlists are written from the final databases with the antenna diodes kept,
 because the SPEF names their pins. The flow's own final netlist leaves them
@@ -253,8 +254,8 @@ databases.
 Timing views
 ------------
 
-The top has one Liberty view per mode and corner, because its arcs differ
-between the modes:
+The top has a pair of Liberty views per mode and corner, a late one and an
+early one, and its arcs differ between the modes:
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +264,32 @@ between the modes:
      - mode
      - clocks
      - use
-   * - ``crb_top_func_slow.lib``, ``_typ``, ``_fast``
+   * - ``crb_top_func_slow.lib``, ``_typ``, ``_fast``, each with its
+       ``crb_top_func_CORNER_early.lib``
      - functional, ``test_mode`` and ``scan_en`` at 0
      - ``clk_core``, ``clk_cfg``
      - every functional timing run of the chip
-   * - ``crb_top_shift_slow.lib``, ``_typ``, ``_fast``
+   * - ``crb_top_shift_slow.lib``, ``_typ``, ``_fast``, each with its
+       ``crb_top_shift_CORNER_early.lib``
      - scan shift, ``test_mode`` and ``scan_en`` at 1
      - ``clk_scan``
      - the chip's scan shift mode
+
+A Liberty arc has one delay table, and ``write_timing_model`` writes every
+clock-to-output arc from the late arrival. Revision 0.1.4 gives every input
+pin of the cell library a capacitance range, so inside the block the early
+clock runs up to 0.1 ns ahead of the late one, and a late view alone gives
+the earliest output that much too late, which is optimistic for the chip's
+hold. The early view of each pair is written in an OpenSTA session of its
+own that reads a copy of the kit's cell Liberty with every capacitance range
+at its lower end (``make early-liberty``, in the build folder only). It keeps
+every line of the late view except the clock-to-output and through tables,
+which come from that session (``scripts/measure/early_view.tcl``), so both
+views of a pair carry the same pins, arcs and setup and hold checks. Read the
+late view as the maximum library and the early view as the minimum library of
+the corner (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``). A
+timer that takes one library per corner must time setup with the late view
+and hold with the early view, in runs of their own.
 
 The functional view has no arc through the test-mode reset bypass and no
 arc on ``scan_en``, ``test_mode`` or ``clk_scan``. The shift view has no arc
@@ -293,7 +312,14 @@ synchronizers. Their 5.0 ns bound ignores clock latency, which no Liberty arc
 can hold, so the chip's timing must keep it from the hand-off SDC (see
 Resets).
 
-The partition's views serve the top's own flow and sign-off. Their setup and
+The partition's views serve the top's own flow and sign-off, and come in the
+same pairs (``crb_part_CORNER.lib`` and ``crb_part_CORNER_early.lib``). The
+top's hold repair at the fast corner reads the early view. The sign-off
+command takes one Liberty view per corner for a hardened block, so the top's
+sign-off reads the late views alone; its hold at the partitions' outputs is
+therefore optimistic by the early and late clock difference, and the flat
+timing of both levels (``make measure-flat``) stands in for it (the
+``tool:`` row of ``signoff/pending``). Their setup and
 hold arcs are scalar, so they are written with the slowest and the fastest
 edge that the top delivers at each partition pin (``make part-edges``, in
 ``flow/crb_top/part_edges.tcl``): setup with the slowest data edge and the
@@ -389,10 +415,10 @@ its port's paths from timing without moving any group's worst slack.
 ``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
 passes only when every copy fails as its case expects.
 
-In run signoff-6 the check, reading the kit's 0.1.4 Liberty, again agreed
+In runs signoff-6 and signoff-7 the check, reading the kit's 0.1.4 Liberty, again agreed
 with the sign-off run to better than 0.1 ps in every path group at every
 level, mode and corner, with the same endpoint counts, and its bad cases
-failed as expected; the worst slacks are those of ``runs/signoff-6.rst``.
+failed as expected; the worst slacks are those of ``runs/signoff-7.rst``.
 Results of ``make handoff-sdc-check`` in run signoff-5 (release 1.1, cell
 views 0.1.3), on that run's databases, worst slack over all path groups in
 ns. Every path group agreed
@@ -513,22 +539,16 @@ Estimates and open points
   use the same.
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
-- ``make measure-views-check`` compared every Liberty view with the flat
-  timing of its level on the databases of run signoff-6 and missed. Output
-  max, input setup and input hold agree within 5 ps, but every view's
-  earliest outputs read later than flat timing: up to 0.081, 0.062 and
-  0.047 ns in the partition view at slow, typical and fast (``scan_out[1]``,
-  then ``pix_valid``), and up to 0.130, 0.099 and 0.080 ns in the top's
-  views (shift mode; 0.123, 0.094 and 0.076 ns in func). Each view has one
-  clock-to-output arc per output, and revision 0.1.4 times early paths with
-  the low end of every pin's capacitance range, which puts the early clock
-  at an output register up to 0.1 ns ahead of the late one. A chip that
-  times the block through the top's views must add these figures to its
-  hold margin at the block's outputs, or time the block flat from the
-  hand-off netlists and SPEF. The top's views carry no reset bound (see
-  Resets). The figures per corner are in ``doc/measurements.rst``.
-- The top's ``clk_core`` edge at the partition pins reaches 0.1503 ns at
-  slow, 0.3 ps above the bound that the partition views were written with
-  (``make measure-part-pins``).
+- ``make measure-views-check`` compared every Liberty view pair with the
+  flat timing of its level on the databases of run signoff-7 and passed:
+  every figure within 5 ps, and the earliest outputs on the pessimistic side
+  or within 3 ps. The top's views carry no reset bound (see Resets). The
+  figures per corner are in ``doc/measurements.rst``. On run signoff-6's
+  databases, with one view per corner, the earliest outputs read up to
+  0.081 ns (partition) and 0.130 ns (top) later than flat timing; those
+  views must not be used.
+- The top's own sign-off read the partitions through their late views alone
+  (see Timing views), so its hold at the partitions' outputs is optimistic by
+  up to 0.082 ns at slow; flat timing passes hold there.
 - Flat timing, which reads both netlists, is met in both modes (setup
-  +0.044 ns, hold +0.004 ns worst, run signoff-6).
+  +0.019 ns, hold +0.004 ns worst, run signoff-7).

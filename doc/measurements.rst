@@ -178,7 +178,10 @@ Timing views
 
 The top reads the partition through ``crb_part_{slow,typ,fast}.lib``, and
 sensor integration reads the top through ``crb_top_func_{slow,typ,fast}.lib``
-and ``crb_top_shift_{slow,typ,fast}.lib``. ``scripts/measure/view_check.tcl``
+and ``crb_top_shift_{slow,typ,fast}.lib``. Each view has an early view beside
+it (``crb_part_slow_early.lib`` and so on), which differs only in its
+clock-to-output and through tables and is read as the corner's minimum
+library (*Integration notes*, section "Timing views"). ``scripts/measure/view_check.tcl``
 checks that each view gives the port timing of its own level's netlist.
 ``measure-views-check`` runs it for the partition's view and for both of the
 top's modes at the slow, typical and fast corners, with two OpenSTA sessions
@@ -189,9 +192,12 @@ each:
   as for flat timing) and writes the port figures to a file in
   ``view_check`` (``view_part_slow_flat.txt``, ``view_top_func_slow_flat.txt``
   and so on);
-- the view session reads the view alone, links a generated netlist that holds
-  one instance of its cell, applies the same constraints, and compares its
-  figures with those of the flat session.
+- the view session reads the view pair alone, the late view with
+  ``read_liberty -max`` and the early view with ``read_liberty -min``, links
+  a generated netlist that holds one instance of its cell, applies the same
+  constraints, and compares its figures with those of the flat session. So
+  output max and the checks come from the late view, output min from the
+  early one, as in the chip's timing.
 
 Both sessions apply the conditions under which the views are written
 (``scripts/measure/view_boundary.tcl``), with propagated clocks and no source
@@ -265,19 +271,70 @@ them: in the top's functional view ``clk_scan``, ``scan_en`` and
 ``test_mode``, the outputs tied to a constant, and the supply pins ``VDD`` and
 ``VSS``, which the views carry and the netlists do not.
 
-The bad case (``measure-views-check-bad``) writes a partition view for the
-slow corner from the exported netlist and parasitics, with the settings of
-the partition's view, and a copy with 0.2 ns added to every clock-to-output
-table (``tests/cases/measure_views/late_view.tcl``). The unchanged view must
-pass and the copy must fail with output differences of 0.2 ns, its earliest
-outputs counted as 0.2 ns optimistic.
+The bad case (``measure-views-check-bad``) copies the partition's slow view
+pair with 0.2 ns added to every clock-to-output table of both views
+(``tests/cases/measure_views/late_view.tcl``). The unchanged pair must pass
+and the copy must fail with output differences of 0.2 ns, its earliest
+outputs counted as 0.2 ns optimistic. A second copy reads the late view as
+its own early view, as the single view per corner of release 1.1 did; it
+must pass output max and fail on the optimism of its earliest outputs.
+
+Results of run signoff-7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-views-check``, ``make measure-views-check-bad`` and
+``make measure-part-pins`` ran inside run signoff-7 (``make signoff`` at
+commit ``2f7b89f``, cell views 0.1.4) on its final databases. Every view
+pair passed. The partition pair agrees with flat timing within 3 ps at every
+corner, on the pessimistic side for its earliest outputs. The largest
+optimism of a top pair is 5 ps (output max), within the 10 ps resolution. The
+bad case failed as it must: the copy with 0.2 ns added failed by 0.200 ns on output
+max and min, and the late view read as its own early view by 0.082 ns on
+its earliest outputs at slow. Every partition pin edge of the top lay inside
+the bounds that ``make part-edges`` took from the top of run signoff-6.
+
+.. list-table:: View pair minus flat timing in ns, worst bit of each class, run signoff-7
+   :header-rows: 1
+
+   * - view
+     - output max
+     - output min
+     - input setup
+     - input hold
+     - verdict
+   * - ``crb_part``, slow, typical, fast
+     - -0.003
+     - -0.003
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func and shift, slow
+     - -0.005
+     - 0.003
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func and shift, typical
+     - -0.005
+     - -0.002
+     - 0.000
+     - 0.000
+     - pass
+   * - ``crb_top`` func and shift, fast
+     - -0.005
+     - -0.005
+     - 0.000
+     - 0.000
+     - pass
+
+On the databases of run signoff-6, with one view per corner, the check missed
+by up to 0.081 ns (partition) and 0.130 ns (top) on the earliest outputs.
 
 Results of run signoff-5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the results of release 1.1 (cell views 0.1.3). On the databases of
-run signoff-6 (cell views 0.1.4) the check missed, as given under Results on
-the final databases.
+These are the results of release 1.1 (cell views 0.1.3), with one view per
+corner.
 
 ``make measure-views-check`` and ``make measure-part-pins`` ran inside run
 signoff-5 (``make signoff`` at commit ``082b5b3``) on its final databases.
@@ -360,7 +417,8 @@ edges that the view was written with. ``scripts/measure/part_pins.tcl``
 reads every edge that the top delivers at the partition pins, in the top's
 own timing through the partition's view. ``make part-edges`` writes the
 bounds into ``flow/crb_top/part_edges.tcl``: the clock edge measured on the
-top of run views-2 and widened by 10 ps each way, and for every data
+top of run signoff-6 (views-2 before release 1.2's rebuild) and widened by
+10 ps each way, and for every data
 pin the 0.6 ns ceiling, which the views hold as each data pin's maximum
 transition. ``make measure-part-pins`` requires every edge of the final top to
 lie inside the bounds, and its bad case
@@ -521,10 +579,11 @@ complete.
 Results on the final databases
 ------------------------------
 
-Run signoff-6 (``make signoff`` from a clean checkout of ``427b631``,
-release 1.2, cell views of revision 0.1.4) gives, with run signoff-5 for
-comparison. The run record signoff-6 explains each change of more than 2% or
-20 ps.
+Run signoff-7 (``make signoff`` from a clean checkout of ``2f7b89f``,
+release 1.2, cell views of revision 0.1.4) gives, with run signoff-5
+(release 1.1) for comparison. The run record signoff-7 explains each change
+of more than 2% or 20 ps. Run signoff-6, the first build on 0.1.4, is in its
+own record.
 
 .. list-table::
    :header-rows: 1
@@ -535,13 +594,13 @@ comparison. The run record signoff-6 explains each change of more than 2% or
      - limit
      - signoff-5, slow and fast
    * - ``core_insertion_ns``
-     - 4.116
-     - 1.811
+     - 4.082
+     - 1.788
      - 5.1
      - 4.197, 1.741
    * - ``core_skew_block_ns``
-     - 0.481
-     - 0.239
+     - 0.466
+     - 0.224
      - 0.8
      - 0.575, 0.207
    * - ``core_skew_u_partN_ns``, worst partition
@@ -550,13 +609,13 @@ comparison. The run record signoff-6 explains each change of more than 2% or
      - 0.6
      - 0.348, 0.192
    * - ``core_skew_top_ns``
-     - 0.238
-     - 0.153
+     - 0.318
+     - 0.131
      - 
      - 0.343, 0.157
    * - ``clock_transition_crb_top_ns``
-     - 0.311
-     - 0.207
+     - 0.250
+     - 0.168
      - 0.64
      - 1.086 at slow with 0.1.4 (run kit-move-1)
    * - ``clock_transition_crb_part_ns``
@@ -565,44 +624,42 @@ comparison. The run record signoff-6 explains each change of more than 2% or
      - 0.64
      - 0.181 at slow with 0.1.4 (run kit-move-1)
    * - ``tap_arrival_u_partN_ns``
-     - 2.243 to 2.303
-     - 0.940 to 0.965
+     - 2.222 to 2.272
+     - 0.931 to 0.945
      - 
      - 2.231 to 2.241, 0.922 to 0.926
    * - ``tap_spread_ns``
-     - 0.060
-     - 0.024
+     - 0.050
+     - 0.013
      - 0.2
      - 0.010, 0.005
    * - flat setup WNS, func
-     - 0.044
-     - 2.093
+     - 0.019
+     - 2.088
      - 0
      - 0.333, 2.121
    * - flat hold WNS, func
-     - 0.150
-     - 0.018
+     - 0.163
+     - 0.013
      - 0
      - 0.095, 0.022
    * - flat setup WNS, shift
-     - 16.490
-     - 18.527
+     - 16.142
+     - 18.437
      - 0
      - 16.770, 18.629
    * - flat hold WNS, shift
-     - 0.140
+     - 0.163
      - 0.004
      - 0
      - 0.095, 0.022
 
 The partition alone (``measure-clock-part``) reads 2.257 ns of insertion and
 0.427 ns of skew at slow. The four-state check passes on the RTL and on the
-laid-out netlists, and idle power is 11.1% of full load (14.15 of 127.43 mW,
-typical corner, 0 partition clock edges in the idle window). The views check
-missed in this run: output max, input setup and input hold agree within 5 ps,
-but the earliest outputs of every view read later than flat timing by up to
-0.081 ns (partition) and 0.130 ns (top). The partition pin check found the
-``clk_core`` edge 0.3 ps above its bound at slow (``runs/signoff-6.rst``).
+laid-out netlists, and idle power is 10.9% of full load (13.87 of 127.09 mW,
+typical corner, 0 partition clock edges in the idle window). Every view
+passed the views check, read as late and early pairs (see Timing views), and
+every partition pin edge of the top lay inside the views' bounds.
 
 Run signoff-5 (``make signoff`` from a clean checkout of ``082b5b3``,
 release 1.1) gives, with run signoff-2 (release 1.0) for comparison. Since

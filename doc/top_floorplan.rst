@@ -186,7 +186,11 @@ driven by ``u_output.u_gate.u_gate``, and 0.181 ns inside the partitions.
 In run signoff-6 the script added one buffer, beside the output stage's gate,
 whose tree root lay 515 um away. The worst clock transition was then 0.311 ns
 at slow in the top (a leaf buffer of the output stage's tree) and 0.213 ns in
-the partitions.
+the partitions. In run signoff-7 the script again added one buffer, beside
+the same gate, whose tree root lay 528.9 um away; the worst clock transition
+was 0.250 ns at slow in the top (``clkbuf_leaf_27_u_output.stage_clk/A``,
+driven by a ``sg13g2_buf_16`` of the output stage's tree) and 0.213 ns in the
+partitions (a leaf of the calibration clock).
 
 Power grid
 ----------

@@ -77,3 +77,8 @@ signoff-6,crb_top,sign-off,0.072,0.000,0.029,0,0,168086,4338,"same run: SIGNOFF 
 scan-shift-6,both,scan shift,,,,,,,,"make scan-shift at ebebaa7 on the databases of signoff-6: partition 2 chains and 1,501 flops pass, broken chain 0 caught, top 8 chains and 7,454 flops pass"
 release-4,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-6 (clone at 427b631): SIGNOFF PASS, 29 passed; mutants by the own bench 96.7% and 90%"
 release-4,crb_top,sign-off,0.072,0.000,0.029,0,0,168086,4338,"signoff run --release on the databases of signoff-6: SIGNOFF PASS, 30 passed, record included (a first attempt read a runs/signoff.csv restored to release 1.1's and failed its record check); mutants by the own bench 100% and 80%; top DRC 1,517 s"
+signoff-7,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"make signoff --record, clean clone of 2f7b89f, cell views 0.1.4: SIGNOFF PASS (28 passed); final database byte for byte that of signoff-6; make signoff PASS with every own script"
+signoff-7,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same run: SIGNOFF PASS (29 passed); top rebuilt on the partition's late and early views; worst setup the functional-mode scan hop into u_part2/scan_in[0]; flat setup +0.019, hold +0.004; every view pair passes the views check; 1 h 51 min"
+ci-8,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 2f7b89f at 4 cores: rc 0 in 16 min"
+release-5,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-7 (clone at 2f7b89f), own output folder: SIGNOFF PASS, 29 passed, record included; mutants by the own bench 96.7% and 90%; 10 min"
+release-5,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"signoff run --release on the databases of signoff-7, own output folder, beside the partition's: SIGNOFF PASS, 30 passed, record included; mutants by the own bench 100% and 80%; top DRC 2,195 s; 37 min"

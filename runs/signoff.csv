@@ -16,16 +16,16 @@ crb_part,timed_endpoints,7515
 crb_part,wire_length_um,741508
 crb_top,bench_latency_cycles,9
 crb_top,bench_row_cycles,288
-crb_top,cell_area_um2,168086
+crb_top,cell_area_um2,169091
 crb_top,core_area_um2,3.79149e+06
 crb_top,die_area_um2,3.82311e+06
-crb_top,excepted_endpoints,28
+crb_top,excepted_endpoints,24
 crb_top,exceptions,6
-crb_top,hold_slack_ns,0.028823
+crb_top,hold_slack_ns,0.020033
 crb_top,max_delays_ns,5
 crb_top,period_ns,7.142
-crb_top,power_mw,26.5223
-crb_top,setup_slack_ns,0.072485
+crb_top,power_mw,26.2381
+crb_top,setup_slack_ns,0.054203
 crb_top,synth_cells,4338
-crb_top,timed_endpoints,10398
-crb_top,wire_length_um,1.21465e+06
+crb_top,timed_endpoints,10396
+crb_top,wire_length_um,1.20741e+06

@@ -15,27 +15,25 @@ and the output stage.
 
 ![Block layout](runs/crb_top.png)
 
-Both pictures are generated from the final GDS of run signoff-6 by `make pictures`
+Both pictures are generated from the final GDS of run signoff-7 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: release 1.2 is built on the kit's cell views (revision 0.1.4) and
-signed off by the sign-off command at both levels, but four of the project's
-own checks missed, so the release is not complete.** Run signoff-6,
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `427b631` with
-an empty build folder, gave SIGNOFF PASS for the partition `crb_part` and for
-the top `crb_top`, in both modes (`func` and `shift`) at the slow, typical and
-fast corners. It ended with `make signoff: FAIL` on the scan shift (a test
-input, fixed since), the partition pin edges, the Liberty views check and its
-bad case (see Release 1.2). Release 1.1 (commit `082b5b3`, run signoff-5),
-signed off on the cell views of revision 0.1.3, and release 1.0 stay in
-history and are described at the end.
+**Status: release 1.2 is signed off on the kit's cell views (revision 0.1.4).**
+Run signoff-7, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
+`2f7b89f` with an empty build folder, gave SIGNOFF PASS for the partition
+`crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at
+the slow, typical and fast corners, and every project script passed on the
+same databases (`make signoff: PASS`). `signoff run --release` on the same
+databases (run release-5) is given in the Release 1.2 section. Release 1.1
+(commit `082b5b3`, run signoff-5), signed off on the cell views of revision
+0.1.3, and release 1.0 stay in history and are described at the end.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run signoff-6 (commit `427b631`, `make signoff` from a clean
+Figures come from run signoff-7 (commit `2f7b89f`, `make signoff` from a clean
 checkout, cell views of revision 0.1.4), whose sign-off figures are recorded
 in `runs/signoff.csv`. Records of the runs that decided something are in
 `runs/`. Timing is signoff's, on extracted parasitics with 5% derates, one
@@ -45,8 +43,8 @@ corner per session.
 |---|---|---|---|
 | core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.738 ns slack | signoff, crb_part |
 | partition hold, fast corner | 0 ns | +0.021 ns slack | signoff, crb_part |
-| top setup, slow, functional | 0 ns | +0.072 ns slack | signoff, crb_top |
-| top hold, fast, functional and shift | 0 ns | +0.036 and +0.029 ns slack | signoff, crb_top |
+| top setup, slow, functional | 0 ns | +0.054 ns slack | signoff, crb_top |
+| top hold, fast, functional and shift | 0 ns | +0.024 and +0.020 ns slack | signoff, crb_top |
 | row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
 | latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
 | partition cells (planned 17,000) | | 10,763 synthesized | signoff, crb_part |
@@ -55,66 +53,77 @@ corner per session.
 | partition outline | at most 770,000 um2 | 952.8 x 801.36 um (763,536 um2) | signoff, crb_part |
 | block outline | about 4:1, at most 3,860,000 um2 | 3905.04 x 979.02 um (3.99:1, 3,823,112 um2) | signoff, crb_top |
 | channels between partitions | 40 um | 30 um | floorplan |
-| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.032% and 0.111% | signoff |
+| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.032% and 0.110% | signoff |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | signoff |
-| mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% (own bench alone, as at a release: 96.7% and 90%, 100% and 80%) | signoff |
-| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 2,046 s) | signoff |
-| core insertion delay | 5.1 ns | 4.116 ns slow, 1.811 ns fast | `make measure-clock` |
+| mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% (own bench alone, as at a release, run release-5: 96.7% and 90%, 100% and 80%) | signoff |
+| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 1,576 s) | signoff |
+| core insertion delay | 5.1 ns | 4.082 ns slow, 1.788 ns fast | `make measure-clock` |
 | core skew in each partition | 0.6 ns | 0.421 ns slow, 0.213 ns fast | `make measure-clock` |
-| core skew block-wide | 0.8 ns | 0.481 ns slow, 0.239 ns fast | `make measure-clock` |
-| worst clock transition, top and partition | 0.64 ns (clock plan) | 0.311 and 0.213 ns slow, 0.207 and 0.164 ns fast | `make measure-clock` |
-| tap arrivals (hand-off figure) | within 0.2 ns | 2.243 to 2.303 ns slow (spread 0.060), 0.940 to 0.965 ns fast (spread 0.024) | `make measure-clock` |
-| flat timing across both levels, both modes | 0 ns | setup +0.044 ns, hold +0.004 ns (worst of slow and fast) | `make measure-flat` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | 11.1% (14.15 of 127.43 mW, typical corner) | `make measure-power` |
-| Liberty views against flat timing | 30 ps, and pessimistic beyond 10 ps | **missed**: output max, input setup and hold within 5 ps, but every view's earliest outputs read later than flat timing, by up to 0.081 ns (partition) and 0.130 ns (top) | `make measure-views-check` |
-| scan shift, every chain | pass | partition 2 chains, top 8 chains and 7,454 flops, pass, broken chain caught (run scan-shift-6, after the case fix; in run signoff-6 the broken-chain case stopped the target) | `make scan-shift` |
+| core skew block-wide | 0.8 ns | 0.466 ns slow, 0.224 ns fast | `make measure-clock` |
+| worst clock transition, top and partition | 0.64 ns (clock plan) | 0.250 and 0.213 ns slow, 0.168 and 0.164 ns fast | `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.222 to 2.272 ns slow (spread 0.050), 0.931 to 0.945 ns fast (spread 0.013) | `make measure-clock` |
+| flat timing across both levels, both modes | 0 ns | setup +0.019 ns, hold +0.004 ns (worst of slow and fast) | `make measure-flat` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 10.9% (13.87 of 127.09 mW, typical corner) | `make measure-power` |
+| Liberty views against flat timing, read as late and early pairs | 30 ps, and pessimistic beyond 10 ps | every pair within 5 ps, largest optimism 5 ps (top output max) | `make measure-views-check` |
+| scan shift, every chain | pass | partition 2 chains and 1,501 flops, top 8 chains and 7,454 flops, pass, broken chain caught | `make scan-shift` |
 | four-state reset check | no unknown control output | RTL and laid-out netlists pass, 25 signals | `make measure-reset*` |
 
-The top's own sign-off reads the partition through its Liberty view, and the
-power figures rest on the typical corner, so both are estimates in that
-sense. The flat scripts read both levels' own netlists and parasitics.
+The top's own sign-off reads the partition through its late Liberty view
+alone (the sign-off command takes one view per corner for a hardened block),
+so its hold at the partitions' outputs is optimistic by the early and late
+clock difference; this is the `tool:` row of `signoff/pending`, and flat
+timing of both levels stands in for it. The power figures rest on the
+typical corner. Both are estimates in that sense. The flat scripts read both
+levels' own netlists and parasitics.
 
 ## Release 1.2
 
-Release 1.2 moves both levels to the kit's own cell views in `PDK_ROOT`,
-revision 0.1.4 (Liberty at the three corners, technology and cell LEF, cell
-GDS and the CDL for LVS), for the flow, the sign-off configuration, the
-project's scripts and the hand-off. The RTL is unchanged. It is built by run
-signoff-6 (`runs/signoff-6.rst`, which compares every figure of the table
-above with release 1.1 and explains each change of more than 2% or 20 ps);
-run kit-move-1 (`runs/kit-move-1.rst`) records the move itself.
+Release 1.2 is commit `2f7b89f` as built by run signoff-7
+(`runs/signoff-7.rst`, which compares every figure of the table above with
+release 1.1 and explains each change of more than 2% or 20 ps). It moves both
+levels to the kit's own cell views in `PDK_ROOT`, revision 0.1.4 (Liberty at
+the three corners, technology and cell LEF, cell GDS and the CDL for LVS),
+for the flow, the sign-off configuration, the project's scripts and the
+hand-off. The RTL is unchanged. Run kit-move-1 (`runs/kit-move-1.rst`)
+records the move itself, and run signoff-6 (`runs/signoff-6.rst`) the first
+clean build on 0.1.4, which signed off both levels but missed four own
+checks.
 
-| level | `signoff run` (run signoff-6) | `signoff run --release` on the same databases (run release-4) |
+| level | `signoff run` (run signoff-7) | `signoff run --release` on the same databases (run release-5) |
 |---|---|---|
 | `crb_part` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, record included) |
 | `crb_top` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed, record included) |
 
 Slack before and after the move, worst over both modes, in ns:
 
-| level | 1.1 on 0.1.3 (signoff-5) | 1.1 timed with 0.1.4 (kit-lib-1) | 1.2 on 0.1.4 (signoff-6) |
+| level | 1.1 on 0.1.3 (signoff-5) | 1.1 timed with 0.1.4 (kit-lib-1) | 1.2 on 0.1.4 (signoff-7) |
 |---|---|---|---|
 | `crb_part` setup, slow | +0.681 | +0.642 | +0.738 |
 | `crb_part` hold, fast | +0.021 | -0.007 | +0.021 |
-| `crb_top` setup, slow | +0.305 | +0.276 (hand-off check) | +0.072 |
-| `crb_top` hold, fast | +0.068 | +0.034 (hand-off check) | +0.029 |
+| `crb_top` setup, slow | +0.305 | +0.276 (hand-off check) | +0.054 |
+| `crb_top` hold, fast | +0.068 | +0.034 (hand-off check) | +0.020 |
 
-Hand-off figures, from the final databases of run signoff-6:
+Hand-off figures, from the final databases of run signoff-7:
 
-- tap arrivals of `u_part0` to `u_part3`: 2.303, 2.299, 2.249 and 2.243 ns at
-  slow (spread 0.060 ns), 0.962, 0.965, 0.941 and 0.940 ns at fast (spread
-  0.024 ns), against 0.2 ns (`make measure-clock`);
-- idle standard-cell power with every region gated: 11.1% of full load
-  (14.15 of 127.43 mW, typical corner), against 15% (`make measure-power`);
-- worst clock transition 0.311 ns at slow in the top (a leaf buffer of the
-  output stage's tree) and 0.213 ns in the partitions, against the clock
-  plan's 0.64 ns.
+- tap arrivals of `u_part0` to `u_part3`: 2.266, 2.272, 2.230 and 2.222 ns at
+  slow (spread 0.050 ns), 0.945, 0.944, 0.932 and 0.931 ns at fast (spread
+  0.013 ns), against 0.2 ns (`make measure-clock`);
+- idle standard-cell power with every region gated: 10.9% of full load
+  (13.87 of 127.09 mW, typical corner), against 15% (`make measure-power`);
+- worst clock transition 0.250 ns at slow in the top and 0.213 ns in the
+  partitions, against the clock plan's 0.64 ns; block-wide skew 0.466 ns at
+  slow;
+- cell library: the kit's revision 0.1.4, for every corner.
 
 The same run built the hand-off (`make handoff`, listed with hashes in
-`runs/handoff-manifest.txt`), and `make handoff-sdc-check` matched the
-sign-off run's worst slack of every path group at every level, mode and
-corner to 0.1 ps, reading the kit's 0.1.4 Liberty.
+`runs/handoff-manifest.txt`): GDS, LEF, netlist, SPEF and SDC per mode and
+corner, and for each Liberty view its early view (see the integration notes,
+section "Timing views"). `make handoff-sdc-check` matched the sign-off run's
+worst slack of every path group at every level, mode and corner to 0.1 ps,
+reading the kit's 0.1.4 Liberty, and `make measure-views-check` passed every
+view pair against flat timing.
 
-What changed since release 1.1 (`doc/design_review.rst`, rows H6 and H7):
+What changed since release 1.1 (`doc/design_review.rst`, rows H6 to H8):
 
 - Cell views. Both flows set every cell view from the kit, and the sign-off
   configurations give a `lib` for each locked corner and `[platform]` lef,
@@ -134,53 +143,52 @@ What changed since release 1.1 (`doc/design_review.rst`, rows H6 and H7):
   misses that the repairs on estimated wires leave (`runs/kit-move-1.rst`).
 - Clock gates. Every clock gate whose output reaches a load more than 25 um
   away gets a buffer beside it after the tree (`flow/clock_gate_roots.tcl`);
-  in this run only the output stage's gate, whose tree root lay 515 um away.
-  `make measure-clock` reports the worst clock transition per level with its
-  driver, against 0.64 ns, and `make measure-clock-bad` gives the datapath
-  gates a 1 ns edge, which must fail it.
+  in this release only the output stage's gate, whose tree root lay 515 um
+  away. `make measure-clock` reports the worst clock transition per level
+  with its driver, against 0.64 ns, and `make measure-clock-bad` gives the
+  datapath gates a 1 ns edge, which must fail it.
+- Early views. A Liberty view has one clock-to-output arc per output, written
+  from late arrivals, and with the capacitance ranges the early clock inside
+  a level runs up to 0.1 ns ahead of the late one: run signoff-6's views gave
+  the earliest outputs up to 0.081 ns (partition) and 0.130 ns (top) too late.
+  Each level now also writes an early view per corner
+  (`scripts/measure/early_view.tcl`), from a build copy of the kit's cell
+  Liberty with every capacitance range at its lower end
+  (`make early-liberty`), to be read as the minimum library beside the late
+  view.
+  The views check reads the pairs, and its bad case also reads a late view
+  as its own early view, which must fail (0.082 ns). The top's hold repair at
+  fast reads the partition's early view.
+- Partition pin edges: new bounds from the top of run signoff-6
+  (`make part-edges`).
 
 Still open:
 
-- four own checks missed in run signoff-6, so `make signoff` ended with
-  FAIL:
-  - the Liberty views check (`make measure-views-check`) and its bad case:
-    every view's earliest outputs read later than flat timing, by up to
-    0.081 ns in the partition view (`scan_out[1]`, slow) and 0.130 ns in the
-    top's views (shift, slow), against 30 ps. The views carry one
-    clock-to-output arc per output, and under 0.1.4 the early clock through
-    the partition tree is 0.06 to 0.1 ns earlier than the late one. The
-    views are optimistic for hold at their outputs: the top's own sign-off
-    reads the partition through such a view, and the chip must not rely on
-    the top views' output min arcs. Flat timing of both levels passes hold
-    (+0.004 ns in shift mode at fast);
-  - the partition pin edges (`make measure-part-pins`): the top's `clk_core`
-    edge at the partition pins reaches 0.1503 ns at slow against the bound
-    of 0.150 ns from run views-2. New bounds (`make part-edges`) change the
-    partition views, which the top's flow reads, so they need a new build;
-  - the top's scan shift: the broken-chain case could not follow the new
-    hold delay cell at `scan_in[0]` and stopped `make scan-shift` before the
-    top's run. Commit `ebebaa7` fixes the case; `make scan-shift` at that
-    commit on the databases of run signoff-6 (run scan-shift-6) then passed
-    on both levels, with the broken chain caught;
-- no single `make signoff` has yet passed with every script on revision
-  0.1.4;
-- block-wide skew at slow is 0.481 ns (release 1.0: 0.337 ns), set by the
+- `tool:` row (`signoff/pending`): the sign-off command takes one Liberty
+  view per corner for a hardened block, so the top's sign-off reads the
+  partitions' late views alone, and its hold at the partitions' outputs is
+  optimistic by up to 0.082 ns at slow. Flat timing of both levels
+  (`make measure-flat`), which reads both netlists with their parasitics,
+  stands in and passes (+0.004 ns hold).
+- The margins are small: top setup +0.054 ns on a functional-mode scan hop
+  through a hold delay cell in the partition (flat +0.019 ns), for which the
+  mode's constraints are pessimistic, and flat hold +0.004 ns on the input
+  `row_sync` in shift mode at fast.
+- Block-wide skew at slow is 0.466 ns (release 1.0: 0.337 ns), set by the
   partition's own tree (0.427 ns between its calibration branch and its
-  register branch), and insertion at slow is 4.116 ns (release 1.0:
-  3.883 ns);
-- the top's setup margin at slow is +0.072 ns, on a functional-mode scan hop
-  through a hold delay cell in the partition; flat setup is +0.044 ns on the
-  same kind of path;
-- the IR drop of the top rose from 0.091% to 0.111% with the same straps and
-  via counts, and the cause was not traced;
-- the reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
-  timing must keep it from the hand-off SDC;
-- top mutant 102 survives the bench and has no proof, for the reason given
+  register branch), and insertion at slow is 4.082 ns (release 1.0:
+  3.883 ns).
+- The IR drop of the top rose from 0.091% to 0.110% with the same straps and
+  via counts, the partition's power rose 2.0%, and the tap spread grew to
+  0.050 ns at slow; their causes were not traced.
+- The reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
+  timing must keep it from the hand-off SDC.
+- Top mutant 102 survives the bench and has no proof, for the reason given
   in *Testbench*, section "Surviving mutants". Partition mutants 101 and 110
   and top mutants 93 and 110 also survive the bench but are proved
-  equivalent; signoff does not read these proofs and still lists them;
-- the locked cell limits (34,000 and 22,000), which are twice the
-  requirements' estimates.
+  equivalent; signoff does not read these proofs and still lists them.
+- The locked cell limits (34,000 and 22,000) are twice the requirements'
+  estimates.
 
 ## Release 1.1
 
@@ -234,11 +242,12 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | `make kit-views-check`, `make kit-views-check-bad` | every cell view that the flows and the sign-off configurations name is the kit's, revision 0.1.4; the bad target runs it on copies that name the platform folder |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
-| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2.5 hours on this machine; run signoff-6 took 2 h 19 min) |
-| `make measure-views-check`, `make measure-part-pins` | every Liberty view against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
+| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2 to 2.5 hours on this machine; run signoff-7 took 1 h 51 min) |
+| `make measure-views-check`, `make measure-part-pins` | every Liberty view pair (late and early) against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
+| `make early-liberty` | the build copies of the kit's cell Liberty, every capacitance range at its lower end, from which the early views are written (nothing of the kit is committed) |
 | `make part-edges` | writes the partition views' edge bounds (`flow/crb_top/part_edges.tcl`) from the top's final database |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, late and early Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
 | `make handoff-sdc-check` | times every level, mode and corner from the hand-off files in plain OpenSTA against the sign-off run's slacks; `make handoff-sdc-check-bad` feeds it broken copies |
 
 `make signoff` exits with failure unless both levels give SIGNOFF PASS and
