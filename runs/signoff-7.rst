@@ -252,8 +252,18 @@ Changes of more than 2% or 20 ps:
 - Top skew fell from 0.343 to 0.318 ns at slow.
 - Tap arrivals: the spread grew to 0.050 ns at slow (limit 0.2), with
   ``u_part0`` and ``u_part1`` (2.266 and 2.272 ns) later than ``u_part2``
-  and ``u_part3`` (2.230 and 2.222 ns). The trunk is the same, and the cause
-  was not traced.
+  and ``u_part3`` (2.230 and 2.222 ns). The difference arises in the two
+  pair branches after ``clock_trunk_5``: the west one (``clock_pair0_0`` to
+  ``_2``, towards ``u_part0`` and ``u_part1``) reaches its tap buffers 43 ps
+  later in flat timing at slow than the east one (``clock_pair1_*``),
+  although both are placed symmetrically at x = 2280 um, with 328 um
+  between stages. In the sign-off extraction at slow their nets carry 51.7,
+  51.8 and 47.1 fF in the west against 32.8, 43.8 and 39.0 fF in the east,
+  while the first hop of each has the same resistance (308 and 307 ohm), so
+  the same length on the same layers. The extra capacitance is coupling to
+  neighbouring wires, which the extraction grounds. Which wires run beside
+  the west branch, and why release 1.1 read only 0.010 ns, was not
+  traced.
 - Flat setup (-0.314 ns): the same functional scan hop as the top's worst
   path, into ``u_part2/odd_coefficient[0]`` SCD through the delay cell above,
   +0.019 ns. Flat hold (-18 ps): ``row_sync`` into
@@ -287,7 +297,8 @@ Open
   both levels stands in and passes (+0.004 ns).
 - Flat hold (+0.004 ns) and flat setup (+0.019 ns) leave little margin; the
   setup figure is the pessimistic scan hop above.
-- The causes of the IR drop rise, the partition's power rise and the tap
-  spread were not traced.
+- The causes of the IR drop rise and the partition's power rise were not
+  traced, and the tap spread only down to the west pair branch's extra
+  wire capacitance.
 - The bad cases of the reset, flat timing and power scripts are not part of
   ``make signoff`` and were not run in this run.

@@ -179,8 +179,10 @@ Still open:
   register branch), and insertion at slow is 4.082 ns (release 1.0:
   3.883 ns).
 - The IR drop of the top rose from 0.091% to 0.110% with the same straps and
-  via counts, the partition's power rose 2.0%, and the tap spread grew to
-  0.050 ns at slow; their causes were not traced.
+  via counts, and the partition's power rose 2.0%; their causes were not
+  traced. The tap spread grew to 0.050 ns at slow: the west pair branch of
+  the trunk carries up to 58% more wire capacitance than the east one for
+  the same length (coupling to neighbouring wires, `runs/signoff-7.rst`).
 - The reset bound of 5.0 ns, which no Liberty view can carry, so the chip's
   timing must keep it from the hand-off SDC.
 - Top mutant 102 survives the bench and has no proof, for the reason given
