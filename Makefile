@@ -85,6 +85,7 @@ early: crb_part-early crb_top-early
 
 ci: model-test cases-check
 	$(MAKE) bench bench-part mutants mutant-proofs mutant-proofs-bad
+	$(MAKE) eco-config-check eco-bench eco-mutants
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
 	$(MAKE) kit-views-check kit-views-check-bad
@@ -104,7 +105,8 @@ KIT_VIEWS_SCAN := $(wildcard Makefile flow/*.mk flow/*.tcl flow/*/*.tcl flow/*/c
 kit-views-check:
 	@mkdir -p $(KIT_VIEWS)
 	@$(PYTHON) scripts/kit_views_check.py --flow flow/crb_part/config.mk flow/crb_top/config.mk \
-	  --signoff signoff/crb_part.toml signoff/crb_top.toml --scan $(KIT_VIEWS_SCAN) > $(KIT_VIEWS)/check.log 2>&1; \
+	  --signoff signoff/crb_part.toml signoff/crb_top.toml signoff/crb_top_eco.toml --scan $(KIT_VIEWS_SCAN) \
+	  > $(KIT_VIEWS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ERROR|KIT VIEWS)' $(KIT_VIEWS)/check.log; exit $$status
 
 kit-views-check-bad:
@@ -124,9 +126,12 @@ kit-views-check-bad:
 # FULL SIGN-OFF
 # Both levels from a clean build to GDS, then every check of the sign-off command and the
 # project's own scripts, then the hand-off files with their SDC check, which read the sign-off
-# run's parasitics, and the bad cases of the view checks. It takes hours and runs outside CI.
-# The two sign-off runs go side by side with the scripts, and every verdict is collected
-# before the target fails, so that one run shows every miss. SIGNOFF_ARGS can add --record.
+# run's parasitics, and the bad cases of the view checks. The release 1.3 ECO follows on the
+# rebuilt base: its stage, its own sign-off configuration beside the two levels, the scripts on
+# its database, its hand-off and the mask layers that it changed. It takes hours and runs
+# outside CI. The sign-off runs go side by side with the scripts, and every verdict is
+# collected before the target fails, so that one run shows every miss. SIGNOFF_ARGS can add
+# --record.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
@@ -134,31 +139,35 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad scan-shift measure-reset \
   measure-reset-netlist measure-clock measure-clock-part measure-flat measure-power measure-part-pins \
   measure-views-check
+SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
+  measure-part-pins-bad eco-scripts eco-handoff eco-layers eco-base-check-bad eco-spares-bad eco-candidates \
+  dateless-digest-check
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:
-	rm -rf build/crb_part build/crb_top build/scan build/measure $(SIGNOFF_BUILD)
+	rm -rf build/crb_part build/crb_top build/scan build/measure build/eco build/handoff* $(SIGNOFF_BUILD)
 	$(MAKE) crb_part-final
 	$(MAKE) crb_part-views
 	$(MAKE) crb_top-final
 	$(MAKE) crb_top-views
+	$(MAKE) eco-synth crb_top-eco
 	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \
-	for target in handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
-	  measure-part-pins-bad; do \
+	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
-	echo "make signoff: PASS, both levels signed off and every own script passed"
+	echo "make signoff: PASS, both levels and the ECO signed off and every own script passed"
+
+# The partition runs first, since both top configurations read its verdict (check levels).
+SIGNOFF_LEVEL = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$(1) $(SIGNOFF_ARGS) \
+  > $(SIGNOFF_BUILD)/$(1).log 2>&1; tail -n 1 $(SIGNOFF_BUILD)/$(1).log; \
+  grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$(1).log || echo $(1) >> $(SIGNOFF_FAILED)
 
 signoff-levels:
-	@for level in crb_part crb_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$$level $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_BUILD)/$$level.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_BUILD)/$$level.log; \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$$level.log || echo $$level >> $(SIGNOFF_FAILED); \
-	done
+	@$(call SIGNOFF_LEVEL,crb_part)
+	@( $(call SIGNOFF_LEVEL,crb_top) ) & top=$$!; ( $(call SIGNOFF_LEVEL,crb_top_eco) ); wait $$top
 
 signoff-scripts:
 	@for target in $(SIGNOFF_SCRIPTS); do \
@@ -183,16 +192,22 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_JOBS ?= 4
 HANDOFF_RUNS := $(foreach level,crb_part crb_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(mode)_$(corner))))
 
+# The top's files follow its views (CRB_TOP_VIEW_DB, CRB_TOP_VIEW_DIR), so that make
+# eco-handoff can give them from the ECO's database. HANDOFF_BUILD lists what is made first.
+HANDOFF_BUILD ?= crb_part-final crb_top-final crb_part-views crb_top-views
+HANDOFF_TOP_GDS ?= $(CRB_TOP_VIEW_DB:.odb=.gds)
+
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-bad
-handoff: crb_part-final crb_top-final crb_part-views crb_top-views
+handoff: $(HANDOFF_BUILD)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/crb_part $(HANDOFF)/crb_top $(HANDOFF_LOGS)
 	cp build/crb_part/final.gds $(HANDOFF)/crb_part/crb_part.gds
 	cp build/crb_part/views/crb_part.lef build/crb_part/views/crb_part_*.lib $(HANDOFF)/crb_part/
-	cp build/crb_top/final.gds $(HANDOFF)/crb_top/crb_top.gds
-	cp build/crb_top/views/* $(HANDOFF)/crb_top/
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/crb_top/crb_top.gds
+	cp $(CRB_TOP_VIEW_DIR)/* $(HANDOFF)/crb_top/
 	for level in crb_part crb_top; do \
-	  HANDOFF_ODB=build/$$level/final.odb HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v \
+	  database=build/crb_part/final.odb; [ $$level = crb_part ] || database=$(CRB_TOP_VIEW_DB); \
+	  HANDOFF_ODB=$$database HANDOFF_NETLIST=$(HANDOFF)/$$level/$$level.v \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/handoff/netlist.tcl \
 	    > $(HANDOFF_LOGS)/$${level}_netlist.log 2>&1 || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -200,7 +215,7 @@ handoff: crb_part-final crb_top-final crb_part-views crb_top-views
 	  done; \
 	done
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
-	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt && find . -type f \( -name '*.gds' -o -name '*.spef' \) | sort | xargs $(PYTHON) $(CURDIR)/scripts/eco/dateless_digest.py > manifest-dateless.txt
 
 # SDC PER MODE AND CORNER
 # Each file is the project's SDC with the port file written in and the reference pin that
@@ -209,7 +224,8 @@ handoff-sdc: $(addprefix $(HANDOFF)/,$(addsuffix .sdc,$(HANDOFF_RUNS)))
 
 $(HANDOFF)/%.sdc: scripts/handoff/sdc_write.tcl $(wildcard constraints/crb_*_func.sdc constraints/crb_*_shift.sdc constraints/crb_*_ports.sdc)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_SDC=$@ openroad -no_init -no_splash -threads 1 -exit scripts/handoff/sdc_write.tcl \
+	HANDOFF_SDC=$@ HANDOFF_TOP_ODB=$(CRB_TOP_VIEW_DB) HANDOFF_SIGNOFF=$(SIGNOFF_BUILD) \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff/sdc_write.tcl \
 	  > $(HANDOFF_LOGS)/$(notdir $*).log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/$(notdir $*).log; rm -f $@; exit 1; }
 
 # HAND-OFF SDC CHECK

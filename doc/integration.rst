@@ -12,6 +12,13 @@ passed in the same run.
 Port behaviour and registers are in ``doc/interface.rst``. Figures name the
 run that made them.
 
+Release 1.3 is a metal-only ECO of the top on the release 1.2 database. Every
+cell keeps its place, the outline and the pins do not move, and the partition
+is unchanged. Software sees two changes: an access to an address that holds
+no register completes with SLVERR, and ``ID`` reads 0x43524202
+(*Freeland-CRB interface*, section Changes in release 1.3). Until release 1.3
+has a sign-off run of its own, every figure in these notes is release 1.2's.
+
 Pins and layers
 ---------------
 
@@ -132,7 +139,10 @@ After a core reset the sequencer starts no row until 4 cycles after the
 reset ends, and ``row_sync`` and ``col_valid`` are ignored while it lasts. A
 coefficient or write-back write in the cycle of the reset edge may or may not
 land. A coefficient access that a core reset meets completes with SLVERR,
-and its word is then either written whole or not at all.
+and its word is then either written whole or not at all. The register file
+is in the configuration domain and stays in service during a core reset
+alone, while coefficient and BIST accesses wait with ready low
+(*Freeland-CRB interface*, section Where requests meet).
 
 The functional constraints bound both raw resets to 5.0 ns from the pin to
 every synchronizer, with clock latency ignored, so that the synchronizers of

@@ -3,7 +3,9 @@ Freeland-CRB interface
 
 This note gives what is seen at the ports and registers of ``crb_top`` and of
 the partition ``crb_part``. The arithmetic, the row schedule and the reset
-rules are in the specification (``doc/spec.rst``).
+rules are in the specification (``doc/spec.rst``). It describes release 1.3.
+Releases 1.0 to 1.2 differ in two register behaviours, listed in
+`Changes in release 1.3`_.
 
 Top ports
 ---------
@@ -152,8 +154,23 @@ The slave has the signals ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
 ``s_axi_rvalid`` and ``s_axi_rready``. It handles one read and one write at a
 time. ``s_axi_wstrb`` is ignored (every write is a whole word). Addresses are
-byte addresses; the two low bits are ignored. An address that holds no register
-reads 0 and ignores writes, with OKAY.
+byte addresses, and the two low bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addresses
+     - content
+     - response
+   * - 0x0000 to 0x001F
+     - registers
+     - OKAY. A write to a read-only register changes nothing.
+   * - 0x4000 to 0x7FFF
+     - coefficient window
+     - OKAY, or SLVERR in the cases of `Coefficient access`_
+   * - 0x0020 to 0x3FFF, 0x8000 to 0xFFFF
+     - no register
+     - SLVERR. A read returns 0 and a write changes nothing.
 
 Registers
 ---------
@@ -169,8 +186,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x43524201
-     - block identifier
+     - 0x43524202
+     - [31:8] block identifier 0x435242, [7:0] layout revision (0x02)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -383,9 +400,15 @@ Where requests meet
    * - access to a masked or stopped partition, in blanking, before the first
        row
      - completes; the tap gate opens for it
-   * - access during a core reset
-     - not accepted (ready low); one already accepted completes with SLVERR,
-       and its word is either written whole or not at all
+   * - coefficient or BIST access during a core reset
+     - not accepted (ready low). One already accepted completes with SLVERR,
+       and its word is either written whole or not at all.
+   * - access to an address that holds no register, during a core reset alone
+     - accepted and answered with SLVERR, read data 0 and nothing written,
+       because the register file is in the configuration domain
+   * - access to an address that holds no register, during a configuration
+       reset
+     - not accepted (ready low), like every other access
    * - the two halves of a coefficient word
      - read as one 64-bit word at the low-word read; written as one at the
        high-word write
@@ -466,3 +489,31 @@ mean arrivals at the port registers, from the clock port, were:
      - 4.056 ns
      - 2.527 ns
      - 1.698 ns
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only ECO of the top. The partition, the ports and the
+port timing budgets are those of release 1.2. Two register behaviours change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.2
+     - release 1.3
+     - reason
+   * - access to an address that holds no register
+     - OKAY, read data 0, nothing written
+     - SLVERR, read data 0, nothing written
+     - a stray access must reach software as a bus error
+   * - ``ID``
+     - 0x43524201
+     - 0x43524202
+     - software must tell the layout revisions apart
+
+Bits [7:0] of ``ID`` are the layout revision. They read 0x01 in releases 1.0
+to 1.2 and 0x02 in release 1.3, the first metal revision. Every other
+response is unchanged, among them OKAY for a write to a read-only register,
+SLVERR for a coefficient access during BIST or one that a core reset meets,
+and ready low for a coefficient or BIST access during a core reset.

@@ -14,7 +14,8 @@ placed four times (``u_part0`` to ``u_part3``, west to east in column order).
 The top ``crb_top`` holds the control, the clock trunk and the output stage.
 This document is the reference for the RTL, the reference model and the
 testbench. Port and register details are in the interface notes
-(``doc/interface.rst``).
+(``doc/interface.rst``). It describes release 1.3, and `Release 1.3`_ gives
+what releases 1.0 to 1.2 do differently.
 
 Clocks, resets and modes
 ------------------------
@@ -76,6 +77,9 @@ A core reset alone:
   reaches the configuration side. The column then holds its old or its new
   word, never a mix, and no other column changes, so software writes the word
   again after an SLVERR;
+- leaves the register file in service, because it is in the configuration
+  domain. The other registers are accessed as usual, and an access to an
+  address that holds no register is accepted and answered with SLVERR;
 - ignores ``row_sync`` and ``col_valid`` while it lasts. The sequencer starts
   no row until 4 cycles after its reset ends.
 
@@ -503,3 +507,21 @@ Both levels were taken through placement, routing and a whole sign-off run
 with it, the partition to SIGNOFF PASS. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded with that reason. The
 testbench, constraints and flow are not frozen.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only functional ECO of the top, made on the final
+database of release 1.2. The partition does not change. The frozen RTL stays as
+it is, and the change is kept as a patch under ``eco/`` that the build applies
+to a copy. We changed two things that software sees:
+
+- An access to an address that holds no register completes with SLVERR instead
+  of OKAY, because a stray access must reach software as a bus error. The read
+  data is still 0 and a write still changes nothing.
+- ``ID`` reads 0x43524202 instead of 0x43524201. Its bits [7:0] are now the
+  layout revision, so that software can tell the layout revisions apart.
+
+Every other response stays as before. The exact rules and the values per
+release are in the interface notes (*Freeland-CRB interface*, sections
+AXI4-Lite, Registers and Changes in release 1.3).

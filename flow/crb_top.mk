@@ -150,7 +150,11 @@ crb_part-views: early-liberty
 	fi
 
 # CHECKS
-CRB_TOP_RUN = $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
+# A check of another database of the top (the ECO's) names a flow variant, so that its logs
+# and results stay apart from the base's.
+CRB_TOP_VARIANT ?=
+CRB_TOP_RUN = $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2) \
+  $(if $(CRB_TOP_VARIANT),FLOW_VARIANT=$(CRB_TOP_VARIANT))
 
 .PHONY: crb_top-timing crb_top-early
 crb_top-timing: $(CRB_TOP_BUILD)/place.odb
@@ -159,22 +163,47 @@ crb_top-timing: $(CRB_TOP_BUILD)/place.odb
 
 # SPARES
 # The spares are counted on the top's newest database. The partition's count is part of its
-# floorplan check.
+# floorplan check. On the ECO's database, CRB_TOP_SPARE_USED names the ECO's list of the
+# spares that it took, which no longer count.
 CRB_TOP_SPARE_DB ?= $(firstword $(wildcard $(addprefix $(CRB_TOP_BUILD)/,final.odb route.odb cts.odb place.odb)))
+CRB_TOP_SPARE_OUT ?= $(CRB_TOP_BUILD)
+CRB_TOP_SPARE_USED ?=
+CRB_SPARE_LIST_CASES := $(wildcard tests/cases/eco_spares/*.txt)
 
-.PHONY: crb_top-spare-check crb_top-spare-check-bad
+.PHONY: crb_top-spare-check crb_top-spare-check-bad crb_top-spare-list-bad
 crb_top-spare-check:
 	@test -n "$(CRB_TOP_SPARE_DB)" || { echo "No placed top database in $(CRB_TOP_BUILD)"; exit 1; }
-	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) $(call CRB_TOP_RUN,spare_check,scripts/spare_check.tcl)
+	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) $(if $(CRB_TOP_SPARE_USED),CRB_SPARE_USED=$(abspath $(CRB_TOP_SPARE_USED))) \
+	  $(call CRB_TOP_RUN,spare_check,scripts/spare_check.tcl)
 
 # A copy without its spares must fail on its spare regions.
 crb_top-spare-check-bad:
 	@test -n "$(CRB_TOP_SPARE_DB)" || { echo "No placed top database in $(CRB_TOP_BUILD)"; exit 1; }
-	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) CRB_SPARE_BAD=$(CURDIR)/$(CRB_TOP_BUILD)/spares_removed.odb \
+	@mkdir -p $(CRB_TOP_SPARE_OUT)
+	CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) CRB_SPARE_BAD=$(CURDIR)/$(CRB_TOP_SPARE_OUT)/spares_removed.odb \
 	  $(call CRB_TOP_RUN,spares_removed,tests/cases/spares_removed.tcl)
-	! CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_BUILD)/spares_removed.odb \
-	  $(call CRB_TOP_RUN,spare_check_bad,scripts/spare_check.tcl) > $(CRB_TOP_BUILD)/spare_check_bad.txt 2>&1
-	grep 'holds no spare cell' $(CRB_TOP_BUILD)/spare_check_bad.txt
+	! CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_OUT)/spares_removed.odb \
+	  $(call CRB_TOP_RUN,spare_check_bad,scripts/spare_check.tcl) > $(CRB_TOP_SPARE_OUT)/spare_check_bad.txt 2>&1
+	grep 'holds no spare cell' $(CRB_TOP_SPARE_OUT)/spare_check_bad.txt
+
+# Each case in tests/cases/eco_spares is added to the list in use, and the check must fail
+# on that case alone, with the failure named in its expect line.
+crb_top-spare-list-bad:
+	@test -n "$(CRB_TOP_SPARE_DB)" || { echo "No placed top database in $(CRB_TOP_BUILD)"; exit 1; }
+	@mkdir -p $(CRB_TOP_SPARE_OUT)/spare_lists
+	@status=0; for case in $(CRB_SPARE_LIST_CASES); do \
+	  name=$$(basename $$case .txt); list=$(CRB_TOP_SPARE_OUT)/spare_lists/$$name.txt; \
+	  log=$(CRB_TOP_SPARE_OUT)/spare_lists/$$name.log; expect=$$(sed -n 's/^# expect //p' $$case); \
+	  cat $(CRB_TOP_SPARE_USED) $$case > $$list || { echo "$$name: no list"; status=1; continue; }; \
+	  CRB_SPARE_ODB=$(CURDIR)/$(CRB_TOP_SPARE_DB) CRB_SPARE_USED=$(CURDIR)/$$list \
+	    $(call CRB_TOP_RUN,spare_list_$$name,scripts/spare_check.tcl) > $$log 2>&1; result=$$?; \
+	  echo "$$name: $$(grep '^FAIL' $$log | tr '\n' ' ')"; \
+	  if [ $$result = 0 ] || [ -z "$$expect" ] || [ $$(grep -c '^FAIL' $$log) != 1 ] || \
+	    ! grep -q '^SPARE CHECK FAIL' $$log || ! grep -q "^FAIL $$expect" $$log; then \
+	    echo "$$name: not caught as expected"; status=1; fi; \
+	done; \
+	if [ -z "$(CRB_SPARE_LIST_CASES)" ]; then echo "no case in tests/cases/eco_spares"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "SPARE LIST BAD CASES PASS"; else echo "SPARE LIST BAD CASES FAIL"; fi; exit $$status
 
 crb_top-early: $(CRB_TOP_BUILD)/synth.v
 	signoff run signoff/crb_top.toml --early $< --out $(CRB_TOP_BUILD)/early
@@ -184,26 +213,42 @@ crb_top-early: $(CRB_TOP_BUILD)/synth.v
 # levels' final netlists and parasitics. Each view is written by an sta session of its own,
 # so that the fast view keeps its own clock-to-output delays.
 CRB_TOP_VIEW_RUNS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+CRB_TOP_VIEW_DB ?= $(CRB_TOP_BUILD)/final.odb
+CRB_TOP_VIEW_DIR ?= $(CRB_TOP_BUILD)/views
+
+# The base's views remake the final database first. The views of another database (the
+# ECO's) leave CRB_TOP_VIEW_BUILD empty, so that they never start its stage. The abstract
+# script reads 6_final.odb from the flow's results, so such a database is linked into the
+# results of its own flow variant.
+CRB_TOP_VIEW_BUILD ?= $(CRB_TOP_VIEW_DB)
+CRB_TOP_VIEW_RESULTS = $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/$(CRB_TOP_VARIANT)
+
 .PHONY: crb_top-views
-crb_top-views: $(CRB_TOP_BUILD)/final.odb measure-views-top measure-views-part early-liberty
-	rm -rf $(CRB_TOP_BUILD)/views
-	mkdir -p $(CRB_TOP_BUILD)/views
-	CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views \
+crb_top-views: $(CRB_TOP_VIEW_BUILD) measure-views-top measure-views-part early-liberty
+	@test -f $(CRB_TOP_VIEW_DB) || { echo "No top database $(CRB_TOP_VIEW_DB)"; exit 1; }
+	@if [ -n "$(CRB_TOP_VARIANT)" ]; then \
+	  mkdir -p $(CRB_TOP_VIEW_RESULTS) && ln -sf $(abspath $(CRB_TOP_VIEW_DB)) $(CRB_TOP_VIEW_RESULTS)/6_final.odb; \
+	elif [ $(CRB_TOP_VIEW_DB) != $(CRB_TOP_BUILD)/final.odb ]; then \
+	  echo "crb_top-views: the abstract of $(CRB_TOP_VIEW_DB) needs a flow variant (CRB_TOP_VARIANT)"; exit 1; \
+	fi
+	rm -rf $(CRB_TOP_VIEW_DIR)
+	mkdir -p $(CRB_TOP_VIEW_DIR)
+	CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_VIEW_DIR) \
 	  $(CRB_TOP_ORFS) run RUN_LOG_NAME_STEM=abstract RUN_SCRIPT=$(CURDIR)/flow/crb_top/top_abstract.tcl \
-	  > $(CRB_TOP_BUILD)/views_abstract.log 2>&1
+	  $(if $(CRB_TOP_VARIANT),FLOW_VARIANT=$(CRB_TOP_VARIANT)) > $(CRB_TOP_VIEW_DIR)_abstract.log 2>&1
 	@status=0; pids=; for run in $(CRB_TOP_VIEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  ( env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
-	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
-	    > $(CRB_TOP_BUILD)/views_$${mode}_$$corner.log 2>&1 && \
+	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_VIEW_DIR) TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
+	    > $(CRB_TOP_VIEW_DIR)_$${mode}_$$corner.log 2>&1 && \
 	  env $(MEASURE_FLAT) MEASURE_SDC= MEASURE_CORNER=$$corner CRB_VIEW_MODE=$$mode \
 	    CRB_EARLY_LIB_DIR=$(CURDIR)/$(CRB_EARLY_LIB_DIR) \
-	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_BUILD)/views TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
-	    > $(CRB_TOP_BUILD)/views_$${mode}_$${corner}_early.log 2>&1 ) & pids="$$pids $$!"; \
+	    CRB_TOP_VIEWS=$(CURDIR)/$(CRB_TOP_VIEW_DIR) TMPDIR=/tmp sta -no_init -exit flow/crb_top/top_views.tcl \
+	    > $(CRB_TOP_VIEW_DIR)_$${mode}_$${corner}_early.log 2>&1 ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; \
 	for run in $(CRB_TOP_VIEW_RUNS); do \
-	  for view in $(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}.lib \
-	    $(CRB_TOP_BUILD)/views/crb_top_$${run%:*}_$${run#*:}_early.lib; do \
+	  for view in $(CRB_TOP_VIEW_DIR)/crb_top_$${run%:*}_$${run#*:}.lib \
+	    $(CRB_TOP_VIEW_DIR)/crb_top_$${run%:*}_$${run#*:}_early.lib; do \
 	    test -s $$view || { echo "missing $$view"; status=1; }; \
 	  done; \
 	done; exit $$status

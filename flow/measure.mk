@@ -1,13 +1,14 @@
 # MEASUREMENTS
 # Each target runs one of the scripts in scripts/measure. A -bad target feeds its script a
 # faulty input from tests/cases/measure_* and passes only when the script reports the fault.
-# The stage names the databases of both levels, and each level's can be set apart.
+# The stage names the databases of both levels, and each level's can be set apart. Either
+# level's database can also be named outright (MEASURE_ODB_crb_top, MEASURE_ODB_crb_part).
 MEASURE_BUILD ?= build/measure
 MEASURE_STAGE ?= final
 MEASURE_TOP_STAGE ?= $(MEASURE_STAGE)
 MEASURE_PART_STAGE ?= $(MEASURE_STAGE)
-MEASURE_STAGE_crb_top = $(MEASURE_TOP_STAGE)
-MEASURE_STAGE_crb_part = $(MEASURE_PART_STAGE)
+MEASURE_ODB_crb_top ?= build/crb_top/$(MEASURE_TOP_STAGE).odb
+MEASURE_ODB_crb_part ?= build/crb_part/$(MEASURE_PART_STAGE).odb
 MEASURE_OUT := $(MEASURE_BUILD)/$(MEASURE_TOP_STAGE)-$(MEASURE_PART_STAGE)
 MEASURE_VIEWS := $(MEASURE_OUT)/views
 MEASURE_STA := TMPDIR=/tmp sta -no_init -exit
@@ -41,7 +42,7 @@ measure-force:
 # The databases are not prerequisites, so these targets never start a flow.
 $(MEASURE_VIEWS)/%.v $(MEASURE_VIEWS)/%.spef: measure-force
 	@mkdir -p $(MEASURE_VIEWS)/next
-	MEASURE_ODB=build/$*/$(MEASURE_STAGE_$*).odb MEASURE_VIEWS=$(MEASURE_VIEWS)/next \
+	MEASURE_ODB=$(MEASURE_ODB_$*) MEASURE_VIEWS=$(MEASURE_VIEWS)/next \
 	  openroad -no_init -exit scripts/measure/export.tcl > $(MEASURE_VIEWS)/$*_export.log 2>&1
 	@for file in $*.v $*.spef; do \
 	  cmp -s $(MEASURE_VIEWS)/next/$$file $(MEASURE_VIEWS)/$$file || mv $(MEASURE_VIEWS)/next/$$file $(MEASURE_VIEWS)/$$file; \
@@ -230,7 +231,7 @@ measure-views-check: measure-views-top measure-views-part
 	@mkdir -p $(MEASURE_VIEW_CHECK); status=0; pids=; for run in $(MEASURE_VIEW_RUNS); do \
 	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
 	  if [ $$level = crb_top ]; then \
-	    netlists="$(MEASURE_FLAT)"; view=build/crb_top/views/crb_top_$${mode}_$$corner; \
+	    netlists="$(MEASURE_FLAT)"; view=$(CRB_TOP_VIEW_DIR)/crb_top_$${mode}_$$corner; \
 	  else \
 	    netlists="$(MEASURE_PART_ALONE)"; view=build/crb_part/views/crb_part_$$corner; \
 	  fi; \

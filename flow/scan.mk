@@ -1,9 +1,9 @@
 # SCAN SHIFT
 # Each level's chains are flushed on a netlist written from its newest database. The top is
 # simulated flat, with the partition's netlist under each of its four instances.
-SCAN_BUILD := build/scan
-CRB_PART_SCAN_DB = $(firstword $(wildcard $(addprefix build/crb_part/,final.odb route.odb cts.odb place.odb)))
-CRB_TOP_SCAN_DB = $(firstword $(wildcard $(addprefix build/crb_top/,final.odb route.odb cts.odb place.odb)))
+SCAN_BUILD ?= build/scan
+CRB_PART_SCAN_DB ?= $(firstword $(wildcard $(addprefix build/crb_part/,final.odb route.odb cts.odb place.odb)))
+CRB_TOP_SCAN_DB ?= $(firstword $(wildcard $(addprefix build/crb_top/,final.odb route.odb cts.odb place.odb)))
 SCAN_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -threads 2
 SCAN_NETLIST = ODB_FILE=$(CURDIR)/$(1) VERILOG_FILE=$(CURDIR)/$(2) \
   $(SCAN_OPENROAD) $(FLOW_HOME)/scripts/write_verilog.tcl > $(2:.v=.log) 2>&1

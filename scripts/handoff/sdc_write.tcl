@@ -2,8 +2,17 @@ set out $::env(HANDOFF_SDC)
 if {![regexp {^(crb_part|crb_top)_(func|shift)_((slow|typ|fast)_\w+)\.sdc$} [file tail $out] -> level mode corner role]} {
   error "cannot tell level, mode and corner from [file tail $out]"
 }
+# The top's database and both levels' sign-off runs can be named, so that the ECO's hand-off
+# reads its own.
 set odb build/$level/final.odb
-set spef build/signoff/$level/parasitics/$corner.spef
+if {$level eq "crb_top" && [info exists ::env(HANDOFF_TOP_ODB)] && $::env(HANDOFF_TOP_ODB) ne ""} {
+  set odb $::env(HANDOFF_TOP_ODB)
+}
+set signoff build/signoff
+if {[info exists ::env(HANDOFF_SIGNOFF)] && $::env(HANDOFF_SIGNOFF) ne ""} {
+  set signoff $::env(HANDOFF_SIGNOFF)
+}
+set spef $signoff/$level/parasitics/$corner.spef
 foreach file [list $odb $spef] {
   if {![file readable $file]} { error "cannot read $file" }
 }

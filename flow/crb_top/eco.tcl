@@ -1,0 +1,33 @@
+source [file join [file dirname [file normalize [info script]]] eco_patch.tcl]
+read_db $::env(CRB_ECO_BASE)
+set block [ord::get_db_block]
+
+# PATCH
+set records [eco_read_patch $::env(CRB_ECO_PATCH)]
+if {[catch {eco_apply $records} touched]} {
+  utl::error FLW 120 "Metal ECO not applied: $touched"
+}
+foreach {spare master} [eco_used_spares $records] {
+  puts "crb_top eco: $spare ($master) in use"
+}
+lassign [eco_drop_lone_drivers $touched] touched dropped
+foreach net $dropped {
+  puts "crb_top eco: $net left with its driver alone, removed"
+}
+
+# CHANGED NETS
+# Only the nets whose pins changed lose their wires. flow/crb_top/eco_route.py routes them.
+set changed {}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend changed [$net getName]
+}
+set changed [lsort $changed]
+set channel [open $::env(CRB_ECO_NETS) w]
+puts $channel [join $changed "\n"]
+close $channel
+puts "crb_top eco: [llength $changed] nets to route: $changed"
+write_db $::env(CRB_ECO_UNROUTED)
