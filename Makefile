@@ -141,7 +141,7 @@ SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad sc
   measure-views-check
 SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
   measure-part-pins-bad eco-scripts eco-handoff eco-layers eco-base-check-bad eco-spares-bad eco-candidates \
-  dateless-digest-check
+  dateless-digest-check eco-paths eco-paths-bad
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:

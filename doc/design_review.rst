@@ -6,7 +6,9 @@ from the requirements and the plan alone, and rows S1 to S5 are five more
 cases from a second pass over the plan. Rows H1 to H4 are findings on the
 hand-off of release 1.0, fixed in release 1.1, and row H5 is a miss found
 while release 1.1 was built. Rows H6 to H8 are the library revision, the
-clock gate weakness and the views' early outputs that release 1.2 fixes. Each row gives the failing case, its severity, the fix and
+clock gate weakness and the views' early outputs that release 1.2 fixes.
+Rows E1 to E5 cover the release 1.3 metal ECO: the change itself and the
+cases worked through it before the patch was written. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -272,3 +274,67 @@ missing.
        stays open as a ``tool:`` row with flat timing standing in.
      - ``make measure-views-check`` and ``make measure-views-check-bad``
        (the late view as its own early view must fail) in run signoff-7
+   * - E1
+     - An access to an address that holds no register (0x0020 to 0x3FFF,
+       0x8000 to 0xFFFF) completed with OKAY, so a stray access never reached
+       software as an error, and ``ID`` (0x43524201) could not tell layout
+       revisions apart.
+     - serious
+     - Release 1.3 answers it with SLVERR, read data 0 and nothing written,
+       and ``ID`` reads 0x43524202 (bits [7:0] the layout revision). The RTL
+       change is ``eco/crb_top_regs.patch``, built as a metal ECO on the
+       release 1.2 database from 9 spares.
+     - bench run ``unmapped`` (``eco/crb_designs.patch``), signoff equiv and
+       rtl on the ECO configuration in run eco-1
+   * - E2
+     - An unmapped access during a core reset alone: the register file is in
+       the configuration domain, so a patch that qualified SLVERR with the
+       core slot or ``core_active`` would have held it with ready low, and one
+       that checked the address only at the accept would answer a coefficient
+       access SLVERR as well.
+     - serious
+     - The new response depends on the address decode and the accept alone
+       (``!write_registers && !write_coefficient`` at ``write_accept``), which
+       a core reset does not reach. Coefficient and BIST accesses keep ready
+       low during a core reset.
+     - bench run ``unmapped``, parts during a core reset and around its end
+   * - E3
+     - The AXI4-Lite address paths were the top's hardest in release 1.1
+       (-0.39 and -0.33 ns before their repairs). The nearest spares to the
+       response registers, in the ``u_regs`` cluster, took the write
+       response to -1.32 ns and the tapped read address nets to -0.02 ns at
+       slow on the extracted base.
+     - serious
+     - Every spare assignment was timed on the extracted base before routing
+       and chosen by slack (``make eco-candidates``). The responses use
+       cluster x0y5 and the ``ID`` bits the ``u_regs`` cluster. Every new
+       path meets setup at slow and hold at fast in both modes with the
+       7.8 ns budgets; the worst is +0.104 ns (setup) and +0.212 ns (hold).
+     - ``make eco-candidates`` and ``make eco-paths`` (and its bad case) in
+       run eco-1
+   * - E4
+     - The ECO must start from the release 1.2 layout, but a rebuilt base
+       that differed (another tool version, a changed script) would have
+       carried the patch onto other base layers. The GDS and SPEF of two
+       identical runs differ in their write dates alone, so their hashes
+       cannot show it.
+     - serious
+     - ``make eco-base-check`` compares the rebuilt netlists and abstracts of
+       both levels with the release 1.2 hand-off manifest before the ECO
+       stage runs. The manifest now also records a digest of every GDS and
+       SPEF without its dates (``scripts/eco/dateless_digest.py``).
+     - ``make eco-base-check-bad`` (an edited abstract, a missing netlist
+       and a missing manifest line each fail) and ``make
+       dateless-digest-check``
+   * - E5
+     - A patch written against a new synthesis would name nets that the
+       layout does not have, since gate and net names differ between runs,
+       and a spare named in the patch could already be in use.
+     - serious
+     - The patch is written against the release 1.2 final netlist and names
+       its nets (``eco/crb_top_patch.txt``). The stage checks every spare
+       (its master, every input on a tie, no output connected) before it
+       changes anything, and the equivalence check proves the patched
+       netlist against the patched synthesis.
+     - ``make eco-spares-bad`` (a used spare and a wrong master are refused)
+       and signoff equiv in run eco-1

@@ -213,3 +213,132 @@ output registers, which we have not built.
 
 Partition mutants 12 and 13 and top mutants 95 and 97 were set aside by the
 tool's rule for RAM pins and scan mode, and redrawn.
+
+Release 1.3 tests
+-----------------
+
+The release 1.3 testbench is the one above with ``eco/crb_tb.patch`` applied,
+and ``eco/crb_designs.patch`` adds its new run to the top's design description.
+``make eco-sources`` applies both, with the RTL patch, to the copy in
+``build/eco/src`` that ``signoff/crb_top_eco.toml`` reads. The files in
+``tb/`` and ``designs/`` stay those of release 1.2.
+
+Two existing checks follow the new specification. ``ID`` must read
+0x43524202, and the address checks of the ``reset`` run expect SLVERR with
+read data 0 at 0x0020, 0x3FFC, 0x8000 and 0xFFFC. Every other outcome is
+checked as before, among them OKAY for a write to a read-only register, SLVERR
+for a coefficient access during BIST or one that a core reset meets, and ready
+low for a coefficient or BIST access during a core reset.
+
+The new run ``unmapped`` (``+test=unmapped +seed=7``, about 0.5 s) sends
+accesses to the two unmapped ranges in every state that accepts them. Each
+read must return 0 with SLVERR and each write must get SLVERR and change
+nothing, which the run checks by reading back the registers, the hold
+register, the staged low word and the columns that a careless decoder would
+hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it checks
+   * - during BIST
+     - Unmapped reads and writes on both channels while BIST runs, beside
+       coefficient accesses that get SLVERR. ``busy`` stays set, and BIST
+       ends with ``BIST_FAIL`` 0 and every word cleared.
+   * - idle
+     - ``ID``, both bounds of both ranges with the last byte of each bound
+       word, and the mapped neighbours 0x001F, 0x4000, 0x7FFC and 0x7FFF.
+       Every register address with one more address bit set (bits 5 to 15),
+       written with data that would change the register, clear ``STATUS`` or
+       start BIST. 48 random addresses, and the images of the coefficient
+       window at 0x8000 and 0xC000.
+   * - both channels in one cycle
+     - Seven pairs accepted in one cycle. An unmapped access is paired with
+       another one, a ``DITHER`` write, a ``CTRL`` read, a coefficient read or
+       write, an ``ID`` read and an ``ID`` write.
+   * - beside a coefficient access
+     - Unmapped accesses on one channel, answered while a coefficient read or
+       write of the other waits in the core domain, in idle and in a row.
+   * - calibrating rows
+     - Both channels busy through four rows, half of the addresses at images
+       of the columns being calibrated. Every calibrated column is then
+       compared with the model, and an SRAM access would show there as a lost
+       write-back.
+   * - during a core reset
+     - A 64-cycle core reset in mid-row. A coefficient read, and in a second
+       reset a ``BIST_CTRL`` write, waits with ready low while at least four
+       unmapped accesses on the other channel are accepted and answered
+       within the reset.
+   * - around the end of a core reset
+     - An unmapped read and write presented together on each ``clk_cfg`` edge
+       from two before the end of a core reset to three after it, and on the
+       first two edges after it beside a coefficient read or write.
+   * - first cycle after a configuration reset
+     - Unmapped accesses that wait as the reset ends, alone, beside a
+       ``DITHER`` write or an ``ID`` read, and after both resets together.
+
+The slave's ready is registered, and it accepts a request one ``clk_cfg``
+cycle after the edge that first sees it. The AXI4-Lite master now records that
+edge, and the run measures the delay in idle and requires the same delay at
+the end of each reset. This shows that the accesses really meet the first
+cycles after the reset and are not held longer there. Because a run prints
+only its first 30 errors, each part of ``unmapped`` prints its own error count
+and first error.
+
+We ran the patched bench on the RTL of release 1.2 (``rtl/`` as committed) and
+on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2 RTL
+     - patched RTL
+   * - ``reset``
+     - fails, 17 errors: ``ID`` reads 0x43524201, and the unmapped addresses
+       answer OKAY (response 0)
+     - passes
+   * - ``unmapped``
+     - fails in each of its eight parts, 999 errors, the first ``ID after
+       power-up reads 0x43524201, expected 0x43524202``
+     - passes, also with seeds 20 to 35
+   * - the other ten
+     - pass
+     - pass
+
+We also ran the twelve runs on 31 faults put by hand into a copy of the
+patched register file outside the repository: the SLVERR select and its
+constants, each term of the two unmapped decodes, the address bits of the
+register and coefficient decodes, write enables that ignore bit 15, and
+``ID``. The runs catch 29 of them. The two others leave SLVERR on
+``s_axi_bresp`` or ``s_axi_rresp`` after the handshake, while valid is low.
+The interface notes do not say what these pins hold while valid is low, so the
+bench does not check them.
+
+With the ECO's configuration (``signoff run signoff/crb_top_eco.toml --only
+lock,design,bench,coverage`` and ``--only mutants``) the twelve runs pass, and
+coverage is 100% of lines (680 of 680) and of branches (243 of 243). The
+mutants are those of the base configuration's draw, with the same verdicts,
+because the draw depends on each expression's text and none of its mutants
+lies in the patched lines. The hand-made faults above stand in for them. A
+second draw (``--seed 1``) put one mutant there, ``!read_coefficient`` stuck at
+0 in the unmapped read decode, and the ``reset`` and ``unmapped`` runs catch
+it. At a release, without the ``bistfault`` runs, both configurations catch 30
+of 30 and 16 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all modules
+     - control logic
+     - survivors
+   * - ``crb_top``
+     - 30 of 30
+     - 17 of 20
+     - 93, 102, 110
+   * - ``crb_top_eco``
+     - 30 of 30
+     - 17 of 20
+     - 93, 102, 110

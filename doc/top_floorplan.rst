@@ -270,6 +270,387 @@ the partition's floorplan notes, section Runs with spares).
      - 91
      - 14
 
+Metal ECO
+---------
+
+Release 1.3 answers an unmapped AXI4-Lite access with SLVERR and reads ``ID``
+as 0x43524202. It is built as a late fix on a taped-out block would be: from
+the spares already placed, on the release 1.2 final database, in the metal and
+via layers alone. The patch is ``eco/crb_top_patch.txt``, written in gates
+against the release 1.2 final netlist, and ``make crb_top-eco`` applies it
+(``flow/crb_top/eco.tcl``). The patched RTL (``eco/crb_top_regs.patch``) is
+synthesized by the top's own synthesis, and the equivalence check holds the
+patched layout to that netlist.
+
+Tapped nets
+~~~~~~~~~~~
+
+The change sits at the D inputs of the four registers whose next state
+changes. We read each tapped net from the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - logic
+   * - ``net2871``
+     - ``place2873`` (buf_8)
+     - ``write_registers``, ``s_axi_awaddr[15:5]`` all 0
+   * - ``net3148``
+     - ``place3150`` (buf_1)
+     - ``write_coefficient``, ``s_axi_awaddr[15:14]`` = 01
+   * - ``net3979``
+     - ``max_cap3981`` (buf_8)
+     - ``write_accept`` (``s_axi_awready``)
+   * - ``_0634_``
+     - ``_5637_`` (o21ai)
+     - old next state of ``s_axi_bresp[1]``
+   * - ``net2870``
+     - ``place2872`` (buf_4)
+     - ``read_registers``
+   * - ``_1297_``
+     - ``_3742_`` (nor2_2)
+     - ``read_coefficient``
+   * - ``net2958``
+     - ``place2960`` (buf_1)
+     - ``read_accept`` (``s_axi_arready``)
+   * - ``_2810_``
+     - ``_5625_`` (nand2)
+     - B1 of ``_5626_``, the o21ai that forms ``s_axi_rresp[1]``
+   * - ``_2024_``, ``_2025_``
+     - ``_4549_`` (nor2_2), ``_4550_`` (inv)
+     - an accepted read of ``ID`` and its inverse
+   * - ``_0372_``, ``net3836``
+     - ``_4758_`` (a22oi), ``hold3838`` (delay cell)
+     - old next state of ``s_axi_rdata[0]`` and ``[1]``
+
+``_2024_`` is ``nor2(_2020_, net2382)``, where ``_2020_`` is low for index 0
+(``s_axi_araddr[4:2]``) and ``net2382`` is low for an accepted read of the
+register space. At an accepted read every old next state is the OKAY response
+(00), and at an accepted read of ``ID`` bit 0 of the old read data is 1 and
+bit 1 is 0. So each patch only has to force a value while the accept is high.
+
+Patch
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - spares
+     - next state
+   * - ``s_axi_bresp[1]``
+     - ``spare_x0y5_5`` (nor2), ``spare_x0y5_10`` (mux2)
+     - ``net3979 ? !(net2871 | net3148) : _0634_``
+   * - ``s_axi_rresp[1]``
+     - ``spare_x0y5_6`` (nor2), ``spare_x0y5_0`` (inv), ``spare_x0y5_7`` (a21oi)
+     - B1 of ``_5626_`` becomes ``_2810_ & !(net2958 & !(net2870 | _1297_))``,
+       which forces a 1
+   * - ``s_axi_rdata[0]``
+     - ``spare_u_regs_3`` (nand2), ``spare_u_regs_0`` (inv)
+     - ``_0372_ & _2025_``
+   * - ``s_axi_rdata[1]``
+     - ``spare_u_regs_5`` (nor2), ``spare_u_regs_1`` (inv)
+     - ``net3836 | _2024_``
+
+The register D pins of ``s_axi_bresp[1]``, ``s_axi_rdata[0]`` and
+``s_axi_rdata[1]`` and the B1 pin of ``_5626_`` move to the new nets. The bit 0
+path takes its old next state ahead of the hold delay cell ``hold3808``,
+because the setup margin at slow did not allow both the delay cell and two
+more gates (below). ``hold3808`` and the used spares' tie cells then drive
+nothing, so the stage takes their output nets off. No cell is added, removed,
+moved or resized.
+
+Spares by slack
+~~~~~~~~~~~~~~~
+
+Each register's patch was timed in every spare cluster that holds its cells,
+on the extracted base, before routing (``make eco-candidates``, run eco-1).
+Slack is setup at slow and hold at fast, through the new nets and through the
+tapped nets, in ns. A new or rewired net is given a wire capacitance from the
+length of its pins' spanning tree, at the median per micron of the tapped nets
+(0.187 fF/um at slow).
+
+.. list-table:: Candidate spares (make eco-candidates, run eco-1), slack in ns
+   :header-rows: 1
+
+   * - patch
+     - cluster
+     - setup, new nets
+     - setup, tapped nets
+     - hold, new nets
+     - hold, tapped nets
+   * - write response
+     - x0y5
+     - +0.516
+     - +0.347
+     - +0.314
+     - +0.166
+   * - write response
+     - u_regs
+     - -1.322
+     - -1.322
+     - +0.500
+     - +0.165
+   * - write response
+     - u_sequencer
+     - -2.129
+     - -2.129
+     - +0.566
+     - +0.175
+   * - write response
+     - x1y5
+     - -2.926
+     - -2.926
+     - +0.646
+     - +0.183
+   * - read response
+     - x0y5
+     - +1.448
+     - +0.190
+     - +0.311
+     - +0.311
+   * - read response
+     - u_regs
+     - +1.336
+     - -0.016
+     - +0.379
+     - +0.347
+   * - read response
+     - u_sequencer
+     - +0.700
+     - -0.264
+     - +0.479
+     - +0.376
+   * - read response
+     - x1y5
+     - -0.136
+     - -0.510
+     - +0.617
+     - +0.396
+   * - read response, multiplexer
+     - x0y5
+     - +1.584
+     - +0.191
+     - +0.257
+     - +0.257
+   * - read response, multiplexer
+     - u_regs
+     - +1.462
+     - -0.016
+     - +0.301
+     - +0.301
+   * - read response, multiplexer
+     - u_sequencer
+     - +0.858
+     - -0.264
+     - +0.404
+     - +0.376
+   * - read response, multiplexer
+     - x1y5
+     - +0.294
+     - -0.511
+     - +0.506
+     - +0.396
+   * - ID bit 0, multiplexer
+     - u_regs
+     - -0.101
+     - -0.101
+     - +0.362
+     - +0.362
+   * - ID bit 0, multiplexer
+     - u_sequencer
+     - -0.155
+     - -0.155
+     - +0.364
+     - +0.364
+   * - ID bit 0, multiplexer
+     - x1y5
+     - -0.706
+     - -0.706
+     - +0.440
+     - +0.440
+   * - ID bit 0, multiplexer
+     - x0y5
+     - -1.312
+     - -1.312
+     - +0.607
+     - +0.562
+   * - ID bit 0, multiplexer ahead of the delay cell
+     - u_regs
+     - +0.351
+     - +0.351
+     - +0.362
+     - +0.362
+   * - ID bit 0, multiplexer ahead of the delay cell
+     - u_sequencer
+     - +0.258
+     - +0.258
+     - +0.364
+     - +0.364
+   * - ID bit 0, multiplexer ahead of the delay cell
+     - x1y5
+     - -0.495
+     - -0.495
+     - +0.440
+     - +0.440
+   * - ID bit 0, multiplexer ahead of the delay cell
+     - x0y5
+     - -1.385
+     - -1.385
+     - +0.607
+     - +0.562
+   * - ID bit 0, AND ahead of the delay cell
+     - u_regs
+     - +0.375
+     - +0.375
+     - +0.424
+     - +0.424
+   * - ID bit 0, AND ahead of the delay cell
+     - u_sequencer
+     - +0.262
+     - +0.262
+     - +0.458
+     - +0.452
+   * - ID bit 0, AND ahead of the delay cell
+     - x1y5
+     - -0.567
+     - -0.567
+     - +0.644
+     - +0.504
+   * - ID bit 0, AND ahead of the delay cell
+     - x0y5
+     - -1.451
+     - -1.451
+     - +0.844
+     - +0.628
+   * - ID bit 1
+     - u_regs
+     - +0.400
+     - +0.400
+     - +0.335
+     - +0.335
+   * - ID bit 1
+     - u_sequencer
+     - +0.204
+     - +0.204
+     - +0.372
+     - +0.372
+   * - ID bit 1
+     - x1y5
+     - -0.112
+     - -0.112
+     - +0.411
+     - +0.411
+   * - ID bit 1
+     - x0y5
+     - -0.642
+     - -0.642
+     - +0.561
+     - +0.560
+
+On the base, the worst setup slack through the tapped nets was +0.378 ns
+(``net2871``), +0.410 ns (``net2870``) and +0.411 ns (``_0372_``).
+
+Distance alone would have put every patch into the ``u_regs`` cluster. The
+write response patch only meets setup in cluster x0y5, between the AXI4-Lite
+ports and the register file, since ``s_axi_bresp[1]`` sits beside its port at
+the west end. In the ``u_regs`` cluster the read response patch would take the
+tapped read address nets below zero, because their branches to it are 280 um
+long. The ``ID`` patches need the ``u_regs`` cluster, which lies 110 um from
+their registers. The first bit 0 patch, a multiplexer with its A1 left on its
+tie, cost 0.5 ns at slow ahead of the delay cell (-0.10 ns), and its A1 pin
+then had no router access point (DRT-1231). The AND form ahead of the delay
+cell meets both.
+
+Spares left
+~~~~~~~~~~~
+
+.. list-table:: Spares per region after the ECO (make eco-crb_top-spare-check, run eco-1)
+   :header-rows: 1
+
+   * - region
+     - before
+     - used
+     - left
+   * - x0y5
+     - 13
+     - ``spare_x0y5_0`` (inv), ``_5`` and ``_6`` (nor2), ``_7`` (a21oi), ``_10`` (mux2)
+     - 8: 1 buf, 2 flops, 1 inv, 2 nand2, 1 o21ai, 1 xor2
+   * - x1y5 (with the ``u_regs`` and ``u_sequencer`` clusters)
+     - 39
+     - ``spare_u_regs_0`` and ``_1`` (inv), ``_3`` (nand2), ``_5`` (nor2)
+     - 35: 3 a21oi, 3 buf, 6 flops, 4 inv, 3 mux2, 5 nand2, 5 nor2, 3 o21ai, 3 xor2
+   * - x2y5 (with the ``u_output.crc`` cluster)
+     - 26
+     - none
+     - 26
+   * - x3y5
+     - 13
+     - none
+     - 13
+
+The ECO used 9 spares (3 inv, 3 nor2, 1 nand2, 1 a21oi, 1 mux2). Region x0y5
+has no multiplexer or a21oi left, so a second fix of the AXI4-Lite responses
+near the ports would have to come from x1y5 or from flops' neighbours.
+
+Routing
+~~~~~~~
+
+The stage takes the wires off the changed nets and routes them again with
+the base's layer adjustments. The detailed router in place stopped on pins of the
+changed nets that it found without access point (DRT-1231), three times in a
+row: as it was, with the neighbours' wires within 2 um taken off as well, and
+with the pin access computed afresh. So ``flow/crb_top/eco_route.py`` holds
+every other wire as a special wire, a fixed obstacle, with its pins taken off
+the net, routes the changed nets, and gives every held net its own wire and
+pins back. A violation against a held wire marks that neighbour for the next
+round. In run eco-1 one neighbour (``spare_u_regs_6_low``, a tie net whose
+Metal2 wire crossed an inverter's output) was routed again in the second
+round, so 22 nets were routed in all.
+
+In run eco-1 the changed nets route on Metal2 and Metal3 alone. A new spare
+input at the end of a long route that rose to Metal4 saw up to 421 times its
+gate area of Metal3 not yet joined to its driver (limit 200), and layer jumps
+did not mend it. On two layers every net is whole at Metal3, so each gate is
+tied to its driver's diffusion while the layer is etched. The stage adds no
+diode, and the antenna check is clean.
+
+.. list-table:: Worst new paths on the ECO's sign-off parasitics (make eco-paths, run eco-1), slack in ns
+   :header-rows: 1
+
+   * - register
+     - setup, slow, func
+     - hold, fast, func
+     - hold, fast, shift
+   * - ``s_axi_bresp[1]``
+     - +0.151
+     - +0.300
+     - +0.258
+   * - ``s_axi_rresp[1]``
+     - +1.499
+     - +0.255
+     - +0.212
+   * - ``s_axi_rdata[0]``
+     - +0.104
+     - +0.479
+     - +0.478
+   * - ``s_axi_rdata[1]``
+     - +0.295
+     - +0.359
+     - +0.316
+
+Setup in shift mode has more than 25 ns on every new path. The worst setup
+path, ``s_axi_araddr[13]`` to ``s_axi_rdata[0]``, is an AXI4-Lite input path
+with its 7.8 ns budget on ``clk_cfg``. Its slack came out 0.27 ns below the
+estimate of the candidate timing, which reckoned capacitance alone and no
+wire resistance on routes that now stay on the two lower layers.
+
+A layer-by-layer comparison of the base and ECO GDS (``make eco-layers``)
+finds Metal1 to Metal5 and Via1 to Via4 changed. Every base layer, TopVia1
+and TopMetal1 are the same.
+
 Runs
 ----
 

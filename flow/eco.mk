@@ -81,14 +81,15 @@ ECO_TOP_ODB := $(CRB_TOP_BUILD)/eco.odb
 ECO_TOP_GDS := $(CRB_TOP_BUILD)/eco.gds
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/eco
-ECO_DRT_ITERATIONS ?= 8
+ECO_DRT_ITERATIONS ?= 24
 ECO_ENV = CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=eco/crb_top_patch.txt \
+  CRB_ECO_NEIGHBOURS=eco/crb_top_neighbours.txt \
   CRB_ECO_UNROUTED=$(ECO_BUILD)/unrouted.odb CRB_ECO_NETS=$(ECO_BUILD)/nets.txt CRB_ECO_REPORTS=$(ECO_REPORTS) \
   CRB_ECO_ODB=$(ECO_BUILD)/route.odb CRB_ECO_DRT_ITER=$(ECO_DRT_ITERATIONS)
 
 $(ECO_BUILD)/eco.key: crb_top-force
 	@mkdir -p $(@D)
-	@sha256sum eco/crb_top_patch.txt flow/crb_top/eco.tcl flow/crb_top/eco_patch.tcl flow/crb_top/eco_route.py \
+	@sha256sum eco/crb_top_patch.txt eco/crb_top_neighbours.txt flow/crb_top/eco.tcl flow/crb_top/eco_patch.tcl flow/crb_top/eco_route.py \
 	  flow/crb_top/eco_check.tcl $(CRB_TOP_BUILD)/final.odb $(CRB_PART_VIEW_DIR)/crb_part.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 
@@ -133,14 +134,43 @@ ECO_BAD := $(ECO_BUILD)/bad
 eco-spares-bad:
 	@test -f $(ECO_TOP_ODB) || { echo "eco-spares-bad: no ECO database $(ECO_TOP_ODB)"; exit 1; }
 	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
-	! CRB_ECO_BASE=$(ECO_TOP_ODB) CRB_ECO_PATCH=eco/crb_top_patch.txt CRB_ECO_NETS=$(ECO_BAD)/used_nets.txt \
+	! CRB_ECO_BASE=$(ECO_TOP_ODB) CRB_ECO_PATCH=eco/crb_top_patch.txt CRB_ECO_NEIGHBOURS=eco/crb_top_neighbours.txt \
+	  CRB_ECO_NETS=$(ECO_BAD)/used_nets.txt \
 	  CRB_ECO_UNROUTED=$(ECO_BAD)/used.odb openroad -no_init -no_splash -exit flow/crb_top/eco.tcl > $(ECO_BAD)/used.log 2>&1
 	grep 'FLW-0120.*spare spare_x0y5_5 is in use' $(ECO_BAD)/used.log
 	test ! -f $(ECO_BAD)/used.odb
 	sed -f tests/cases/eco_patch/wrong_master.sed eco/crb_top_patch.txt > $(ECO_BAD)/wrong_master.txt
 	! cmp -s eco/crb_top_patch.txt $(ECO_BAD)/wrong_master.txt
-	! CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=$(ECO_BAD)/wrong_master.txt CRB_ECO_NETS=$(ECO_BAD)/master_nets.txt \
+	! CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=$(ECO_BAD)/wrong_master.txt \
+	  CRB_ECO_NEIGHBOURS=eco/crb_top_neighbours.txt CRB_ECO_NETS=$(ECO_BAD)/master_nets.txt \
 	  CRB_ECO_UNROUTED=$(ECO_BAD)/master.odb openroad -no_init -no_splash -exit flow/crb_top/eco.tcl > $(ECO_BAD)/master.log 2>&1
 	grep "FLW-0120.*$$(sed -n 's/^# expect //p' tests/cases/eco_patch/wrong_master.sed)" $(ECO_BAD)/master.log
 	test ! -f $(ECO_BAD)/master.odb
 	@echo "ECO SPARES BAD CASES PASS: a used spare and a wrong master were each refused"
+
+# NEW PATHS
+# The worst path through each net that the patch made, setup at slow and hold at fast in both
+# modes, on the ECO's sign-off parasitics. Any negative slack fails the target.
+ECO_PATHS := $(ECO_BUILD)/paths
+.PHONY: eco-paths
+eco-paths:
+	@rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
+	@for run in func:slow func:fast shift:slow shift:fast; do \
+	  CRB_ECO_MODE=$${run%:*} CRB_ECO_CORNER=$${run#*:} CRB_ECO_ODB=$(ECO_TOP_ODB) CRB_ECO_SIGNOFF=$(SIGNOFF_BUILD)/crb_top_eco \
+	    openroad -no_init -no_splash -threads 2 -exit flow/crb_top/eco_paths.tcl \
+	    > $(ECO_PATHS)/$${run%:*}_$${run#*:}.log 2>&1 || { tail -n 5 $(ECO_PATHS)/$${run%:*}_$${run#*:}.log; exit 1; }; \
+	done
+	@grep -h '^ECO PATH' $(ECO_PATHS)/*.log | tee $(ECO_PATHS)/paths.txt
+	@test $$(grep -c '^ECO PATH' $(ECO_PATHS)/paths.txt) -gt 0
+	@if awk '$$6 ~ /^-/ { found = 1 } END { exit !found }' $(ECO_PATHS)/paths.txt; then \
+	  echo "ECO PATHS FAIL: negative slack on a new path"; exit 1; fi
+	@echo "ECO PATHS PASS: every new path meets setup at slow and hold at fast in both modes"
+
+# The base read with the ECO's parasitics must stop the script, since its changed nets have
+# no match.
+.PHONY: eco-paths-bad
+eco-paths-bad:
+	@mkdir -p $(ECO_PATHS)
+	! CRB_ECO_MODE=func CRB_ECO_CORNER=slow CRB_ECO_ODB=$(CRB_TOP_BUILD)/final.odb CRB_ECO_SIGNOFF=$(SIGNOFF_BUILD)/crb_top_eco \
+	  openroad -no_init -no_splash -threads 2 -exit flow/crb_top/eco_paths.tcl > $(ECO_PATHS)/bad.log 2>&1
+	grep 'parasitics of the ECO database read only in part' $(ECO_PATHS)/bad.log

@@ -16,9 +16,25 @@ foreach net $dropped {
 }
 
 # CHANGED NETS
-# Only the nets whose pins changed lose their wires. flow/crb_top/eco_route.py routes them.
+# The nets whose pins changed lose their wires, and so do the neighbours listed beside the
+# patch. The router picks one access pattern for all pins of a cell, and with a neighbour's
+# wire held it put vias too close to that wire's via on the same cell (run eco-1).
+# flow/crb_top/eco_route.py routes them.
+set neighbours {}
+set channel [open $::env(CRB_ECO_NEIGHBOURS) r]
+foreach name [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $channel] ""]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 123 "Listed neighbour $name is not in the database."
+  }
+  if {$net ni $touched} {
+    lappend neighbours $net
+  }
+}
+close $channel
+puts "crb_top eco: [llength $neighbours] listed neighbours routed again"
 set changed {}
-foreach net $touched {
+foreach net [concat $touched $neighbours] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -44,8 +44,16 @@ for net in block.getNets():
         while paths.getNextShape(piece):
             shape = piece.shape
             if shape.isVia():
+                # The router missed a held via's Metal3 pad once (a short in the first ECO
+                # run), so each via also gets its metal pads as rectangles.
                 x, y = shape.getViaXY()
-                odb.dbSBox_create(special, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(special, via, x, y, "NONE")
+                for pad in via.getBoxes():
+                    layer = pad.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        odb.dbSBox_create(special, layer, x + pad.xMin(), y + pad.yMin(), x + pad.xMax(),
+                                          y + pad.yMax(), "NONE")
             else:
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
     pins = []
@@ -63,32 +71,45 @@ for net in block.getNets():
 print(f"crb_top eco route: {len(held)} nets held as special wires, {len(changed)} to route")
 
 # ROUTING
-# The base's layer adjustments (fastroute.tcl, route_setup.tcl), but the changed nets stay on
-# Metal2 and Metal3. A new spare input at the end of a long route up to Metal4 saw up to 421
-# times its gate area of Metal3 not yet joined to its driver, and layer jumps did not mend
-# it. On two layers every net is whole at Metal3, so each gate is tied to its driver's
-# diffusion as the layer is etched. Any antenna fault left is mended by layer jumps alone,
-# since the ECO adds no diode.
+# The base's layer ranges and adjustments (fastroute.tcl, route_setup.tcl). The ECO adds no
+# diode, so an antenna fault is mended by routing alone. A new spare input at the end of a
+# long route that rose to Metal4 saw up to 421 times its gate area of Metal3 not yet joined to
+# its driver, and layer jumps did not mend it. Such a net is routed again on Metal2 and
+# Metal3 alone, where it is whole at Metal3 and each gate is tied to its driver's diffusion.
 drt = (f"detailed_route -output_drc {reports}/eco_drc.rpt -droute_end_iter "
        f"{os.environ.get('CRB_ECO_DRT_ITER', '64')} -drc_report_iter_step 1 -verbose 1")
 for command in [
-    "set_routing_layers -signal Metal2-Metal3 -clock Metal4-Metal5",
+    "set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5",
     "set_global_routing_layer_adjustment Metal2 0.3",
     "set_global_routing_layer_adjustment Metal3 0.3",
     "set_global_routing_layer_adjustment Metal4-Metal5 0.15",
     "set_global_routing_layer_adjustment TopMetal1 0.3",
     "global_route -verbose",
-    "repair_antennas -jumper_only",
     drt,
 ]:
     design.evalTclString(command)
+lower = set()
 for round in range(3):
-    faults = int(design.evalTclString(f"check_antennas -report_file {reports}/eco_antennas_{round}.log"))
+    report = f"{reports}/eco_antennas_{round}.log"
+    faults = int(design.evalTclString(f"check_antennas -report_file {report}"))
     print(f"crb_top eco route: {faults} nets with antenna faults after detailed routing {round + 1}")
     if faults == 0:
         break
-    design.evalTclString("repair_antennas -jumper_only")
+    with open(report) as lines:
+        faulty = {line.split()[1] for line in lines if line.startswith("Net:")}
+    lower |= faulty
+    print(f"crb_top eco route: {' '.join(sorted(faulty))} routed again on Metal2 and Metal3")
+    design.evalTclString("global_route -start_incremental")
+    for name in faulty:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    design.evalTclString("set_routing_layers -signal Metal2-Metal3 -clock Metal4-Metal5")
+    design.evalTclString("global_route -end_incremental")
     design.evalTclString(drt)
+    design.evalTclString("set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5")
+if int(design.evalTclString(f"check_antennas -report_file {reports}/eco_antennas.log")):
+    sys.exit(f"crb_top eco route: antenna faults remain, see {reports}/eco_antennas.log")
 
 # A violation against a held wire (a neighbour's wire that blocks a changed pin) cannot be
 # mended here. Such neighbours are written out and routed with the changed nets in the next
