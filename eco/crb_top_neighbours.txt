@@ -1,8 +1,12 @@
-# Nets routed again beside the changed ones. Each has a pin on a cell that a changed net also
-# reaches, and the sign-off routing check of run eco-1 found Metal2 spacing between the two
-# nets' vias on that cell while this wire was held.
-net2371   # _5637_, beside _0634_
-_1320_    # _3774_, beside net2870
-net2382   # _4549_, beside _2024_
-_2059_    # beside _2025_ at 1094.9, 912.0 um
-_2112_    # beside _2025_ at 1274.9, 904.4 um
+# Nets routed again beside the changed ones, because a held wire of theirs blocked a changed
+# pin in run eco-1. The first five sit next to a changed net's via on a cell, where the
+# sign-off routing check found Metal2 spacing while their wires were held. The router itself
+# reported the other three, against the routes of _1320_ and of bit 0's next state.
+net2371              # _5637_, beside _0634_
+_1320_               # _3774_, beside net2870
+net2382              # _4549_, beside _2024_
+_2059_               # beside _2025_ at 1094.9, 912.0 um
+_2112_               # beside _2025_ at 1274.9, 904.4 um
+net3146              # beside _1320_
+row_number\[3\]      # beside _1320_
+spare_u_regs_6_low   # tie net across the output of spare_u_regs_0

@@ -73,15 +73,16 @@ eco-candidates:
 
 # ECO STAGE
 # The patch goes onto the base's final database, whose netlist and abstract must first match
-# release 1.2's hand-off. The changed nets are routed in a scratch copy that holds every other
-# wire fixed (flow/crb_top/eco_route.py). A neighbour whose wire blocks a changed pin is routed
-# again with them in the next round. The flow's own final report and GDS steps then run on the
-# result as a flow variant of the top.
+# release 1.2's hand-off. The changed nets are routed with every other wire held fixed
+# (flow/crb_top/eco_route.py), in rounds: a neighbour whose wire blocks a changed pin joins the
+# changed nets, and a net with an antenna fault is routed first on Metal2 and Metal3. The
+# flow's own final report and GDS steps then run on the result as a flow variant of the top.
 ECO_TOP_ODB := $(CRB_TOP_BUILD)/eco.odb
 ECO_TOP_GDS := $(CRB_TOP_BUILD)/eco.gds
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/eco
 ECO_DRT_ITERATIONS ?= 24
+ECO_ROUTE = openroad -python -no_init -no_splash -threads $(CRB_TOP_CORES) -exit flow/crb_top/eco_route.py
 ECO_ENV = CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=eco/crb_top_patch.txt \
   CRB_ECO_NEIGHBOURS=eco/crb_top_neighbours.txt \
   CRB_ECO_UNROUTED=$(ECO_BUILD)/unrouted.odb CRB_ECO_NETS=$(ECO_BUILD)/nets.txt CRB_ECO_REPORTS=$(ECO_REPORTS) \
@@ -95,16 +96,28 @@ $(ECO_BUILD)/eco.key: crb_top-force
 
 $(ECO_TOP_ODB): $(ECO_BUILD)/eco.key
 	$(MAKE) --no-print-directory eco-base-check
-	rm -rf $(ECO_REPORTS) $(ECO_RESULTS) $(ECO_BUILD)/nets.txt* $(ECO_BUILD)/route_*.log && mkdir -p $(ECO_REPORTS) $(ECO_RESULTS)
+	rm -rf $(ECO_REPORTS) $(ECO_RESULTS) $(ECO_BUILD)/nets.txt* $(ECO_BUILD)/route_*.log $(ECO_BUILD)/route_lower.odb && mkdir -p $(ECO_REPORTS) $(ECO_RESULTS)
 	$(ECO_ENV) openroad -no_init -no_splash -exit flow/crb_top/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/eco.log; exit 1; }
-	@touch $(ECO_BUILD)/nets.txt.released; for round in 1 2 3; do \
-	  $(ECO_ENV) openroad -python -no_init -no_splash -threads $(CRB_TOP_CORES) -exit flow/crb_top/eco_route.py \
-	    > $(ECO_BUILD)/route_$$round.log 2>&1; status=$$?; \
-	  grep '^crb_top eco route' $(ECO_BUILD)/route_$$round.log; \
+	@touch $(ECO_BUILD)/nets.txt.released $(ECO_BUILD)/nets.txt.lower; for round in 1 2 3 4; do \
+	  if [ -s $(ECO_BUILD)/nets.txt.lower ]; then \
+	    $(ECO_ENV) CRB_ECO_PHASE=lower CRB_ECO_ODB=$(ECO_BUILD)/route_lower.odb $(ECO_ROUTE) \
+	      > $(ECO_BUILD)/route_$${round}_lower.log 2>&1; status=$$?; \
+	    grep '^crb_top eco route' $(ECO_BUILD)/route_$${round}_lower.log; \
+	    if [ $$status = 0 ]; then \
+	      $(ECO_ENV) CRB_ECO_PHASE=rest CRB_ECO_UNROUTED=$(ECO_BUILD)/route_lower.odb $(ECO_ROUTE) \
+	        > $(ECO_BUILD)/route_$$round.log 2>&1; status=$$?; \
+	      grep '^crb_top eco route' $(ECO_BUILD)/route_$$round.log; \
+	    fi; \
+	  else \
+	    $(ECO_ENV) $(ECO_ROUTE) > $(ECO_BUILD)/route_$$round.log 2>&1; status=$$?; \
+	    grep '^crb_top eco route' $(ECO_BUILD)/route_$$round.log; \
+	  fi; \
 	  if [ $$status = 0 ]; then break; fi; \
-	  if [ $$status != 3 ] || [ $$round = 3 ]; then tail -n 5 $(ECO_BUILD)/route_$$round.log; exit 1; fi; \
-	  cat $(ECO_BUILD)/nets.txt.blocking >> $(ECO_BUILD)/nets.txt.released; \
+	  if [ $$round = 4 ] || { [ $$status != 3 ] && [ $$status != 4 ]; }; then \
+	    tail -n 5 $$(ls -t $(ECO_BUILD)/route_$$round*.log | head -n 1); exit 1; fi; \
+	  if [ $$status = 3 ]; then cat $(ECO_BUILD)/nets.txt.blocking >> $(ECO_BUILD)/nets.txt.released; fi; \
+	  if [ $$status = 4 ]; then cat $(ECO_BUILD)/nets.txt.antenna >> $(ECO_BUILD)/nets.txt.lower; fi; \
 	done
 	$(ECO_ENV) openroad -no_init -no_splash -exit flow/crb_top/eco_check.tcl > $(ECO_BUILD)/check.log 2>&1 \
 	  || { tail -n 5 $(ECO_BUILD)/check.log; exit 1; }

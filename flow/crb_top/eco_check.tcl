@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set changed {}
 foreach file [list $::env(CRB_ECO_NETS) $::env(CRB_ECO_NETS).released] {
   set channel [open $file r]
-  lappend changed {*}[read $channel]
+  lappend changed {*}[regexp -all -inline {\S+} [read $channel]]
   close $channel
 }
 set changed [lsort -unique $changed]

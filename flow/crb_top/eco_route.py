@@ -9,141 +9,171 @@ from openroad import Design, Tech
 # as a special wire, a fixed obstacle, and those wires stay exactly as they were.
 unrouted = os.environ["CRB_ECO_UNROUTED"]
 reports = os.environ["CRB_ECO_REPORTS"]
-with open(os.environ["CRB_ECO_NETS"]) as names:
-    changed = set(names.read().split())
-if os.path.exists(os.environ["CRB_ECO_NETS"] + ".released"):
-    with open(os.environ["CRB_ECO_NETS"] + ".released") as names:
-        changed |= set(names.read().split())
+nets_file = os.environ["CRB_ECO_NETS"]
 
-# HELD WIRES
-# Every other net becomes special for the routing, with its wire shapes copied as special
-# wires and its pins taken off, so the router sees fixed obstacles and writes back no access
-# point for those pins (it crashed doing so for special signal nets). The net gets its own
-# wire and its pins back afterwards.
+
+def read_names(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as names:
+        return set(names.read().split())
+
+
+changed = read_names(nets_file) | read_names(nets_file + ".released")
+lower = read_names(nets_file + ".lower") & changed
+
+# A round with nets marked for the lower layers runs twice: those nets alone on Metal2 and
+# Metal3 (phase lower, the other changed nets wait without wires), then the other changed nets
+# on every layer with them held (phase rest).
+phase = os.environ.get("CRB_ECO_PHASE", "all")
+routed = {"all": changed, "lower": lower, "rest": changed - lower}[phase]
+waiting = changed - lower if phase == "lower" else set()
+
 tech = Tech()
 design = Design(tech)
 design.readDb(unrouted)
 block = design.getBlock()
-held = []
 instance_touch = {instance.getName(): instance.isDoNotTouch() for instance in block.getInsts()}
-for net in block.getNets():
-    wire = net.getWire()
-    if net.getName() in changed and wire is not None:
-        odb.dbWire_destroy(wire)
-    if net.getName() in changed or net.isSpecial():
-        continue
+
+
+# HELD WIRES
+# A held net becomes special for the routing, with its wire shapes copied as special wires
+# and its pins taken off, so the router sees fixed obstacles and writes back no access point
+# for those pins (it crashed doing so for special signal nets). The router takes the wires
+# off every net it reads, so the wire is detached, and the net gets it and its pins back
+# afterwards.
+def hold(net):
     net.clearGuides()
-    if wire is None:
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                # The router missed a held via's Metal3 pad once (a short in the first ECO
-                # run), so each via also gets its metal pads as rectangles.
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(special, via, x, y, "NONE")
-                for pad in via.getBoxes():
-                    layer = pad.getTechLayer()
-                    if layer is not None and layer.getType() == "ROUTING":
-                        odb.dbSBox_create(special, layer, x + pad.xMin(), y + pad.yMin(), x + pad.xMax(),
-                                          y + pad.yMax(), "NONE")
-            else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
-    pins = []
-    touch = [net.isDoNotTouch()]
+    wire = net.getWire()
+    special = None
+    if wire is not None:
+        special = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    # The router missed a held via's Metal3 pad once (a short in the first ECO
+                    # run), so each via also gets its metal pads as rectangles.
+                    x, y = shape.getViaXY()
+                    via = shape.getTechVia() or shape.getVia()
+                    odb.dbSBox_create(special, via, x, y, "NONE")
+                    for pad in via.getBoxes():
+                        layer = pad.getTechLayer()
+                        if layer is not None and layer.getType() == "ROUTING":
+                            odb.dbSBox_create(special, layer, x + pad.xMin(), y + pad.yMin(),
+                                              x + pad.xMax(), y + pad.yMax(), "NONE")
+                else:
+                    odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                      shape.xMax(), shape.yMax(), "NONE")
+        wire.detach()
+    touch = net.isDoNotTouch()
     net.setDoNotTouch(False)
-    for iterm in list(net.getITerms()):
+    pins = list(net.getITerms())
+    for iterm in pins:
         iterm.getInst().setDoNotTouch(False)
-        pins.append(iterm)
         iterm.disconnect()
-    # The router takes the wires off every net it reads, so the held wire is detached from
-    # its net for the routing and attached again afterwards.
-    wire.detach()
     net.setSpecial()
-    held.append((net, wire, special, pins, touch[0]))
-print(f"crb_top eco route: {len(held)} nets held as special wires, {len(changed)} to route")
+    return (net, wire, special, pins, touch)
+
+
+def restore(record):
+    net, wire, special, pins, touch = record
+    if special is not None:
+        odb.dbSWire_destroy(special)
+    net.clearSpecial()
+    if wire is not None:
+        wire.attach(net)
+    for iterm in pins:
+        iterm.connect(net)
+    net.setDoNotTouch(touch)
+
+
+held = []
+for net in block.getNets():
+    if net.getName() in routed | waiting:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        if net.getName() in routed:
+            continue
+    if net.isSpecial():
+        continue
+    held.append(hold(net))
+print(f"crb_top eco route: phase {phase}, {len(held)} nets held, {len(routed)} to route")
+
 
 # ROUTING
-# The base's layer ranges and adjustments (fastroute.tcl, route_setup.tcl). The ECO adds no
-# diode, so an antenna fault is mended by routing alone. A new spare input at the end of a
-# long route that rose to Metal4 saw up to 421 times its gate area of Metal3 not yet joined to
-# its driver, and layer jumps did not mend it. Such a net is routed again on Metal2 and
-# Metal3 alone, where it is whole at Metal3 and each gate is tied to its driver's diffusion.
+# The base's layer adjustments (fastroute.tcl, route_setup.tcl). The ECO adds no diode, so an
+# antenna fault is mended by routing alone. A new spare input at the end of a long route that
+# rose to Metal4 saw up to 421 times its gate area of Metal3 not yet joined to its driver, and
+# layer jumps did not mend it. Such a net is marked for the next round, which routes it on
+# Metal2 and Metal3 alone, where it is whole at Metal3 and each gate is tied to its driver's
+# diffusion.
 drt = (f"detailed_route -output_drc {reports}/eco_drc.rpt -droute_end_iter "
        f"{os.environ.get('CRB_ECO_DRT_ITER', '64')} -drc_report_iter_step 1 -verbose 1")
 for command in [
-    "set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5",
     "set_global_routing_layer_adjustment Metal2 0.3",
     "set_global_routing_layer_adjustment Metal3 0.3",
     "set_global_routing_layer_adjustment Metal4-Metal5 0.15",
     "set_global_routing_layer_adjustment TopMetal1 0.3",
-    "global_route -verbose",
-    drt,
 ]:
     design.evalTclString(command)
-lower = set()
-for round in range(3):
-    report = f"{reports}/eco_antennas_{round}.log"
-    faults = int(design.evalTclString(f"check_antennas -report_file {report}"))
-    print(f"crb_top eco route: {faults} nets with antenna faults after detailed routing {round + 1}")
-    if faults == 0:
-        break
-    with open(report) as lines:
-        faulty = {line.split()[1] for line in lines if line.startswith("Net:")}
-    lower |= faulty
-    print(f"crb_top eco route: {' '.join(sorted(faulty))} routed again on Metal2 and Metal3")
-    design.evalTclString("global_route -start_incremental")
-    for name in faulty:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-    design.evalTclString("set_routing_layers -signal Metal2-Metal3 -clock Metal4-Metal5")
-    design.evalTclString("global_route -end_incremental")
+
+
+def route(layers):
+    design.evalTclString(f"set_routing_layers -signal {layers} -clock Metal4-Metal5")
+    design.evalTclString("global_route -verbose")
     design.evalTclString(drt)
-    design.evalTclString("set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5")
-if int(design.evalTclString(f"check_antennas -report_file {reports}/eco_antennas.log")):
-    sys.exit(f"crb_top eco route: antenna faults remain, see {reports}/eco_antennas.log")
+
+
+def violations():
+    count = 0
+    sources = set()
+    with open(f"{reports}/eco_drc.rpt") as report:
+        for line in report:
+            if line.startswith("violation type"):
+                count += 1
+            elif line.strip().startswith("srcs:"):
+                sources |= {source[4:] for source in line.split()[1:] if source.startswith("net:")}
+    return count, sources
+
+
+route("Metal2-Metal3" if phase == "lower" else "Metal2-TopMetal1")
+count, sources = violations()
+blocking = sources - changed
 
 # A violation against a held wire (a neighbour's wire that blocks a changed pin) cannot be
 # mended here. Such neighbours are written out and routed with the changed nets in the next
-# round (make crb_top-eco runs up to three).
-violations = 0
-blocking = set()
-with open(f"{reports}/eco_drc.rpt") as report:
-    for line in report:
-        if line.startswith("violation type"):
-            violations += 1
-        elif line.strip().startswith("srcs:"):
-            for source in line.split()[1:]:
-                if source.startswith("net:") and source[4:] not in changed:
-                    blocking.add(source[4:])
+# round (make crb_top-eco runs up to four).
 if blocking:
-    with open(os.environ["CRB_ECO_NETS"] + ".blocking", "w") as more:
+    with open(nets_file + ".blocking", "w") as more:
         more.write("\n".join(sorted(blocking)) + "\n")
-    print(f"crb_top eco route: {violations} violations against held wires of {' '.join(sorted(blocking))}")
+    print(f"crb_top eco route: {count} violations, against held wires of {' '.join(sorted(blocking))}")
     sys.exit(3)
-if violations:
-    sys.exit(f"crb_top eco route: {violations} violations among the changed nets, see {reports}/eco_drc.rpt")
-for name in sorted(changed):
+if count:
+    sys.exit(f"crb_top eco route: {count} violations among the changed nets, see {reports}/eco_drc.rpt")
+report = f"{reports}/eco_antennas.log"
+faults = int(design.evalTclString(f"check_antennas -report_file {report}"))
+if faults:
+    with open(report) as lines:
+        faulty = sorted({line.split()[1] for line in lines if line.startswith("Net:")})
+    if set(faulty) & lower:
+        sys.exit(f"crb_top eco route: antenna faults on {' '.join(faulty)} after routing on Metal2 and Metal3")
+    with open(nets_file + ".antenna", "w") as more:
+        more.write("\n".join(faulty) + "\n")
+    print(f"crb_top eco route: antenna faults on {' '.join(faulty)}, routed on Metal2 and Metal3 next round")
+    sys.exit(4)
+for name in sorted(routed):
     if block.findNet(name).getWire() is None:
         sys.exit(f"crb_top eco route: net {name} has no wire after routing")
 
 # RESTORE
-for net, wire, special, pins, touch in held:
-    odb.dbSWire_destroy(special)
-    net.clearSpecial()
-    wire.attach(net)
-    for iterm in pins:
-        iterm.connect(net)
-    net.setDoNotTouch(touch)
+for record in held:
+    restore(record)
 for instance in block.getInsts():
     instance.setDoNotTouch(instance_touch[instance.getName()])
-print(f"crb_top eco route: {len(changed)} nets routed, {len(held)} held nets restored")
+print(f"crb_top eco route: phase {phase}, {len(routed)} nets routed, {len(held)} held nets restored")
 odb.write_db(tech.getDB(), os.environ["CRB_ECO_ODB"])
