@@ -16,8 +16,9 @@ Release 1.3 is a metal-only ECO of the top on the release 1.2 database. Every
 cell keeps its place, the outline and the pins do not move, and the partition
 is unchanged. Software sees two changes: an access to an address that holds
 no register completes with SLVERR, and ``ID`` reads 0x43524202
-(*Freeland-CRB interface*, section Changes in release 1.3). Until release 1.3
-has a sign-off run of its own, every figure in these notes is release 1.2's.
+(*Freeland-CRB interface*, section Changes in release 1.3). Section Release
+1.3 below lists the mask layers that changed and the figures of the ECO's
+database. The other figures in these notes are release 1.2's.
 
 Pins and layers
 ---------------
@@ -212,6 +213,31 @@ typical corner and leave the SRAMs out. Full load is the workload bench's
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
 signoff-7.
+
+Release 1.3
+-----------
+
+The ECO's hand-off is built by ``make eco-handoff`` into
+``build/handoff-eco/``, with the same files as below. The top's GDS, LEF,
+Liberty views (late and early), netlist, SPEF and SDC come from the ECO's
+database and its own sign-off run, and the partition's are release 1.2's.
+Besides ``manifest.txt``, the hand-off has ``manifest-dateless.txt`` with a
+digest of every GDS and SPEF taken without its write dates, so that two
+builds of the same layout can be compared.
+
+A layer-by-layer comparison of the release 1.2 and release 1.3 GDS of the top
+(``make eco-layers``, run eco-1) finds these layers changed:
+
+- Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0);
+- Via1 to Via4 (19/0, 29/0, 49/0, 66/0).
+
+Every other layer is the same: Activ, GatPoly, Cont, NWell, pSD, the pin and
+text layers, TopVia1 and TopMetal1, and the partitions. A chip that takes
+release 1.3 therefore needs new masks for those nine layers only.
+
+Software sees the two changes above and nothing else. A driver that must run
+on both layouts can read ``ID[7:0]`` (0x01 for releases 1.0 to 1.2, 0x02 for
+release 1.3) to know whether an unmapped access returns SLVERR.
 
 Hand-off files
 --------------

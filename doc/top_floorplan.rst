@@ -599,23 +599,35 @@ Routing
 ~~~~~~~
 
 The stage takes the wires off the changed nets and routes them again with
-the base's layer adjustments. The detailed router in place stopped on pins of the
-changed nets that it found without access point (DRT-1231), three times in a
-row: as it was, with the neighbours' wires within 2 um taken off as well, and
-with the pin access computed afresh. So ``flow/crb_top/eco_route.py`` holds
-every other wire as a special wire, a fixed obstacle, with its pins taken off
-the net, routes the changed nets, and gives every held net its own wire and
-pins back. A violation against a held wire marks that neighbour for the next
-round. In run eco-1 one neighbour (``spare_u_regs_6_low``, a tie net whose
-Metal2 wire crossed an inverter's output) was routed again in the second
-round, so 22 nets were routed in all.
+the base's layer adjustments. The detailed router in place stopped on pins of
+the changed nets that it found without access point (DRT-1231): as it was,
+with the neighbours' wires within 2 um taken off as well, with the pin access
+computed afresh, and with the fill taken out. A full reroute of every wire
+on its stored guides ran clean but left antenna faults, and it changes every
+metal mask. So ``flow/crb_top/eco_route.py`` holds every other wire as a
+special wire, a fixed obstacle, with its pins taken off the net, routes the
+changed nets, and gives every held net its own wire and pins back.
 
-In run eco-1 the changed nets route on Metal2 and Metal3 alone. A new spare
-input at the end of a long route that rose to Metal4 saw up to 421 times its
-gate area of Metal3 not yet joined to its driver (limit 200), and layer jumps
-did not mend it. On two layers every net is whole at Metal3, so each gate is
-tied to its driver's diffusion while the layer is etched. The stage adds no
-diode, and the antenna check is clean.
+Two things needed more than that:
+
+- With the neighbours' pins taken off, the router's pin access ignored them,
+  and it put a via of a changed net too close to a neighbour's via on the
+  same cell. The sign-off routing check found five such Metal2 spacings and
+  one Metal3 short at a held via's pad in the first routed database. The held
+  vias now also carry their pads as rectangles, and the neighbours of those
+  five cells, and three more that the router reported against held wires,
+  are listed in ``eco/crb_top_neighbours.txt`` and routed with the changed
+  nets. A neighbour that blocks a changed pin in a later run joins them in
+  the next round.
+- Two long nets that now end at a spare input (``_0634_`` and ``_2810_``)
+  rose to Metal4 on their way, and the spare gate saw up to 421 times its
+  area of Metal3 not yet joined to its driver (limit 200). Layer jumps did
+  not mend it. The next round routes such a net alone on Metal2 and Metal3,
+  where it is whole at Metal3 and each gate is tied to its driver's
+  diffusion, and then the other changed nets on every layer.
+
+Run eco-1 routed 29 nets (21 changed, 8 listed neighbours) in two rounds,
+with no router violation and no antenna fault. The stage adds no diode.
 
 .. list-table:: Worst new paths on the ECO's sign-off parasitics (make eco-paths, run eco-1), slack in ns
    :header-rows: 1
@@ -641,7 +653,9 @@ diode, and the antenna check is clean.
      - +0.359
      - +0.316
 
-Setup in shift mode has more than 25 ns on every new path. The worst setup
+The slacks above are from the first routed database of run eco-1, before the
+neighbours were listed, and are to be taken again on the final one (see the
+run record). Setup in shift mode has more than 25 ns on every new path. The worst setup
 path, ``s_axi_araddr[13]`` to ``s_axi_rdata[0]``, is an AXI4-Lite input path
 with its 7.8 ns budget on ``clk_cfg``. Its slack came out 0.27 ns below the
 estimate of the candidate timing, which reckoned capacitance alone and no

@@ -10,3 +10,5 @@ _2112_               # beside _2025_ at 1274.9, 904.4 um
 net3146              # beside _1320_
 row_number\[3\]      # beside _1320_
 spare_u_regs_6_low   # tie net across the output of spare_u_regs_0
+_1292_               # beside net3148 at 748.8, 926.7 um (second routed database)
+net2481              # beside row_number\[3\] at 1105.9, 962.9 um (second routed database)

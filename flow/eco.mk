@@ -81,7 +81,7 @@ ECO_TOP_ODB := $(CRB_TOP_BUILD)/eco.odb
 ECO_TOP_GDS := $(CRB_TOP_BUILD)/eco.gds
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(CRB_TOP_ORFS_HOME)/results/ihp-sg13g2/crb_top/eco
-ECO_DRT_ITERATIONS ?= 24
+ECO_DRT_ITERATIONS ?= 16
 ECO_ROUTE = openroad -python -no_init -no_splash -threads $(CRB_TOP_CORES) -exit flow/crb_top/eco_route.py
 ECO_ENV = CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=eco/crb_top_patch.txt \
   CRB_ECO_NEIGHBOURS=eco/crb_top_neighbours.txt \
@@ -90,7 +90,7 @@ ECO_ENV = CRB_ECO_BASE=$(CRB_TOP_BUILD)/final.odb CRB_ECO_PATCH=eco/crb_top_patc
 
 $(ECO_BUILD)/eco.key: crb_top-force
 	@mkdir -p $(@D)
-	@sha256sum eco/crb_top_patch.txt eco/crb_top_neighbours.txt flow/crb_top/eco.tcl flow/crb_top/eco_patch.tcl flow/crb_top/eco_route.py \
+	@sha256sum eco/crb_top_patch.txt eco/crb_top_neighbours.txt eco/crb_top_lower.txt flow/crb_top/eco.tcl flow/crb_top/eco_patch.tcl flow/crb_top/eco_route.py \
 	  flow/crb_top/eco_check.tcl $(CRB_TOP_BUILD)/final.odb $(CRB_PART_VIEW_DIR)/crb_part.gds | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 
@@ -99,7 +99,8 @@ $(ECO_TOP_ODB): $(ECO_BUILD)/eco.key
 	rm -rf $(ECO_REPORTS) $(ECO_RESULTS) $(ECO_BUILD)/nets.txt* $(ECO_BUILD)/route_*.log $(ECO_BUILD)/route_lower.odb && mkdir -p $(ECO_REPORTS) $(ECO_RESULTS)
 	$(ECO_ENV) openroad -no_init -no_splash -exit flow/crb_top/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/eco.log; exit 1; }
-	@touch $(ECO_BUILD)/nets.txt.released $(ECO_BUILD)/nets.txt.lower; for round in 1 2 3 4; do \
+	@touch $(ECO_BUILD)/nets.txt.released; grep -v '^#' eco/crb_top_lower.txt > $(ECO_BUILD)/nets.txt.lower; \
+	for round in 1 2 3 4 5 6; do \
 	  if [ -s $(ECO_BUILD)/nets.txt.lower ]; then \
 	    $(ECO_ENV) CRB_ECO_PHASE=lower CRB_ECO_ODB=$(ECO_BUILD)/route_lower.odb $(ECO_ROUTE) \
 	      > $(ECO_BUILD)/route_$${round}_lower.log 2>&1; status=$$?; \
@@ -114,7 +115,7 @@ $(ECO_TOP_ODB): $(ECO_BUILD)/eco.key
 	    grep '^crb_top eco route' $(ECO_BUILD)/route_$$round.log; \
 	  fi; \
 	  if [ $$status = 0 ]; then break; fi; \
-	  if [ $$round = 4 ] || { [ $$status != 3 ] && [ $$status != 4 ]; }; then \
+	  if [ $$round = 6 ] || { [ $$status != 3 ] && [ $$status != 4 ]; }; then \
 	    tail -n 5 $$(ls -t $(ECO_BUILD)/route_$$round*.log | head -n 1); exit 1; fi; \
 	  if [ $$status = 3 ]; then cat $(ECO_BUILD)/nets.txt.blocking >> $(ECO_BUILD)/nets.txt.released; fi; \
 	  if [ $$status = 4 ]; then cat $(ECO_BUILD)/nets.txt.antenna >> $(ECO_BUILD)/nets.txt.lower; fi; \

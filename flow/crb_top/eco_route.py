@@ -67,8 +67,15 @@ def hold(net):
                             odb.dbSBox_create(special, layer, x + pad.xMin(), y + pad.yMin(),
                                               x + pad.xMax(), y + pad.yMax(), "NONE")
                 else:
-                    odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
+                    # A segment is held with half its width more at each end, since the
+                    # sign-off check found a via end to end with a held segment's end that
+                    # the router had seen as shorter.
+                    half = min(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin()) // 2
+                    along_x = shape.xMax() - shape.xMin() >= shape.yMax() - shape.yMin()
+                    odb.dbSBox_create(special, shape.getTechLayer(),
+                                      shape.xMin() - (half if along_x else 0), shape.yMin() - (0 if along_x else half),
+                                      shape.xMax() + (half if along_x else 0), shape.yMax() + (0 if along_x else half),
+                                      "NONE")
         wire.detach()
     touch = net.isDoNotTouch()
     net.setDoNotTouch(False)
@@ -147,7 +154,7 @@ blocking = sources - changed
 
 # A violation against a held wire (a neighbour's wire that blocks a changed pin) cannot be
 # mended here. Such neighbours are written out and routed with the changed nets in the next
-# round (make crb_top-eco runs up to four).
+# round (make crb_top-eco runs up to six).
 if blocking:
     with open(nets_file + ".blocking", "w") as more:
         more.write("\n".join(sorted(blocking)) + "\n")
