@@ -615,8 +615,8 @@ Two things needed more than that:
   same cell. The sign-off routing check found five such Metal2 spacings and
   one Metal3 short at a held via's pad in the first routed database. The held
   vias now also carry their pads as rectangles, and the neighbours of those
-  five cells, and three more that the router reported against held wires,
-  are listed in ``eco/crb_top_neighbours.txt`` and routed with the changed
+  five cells, and five more that the router or the sign-off check reported
+  against held wires, are listed in ``eco/crb_top_neighbours.txt`` and routed with the changed
   nets. A neighbour that blocks a changed pin in a later run joins them in
   the next round.
 - Two long nets that now end at a spare input (``_0634_`` and ``_2810_``)
@@ -626,8 +626,10 @@ Two things needed more than that:
   where it is whole at Metal3 and each gate is tied to its driver's
   diffusion, and then the other changed nets on every layer.
 
-Run eco-1 routed 29 nets (21 changed, 8 listed neighbours) in two rounds,
-with no router violation and no antenna fault. The stage adds no diode.
+Run eco-1 routed 34 nets in two rounds: the 21 changed nets, the 10 listed
+neighbours and 3 more that the first round found blocking. It ended with no
+router violation and no antenna fault, and the stage added no diode. Every
+other net kept its wire exactly (``make eco-layers`` and the frozen check).
 
 .. list-table:: Worst new paths on the ECO's sign-off parasitics (make eco-paths, run eco-1), slack in ns
    :header-rows: 1
@@ -637,29 +639,27 @@ with no router violation and no antenna fault. The stage adds no diode.
      - hold, fast, func
      - hold, fast, shift
    * - ``s_axi_bresp[1]``
-     - +0.151
-     - +0.300
-     - +0.258
+     - +0.346
+     - +0.414
+     - +0.371
    * - ``s_axi_rresp[1]``
-     - +1.499
-     - +0.255
-     - +0.212
+     - +1.247
+     - +0.322
+     - +0.279
    * - ``s_axi_rdata[0]``
-     - +0.104
-     - +0.479
-     - +0.478
+     - +0.130
+     - +0.468
+     - +0.467
    * - ``s_axi_rdata[1]``
-     - +0.295
-     - +0.359
-     - +0.316
+     - +0.226
+     - +0.349
+     - +0.305
 
-The slacks above are from the first routed database of run eco-1, before the
-neighbours were listed, and are to be taken again on the final one (see the
-run record). Setup in shift mode has more than 25 ns on every new path. The worst setup
+Setup in shift mode has more than 25 ns on every new path. The worst setup
 path, ``s_axi_araddr[13]`` to ``s_axi_rdata[0]``, is an AXI4-Lite input path
-with its 7.8 ns budget on ``clk_cfg``. Its slack came out 0.27 ns below the
-estimate of the candidate timing, which reckoned capacitance alone and no
-wire resistance on routes that now stay on the two lower layers.
+with its 7.8 ns budget on ``clk_cfg``. Its slack came out 0.25 ns below the
+estimate of the candidate timing, which reckons wire capacitance alone and no
+wire resistance.
 
 A layer-by-layer comparison of the base and ECO GDS (``make eco-layers``)
 finds Metal1 to Metal5 and Via1 to Via4 changed. Every base layer, TopVia1

@@ -12,3 +12,6 @@ row_number\[3\]      # beside _1320_
 spare_u_regs_6_low   # tie net across the output of spare_u_regs_0
 _1292_               # beside net3148 at 748.8, 926.7 um (second routed database)
 net2481              # beside row_number\[3\] at 1105.9, 962.9 um (second routed database)
+_2060_               # beside _2059_, reported by the router (third routed database)
+_2733_               # beside net2481, reported by the router (third routed database)
+_2735_               # beside net2481, reported by the router (third routed database)

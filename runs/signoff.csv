@@ -29,3 +29,18 @@ crb_top,setup_slack_ns,0.054203
 crb_top,synth_cells,4338
 crb_top,timed_endpoints,10396
 crb_top,wire_length_um,1.20741e+06
+crb_top_eco,bench_latency_cycles,9
+crb_top_eco,bench_row_cycles,288
+crb_top_eco,cell_area_um2,169091
+crb_top_eco,core_area_um2,3.79149e+06
+crb_top_eco,die_area_um2,3.82311e+06
+crb_top_eco,excepted_endpoints,24
+crb_top_eco,exceptions,6
+crb_top_eco,hold_slack_ns,0.020072
+crb_top_eco,max_delays_ns,5
+crb_top_eco,period_ns,7.142
+crb_top_eco,power_mw,26.2399
+crb_top_eco,setup_slack_ns,0.054203
+crb_top_eco,synth_cells,4313
+crb_top_eco,timed_endpoints,10396
+crb_top_eco,wire_length_um,1.20995e+06

@@ -10,10 +10,6 @@ if {[catch {eco_apply $records} touched]} {
 foreach {spare master} [eco_used_spares $records] {
   puts "crb_top eco: $spare ($master) in use"
 }
-lassign [eco_drop_lone_drivers $touched] touched dropped
-foreach net $dropped {
-  puts "crb_top eco: $net left with its driver alone, removed"
-}
 
 # CHANGED NETS
 # The nets whose pins changed lose their wires, and so do the neighbours listed beside the
@@ -33,13 +29,20 @@ foreach name [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $channel
 }
 close $channel
 puts "crb_top eco: [llength $neighbours] listed neighbours routed again"
+# A net left with its driver alone (a used spare's tie, the hold delay cell whose load
+# moved) loses its wire but keeps its driver, so that every cell stays in the netlist. It has
+# nothing to route.
 set changed {}
 foreach net [concat $touched $neighbours] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  lappend changed [$net getName]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed [$net getName]
+  } else {
+    puts "crb_top eco: [$net getName] left with its driver alone, not routed"
+  }
 }
 set changed [lsort $changed]
 set channel [open $::env(CRB_ECO_NETS) w]

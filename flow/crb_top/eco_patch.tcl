@@ -225,28 +225,3 @@ proc eco_used_spares {records} {
   }
   return $spares
 }
-
-# A net that the patch leaves with its driver alone (a spare's tie, a cell whose load moved)
-# is taken off its driver and deleted, because the router needs two pins on every net. The
-# cells stay in place.
-proc eco_drop_lone_drivers {touched} {
-  set dropped {}
-  set kept {}
-  foreach net $touched {
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $iterms 0] isOutputSignal]} {
-      set iterm [lindex $iterms 0]
-      set inst [$iterm getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $held
-      lappend dropped "[$net getName] ([$inst getName]/[[$iterm getMTerm] getName])"
-      odb::dbNet_destroy $net
-    } else {
-      lappend kept $net
-    }
-  }
-  return [list $kept $dropped]
-}
