@@ -359,8 +359,10 @@ The register D pins of ``s_axi_bresp[1]``, ``s_axi_rdata[0]`` and
 path takes its old next state ahead of the hold delay cell ``hold3808``,
 because the setup margin at slow did not allow both the delay cell and two
 more gates (below). ``hold3808`` and the used spares' tie cells then drive
-nothing, so the stage takes their output nets off. No cell is added, removed,
-moved or resized.
+nothing. Their output nets keep the driver and lose only their wire, so that
+every cell stays in the netlist (the first routed database took the nets off,
+and the frozen check counted the 9 tie cells as removed). No cell is added,
+removed, moved or resized.
 
 Spares by slack
 ~~~~~~~~~~~~~~~
@@ -626,8 +628,8 @@ Two things needed more than that:
   where it is whole at Metal3 and each gate is tied to its driver's
   diffusion, and then the other changed nets on every layer.
 
-Run eco-1 routed 34 nets in two rounds: the 21 changed nets, the 10 listed
-neighbours and 3 more that the first round found blocking. It ended with no
+Run eco-1 routed 34 nets in one round: the 21 changed nets with two pins or
+more and the 13 listed neighbours. It ended with no
 router violation and no antenna fault, and the stage added no diode. Every
 other net kept its wire exactly (``make eco-layers`` and the frozen check).
 

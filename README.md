@@ -18,15 +18,20 @@ and the output stage.
 Both pictures are generated from the final GDS of run signoff-7 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: release 1.2 is signed off on the kit's cell views (revision 0.1.4).**
-Run signoff-7, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-`2f7b89f` with an empty build folder, gave SIGNOFF PASS for the partition
-`crb_part` and for the top `crb_top`, in both modes (`func` and `shift`) at
-the slow, typical and fast corners, and every project script passed on the
-same databases (`make signoff: PASS`). `signoff run --release` on the same
-databases (run release-5) is given in the Release 1.2 section. Release 1.1
-(commit `082b5b3`, run signoff-5), signed off on the cell views of revision
-0.1.3, and release 1.0 stay in history and are described at the end.
+**Status: release 1.3, a metal-only ECO of the top, signs off in a development
+run; release 1.2 is the last release signed off from a clean build.** Run
+eco-1 took the release 1.3 ECO stage of commit `f2a2912` on the release 1.2
+databases (whose netlists and abstracts `make eco-base-check` found equal to
+the release 1.2 hand-off) and gave SIGNOFF PASS for the ECO's own
+configuration `crb_top_eco`, in both modes at the three corners, with every
+project script passing on the ECO database; see the Release 1.3 section. No
+clean `make signoff` of release 1.3 has ended. Run signoff-7, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `2f7b89f` with an empty
+build folder, gave SIGNOFF PASS for the partition `crb_part` and for the top
+`crb_top` (release 1.2), in both modes (`func` and `shift`) at the slow,
+typical and fast corners, and every project script passed on the same
+databases (`make signoff: PASS`). Release 1.1 (commit `082b5b3`, run
+signoff-5) and release 1.0 stay in history and are described at the end.
 
 The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -35,7 +40,9 @@ changes need a reason from a report, a review or a failing test.
 
 Figures come from run signoff-7 (commit `2f7b89f`, `make signoff` from a clean
 checkout, cell views of revision 0.1.4), whose sign-off figures are recorded
-in `runs/signoff.csv`. Records of the runs that decided something are in
+in `runs/signoff.csv`. Run eco-1 (commit `f2a2912`, release 1.3) gave the
+same figure for every row of the top, as `runs/eco-1.rst` lists, and its own
+figures (new paths, spares, mask layers) are in the Release 1.3 section. Records of the runs that decided something are in
 `runs/`. Timing is signoff's, on extracted parasitics with 5% derates, one
 corner per session.
 
@@ -75,6 +82,127 @@ clock difference; this is the `tool:` row of `signoff/pending`, and flat
 timing of both levels stands in for it. The power figures rest on the
 typical corner. Both are estimates in that sense. The flat scripts read both
 levels' own netlists and parasitics.
+
+## Release 1.3
+
+Release 1.3 is a metal-only functional ECO of the top on the release 1.2
+layout: an AXI4-Lite access to an address that holds no register completes
+with SLVERR, and `ID` reads 0x43524202, whose bits [7:0] are the layout
+revision (*Freeland-CRB specification*, section "Release 1.3", and the
+interface notes, section "Changes in release 1.3"). The partition does not
+change. The ECO is built as a late fix on a taped-out block: from the spares
+already placed, in the top's metal and via layers alone, on the release 1.2
+final database.
+
+- The frozen design's RTL, model, bench and scripts stay as they are, so that
+  make rebuilds the release 1.2 databases. The RTL, bench and bench-run
+  changes are patches in `eco/` that `make eco-sources` applies to a copy in
+  `build/eco/src`. `make eco-synth` synthesizes the patched RTL with the top's
+  own synthesis.
+- Before the ECO stage, `make eco-base-check` holds the rebuilt netlists and
+  abstracts of both levels to the release 1.2 hand-off manifest
+  (`runs/handoff-manifest.txt`); `make eco-base-check-bad` shows it failing on
+  an edited abstract, a missing netlist and a missing manifest line.
+- The patch is written in gates against the release 1.2 final netlist
+  (`eco/crb_top_patch.txt`, explained in *Top floorplan*, section "Metal
+  ECO"). `make crb_top-eco` checks every spare, applies the patch and routes
+  the changed nets incrementally with every other wire held
+  (`flow/crb_top/eco.tcl`, `flow/crb_top/eco_route.py`); `make eco-spares-bad`
+  shows it refusing a spare that is in use and one of the wrong cell.
+- The ECO has its own sign-off configuration, `signoff/crb_top_eco.toml`,
+  generated from `signoff/crb_top.toml` (`make eco-config-check`), with the
+  top's locked limits, a `[frozen]` table on the base's final database (ports,
+  pins, pin order, outline, placement, base layers, clock tree) and goals of
+  zero cells added, removed, moved and resized.
+
+| level | `signoff run` (run eco-1) | `signoff run --release` on the same databases (run release-6) |
+|---|---|---|
+| `crb_part` | SIGNOFF PASS (30 passed), on the release 1.2 database | REL_PART |
+| `crb_top` (the base, unchanged) | not run again: netlist and abstract equal to release 1.2's (`make eco-base-check`), whose run signoff-7 gave SIGNOFF PASS | REL_TOP |
+| `crb_top_eco` | SIGNOFF PASS (31 passed; equivalence, RTL, frozen and goals included), both modes, three corners | REL_ECO |
+
+Frozen figures of the ECO configuration (run eco-1): cells added, removed,
+moved and resized all 0; 42 nets rerouted. Of the 34 nets that the stage
+routes, 32 came out different from the base, and 10 nets left with their
+driver alone lost their wire (the 9 used spares' ties and the output of the
+delay cell `hold3808`). Every other net keeps its wire exactly.
+
+Spares used: 9 of 91, in clusters x0y5 (the two responses: 2 nor2, 1 mux2,
+1 inv, 1 a21oi) and `u_regs` (the `ID` bits: 1 nand2, 2 inv, 1 nor2), chosen
+by slack on the extracted base (`make eco-candidates`); region x0y5 keeps 8
+spares and region x1y5 35.
+
+New paths, worst slack on the ECO's sign-off parasitics (`make eco-paths`,
+run eco-1), in ns:
+
+| register | setup, slow, func | hold, fast, func | hold, fast, shift |
+|---|---|---|---|
+| `s_axi_bresp[1]` | +0.346 | +0.414 | +0.371 |
+| `s_axi_rresp[1]` | +1.247 | +0.322 | +0.279 |
+| `s_axi_rdata[0]` | +0.130 | +0.468 | +0.467 |
+| `s_axi_rdata[1]` | +0.226 | +0.349 | +0.305 |
+
+Setup in shift mode has 25.9 ns or more. The worst is the AXI4-Lite input
+path `s_axi_araddr[13]` to `s_axi_rdata[0]`, against its 7.8 ns budget on
+`clk_cfg`.
+
+Mask layers that differ from release 1.2 (`make eco-layers`, a
+layer-by-layer XOR of the two GDS files): Metal1 to Metal5 and Via1 to Via4.
+Every base layer, TopVia1 and TopMetal1 are unchanged.
+
+Hand-off figures of the ECO's database (run eco-1): tap arrivals 2.266,
+2.272, 2.230 and 2.222 ns at slow (spread 0.050 ns) and 0.945, 0.944, 0.932
+and 0.931 ns at fast (spread 0.013 ns), unchanged, since no clock net was
+touched; idle power 10.9% of full load (13.87 of 127.09 mW, typical
+corner), unchanged; flat timing setup +0.019 ns and hold
++0.004 ns, unchanged. `runs/eco-1.rst` compares every figure of the table
+above with release 1.2.
+
+The bench adds the run `unmapped` (`eco/crb_designs.patch`, described in
+*Testbench*, section "Release 1.3 tests"): reads and writes at each bound of
+each unmapped range and at random unmapped addresses, in idle, while BIST
+runs, beside a coefficient access, on both channels in one cycle, in
+calibrating rows, during a core reset alone and in the first cycles after
+each reset, and the `ID` value. On the release 1.2 RTL it fails with 999
+errors in all eight of its parts, and the run `reset` fails its address
+checks; on the patched RTL all 12 runs pass, with 100% of lines and branches
+and the mutant bars held (30 of 30, 17 of 20 in control logic). CI applies
+the patches and runs the ECO configuration's bench, coverage and mutants
+(`make eco-bench eco-mutants`) beside those of both levels.
+
+Still open:
+
+- No clean run of release 1.3 has ended yet. Run signoff-8, `make signoff
+  SIGNOFF_ARGS=--record` in a fresh clone of commit `f2a2912`, rebuilt the
+  partition's final database byte for byte equal to release 1.2's, and was
+  then stopped, because it could not end before this release section had to
+  be written. The figures of this section are those of run eco-1, the ECO
+  stage of `f2a2912` on the release 1.2 databases of the working build
+  (`runs/eco-1.rst`).
+- The ECO's nets are routed with every other wire held as a special wire,
+  because the router in place stopped on pins without access point
+  (DRT-1231) however it was set up. Held wires hid some of the base's
+  geometry from the router's pin access, so 13 neighbours are listed by hand
+  (`eco/crb_top_neighbours.txt`, each with the check that found it) and
+  routed again; a change of the patch can need the list extended.
+- Two long nets to spare inputs route on Metal2 and Metal3 alone
+  (`eco/crb_top_lower.txt`), because layer jumps did not clear their antenna
+  ratio.
+- The candidate timing reckons wire capacitance only, and it was up to
+  0.25 ns optimistic on the routed patch; every new path still meets its
+  budget, the worst by +0.130 ns.
+- `s_axi_bresp` and `s_axi_rresp` can hold SLVERR after the handshake while
+  their valid is low; the interface notes do not say what these pins hold
+  then, so the bench does not check it.
+- The interface notes say that a coefficient access during BIST completes
+  with SLVERR, but the RTL answers a low-word write (staging only) and a
+  high-word read (from the hold register) with OKAY then. The release keeps
+  both as they were; the text or the RTL is to be brought into line.
+- The `tool:` row stays: signoff 1.6d still takes one Liberty view per corner
+  for a hardened block (`[[macro]] lib`), retried for this release.
+- The items still open from release 1.2 below (thin margins, block-wide skew,
+  the untraced IR and power rises, the reset bound, top mutant 102, the
+  locked cell limits twice the requirements' estimates) are unchanged.
 
 ## Release 1.2
 
@@ -244,13 +372,20 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | `make kit-views-check`, `make kit-views-check-bad` | every cell view that the flows and the sign-off configurations name is the kit's, revision 0.1.4; the bad target runs it on copies that name the platform folder |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
-| `make signoff` | both levels from a clean build to GDS, then both sign-off runs beside the project's own scripts, the hand-off files with their SDC check and the view checks' bad cases (about 2 to 2.5 hours on this machine; run signoff-7 took 1 h 51 min) |
+| `make signoff` | both levels from a clean build to GDS and the release 1.3 ECO on them, then the three sign-off runs beside the project's own scripts, the ECO's scripts, hand-offs and checks, and the bad cases (run signoff-7 took 1 h 51 min for release 1.2; the ECO steps of run eco-1 took about an hour more) |
 | `make measure-views-check`, `make measure-part-pins` | every Liberty view pair (late and early) against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
 | `make early-liberty` | the build copies of the kit's cell Liberty, every capacitance range at its lower end, from which the early views are written (nothing of the kit is committed) |
 | `make part-edges` | writes the partition views' edge bounds (`flow/crb_top/part_edges.tcl`) from the top's final database |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, late and early Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
 | `make handoff-sdc-check` | times every level, mode and corner from the hand-off files in plain OpenSTA against the sign-off run's slacks; `make handoff-sdc-check-bad` feeds it broken copies |
+| `make eco-sources`, `make eco-synth` | the release 1.3 patches in `eco/` applied to a copy of the RTL, bench, model and design description in `build/eco/src`, and that RTL through the top's synthesis |
+| `make eco-bench`, `make eco-mutants`, `make eco-config-check` | the ECO configuration's bench with coverage and its mutants (both in CI), and the check that `signoff/crb_top_eco.toml` is what `scripts/eco/eco_config.py` writes from the top's configuration |
+| `make eco-base-check` | the rebuilt netlists and abstracts of both levels against the release 1.2 hand-off manifest; `-bad` plants three faults |
+| `make eco-candidates` | every candidate spare assignment timed on the extracted base |
+| `make crb_top-eco` | the ECO stage: base check, patch, routing of the changed nets, final report and GDS, into `build/crb_top/eco.odb` and `eco.gds`; `make eco-spares-bad` must see it refuse used and wrong spares |
+| `make eco-paths`, `make eco-layers` | the new paths' slacks on the ECO's sign-off parasitics, and the layer-by-layer GDS comparison with the base |
+| `make eco-scripts`, `make eco-handoff` | every project script on the ECO database, and the hand-off with the top's files from it, under `build/handoff-eco/` |
 
 `make signoff` exits with failure unless both levels give SIGNOFF PASS and
 every project script passes, after all of them have run. Its verdicts are
