@@ -223,7 +223,10 @@ Liberty views (late and early), netlist, SPEF and SDC come from the ECO's
 database and its own sign-off run, and the partition's are release 1.2's.
 Besides ``manifest.txt``, the hand-off has ``manifest-dateless.txt`` with a
 digest of every GDS and SPEF taken without its write dates, so that two
-builds of the same layout can be compared.
+builds of the same layout can be compared. Run eco-1 built it, and ``make
+eco-handoff-sdc-check`` matched the ECO's sign-off run in every path group at
+every level, mode and corner; both manifests are kept as
+``runs/handoff-manifest-eco-1.txt``.
 
 A layer-by-layer comparison of the release 1.2 and release 1.3 GDS of the top
 (``make eco-layers``, run eco-1) finds these layers changed:

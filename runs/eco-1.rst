@@ -85,7 +85,10 @@ Results
    SIGNOFF PASS crb_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
 The partition's own run on the same database gave SIGNOFF PASS (30 passed),
-which the ECO's levels check read.
+which the ECO's levels check read. ``signoff run --release`` on the same
+databases, each configuration in an output folder of its own (run release-6),
+gave SIGNOFF PASS for ``crb_part`` (30 passed), ``crb_top``, the unchanged
+base (31 passed), and ``crb_top_eco`` (32 passed).
 
 New paths (``make eco-paths``), worst slack in ns:
 
@@ -183,10 +186,14 @@ ECO (run eco-1). No figure changed by more than 2% or 20 ps.
 Not checked or open
 -------------------
 
-- This is a development build. The clean run signoff-8 and the release runs
-  of the three configurations follow it.
-- The hand-off from the ECO database (``make eco-handoff``) and its SDC
-  check: see the README for the run that made them.
+- This is a development build. The clean run signoff-8 (a fresh clone of
+  ``f2a2912``) rebuilt the partition's final database byte for byte equal to
+  release 1.2's and was then stopped before the top, because it could not
+  end in the time left.
+- ``.ci/run`` with an empty HOME passed in a fresh clone of ``f2a2912``
+  (about 32 minutes at 4 cores, on a machine busy with the runs above).
+- ``make eco-handoff`` built the ECO's hand-off and ``make
+  eco-handoff-sdc-check`` passed on it (``runs/handoff-manifest-eco-1.txt``).
 - The 13 neighbours in ``eco/crb_top_neighbours.txt`` are there because the
   held wires hide some geometry from the router's pin access. A new patch can
   need more, which the sign-off routing check shows.

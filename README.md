@@ -117,9 +117,9 @@ final database.
 
 | level | `signoff run` (run eco-1) | `signoff run --release` on the same databases (run release-6) |
 |---|---|---|
-| `crb_part` | SIGNOFF PASS (30 passed), on the release 1.2 database | REL_PART |
-| `crb_top` (the base, unchanged) | not run again: netlist and abstract equal to release 1.2's (`make eco-base-check`), whose run signoff-7 gave SIGNOFF PASS | REL_TOP |
-| `crb_top_eco` | SIGNOFF PASS (31 passed; equivalence, RTL, frozen and goals included), both modes, three corners | REL_ECO |
+| `crb_part` | SIGNOFF PASS (30 passed), on the release 1.2 database | SIGNOFF PASS (30 passed) |
+| `crb_top` (the base, unchanged) | netlist and abstract equal to release 1.2's (`make eco-base-check`), whose run signoff-7 gave SIGNOFF PASS | SIGNOFF PASS (31 passed, record included) |
+| `crb_top_eco` | SIGNOFF PASS (31 passed; equivalence, RTL, frozen and goals included), both modes, three corners | SIGNOFF PASS (32 passed, record included) |
 
 Frozen figures of the ECO configuration (run eco-1): cells added, removed,
 moved and resized all 0; 42 nets rerouted. Of the 34 nets that the stage
@@ -156,7 +156,11 @@ and 0.931 ns at fast (spread 0.013 ns), unchanged, since no clock net was
 touched; idle power 10.9% of full load (13.87 of 127.09 mW, typical
 corner), unchanged; flat timing setup +0.019 ns and hold
 +0.004 ns, unchanged. `runs/eco-1.rst` compares every figure of the table
-above with release 1.2.
+above with release 1.2. Every project script passed on the ECO database
+(`make eco-scripts`), and the ECO's hand-off (`make eco-handoff`, top from the
+ECO database, partition from release 1.2) passed `make eco-handoff-sdc-check`
+in every path group; its manifests are kept as
+`runs/handoff-manifest-eco-1.txt`.
 
 The bench adds the run `unmapped` (`eco/crb_designs.patch`, described in
 *Testbench*, section "Release 1.3 tests"): reads and writes at each bound of
