@@ -88,7 +88,7 @@ ci: model-test cases-check
 	$(MAKE) eco-config-check eco-bench eco-mutants
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
-	$(MAKE) kit-views-check kit-views-check-bad
+	$(MAKE) kit-views-check kit-views-check-bad antenna-strict-bad
 	$(MAKE) crb_part-scan-shift crb_part-scan-shift-broken
 	$(MAKE) crb_top-synth
 	$(MAKE) crb_top-early
@@ -141,7 +141,7 @@ SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad sc
   measure-views-check
 SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
   measure-part-pins-bad eco-scripts eco-handoff eco-layers eco-base-check-bad eco-spares-bad eco-candidates \
-  dateless-digest-check eco-paths eco-paths-bad
+  dateless-digest-check eco-paths eco-paths-bad antenna-strict antenna-strict-bad
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:

@@ -8,7 +8,9 @@ hand-off of release 1.0, fixed in release 1.1, and row H5 is a miss found
 while release 1.1 was built. Rows H6 to H8 are the library revision, the
 clock gate weakness and the views' early outputs that release 1.2 fixes.
 Rows E1 to E5 cover the release 1.3 metal ECO: the change itself and the
-cases worked through it before the patch was written. Each row gives the failing case, its severity, the fix and
+cases worked through it before the patch was written. Row E6 is an antenna
+case that neither the sign-off command nor the kit's deck reports, checked
+for release 1.3. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -338,3 +340,18 @@ missing.
        netlist against the patched synthesis.
      - ``make eco-spares-bad`` (a used spare and a wrong master are refused)
        and signoff equiv in run eco-1
+   * - E6
+     - A gate whose only diode is joined to it by a higher metal is exposed
+       while the lower metals are etched, but the sign-off antenna check and
+       the kit's deck count that diode and pass the gate. ECO wires on new
+       layers, and partition pins reached from above, can make such gates.
+     - minor
+     - ``make antenna-strict`` runs a strict copy of the kit's deck on the
+       final GDS of both levels and on the ECO's GDS, and fails on a gate
+       over 220 (the kit's rule is 200) or any item of another antenna rule.
+       One gate stands at 200.4, inside the partition (memory pin
+       ``A_DIN[31]`` of ``u_odd_coefficients``, release 1.2), listed as
+       marginal; the top and the ECO's nets have none at or over 200.
+     - ``make antenna-strict`` and ``make antenna-strict-bad`` (a gate whose
+       diode is joined through Metal2 passes the kit's deck and fails the
+       strict one), on the databases of run eco-1

@@ -212,6 +212,28 @@ runs before global routing and puts an ``sg13g2_antennanp`` beside every
 partition input pin and beside every top gate that a partition output drives
 (1,088 diodes), then legalizes them.
 
+The sign-off antenna check and the kit's antenna deck count a gate as
+protected whenever a diode lies anywhere on its net, also where only a higher
+metal joins the two, which is laid after the lower metal is etched. ``make
+antenna-strict`` runs a strict copy of the kit's deck, made at run time by
+``flow/antenna.mk``, that counts a diode at a layer only where that layer or
+a lower one joins it to the gate, on the final GDS of both levels and on the
+ECO's GDS (``scripts/antenna/strict_report.py`` judges each report). The
+kit's rule is a cumulative metal ratio of 200; a gate up to 220 is listed as
+marginal and stands, the bar that the sign-off command's notes give for this
+deck (``signoff help closing``, section ihp-sg13g2), and a gate over 220 or
+any item of another antenna rule fails. ``make antenna-strict-bad`` shows it
+on a small layout whose gate reaches its diode only through Metal2: the
+kit's deck passes it and the strict deck fails it at a ratio of 308.
+
+On the release 1.2 and 1.3 layouts of the working build (the databases of
+run eco-1), the deck finds one gate at 200.4, inside the partition: an input
+gate of the coefficient memory ``u_odd_coefficients.u_macro`` at its pin
+``A_DIN[31]``, which the partition reaches over about 35 um2 of Metal3 with
+its driver joined above Metal3. It is marginal and stands; the partition is
+frozen since release 1.2. The top's own wiring, the ECO's nets included, has
+no gate at or over 200.
+
 Scan
 ----
 
