@@ -85,7 +85,7 @@ early: crb_part-early crb_top-early
 
 ci: model-test cases-check
 	$(MAKE) bench bench-part mutants mutant-proofs mutant-proofs-bad
-	$(MAKE) eco-config-check eco-bench eco-mutants
+	$(MAKE) eco-config-check eco-bench eco-mutants eco-response-proof eco-response-proof-bad
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
 	$(MAKE) kit-views-check kit-views-check-bad antenna-strict-bad
@@ -141,7 +141,8 @@ SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad sc
   measure-views-check
 SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
   measure-part-pins-bad eco-scripts eco-handoff eco-layers eco-base-check-bad eco-spares-bad eco-candidates \
-  dateless-digest-check eco-paths eco-paths-bad antenna-strict antenna-strict-bad
+  dateless-digest-check eco-paths eco-paths-bad antenna-strict antenna-strict-bad eco-response-proof \
+  eco-response-proof-bad
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:

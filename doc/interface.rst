@@ -517,3 +517,11 @@ to 1.2 and 0x02 in release 1.3, the first metal revision. Every other
 response is unchanged, among them OKAY for a write to a read-only register,
 SLVERR for a coefficient access during BIST or one that a core reset meets,
 and ready low for a coefficient or BIST access during a core reset.
+
+While ``s_axi_bvalid`` is low, ``s_axi_bresp`` reads OKAY, and while
+``s_axi_rvalid`` is low, ``s_axi_rresp`` reads OKAY and ``s_axi_rdata`` 0, so
+an SLVERR shows only during its own response. ``make eco-response-proof``
+proves this on the release 1.3 register file by k-induction, with every input
+free after reset (the asynchronous reset is taken at clock edges), and ``make
+eco-response-proof-bad`` shows the proof failing on a copy that keeps the read
+response after the handshake.

@@ -188,3 +188,27 @@ eco-paths-bad:
 	! CRB_ECO_MODE=func CRB_ECO_CORNER=slow CRB_ECO_ODB=$(CRB_TOP_BUILD)/final.odb CRB_ECO_SIGNOFF=$(SIGNOFF_BUILD)/crb_top_eco \
 	  openroad -no_init -no_splash -threads 2 -exit flow/crb_top/eco_paths.tcl > $(ECO_PATHS)/bad.log 2>&1
 	grep 'parasitics of the ECO database read only in part' $(ECO_PATHS)/bad.log
+
+# RESPONSES OUTSIDE VALID
+# The patched register file answers OKAY, with read data 0, whenever the response's valid is
+# low (proofs/eco_response.sv). The bad target runs the same proof on a copy whose read
+# channel keeps its last response after the handshake, and passes only on a counterexample.
+ECO_RESPONSE_BUILD := build/proofs/eco_response
+
+.PHONY: eco-response-proof eco-response-proof-bad
+eco-response-proof: eco-sources
+	@rm -rf $(ECO_RESPONSE_BUILD)/patched && mkdir -p $(ECO_RESPONSE_BUILD)
+	sby -f -d $(ECO_RESPONSE_BUILD)/patched proofs/eco_response.sby patched > $(ECO_RESPONSE_BUILD)/patched.log 2>&1; \
+	echo "eco-response-proof: $$(cat $(ECO_RESPONSE_BUILD)/patched/status 2>/dev/null || echo no status)"; \
+	grep -q '^PASS' $(ECO_RESPONSE_BUILD)/patched/status
+
+eco-response-proof-bad: eco-sources
+	@rm -rf $(ECO_RESPONSE_BUILD)/bad && mkdir -p $(ECO_RESPONSE_BUILD)/bad
+	sed -f tests/cases/eco_response/keep_rresp.sed $(ECO_SRC)/rtl/crb_top_regs.sv > $(ECO_RESPONSE_BUILD)/bad/crb_top_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/crb_top_regs.sv $(ECO_RESPONSE_BUILD)/bad/crb_top_regs.sv
+	sby -f -d $(ECO_RESPONSE_BUILD)/bad/run proofs/eco_response.sby bad > $(ECO_RESPONSE_BUILD)/bad.log 2>&1; \
+	echo "eco-response-proof-bad: $$(cat $(ECO_RESPONSE_BUILD)/bad/run/status 2>/dev/null || echo no status)"; \
+	grep -q '^FAIL' $(ECO_RESPONSE_BUILD)/bad/run/status
+	@line=$$(grep -n 'assert(rvalid || rresp' proofs/eco_response.sv | cut -d: -f1); \
+	grep "failed assertion .*eco_response.sv:$$line\." $(ECO_RESPONSE_BUILD)/bad.log | head -n 1; \
+	grep -q "failed assertion .*eco_response.sv:$$line\." $(ECO_RESPONSE_BUILD)/bad.log
