@@ -195,9 +195,12 @@ Still open:
 - The candidate timing reckons wire capacitance only, and it was up to
   0.25 ns optimistic on the routed patch; every new path still meets its
   budget, the worst by +0.130 ns.
-- `s_axi_bresp` and `s_axi_rresp` can hold SLVERR after the handshake while
-  their valid is low; the interface notes do not say what these pins hold
-  then, so the bench does not check it.
+- The interface notes do not say what `s_axi_bresp`, `s_axi_rresp` and
+  `s_axi_rdata` hold while their valid is low. The release 1.3 register file
+  holds them at OKAY and 0 then: `make eco-response-proof` proves it on the
+  patched RTL (*Proof notes*, section "Release 1.3 responses"), and its bad
+  case fails on a copy that keeps its read response. The bench does not check
+  these pins outside valid.
 - The interface notes say that a coefficient access during BIST completes
   with SLVERR, but the RTL answers a low-word write (staging only) and a
   high-word read (from the hold register) with OKAY then. The release keeps
@@ -372,7 +375,7 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check, the kit-views check with its bad case, the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the ECO configuration's check, bench and mutants and the response proof with its bad case, the partition flow through placement with the early sign-off and the floorplan and scan check, the kit-views check and the strict antenna check's bad case, the top's synthesis with its early sign-off |
 | `make kit-views-check`, `make kit-views-check-bad` | every cell view that the flows and the sign-off configurations name is the kit's, revision 0.1.4; the bad target runs it on copies that name the platform folder |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
@@ -390,6 +393,8 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | `make crb_top-eco` | the ECO stage: base check, patch, routing of the changed nets, final report and GDS, into `build/crb_top/eco.odb` and `eco.gds`; `make eco-spares-bad` must see it refuse used and wrong spares |
 | `make eco-paths`, `make eco-layers` | the new paths' slacks on the ECO's sign-off parasitics, and the layer-by-layer GDS comparison with the base |
 | `make eco-scripts`, `make eco-handoff` | every project script on the ECO database, and the hand-off with the top's files from it, under `build/handoff-eco/` |
+| `make eco-response-proof` | the proof that the release 1.3 register file answers OKAY, with read data 0, whenever a response's valid is low; `-bad` must fail on a copy that keeps its read response |
+| `make antenna-strict` | the kit's antenna deck made strict (a diode counts at a layer only where that layer or a lower one joins it to the gate) on the final GDS of both levels and the ECO's GDS, about 12 minutes; `-bad` must see the kit's deck pass and the strict deck fail a gate joined to its diode through Metal2 |
 
 `make signoff` exits with failure unless both levels give SIGNOFF PASS and
 every project script passes, after all of them have run. Its verdicts are
