@@ -311,7 +311,9 @@ missing.
        and chosen by slack (``make eco-candidates``). The responses use
        cluster x0y5 and the ``ID`` bits the ``u_regs`` cluster. Every new
        path meets setup at slow and hold at fast in both modes with the
-       7.8 ns budgets; the worst is +0.104 ns (setup) and +0.212 ns (hold).
+       7.8 ns budgets; the worst on the ECO's sign-off parasitics (run
+       eco-1) is +0.130 ns (setup, ``s_axi_rdata[0]``) and +0.279 ns (hold,
+       ``s_axi_rresp[1]`` in shift mode).
      - ``make eco-candidates`` and ``make eco-paths`` (and its bad case) in
        run eco-1
    * - E4

@@ -198,7 +198,7 @@ Still open:
 - The interface notes do not say what `s_axi_bresp`, `s_axi_rresp` and
   `s_axi_rdata` hold while their valid is low. The release 1.3 register file
   holds them at OKAY and 0 then: `make eco-response-proof` proves it on the
-  patched RTL (*Proof notes*, section "Release 1.3 responses"), and its bad
+  patched RTL (*Mutant proofs*, section "Release 1.3 responses"), and its bad
   case fails on a copy that keeps its read response. The bench does not check
   these pins outside valid.
 - The interface notes say that a coefficient access during BIST completes
