@@ -82,3 +82,9 @@ signoff-7,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same run: SIGNOFF 
 ci-8,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 2f7b89f at 4 cores: rc 0 in 16 min"
 release-5,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-7 (clone at 2f7b89f), own output folder: SIGNOFF PASS, 29 passed, record included; mutants by the own bench 96.7% and 90%; 10 min"
 release-5,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"signoff run --release on the databases of signoff-7, own output folder, beside the partition's: SIGNOFF PASS, 30 passed, record included; mutants by the own bench 100% and 80%; top DRC 2,195 s; 37 min"
+eco-1,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"ECO stage of f2a2912 on the release 1.2 databases of the working build (base MATCH): SIGNOFF PASS (31 passed), cells added, removed, moved, resized 0, nets rerouted 42; new paths worst setup +0.130 (s_axi_rdata[0]), worst hold +0.279 (s_axi_rresp[1], shift); 9 of 91 spares used; cells is files.synth of the patched RTL"
+eco-1,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"same build: SIGNOFF PASS (30 passed) on the release 1.2 partition database"
+release-6,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of eco-1, own output folder: SIGNOFF PASS, 30 passed"
+release-6,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: the unchanged base, SIGNOFF PASS, 31 passed, record included"
+release-6,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 32 passed, record included"
+ci-9,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of f2a2912 at 4 cores: rc 0 in about 32 min, beside the eco-1 runs"
