@@ -206,7 +206,14 @@ Still open:
   high-word read (from the hold register) with OKAY then. The release keeps
   both as they were; the text or the RTL is to be brought into line.
 - The `tool:` row stays: signoff 1.6d still takes one Liberty view per corner
-  for a hardened block (`[[macro]] lib`), retried for this release.
+  for a hardened block (`[[macro]] lib`). Retried on the top's placement of
+  run signoff-9 with `--early` and an output folder of its own: a list of
+  the late and early views under a corner of `lib` passes `signoff
+  validate` but stops the run (the timing checks end with a TypeError, a
+  list where a path is due); the early view as the corner's `extra_lib` is
+  read as a second plain Liberty of the same cell beside the late one
+  (`read_liberty` on each, the early first), not as the early half of a
+  pair, so it cannot time hold on the early arcs and setup on the late.
 - The items still open from release 1.2 below (thin margins, block-wide skew,
   the untraced IR and power rises, the reset bound, top mutant 102, the
   locked cell limits twice the requirements' estimates) are unchanged.
