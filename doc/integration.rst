@@ -223,13 +223,18 @@ Liberty views (late and early), netlist, SPEF and SDC come from the ECO's
 database and its own sign-off run, and the partition's are release 1.2's.
 Besides ``manifest.txt``, the hand-off has ``manifest-dateless.txt`` with a
 digest of every GDS and SPEF taken without its write dates, so that two
-builds of the same layout can be compared. Run eco-1 built it, and ``make
-eco-handoff-sdc-check`` matched the ECO's sign-off run in every path group at
-every level, mode and corner; both manifests are kept as
-``runs/handoff-manifest-eco-1.txt``.
+builds of the same layout can be compared. The release's hand-off is that of
+the clean run signoff-9, whose ``make eco-handoff-sdc-check`` matched the
+ECO's sign-off run in every path group at every level, mode and corner; both
+its manifests are kept as ``runs/handoff-manifest-eco-2.txt``. Run eco-1
+built it first (``runs/handoff-manifest-eco-1.txt``), and every dateless
+digest is the same in both. The top's six SDC files differ between the two
+in their header line, which records the hash of the ECO database: that
+database is not byte-repeatable between runs, while its DEF, GDS and SPEF
+are.
 
 A layer-by-layer comparison of the release 1.2 and release 1.3 GDS of the top
-(``make eco-layers``, run eco-1) finds these layers changed:
+(``make eco-layers``, runs eco-1 and signoff-9) finds these layers changed:
 
 - Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0);
 - Via1 to Via4 (19/0, 29/0, 49/0, 66/0).

@@ -227,7 +227,8 @@ on a small layout whose gate reaches its diode only through Metal2: the
 kit's deck passes it and the strict deck fails it at a ratio of 308.
 
 On the release 1.2 and 1.3 layouts of the working build (the databases of
-run eco-1), the deck finds one gate at 200.4, inside the partition: an input
+run eco-1), and again on those of the clean run signoff-9, the deck finds one
+gate at 200.4, inside the partition: an input
 gate of the coefficient memory ``u_odd_coefficients.u_macro`` at its pin
 ``A_DIN[31]``, which the partition reaches over about 35 um2 of Metal3 with
 its driver joined above Metal3. It is marginal and stands; the partition is

@@ -88,3 +88,10 @@ release-6,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --re
 release-6,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: the unchanged base, SIGNOFF PASS, 31 passed, record included"
 release-6,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 32 passed, record included"
 ci-9,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of f2a2912 at 4 cores: rc 0 in about 32 min, beside the eco-1 runs"
+signoff-9,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"make signoff --record, fresh clone of 1fb4162, empty build folder, 8 threads: SIGNOFF PASS (28 passed); final database byte for byte release 1.2's"
+signoff-9,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same run: the base, SIGNOFF PASS (29 passed); final database byte for byte release 1.2's; eco-base-check MATCH on all four"
+signoff-9,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same run: SIGNOFF PASS (30 passed), frozen goals 0, nets rerouted 42, new paths as eco-1; every project script passed; make signoff PASS in 1 h 59 min; ECO odb not byte-repeatable, its DEF and GDS are"
+release-7,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-9, own output folder: SIGNOFF PASS, 29 passed, record included; 7 min"
+release-7,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: SIGNOFF PASS, 30 passed, record included; top DRC 826 s; 16 min"
+release-7,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 31 passed, record included; DRC 864 s; 16 min"
+ci-10,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 1fb4162 at 4 cores: rc 0 in 20 min, beside signoff-9"
