@@ -105,6 +105,23 @@ proc eco_connect {iterm net_name} {
   lappend ::eco_undo [list $iterm $old $net]
 }
 
+# Database objects, each once, in the order of their names (and types, since a cell and a
+# net may share a name). A handle's text is its memory address, so a list sorted as text
+# (lsort) changes order from run to run; wires destroyed in such an order left the ECO
+# database different in its bytes between two runs on the same inputs (run signoff-9), though
+# not in its layout.
+proc eco_by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named "[$object getName] [string range $object [string first _p_ $object] end]" $object
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+
 proc eco_undo {} {
   set held {}
   foreach entry $::eco_undo {
@@ -127,12 +144,12 @@ proc eco_undo {} {
       lappend created $new
     }
   }
-  foreach net [lsort -unique $created] {
+  foreach net [eco_by_name $created] {
     if {[llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
   }
-  foreach object [lsort -unique $held] {
+  foreach object [eco_by_name $held] {
     $object setDoNotTouch 1
   }
   set ::eco_undo {}
@@ -195,7 +212,7 @@ proc eco_apply {records} {
   }
 
   # Every new net has exactly one driver and a load.
-  foreach net [lsort -unique $touched] {
+  foreach net [eco_by_name $touched] {
     set drivers 0
     set loads 0
     foreach iterm [$net getITerms] {
@@ -213,7 +230,7 @@ proc eco_apply {records} {
       error "net [$net getName] has no load after the patch"
     }
   }
-  return [lsort -unique $touched]
+  return [eco_by_name $touched]
 }
 
 proc eco_used_spares {records} {
