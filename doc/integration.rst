@@ -224,14 +224,16 @@ database and its own sign-off run, and the partition's are release 1.2's.
 Besides ``manifest.txt``, the hand-off has ``manifest-dateless.txt`` with a
 digest of every GDS and SPEF taken without its write dates, so that two
 builds of the same layout can be compared. The release's hand-off is that of
-the clean run signoff-9, whose ``make eco-handoff-sdc-check`` matched the
+the clean run signoff-10, whose ``make eco-handoff-sdc-check`` matched the
 ECO's sign-off run in every path group at every level, mode and corner; both
-its manifests are kept as ``runs/handoff-manifest-eco-2.txt``. Run eco-1
-built it first (``runs/handoff-manifest-eco-1.txt``), and every dateless
-digest is the same in both. The top's six SDC files differ between the two
-in their header line, which records the hash of the ECO database: that
-database is not byte-repeatable between runs, while its DEF, GDS and SPEF
-are.
+its manifests are kept as ``runs/handoff-manifest-eco-3.txt``. Runs eco-1 and
+signoff-9 built it before (``runs/handoff-manifest-eco-1.txt`` and
+``-eco-2.txt``), and every dateless digest is the same in all three. The
+top's six SDC files of signoff-9 and signoff-10 differ in their header line
+alone, which records the hash of the ECO database (eco-1's files are gone and
+were not compared line by line): up to run signoff-9 that database was not
+byte-repeatable, though its DEF, GDS and SPEF were; since commit ``4314d36``
+it is (*Top floorplan*, section "Metal ECO").
 
 A layer-by-layer comparison of the release 1.2 and release 1.3 GDS of the top
 (``make eco-layers``, runs eco-1 and signoff-9) finds these layers changed:

@@ -656,6 +656,14 @@ more and the 13 listed neighbours. It ended with no
 router violation and no antenna fault, and the stage added no diode. Every
 other net kept its wire exactly (``make eco-layers`` and the frozen check).
 
+The stage takes the wires off in the order of the nets' names. Up to run
+signoff-9 it took them in the order of the objects' memory addresses (a Tcl
+list of database handles sorted as text), which changes from run to run: two
+stages on the same build then wrote ECO databases that differed in 2.8
+million bytes, with the same DEF and the same GDS. Since commit ``4314d36``
+two stages on one build write the same bytes, and the layout is the one of
+runs eco-1 and signoff-9.
+
 .. list-table:: Worst new paths on the ECO's sign-off parasitics (make eco-paths, run eco-1), slack in ns
    :header-rows: 1
 

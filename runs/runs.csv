@@ -95,3 +95,10 @@ release-7,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --re
 release-7,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: SIGNOFF PASS, 30 passed, record included; top DRC 826 s; 16 min"
 release-7,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 31 passed, record included; DRC 864 s; 16 min"
 ci-10,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 1fb4162 at 4 cores: rc 0 in 20 min, beside signoff-9"
+signoff-10,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"make signoff --record, fresh clone of 4314d36, empty build folder, 8 threads: SIGNOFF PASS (28 passed); final database byte for byte release 1.2's"
+signoff-10,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same run: the base, SIGNOFF PASS (29 passed); final database byte for byte release 1.2's"
+signoff-10,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same run: SIGNOFF PASS (30 passed); ECO odb 84994b3c equal to two scratch stages of 4314d36, DEF and GDS as signoff-9; every figure as signoff-9; make signoff PASS in 2 h 1 min"
+release-8,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --release on the databases of signoff-10, own output folder: SIGNOFF PASS, 29 passed, record included; 8 min"
+release-8,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: SIGNOFF PASS, 30 passed, record included; DRC 1155 s beside the other runs; 20 min"
+release-8,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 31 passed, record included; DRC 1119 s; 20 min"
+ci-11,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 4314d36 at 4 cores: rc 0 in 16 min, beside signoff-10"

@@ -175,5 +175,8 @@ Not checked or open
 -------------------
 
 - The ECO database is not byte-repeatable (above); its layout, netlist and
-  parasitics are.
+  parasitics are. The cause was a Tcl list of database handles sorted as
+  text, that is by memory address, which set the order in which the stage
+  took the changed nets' wires off. Commit ``4314d36`` orders them by name;
+  run signoff-10 (``runs/signoff-10.rst``) shows the database repeating.
 - The items listed as still open in the README's Release 1.3 section stand.

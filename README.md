@@ -19,16 +19,18 @@ Both pictures are generated from the final GDS of run signoff-7 by `make picture
 (`scripts/pictures/layout_png.py`).
 
 **Status: release 1.3, a metal-only ECO of the top on the release 1.2
-layout, is signed off from a clean build.** Run signoff-9, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `1fb4162` with an empty
+layout, is signed off from a clean build.** Run signoff-10, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `4314d36` with an empty
 build folder, rebuilt both levels' final databases byte for byte equal to
 release 1.2's, ran the ECO stage on them and gave SIGNOFF PASS for the
 partition `crb_part`, for the top `crb_top` (the release 1.2 base) and for the
 ECO's own configuration `crb_top_eco`, in both modes (`func` and `shift`) at
 the slow, typical and fast corners, and every project script passed on the
 same databases (`make signoff: PASS`). `signoff run --release` on its
-databases (run release-7) passed for all three. See the Release 1.3 section
-and `runs/signoff-9.rst`. Release 1.2 (commit `2f7b89f`, run signoff-7),
+databases (run release-8) passed for all three. Run signoff-9 (commit
+`1fb4162`, release-7) gave the same verdicts and figures before the ECO
+database was made byte-repeatable. See the Release 1.3 section,
+`runs/signoff-10.rst` and `runs/signoff-9.rst`. Release 1.2 (commit `2f7b89f`, run signoff-7),
 release 1.1 (commit `082b5b3`, run signoff-5) and release 1.0 stay in history
 and are described at the end.
 
@@ -39,9 +41,10 @@ changes need a reason from a report, a review or a failing test.
 
 Figures come from run signoff-7 (commit `2f7b89f`, `make signoff` from a clean
 checkout, cell views of revision 0.1.4), whose sign-off figures are recorded
-in `runs/signoff.csv`. Run signoff-9 (commit `1fb4162`, release 1.3, `make
-signoff` from a clean checkout) gave the same figure for every row, on the
-base and on the ECO database, as `runs/signoff-9.rst` lists; the ECO's own
+in `runs/signoff.csv`. Runs signoff-9 and signoff-10 (commits `1fb4162` and
+`4314d36`, release 1.3, `make signoff` from a clean checkout) gave the same
+figure for every row, on the base and on the ECO database, as
+`runs/signoff-9.rst` lists; the ECO's own
 figures (new paths, spares, mask layers) are in the Release 1.3 section. Records of the runs that decided something are in
 `runs/`. Timing is signoff's, on extracted parasitics with 5% derates, one
 corner per session.
@@ -115,20 +118,22 @@ final database.
   pins, pin order, outline, placement, base layers, clock tree) and goals of
   zero cells added, removed, moved and resized.
 
-| level | `signoff run --record` in `make signoff` from a clean build (run signoff-9) | `signoff run --release` on the same databases (run release-7) |
+| level | `signoff run --record` in `make signoff` from a clean build (run signoff-10) | `signoff run --release` on the same databases (run release-8) |
 |---|---|---|
 | `crb_part` | SIGNOFF PASS (28 passed), final database byte for byte release 1.2's | SIGNOFF PASS (29 passed, record included) |
 | `crb_top` (the base, unchanged) | SIGNOFF PASS (29 passed), final database byte for byte release 1.2's | SIGNOFF PASS (30 passed, record included) |
 | `crb_top_eco` | SIGNOFF PASS (30 passed; equivalence, RTL, frozen and goals included), both modes, three corners | SIGNOFF PASS (31 passed, record included) |
 
-Run signoff-9 ran in a clone with no specification lock beside it, so `lock`
-is N/A there; `signoff lock` in the checkout passes. The development run
+Runs signoff-9 and signoff-10 ran in a clone with no specification lock
+beside it, so `lock` is N/A there; `signoff lock` in the checkout passes.
+Run signoff-9 (commit `1fb4162`) and its release runs (release-7) gave the
+same verdicts and counts. The development run
 eco-1 (commit `f2a2912`, on the release 1.2 databases of a working build)
 came first, with `lock` compared (31 passed for `crb_top_eco`), and its
 release runs (release-6) passed as well (`runs/eco-1.rst`). Every figure
 below came out the same in both runs.
 
-Frozen figures of the ECO configuration (runs eco-1 and signoff-9): cells added, removed,
+Frozen figures of the ECO configuration (runs eco-1, signoff-9 and signoff-10): cells added, removed,
 moved and resized all 0; 42 nets rerouted. Of the 34 nets that the stage
 routes, 32 came out different from the base, and 10 nets left with their
 driver alone lost their wire (the 9 used spares' ties and the output of the
@@ -140,7 +145,7 @@ by slack on the extracted base (`make eco-candidates`); region x0y5 keeps 8
 spares and region x1y5 35.
 
 New paths, worst slack on the ECO's sign-off parasitics (`make eco-paths`,
-runs eco-1 and signoff-9), in ns:
+runs eco-1, signoff-9 and signoff-10), in ns:
 
 | register | setup, slow, func | hold, fast, func | hold, fast, shift |
 |---|---|---|---|
@@ -157,7 +162,7 @@ Mask layers that differ from release 1.2 (`make eco-layers`, a
 layer-by-layer XOR of the two GDS files): Metal1 to Metal5 and Via1 to Via4.
 Every base layer, TopVia1 and TopMetal1 are unchanged.
 
-Hand-off figures of the ECO's database (runs eco-1 and signoff-9): tap arrivals 2.266,
+Hand-off figures of the ECO's database (runs eco-1, signoff-9 and signoff-10): tap arrivals 2.266,
 2.272, 2.230 and 2.222 ns at slow (spread 0.050 ns) and 0.945, 0.944, 0.932
 and 0.931 ns at fast (spread 0.013 ns), unchanged, since no clock net was
 touched; idle power 10.9% of full load (13.87 of 127.09 mW, typical
@@ -167,9 +172,17 @@ figure of the table above with release 1.2. Every project script passed on the E
 (`make eco-scripts`), and the ECO's hand-off (`make eco-handoff`, top from the
 ECO database, partition from release 1.2) passed `make eco-handoff-sdc-check`
 in every path group; its manifests are kept as
-`runs/handoff-manifest-eco-2.txt` (run signoff-9, the release's hand-off) and
+`runs/handoff-manifest-eco-3.txt` (run signoff-10, the release's hand-off),
+`runs/handoff-manifest-eco-2.txt` (run signoff-9) and
 `runs/handoff-manifest-eco-1.txt` (run eco-1); the dateless digests of every
-GDS and SPEF are the same in both.
+GDS and SPEF are the same in all three.
+
+The ECO database repeats byte for byte since commit `4314d36`: before it, the
+stage took the changed nets' wires off in the order of the objects' memory
+addresses, and two stages on one build wrote databases that differed in 2.8
+million bytes, with the same DEF and GDS (`runs/signoff-9.rst`). Two stages
+of `4314d36` on a copy of signoff-9's build and the clean run signoff-10
+wrote the same database, whose layout is that of signoff-9.
 
 The bench adds the run `unmapped` (`eco/crb_designs.patch`, described in
 *Testbench*, section "Release 1.3 tests"): reads and writes at each bound of
@@ -185,12 +198,6 @@ the patches and runs the ECO configuration's bench, coverage and mutants
 
 Still open:
 
-- The ECO database is not byte-repeatable: a second ECO stage on a copy of
-  run signoff-9's build, at the same 8 threads, wrote an ODB that differs in
-  2.8 million bytes, while `write_def` of both gives the same DEF and both GDS
-  files have the same dateless digest. The top's hand-off SDC files record
-  the database's hash in their header, so they differ between such runs in
-  that line. The cause was not traced (`runs/signoff-9.rst`).
 - The strict antenna check finds one gate at a cumulative metal ratio of
   200.4 (limit 200, marginal up to 220) in every GDS: an input gate of the
   partition's coefficient memory `u_odd_coefficients.u_macro` at its pin
