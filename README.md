@@ -131,7 +131,7 @@ same verdicts and counts. The development run
 eco-1 (commit `f2a2912`, on the release 1.2 databases of a working build)
 came first, with `lock` compared (31 passed for `crb_top_eco`), and its
 release runs (release-6) passed as well (`runs/eco-1.rst`). Every figure
-below came out the same in both runs.
+below came out the same in all three runs.
 
 Frozen figures of the ECO configuration (runs eco-1, signoff-9 and signoff-10): cells added, removed,
 moved and resized all 0; 42 nets rerouted. Of the 34 nets that the stage
