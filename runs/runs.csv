@@ -102,3 +102,4 @@ release-8,crb_part,sign-off,0.738,0.000,0.021,0,0,235948,10763,"signoff run --re
 release-8,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: SIGNOFF PASS, 30 passed, record included; DRC 1155 s beside the other runs; 20 min"
 release-8,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 31 passed, record included; DRC 1119 s; 20 min"
 ci-11,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 4314d36 at 4 cores: rc 0 in 16 min, beside signoff-10"
+ci-12,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 9584dde at 4 cores: rc 0 in 18 min"
