@@ -62,6 +62,7 @@ module crb_top_sequencer
   logic [3:0]            last_reads;             // previous row, while it drains
   logic [3:0]            previous_reads;         // row of the previous row_sync
   logic                  dither;
+  logic [2:0]            pin_sign;               // dither as the pins show it, 1 to 3 cycles late
   logic                  previous_sign;          // pins at the previous row_sync
   logic                  first_pending;
   logic [2:0]            dither_hold;
@@ -108,6 +109,18 @@ module crb_top_sequencer
   assign reads = mask & {4{accept && run && !bist_busy && in_window}};
   assign cal = reads & previous_reads & {4{cal_en && !row_first_q}};
 
+  // DITHER SIGN ON THE PINS
+  // The pins follow dither through the tap, the partition and the column
+  // registers, so a row_sync samples the value that dither had three edges
+  // before. Rows started by close row_syncs need that value, not dither.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_sign <= '1;
+    end else begin
+      pin_sign <= {pin_sign[1:0], dither};
+    end
+  end
+
   // EVERY ROW SYNC
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +133,7 @@ module crb_top_sequencer
     end else if (sync_pulse) begin
       row_number <= row_next;
       dither <= !dither;
-      previous_sign <= dither;
+      previous_sign <= pin_sign[2];
       previous_reads <= reads;
       if (reads != '0) begin
         line_first <= first_pending || row_first_q;

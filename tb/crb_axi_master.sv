@@ -34,9 +34,12 @@ module crb_axi_master (
 
   // HANDSHAKE RECORD
   // Cycles are core cycles; an accept or response cycle is the first core cycle
-  // after the clk_cfg edge that completed the handshake.
+  // after the clk_cfg edge that completed the handshake, a present cycle the
+  // one after the first edge that saw the request.
+  longint write_present_cycle = 0;
   longint write_accept_cycle = 0;
   longint write_response_cycle = 0;
+  longint read_present_cycle = 0;
   longint read_accept_cycle = 0;
   longint read_response_cycle = 0;
   int writes_open = 0;
@@ -177,6 +180,8 @@ module crb_axi_master (
         response = ABORTED;
         return;
       end
+      if (waited == 0)
+        write_present_cycle = cycle + 1;
       if (awvalid && awready)
         address_done = 1'b1;
       if (wvalid && wready)
@@ -261,6 +266,8 @@ module crb_axi_master (
         response = ABORTED;
         return;
       end
+      if (waited == 0)
+        read_present_cycle = cycle + 1;
       if (arready) begin
         reads_open++;
         read_accept_cycle = cycle + 1;

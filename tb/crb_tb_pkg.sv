@@ -12,7 +12,7 @@ package crb_tb_pkg;
   localparam int MAX_WORDS = MAX_EVENTS * (PAIRS + 1);
   localparam int COEF_ACCESS_CFG_CYCLES = 24;
 
-  localparam logic [31:0] ID_VALUE = 32'h43524201;
+  localparam logic [31:0] ID_VALUE = 32'h43524203;
   localparam logic [31:0] CTRL_RESET = 32'h000000F0;
   localparam logic [31:0] WINDOW_RESET = 32'h043F0000;
   localparam logic [31:0] CTRL_FIELDS = 32'h000000F3;
@@ -36,12 +36,14 @@ package crb_tb_pkg;
   longint cycle = 0;
   int unsigned error_count = 0;
   string first_error = "";
+  string error_messages [$];
   int unsigned note_count = 0;
 
   function automatic void fail(string message);
     error_count++;
     if (error_count == 1)
       first_error = message;
+    error_messages.push_back(message);
     if (error_count <= 30)
       $display("ERROR at cycle %0d: %s", cycle, message);
   endfunction
