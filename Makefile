@@ -77,6 +77,30 @@ mutant-proofs-bad:
 	if [ -n "$$failed" ]; then echo "mutant-proofs-bad: FAIL, no counterexample for:$$failed"; exit 1; fi; \
 	echo "mutant-proofs-bad: PASS, every bad mutant gave a counterexample"
 
+# RESPONSES OUTSIDE VALID
+# The register file answers OKAY, with read data 0, whenever the response's valid is low
+# (proofs/response.sv). The bad target runs the same proof on a copy whose read channel keeps
+# its last response after the handshake, and passes only on a counterexample.
+RESPONSE_BUILD := build/proofs/response
+
+.PHONY: response-proof response-proof-bad
+response-proof:
+	@rm -rf $(RESPONSE_BUILD)/rtl && mkdir -p $(RESPONSE_BUILD)
+	sby -f -d $(RESPONSE_BUILD)/rtl proofs/response.sby rtl > $(RESPONSE_BUILD)/rtl.log 2>&1; \
+	echo "response-proof: $$(cat $(RESPONSE_BUILD)/rtl/status 2>/dev/null || echo no status)"; \
+	grep -q '^PASS' $(RESPONSE_BUILD)/rtl/status
+
+response-proof-bad:
+	@rm -rf $(RESPONSE_BUILD)/bad && mkdir -p $(RESPONSE_BUILD)/bad
+	sed -f tests/cases/response/keep_rresp.sed rtl/crb_top_regs.sv > $(RESPONSE_BUILD)/bad/crb_top_regs.sv
+	! cmp -s rtl/crb_top_regs.sv $(RESPONSE_BUILD)/bad/crb_top_regs.sv
+	sby -f -d $(RESPONSE_BUILD)/bad/run proofs/response.sby bad > $(RESPONSE_BUILD)/bad.log 2>&1; \
+	echo "response-proof-bad: $$(cat $(RESPONSE_BUILD)/bad/run/status 2>/dev/null || echo no status)"; \
+	grep -q '^FAIL' $(RESPONSE_BUILD)/bad/run/status
+	@line=$$(grep -n 'assert(rvalid || rresp' proofs/response.sv | cut -d: -f1); \
+	grep "failed assertion .*response.sv:$$line\." $(RESPONSE_BUILD)/bad.log | head -n 1; \
+	grep -q "failed assertion .*response.sv:$$line\." $(RESPONSE_BUILD)/bad.log
+
 # CONTINUOUS INTEGRATION
 # Each level's constraints are held to the limits on the placed partition and on the top's
 # synthesized netlist. The partition's flow stops after placement, where the floorplan and
@@ -85,7 +109,7 @@ early: crb_part-early crb_top-early
 
 ci: model-test cases-check
 	$(MAKE) bench bench-part mutants mutant-proofs mutant-proofs-bad
-	$(MAKE) eco-config-check eco-bench eco-mutants eco-response-proof eco-response-proof-bad
+	$(MAKE) response-proof response-proof-bad
 	$(MAKE) crb_part-place
 	$(MAKE) crb_part-early crb_part-placed-checks crb_part-check crb_part-check-bad crb_part-check-spares-bad
 	$(MAKE) kit-views-check kit-views-check-bad antenna-strict-bad
@@ -105,7 +129,7 @@ KIT_VIEWS_SCAN := $(wildcard Makefile flow/*.mk flow/*.tcl flow/*/*.tcl flow/*/c
 kit-views-check:
 	@mkdir -p $(KIT_VIEWS)
 	@$(PYTHON) scripts/kit_views_check.py --flow flow/crb_part/config.mk flow/crb_top/config.mk \
-	  --signoff signoff/crb_part.toml signoff/crb_top.toml signoff/crb_top_eco.toml --scan $(KIT_VIEWS_SCAN) \
+	  --signoff signoff/crb_part.toml signoff/crb_top.toml --scan $(KIT_VIEWS_SCAN) \
 	  > $(KIT_VIEWS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ERROR|KIT VIEWS)' $(KIT_VIEWS)/check.log; exit $$status
 
@@ -126,12 +150,9 @@ kit-views-check-bad:
 # FULL SIGN-OFF
 # Both levels from a clean build to GDS, then every check of the sign-off command and the
 # project's own scripts, then the hand-off files with their SDC check, which read the sign-off
-# run's parasitics, and the bad cases of the view checks. The release 1.3 ECO follows on the
-# rebuilt base: its stage, its own sign-off configuration beside the two levels, the scripts on
-# its database, its hand-off and the mask layers that it changed. It takes hours and runs
-# outside CI. The sign-off runs go side by side with the scripts, and every verdict is
-# collected before the target fails, so that one run shows every miss. SIGNOFF_ARGS can add
-# --record.
+# run's parasitics, and the bad cases of the view checks. It takes hours and runs outside CI.
+# The sign-off runs go side by side with the scripts, and every verdict is collected before
+# the target fails, so that one run shows every miss. SIGNOFF_ARGS can add --record.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
@@ -140,18 +161,16 @@ SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad sc
   measure-reset-netlist measure-clock measure-clock-part measure-flat measure-power measure-part-pins \
   measure-views-check
 SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
-  measure-part-pins-bad eco-scripts eco-handoff eco-layers eco-base-check-bad eco-spares-bad eco-candidates \
-  dateless-digest-check eco-paths eco-paths-bad antenna-strict antenna-strict-bad eco-response-proof \
-  eco-response-proof-bad
+  measure-part-pins-bad dateless-digest-check antenna-strict antenna-strict-bad response-proof \
+  response-proof-bad
 
 .PHONY: signoff signoff-levels signoff-scripts
 signoff:
-	rm -rf build/crb_part build/crb_top build/scan build/measure build/eco build/handoff* $(SIGNOFF_BUILD)
+	rm -rf build/crb_part build/crb_top build/scan build/measure build/digest build/handoff* $(SIGNOFF_BUILD)
 	$(MAKE) crb_part-final
 	$(MAKE) crb_part-views
 	$(MAKE) crb_top-final
 	$(MAKE) crb_top-views
-	$(MAKE) eco-synth crb_top-eco
 	@mkdir -p $(SIGNOFF_BUILD) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory signoff-levels & levels=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts; wait $$levels; \
@@ -159,16 +178,16 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
-	echo "make signoff: PASS, both levels and the ECO signed off and every own script passed"
+	echo "make signoff: PASS, both levels signed off and every own script passed"
 
-# The partition runs first, since both top configurations read its verdict (check levels).
+# The partition runs first, since the top's configuration reads its verdict (check levels).
 SIGNOFF_LEVEL = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/$(1) $(SIGNOFF_ARGS) \
   > $(SIGNOFF_BUILD)/$(1).log 2>&1; tail -n 1 $(SIGNOFF_BUILD)/$(1).log; \
   grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$(1).log || echo $(1) >> $(SIGNOFF_FAILED)
 
 signoff-levels:
 	@$(call SIGNOFF_LEVEL,crb_part)
-	@( $(call SIGNOFF_LEVEL,crb_top) ) & top=$$!; ( $(call SIGNOFF_LEVEL,crb_top_eco) ); wait $$top
+	@$(call SIGNOFF_LEVEL,crb_top)
 
 signoff-scripts:
 	@for target in $(SIGNOFF_SCRIPTS); do \
@@ -193,8 +212,8 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_JOBS ?= 4
 HANDOFF_RUNS := $(foreach level,crb_part crb_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(mode)_$(corner))))
 
-# The top's files follow its views (CRB_TOP_VIEW_DB, CRB_TOP_VIEW_DIR), so that make
-# eco-handoff can give them from the ECO's database. HANDOFF_BUILD lists what is made first.
+# The top's files follow its views (CRB_TOP_VIEW_DB, CRB_TOP_VIEW_DIR). HANDOFF_BUILD lists
+# what is made first.
 HANDOFF_BUILD ?= crb_part-final crb_top-final crb_part-views crb_top-views
 HANDOFF_TOP_GDS ?= $(CRB_TOP_VIEW_DB:.odb=.gds)
 

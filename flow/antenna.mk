@@ -7,16 +7,14 @@
 # ratio of 200; a gate up to 220 is listed as marginal and stands, and any gate over 220, or
 # any item of another antenna rule, fails (scripts/antenna/strict_report.py).
 #
-# The deck runs on the final GDS of both levels and on the ECO's GDS, one KLayout process
-# each, side by side (the top takes about 12 minutes). ANTENNA_LAYOUTS names each run as
+# The deck runs on the final GDS of both levels, one KLayout process each, side by side (the top takes about 12 minutes). ANTENNA_LAYOUTS names each run as
 # name:topcell:gds.
 ANTENNA_BUILD := build/antenna
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DECK := $(ANTENNA_BUILD)/strict.drc
 ANTENNA_RULE ?= 200
 ANTENNA_STANDING ?= 220
-ANTENNA_LAYOUTS ?= crb_part:crb_part:build/crb_part/final.gds crb_top:crb_top:build/crb_top/final.gds \
-  crb_top_eco:crb_top:build/crb_top/eco.gds
+ANTENNA_LAYOUTS ?= crb_part:crb_part:build/crb_part/final.gds crb_top:crb_top:build/crb_top/final.gds
 ANTENNA_JUDGE = python3 scripts/antenna/strict_report.py --rule $(ANTENNA_RULE) --standing $(ANTENNA_STANDING)
 
 # One deck run: $(1) name, $(2) top cell, $(3) GDS, $(4) deck. The log ends with the exit status.

@@ -22,9 +22,8 @@ set core_top [um [$core yMax]]
 set halo $::env(CRB_PART_MACRO_HALO)
 
 # UTILIZATION
-# The target is 52% of the core not covered by macros, at the final stage. A database above
-# 55% fails, which leaves rounding room but no room for another repair round.
-set utilization_bar 0.55
+# The bar is the target, 52% of the core not covered by macros, on any stage's database.
+set utilization_bar 0.52
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -1,11 +1,11 @@
-// Release 1.3: outside a response (valid low), the AXI4-Lite write and read responses read
-// OKAY and the read data 0. Proved by make eco-response-proof on the patched register file (build/eco/src) and
-// seen failing by make eco-response-proof-bad on a copy whose read channel keeps its last
-// response after the handshake (tests/cases/eco_response/keep_rresp.sed). Reset is held for
+// Outside a response (valid low), the AXI4-Lite write and read responses read OKAY and the
+// read data 0. Proved by make response-proof on rtl/crb_top_regs.sv and seen failing by make
+// response-proof-bad on a copy whose read channel keeps its last response after the handshake
+// (tests/cases/response/keep_rresp.sed). Reset is held for
 // the first two cycles and is free after them; every other input is free in every cycle.
 // async2sync takes the asynchronous reset at the clock edges, so the proof says nothing of
 // the outputs between a reset's fall and the next edge.
-module eco_response(input logic clk, input logic rst_n,
+module response_proof(input logic clk, input logic rst_n,
   input logic [15:0] awaddr, araddr, input logic awvalid, wvalid, bready, arvalid, rready,
   input logic [31:0] wdata,
   input logic overrun, bist_busy, bist_done, core_active, core_busy, response, response_error,
