@@ -7,6 +7,7 @@ COLUMNS = PARTITIONS * 2 * PAIRS
 ROW_CYCLES = 288
 ROW_BITS = 11
 COUNT_BITS = 6
+PIN_DELAY = 4
 CAL_WEIGHTS = 4
 
 # CONVERTER WEIGHTS
@@ -212,12 +213,22 @@ class Sequencer:
         self.row = 0
         self.count = 0
         self.pin = 1
+        self.flips = []  # (time, sign after) of each row_sync's flip of the sign register
         self.converted = 1  # sign of the first row read after reset
         self.last_accepted = None
         self.read_previous = [False] * PARTITIONS
         self.first_pending = False
         self.overrun = False
         self.mispaired = mispaired  # sign of the current pin, to show the fault
+
+    # The pins follow the sign register three edges late, so a row_sync sees a flip
+    # only from a row_sync at least PIN_DELAY cycles before it.
+    def pin_shown(self, time):
+        shown = -self.flips[0][1] if self.flips else self.pin
+        for flip_time, after in self.flips:
+            if time - flip_time >= PIN_DELAY:
+                shown = after
+        return shown
 
     def sync(self, time, row_first, run, cal_en, mask, first_row, last_row, amplitude,
              bist=False):
@@ -226,8 +237,9 @@ class Sequencer:
         control.row = self.row
 
         control.sign = self.pin if self.mispaired else self.converted
-        self.converted = self.pin
+        self.converted = self.pin_shown(time)
         self.pin = -self.pin
+        self.flips = self.flips[-3:] + [(time, self.pin)]
 
         if row_first:
             self.first_pending = True

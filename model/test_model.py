@@ -136,3 +136,22 @@ def test_sequencer_history_and_phase():
     assert opened.cal == [True, False, False, False]
     restart = sync(sequencer, 288 * 22, row_first=1)
     assert restart.row == 0 and restart.first and not any(restart.cal)
+
+
+# DITHER SIGN AFTER CLOSE ROW SYNCS
+
+def sign_of_next_row(gap):
+    sequencer = model.Sequencer()
+    for time in (0, 288, 288 + gap):
+        sequencer.sync(time, False, True, True, 0xF, 0, 1087, 255)
+    return sequencer.sync(576, False, True, True, 0xF, 0, 1087, 255).sign
+
+
+def test_close_row_sync_takes_the_sign_on_the_pins():
+    # The pins show row_sync A's flip from four cycles after A on, so a row_sync B
+    # closer than that converts its row with the sign from before A.
+    before_a = -1
+    for gap in (1, 2, 3):
+        assert sign_of_next_row(gap) == before_a
+    for gap in (4, 5, 100):
+        assert sign_of_next_row(gap) == -before_a
