@@ -125,25 +125,42 @@ synchronized resets are replaced by the raw ports.
      - clears
      - keeps
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles (57.2 ns)
-     - row sequencer, partition pipelines, write-back queues, bank
-       schedulers, output stage, BIST controller and the core side of the
-       coefficient bridge, with the pixel and column outputs back at 0
-     - SRAM contents and configuration registers
+     - 8 ``clk_core`` cycles (57.14 ns)
+     - - row sequencer, partition pipelines, write-back queues, bank
+         schedulers, output stage, BIST controller and the core side of the
+         coefficient bridge, with the pixel and column outputs back at 0
+       - ``STATUS``, ``ROW``, ``busy`` and ``done`` of ``BIST_CTRL``, and
+         ``BIST_FAIL``
+       - a pending ``row_first``, so ``pix_first`` waits for the next one
+     - - SRAM contents, but a core reset during BIST leaves the coefficients
+         undefined, and software then runs BIST again or writes every
+         coefficient
+       - configuration registers
    * - ``rst_cfg_n``
-     - 8 ``clk_cfg`` cycles (114.3 ns)
-     - register file, AXI4-Lite interface, coefficient staging and hold
-       registers and the configuration side of the bridge (``run`` reads 0)
-     - a row in progress, which finishes in the core domain
+     - 8 ``clk_cfg`` cycles (114.27 ns)
+     - - register file, AXI4-Lite interface, coefficient staging and hold
+         registers and the configuration side of the bridge (``run`` reads 0)
+       - ``STATUS``
+     - - a row in progress, which finishes in the core domain
+       - ``ROW``, ``busy``, ``done`` and ``BIST_FAIL``, which are held in the
+         core domain
 
-After a core reset the sequencer starts no row until 4 cycles after the
-reset ends, and ``row_sync`` and ``col_valid`` are ignored while it lasts. A
-coefficient or write-back write in the cycle of the reset edge may or may not
-land. A coefficient access that a core reset meets completes with SLVERR,
-and its word is then either written whole or not at all. The register file
-is in the configuration domain and stays in service during a core reset
-alone, while coefficient and BIST accesses wait with ready low
-(*Freeland-CRB interface*, section Where requests meet).
+``row_sync`` and ``col_valid`` are ignored while a core reset lasts. A
+``row_sync`` sampled at the edge at which the core logic leaves reset or at
+one of the next 3 edges is ignored entirely: R, the dither sign and
+``STATUS`` do not change. ``dither_sign`` reads 1 within 4 cycles after the
+core logic enters reset. The first row read after a core reset was converted
+before it, with a dither sign that the block no longer knows, so its pixels
+can be off by 2 D times the gain and the next row's LMS error by 2 D.
+Software discards that row.
+
+A coefficient or write-back write in the cycle of the reset edge may or may
+not land. An access keeps its response if that response reached the
+configuration side by the edge at which the core logic entered reset.
+Otherwise it completes with SLVERR, and its word is then either written whole
+or not at all. The register file is in the configuration domain and stays in
+service during a core reset alone, while coefficient and BIST accesses wait
+with ready low (*Freeland-CRB interface*, section Where requests meet).
 
 The functional constraints bound both raw resets to 5.0 ns from the pin to
 every synchronizer, with clock latency ignored, so that the synchronizers of

@@ -236,6 +236,12 @@ Registers
      - 
      - column c, coefficient bits [63:32]
 
+Bits outside the listed fields read 0 and ignore writes. The reset column
+gives the value after the reset that clears the field (*Freeland-CRB
+specification*, section Resets). The counter n advances, and ``ROW`` shows
+it, at the ``row_sync`` that starts a calibrating row, after that row's phase
+is taken.
+
 Column c lies in partition c / 512, bank (c mod 512) mod 2, address
 ((c mod 512) / 2).
 
@@ -243,17 +249,51 @@ Coefficient access
 ~~~~~~~~~~~~~~~~~~
 
 A read of ``COEF_LO[c]`` reads all 64 bits of column c from its bank, returns
-bits [31:0] and keeps bits [63:32] in a hold register. A read of any
-``COEF_HI`` returns the hold register without an SRAM access. A write of
-``COEF_LO[c]`` only stages its data (OKAY at once). A write of ``COEF_HI[c]``
-writes {written data, staged data} to column c in one SRAM write. The staged
-and hold registers reset to 0 with ``rst_cfg_n``. So a coefficient is never
-seen or written torn, as long as software pairs the accesses.
+bits [31:0] and keeps bits [63:32] in a hold register. A ``COEF_LO`` read
+answered SLVERR leaves the hold register unchanged. A read of any ``COEF_HI``
+returns the hold register without an SRAM access. A write of ``COEF_LO[c]``
+only stages its data (OKAY at once). A write of ``COEF_HI[c]`` writes
+{written data, staged data} to column c in one SRAM write. The staged and hold
+registers reset to 0 with ``rst_cfg_n``. So a coefficient is never seen or
+written torn, as long as software pairs the accesses.
 
-Coefficient accesses complete with SLVERR and touch no SRAM while BIST runs.
-An access that a core reset meets completes with SLVERR. If it was a
-``COEF_HI`` write already handed to the core domain, the word may have landed,
-whole, before the reset reached the partition.
+While BIST runs, a ``COEF_LO`` read and a ``COEF_HI`` write complete with
+SLVERR and touch no SRAM. A ``COEF_LO`` write stages its data and a
+``COEF_HI`` read returns the hold register, both with OKAY.
+
+An access that a core reset meets before its response reaches the
+configuration side completes with SLVERR. If it was a ``COEF_HI`` write
+already handed to the core domain, the word may have landed, whole, before the
+reset reached the partition.
+
+Between the domains
+~~~~~~~~~~~~~~~~~~~
+
+A ``CTRL``, ``WINDOW`` or ``DITHER`` write applies to every ``row_sync``
+sampled at or after the ``clk_cfg`` edge of its handshake, at which
+``s_axi_bvalid`` rises. A read returns the core-domain fields as they stand
+just before its address handshake, so a core event shows in ``STATUS``,
+``ROW`` or ``BIST_CTRL`` if it comes at least this many ``clk_core`` edges
+before that handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fields
+     - event, at the edge that
+     - edges before
+   * - R and n (``ROW``), ``overrun`` (``STATUS``)
+     - samples ``row_sync``
+     - 2
+   * - ``col_err`` bit p (``STATUS``)
+     - samples ``col_valid[p]`` at 0 for an expected answer
+     - 4
+   * - ``busy`` and ``done`` (``BIST_CTRL``)
+     - changes them
+     - 1
+
+``busy`` rises at the edge after the handshake of the write that starts BIST,
+so a read whose handshake comes at a later ``clk_cfg`` edge returns it as 1.
 
 Partition ports
 ---------------
@@ -401,8 +441,10 @@ Where requests meet
        row
      - completes; the tap gate opens for it
    * - coefficient or BIST access during a core reset
-     - not accepted (ready low). One already accepted completes with SLVERR,
-       and its word is either written whole or not at all.
+     - not accepted (ready low). One already accepted keeps its response if
+       that response reached the configuration side by the edge at which the
+       core logic entered reset. Otherwise it completes with SLVERR, and its
+       word is either written whole or not at all.
    * - access to an address that holds no register, during a core reset alone
      - accepted and answered with SLVERR, read data 0 and nothing written,
        because the register file is in the configuration domain
@@ -412,15 +454,26 @@ Where requests meet
    * - the two halves of a coefficient word
      - read as one 64-bit word at the low-word read; written as one at the
        high-word write
-   * - BIST start during readout (``run`` 1 or a row in progress)
-     - ignored; ``busy`` stays 0
+   * - BIST start during readout (``run`` 1, or a row in progress, which holds
+       off a start whose ``BIST_CTRL`` write handshake comes up to the edge
+       that ends row cycle 300)
+     - ignored with OKAY; ``busy`` stays 0 and ``done`` does not change
+   * - BIST start while BIST runs
+     - ignored with OKAY; ``done`` does not change
    * - coefficient access during BIST
-     - SLVERR, no SRAM access
+     - ``COEF_LO`` read or ``COEF_HI`` write: SLVERR, no SRAM access.
+       ``COEF_LO`` write: staged, OKAY. ``COEF_HI`` read: hold register,
+       OKAY.
    * - ``row_sync`` during a row
      - ignored, ``overrun`` set; R and the dither sign still advance and
        hist_valid is cleared
    * - ``CTRL`` or ``WINDOW`` written in mid-frame
-     - takes effect at the next ``row_sync``
+     - takes effect at the next ``row_sync``, as `Between the domains`_ gives
+   * - W1C of a ``STATUS`` bit and the core event that sets it
+     - the bit reads 1 if the event comes in the cycle of the clear or later,
+       which is a ``row_sync`` sampled at the clear's handshake edge or later
+       for ``overrun``, and a ``col_valid`` missing at the second edge before
+       it or later for ``col_err``
    * - read and write of the AXI4-Lite slave in the same cycle
      - independent; the order of a read and a write of the same register is
        free
@@ -515,8 +568,9 @@ port timing budgets are those of release 1.2. Two register behaviours change:
 Bits [7:0] of ``ID`` are the layout revision. They read 0x01 in releases 1.0
 to 1.2 and 0x02 in release 1.3, the first metal revision. Every other
 response is unchanged, among them OKAY for a write to a read-only register,
-SLVERR for a coefficient access during BIST or one that a core reset meets,
-and ready low for a coefficient or BIST access during a core reset.
+SLVERR for a ``COEF_LO`` read or ``COEF_HI`` write during BIST or an access
+that a core reset meets, and ready low for a coefficient or BIST access during
+a core reset.
 
 While ``s_axi_bvalid`` is low, ``s_axi_bresp`` reads OKAY, and while
 ``s_axi_rvalid`` is low, ``s_axi_rresp`` reads OKAY and ``s_axi_rdata`` 0, so

@@ -6,7 +6,7 @@ machine-vision sensor on IHP SG13G2. It takes the raw 13-bit redundant SAR
 decisions of each column's reset and signal conversions, turns them into codes
 with per-column coefficients, removes the reset level and the dither, applies
 offset and gain, and sends 12-bit pixels eight at a time with a CRC-16 at the
-end of each line. A sign-sign LMS loop trims each column's three most
+end of each line. A sign-sign LMS loop trims each column's four most
 significant weights in the background.
 
 The block has two levels. The partition ``crb_part`` is hardened once and
@@ -58,7 +58,7 @@ the raw ``rst_core_n`` locally on its own clock. In ``test_mode`` each
 synchronized reset is replaced by its raw port.
 
 Both clocks must run while a reset is asserted. The minimum reset length is 8
-cycles of the domain's clock (57.2 ns for ``rst_core_n``, 114.3 ns for
+cycles of the domain's clock (57.14 ns for ``rst_core_n``, 114.27 ns for
 ``rst_cfg_n``). This covers the two synchronizer stages, the partition's own
 synchronizer, and the deepest pipeline or handshake that the reset clears.
 
@@ -67,12 +67,18 @@ A core reset alone:
 - clears the row sequencer, the partition pipelines, write-back queues, bank
   schedulers, the output stage, the BIST controller and the core side of the
   coefficient bridge; the pixel and column outputs return to 0;
+- clears ``STATUS``, ``ROW``, ``busy`` and ``done`` of ``BIST_CTRL``, and
+  ``BIST_FAIL``;
 - keeps the SRAM contents, except that a coefficient or write-back write in the
-  cycle of the reset edge may or may not land;
+  cycle of the reset edge may or may not land. A core reset during BIST leaves
+  the coefficients undefined, and software then runs BIST again or writes
+  every coefficient;
 - keeps the configuration registers;
 - makes the coefficient and BIST windows hold ``s_axi_awready`` and
-  ``s_axi_arready`` low; an access accepted before the reset and not yet
-  answered completes with SLVERR. Its write may or may not have landed, because
+  ``s_axi_arready`` low (the BIST window is ``BIST_CTRL`` and ``BIST_FAIL``).
+  An access keeps its response if that response reached the configuration
+  side by the edge at which the core logic entered reset. Otherwise it
+  completes with SLVERR, and its write may or may not have landed, because
   the partition can write the word in the few cycles before its response
   reaches the configuration side. The column then holds its old or its new
   word, never a mix, and no other column changes, so software writes the word
@@ -80,14 +86,25 @@ A core reset alone:
 - leaves the register file in service, because it is in the configuration
   domain. The other registers are accessed as usual, and an access to an
   address that holds no register is accepted and answered with SLVERR;
-- ignores ``row_sync`` and ``col_valid`` while it lasts. The sequencer starts
-  no row until 4 cycles after its reset ends.
+- ignores ``row_sync`` and ``col_valid`` while it lasts. A ``row_sync``
+  sampled at the edge at which the core logic leaves reset or at one of the
+  next 3 edges is ignored entirely: R, the dither sign and ``STATUS`` do not
+  change;
+- sets ``dither_sign`` to 1 within 4 cycles after the core logic enters
+  reset;
+- forgets a pending ``row_first``, so ``pix_first`` waits for the next one.
+
+The first row read after a core reset was converted before it, with a dither
+sign that the block no longer knows, so its pixels can be off by 2 D times the
+gain and the next row's LMS error by 2 D. Software discards that row.
 
 A configuration reset alone:
 
 - clears the register file, the AXI4-Lite interface, the coefficient staging
   and hold registers and the configuration side of the bridge, so ``run`` reads
   0 and no new row is read out;
+- clears ``STATUS`` but keeps ``ROW``, ``busy``, ``done`` and ``BIST_FAIL``,
+  which are held in the core domain;
 - lets a row in progress finish in the core domain;
 - lets a coefficient access that has already reached the core domain complete
   there, with its response discarded.
@@ -144,7 +161,7 @@ They add up to 4102, and every weight is at most one more than the sum of the
 weights below it, so the conversion is redundant.
 
 Codes are kept in quarter LSB. With ``CAL_WEIGHTS`` = N calibrated weights
-(planned N = 3), correction c[j] (j = 0 to N-1) belongs to decision bit 12-j.
+(N = 4), correction c[j] (j = 0 to N-1) belongs to decision bit 12-j.
 The code of a conversion is::
 
     q = sum over i of d[i] * 4 * W[i]  +  sum over j < N of d[12-j] * c[j]
@@ -309,7 +326,9 @@ A row takes exactly 288 cycles in every partition: 32 groups of 9 slots, each
 group 8 read slots followed by one write slot. In group g (0 to 31), slot j
 (0 to 7) is the read slot of pair k = 8g + j at row cycle t(k) = 9g + j, and
 row cycle 9g + 8 is the write slot of both coefficient banks. Row cycle 0 is
-the cycle in which the partition drives ``col_req`` for pair 0.
+the cycle in which the partition drives ``col_req`` for pair 0. It begins 4
+``clk_core`` cycles after the edge that samples ``row_sync``, so word 0 leaves
+15 cycles after that edge.
 
 At 140 MHz a row takes 2.057 us and a frame of 1088 rows 2.238 ms (446.8 frames
 per second) with back-to-back rows.
@@ -380,9 +399,10 @@ Write-back and coefficient accesses
 The write-back word of a calibrated column is ready at row cycle t+7 and enters
 its bank's two-entry queue, with its address. The queue is served oldest first
 in the bank's write slots, the first of them at row cycle t+8 or later (so a
-phase-0 word is written in its own group's slot); outside a row every cycle is a write slot. The last
-write-backs of a row take the first write slots of the next row, or free cycles
-when no row follows.
+phase-0 word is written in its own group's slot). Outside a row every cycle is
+a write slot, and a partition that does not read a row treats every cycle of
+it as a write slot. The last write-backs of a row take the first write slots
+of the next row, or free cycles when no row follows.
 
 A coefficient access from the register file takes the next write slot of its
 bank, ahead of the queue. The write-back that it displaces is dropped, and that
@@ -426,16 +446,15 @@ starts the conversion of the next row in the converter array and the readout of
 the row converted at the previous ``row_sync``. ``row_first`` is sampled with
 ``row_sync`` and marks the first row of a frame.
 
-On every ``row_sync``, accepted or not, the sequencer:
+Apart from the pulses that a core reset ignores (see `Resets`_), on every
+``row_sync``, accepted or not, the sequencer:
 
 - sets the row number R to 0 if ``row_first`` is 1, else to R + 1 (11 bits,
   wrapping);
 - takes the sign of the row to read, s(R), from the dither sign that was on the
   pins at the previous ``row_sync``, and toggles the dither sign for the next
   conversion. After a core reset the pins read 1 and the first row's sign is
-  taken as +1, so the first two rows after a reset are both read with s = +1.
-  The first calibration step after a core reset therefore compares two rows of
-  the same sign, and its error is off by 2 D for that one step;
+  taken as +1, so the first two rows after a reset are both read with s = +1;
 - samples D (``DITHER``) for both the CDS and the LMS of the row it starts.
   D should only be changed between frames, because the row read after a change
   was converted with the old amplitude.
@@ -456,11 +475,12 @@ History and calibration per partition:
   partition or the first row of a frame therefore clears it.
 - Partition p calibrates the row (cal[p] = 1) if ``cal_en`` is 1, reads[p] is
   1 and hist_valid[p] is 1.
-- The calibration counter n (6 bits) is cleared only by a core reset and
-  advances by one after every row in which some partition calibrates. The row's
-  phase is (n + floor(n/8)) mod 8. The counter is not restarted by
-  ``row_first``, so short windows still visit every phase, and over any 16
-  calibrating rows each phase occurs twice, 7 or 15 rows apart.
+- The calibration counter n (6 bits) is cleared only by a core reset. The
+  row's phase is (n + floor(n/8)) mod 8, and n advances by one at the
+  ``row_sync`` that starts a row in which some partition calibrates, after
+  that row's phase is taken. The counter is not restarted by ``row_first``, so
+  short windows still visit every phase. Every 15 consecutive calibrating rows
+  hold every phase, and rows of the same phase are 7 or 15 apart.
 
 If any partition reads the row, the output stage sends a line: 256 data words
 and the CRC word. ``pix_first`` is 1 on word 0 of the first line whose
@@ -483,9 +503,20 @@ BIST runs March C- on all 16 macros at once through their BIST ports, at the
 core clock: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),
 with all-zero and all-one words. The controller in the top broadcasts each
 step, and a comparator beside each macro keeps a sticky fail bit. A start is
-accepted only while ``run`` is 0 and no row is in progress; otherwise it is
-ignored. While BIST runs, no row is read out and coefficient accesses complete
-with SLVERR. BIST leaves the coefficients at zero.
+accepted only while ``run`` is 0 and no row is in progress. Otherwise it is
+ignored.
+
+For a BIST start, a row is in progress from the ``row_sync`` that starts it
+until its CRC word and last write-back slot are past, and a ``row_sync`` that
+no partition reads starts no row. A start whose ``BIST_CTRL`` write handshake
+comes during the row, up to the edge that ends row cycle 300, is ignored. A
+start while BIST runs is ignored too. An ignored start leaves ``done``
+unchanged.
+
+While BIST runs, no row is read out. A ``COEF_LO`` read and a ``COEF_HI`` write
+complete with SLVERR and touch no SRAM. A ``COEF_LO`` write stages its data and
+a ``COEF_HI`` read returns the hold register, both with OKAY. BIST leaves the
+coefficients at zero.
 
 Sizing
 ------

@@ -4,7 +4,7 @@ Freeland-CRB is the column readout back end of a 2048 x 1088 stacked
 machine-vision sensor on IHP SG13G2. It turns the raw 13-bit redundant SAR
 decisions of each column into 12-bit pixels with per-column coefficients,
 removes the reset level and the dither, applies offset and gain, trims the
-three most significant weights with a background sign-sign LMS loop, and sends
+four most significant weights with a background sign-sign LMS loop, and sends
 eight pixels per cycle with a CRC-16 at the end of every line. The block has
 two levels: the partition `crb_part` (512 columns, two 256x64 single-port and
 two 256x16 two-port SRAMs), hardened once and placed four times, and the top
@@ -221,10 +221,6 @@ Still open:
   patched RTL (*Mutant proofs*, section "Release 1.3 responses"), and its bad
   case fails on a copy that keeps its read response. The bench does not check
   these pins outside valid.
-- The interface notes say that a coefficient access during BIST completes
-  with SLVERR, but the RTL answers a low-word write (staging only) and a
-  high-word read (from the hold register) with OKAY then. The release keeps
-  both as they were; the text or the RTL is to be brought into line.
 - The `tool:` row stays: signoff 1.6d still takes one Liberty view per corner
   for a hardened block (`[[macro]] lib`). Retried on the top's placement of
   run signoff-9 with `--early` and an output folder of its own: a list of
