@@ -86,9 +86,18 @@ Utilization
 
 Utilization is the standard-cell area (no fill, no decap) over the core area
 not covered by macros. ``scripts/floorplan_check.tcl`` reports it and fails
-above 55%, which allows three points over the target for rounding. It also
-prints the figure with macros counted, which is what sign-off reports as
-``utilisation_pct``.
+above the target of 52%. It also prints the figure with macros counted, which
+is what sign-off reports as ``utilisation_pct``. CI runs the check on the
+placed partition, where it passes at 45.9%.
+
+The final stage does not meet the target. It is at 54.5% (235,948 um2 of
+cells over 432,631 um2), and ``make crb_part-check-final`` fails on it. The
+outline cannot take the difference. The width is fixed by the TopMetal1 pitch
+of the partition step, and the outline limit of 770,000 um2 leaves room for
+one more row (805.14 um, 767,137 um2), which would give 54.1%. Meeting 52% in
+that outline needs at most 226,800 um2 of cells, 3.9% less than the final
+stage has. The item stands in ``signoff/pending`` as
+``partition_utilization_final``.
 
 .. list-table:: Utilization by stage
    :header-rows: 1

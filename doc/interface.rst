@@ -3,8 +3,8 @@ Freeland-CRB interface
 
 This note gives what is seen at the ports and registers of ``crb_top`` and of
 the partition ``crb_part``. The arithmetic, the row schedule and the reset
-rules are in the specification (``doc/spec.rst``). It describes release 1.3.
-Releases 1.0 to 1.2 differ in two register behaviours, listed in
+rules are in the specification (``doc/spec.rst``). It describes release 1.4.
+Earlier releases differ as listed in `Changes in release 1.4`_ and
 `Changes in release 1.3`_.
 
 Top ports
@@ -186,8 +186,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x43524202
-     - [31:8] block identifier 0x435242, [7:0] layout revision (0x02)
+     - 0x43524203
+     - [31:8] block identifier 0x435242, [7:0] layout revision (0x03)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -441,7 +441,10 @@ Where requests meet
        row
      - completes; the tap gate opens for it
    * - coefficient or BIST access during a core reset
-     - not accepted (ready low). One already accepted keeps its response if
+     - not accepted (ready low) from the first ``clk_cfg`` edge after the core
+       logic enters reset. An access whose ready was raised before that
+       completes its handshake at that edge and is answered SLVERR without a
+       write. One already accepted keeps its response if
        that response reached the configuration side by the edge at which the
        core logic entered reset. Otherwise it completes with SLVERR, and its
        word is either written whole or not at all.
@@ -543,6 +546,27 @@ mean arrivals at the port registers, from the clock port, were:
      - 2.527 ns
      - 1.698 ns
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new layout of the top on the release 1.3 register behaviour.
+The partition, the ports and the port timing budgets do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - row read after a ``row_sync`` that came 1 to 3 cycles after an
+       accepted one
+     - corrected with the sign that the sequencer had flipped to, which the
+       pins did not yet show, so its pixels were off by 2 D times the gain
+     - corrected with the sign that the pins showed at that ``row_sync``
+   * - ``ID``
+     - 0x43524202
+     - 0x43524203
+
 Changes in release 1.3
 ----------------------
 
@@ -562,7 +586,7 @@ port timing budgets are those of release 1.2. Two register behaviours change:
      - a stray access must reach software as a bus error
    * - ``ID``
      - 0x43524201
-     - 0x43524202
+     - 0x43524203
      - software must tell the layout revisions apart
 
 Bits [7:0] of ``ID`` are the layout revision. They read 0x01 in releases 1.0
@@ -574,8 +598,8 @@ a core reset.
 
 While ``s_axi_bvalid`` is low, ``s_axi_bresp`` reads OKAY, and while
 ``s_axi_rvalid`` is low, ``s_axi_rresp`` reads OKAY and ``s_axi_rdata`` 0, so
-an SLVERR shows only during its own response. ``make eco-response-proof``
-proves this on the release 1.3 register file by k-induction, with every input
-free after reset (the asynchronous reset is taken at clock edges), and ``make
-eco-response-proof-bad`` shows the proof failing on a copy that keeps the read
+an SLVERR shows only during its own response. ``make response-proof``
+proves this on the register file by k-induction, with every input free after
+reset (the asynchronous reset is taken at clock edges), and ``make
+response-proof-bad`` shows the proof failing on a copy that keeps the read
 response after the handshake.

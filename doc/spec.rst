@@ -75,8 +75,12 @@ A core reset alone:
   every coefficient;
 - keeps the configuration registers;
 - makes the coefficient and BIST windows hold ``s_axi_awready`` and
-  ``s_axi_arready`` low (the BIST window is ``BIST_CTRL`` and ``BIST_FAIL``).
-  An access keeps its response if that response reached the configuration
+  ``s_axi_arready`` low from the first ``clk_cfg`` edge after the core logic
+  enters reset (the BIST window is ``BIST_CTRL`` and ``BIST_FAIL``). Ready is
+  decided one ``clk_cfg`` cycle ahead, so a window access whose ready was
+  raised before the core logic entered reset completes its handshake at that
+  edge, one or two core cycles into the reset, and is answered SLVERR without
+  a write. An access keeps its response if that response reached the configuration
   side by the edge at which the core logic entered reset. Otherwise it
   completes with SLVERR, and its write may or may not have landed, because
   the partition can write the word in the few cycles before its response
@@ -109,7 +113,8 @@ A configuration reset alone:
 - lets a coefficient access that has already reached the core domain complete
   there, with its response discarded.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, except the
+window access above whose ready was raised before the core reset.
 
 Data flow
 ---------
@@ -533,19 +538,33 @@ The floorplan is derived from these figures.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``081073a``, the last change under ``rtl/``.
-Both levels were taken through placement, routing and a whole sign-off run
-with it, the partition to SIGNOFF PASS. A later RTL change needs a reason from
-a report, a review or a failing test, and is recorded with that reason. The
-testbench, constraints and flow are not frozen.
+The RTL was frozen at commit ``081073a``, after both levels were taken
+through placement, routing and a whole sign-off run with it, the partition to
+SIGNOFF PASS. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason. The testbench, constraints
+and flow are not frozen. The partition's RTL has not changed since the
+freeze. The top's changed for release 1.3 (below) and for release 1.4.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of both levels. The release 1.3 change below now
+stands in ``rtl/``, and two things change in the top's RTL:
+
+- The sequencer records, at every ``row_sync``, the dither sign that the pins
+  show, which is its own sign register three edges earlier. A row started by
+  a ``row_sync`` that came 1 to 3 cycles after an accepted one was converted
+  with the sign from before that accepted ``row_sync``, while release 1.3
+  corrected it with the new one.
+- ``ID`` reads 0x43524203.
 
 Release 1.3
 -----------
 
-Release 1.3 is a metal-only functional ECO of the top, made on the final
-database of release 1.2. The partition does not change. The frozen RTL stays as
-it is, and the change is kept as a patch under ``eco/`` that the build applies
-to a copy. We changed two things that software sees:
+Release 1.3 was a metal-only functional ECO of the top, made on the final
+database of release 1.2. The partition did not change. The frozen RTL stayed
+as it was, and the change was kept as a patch under ``eco/release-1.3`` that
+the build applied to a copy. We changed two things that software sees:
 
 - An access to an address that holds no register completes with SLVERR instead
   of OKAY, because a stray access must reach software as a bus error. The read

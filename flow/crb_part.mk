@@ -103,9 +103,14 @@ crb_part-final: $(CRB_PART_BUILD)/final.odb
 # CHECKS
 CRB_PART_RUN = $(CRB_PART_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/$(2)
 
-.PHONY: crb_part-check crb_part-check-bad crb_part-check-spares-bad crb_part-timing crb_part-cts-timing crb_part-early crb_part-placed-checks
+.PHONY: crb_part-check crb_part-check-final crb_part-check-bad crb_part-check-spares-bad crb_part-timing crb_part-cts-timing crb_part-early crb_part-placed-checks
 crb_part-check: $(CRB_PART_BUILD)/place.odb
 	CRB_PART_ODB=$(CURDIR)/$< $(call CRB_PART_RUN,floorplan_check,scripts/floorplan_check.tcl)
+
+# The same check on the final database fails on its utilization (54.5% against 52%), which
+# signoff/pending lists. It stays out of make signoff for that reason.
+crb_part-check-final: $(CRB_PART_BUILD)/final.odb
+	CRB_PART_ODB=$(CURDIR)/$< $(call CRB_PART_RUN,floorplan_check_final,scripts/floorplan_check.tcl)
 
 # A copy of the placed database with faults planted must fail the check.
 crb_part-check-bad: $(CRB_PART_BUILD)/place.odb
