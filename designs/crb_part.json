@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=window",
-      "+test=overrun",
+      "+test=overrun,closesync +seed=8",
       "+test=flat",
       "+test=colvalid",
       "+test=reset +seed=1",

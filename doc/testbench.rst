@@ -24,6 +24,10 @@ The partition is tested where it stands, as ``dut.u_part0`` to
    * - ``overrun``
      - ``row_sync`` during a row; R, the sign and history validity still
        advance
+   * - ``closesync``
+     - an ignored ``row_sync`` 1 to 4 cycles after an accepted one, with
+       both pin values. The row that it started is read with the sign that
+       the pins showed at it, and ``STATUS`` reports the overrun.
    * - ``flat``
      - a flat field, so the CDS and dither removal are seen exactly
    * - ``colvalid``
@@ -52,9 +56,76 @@ The partition is tested where it stands, as ``dut.u_part0`` to
        exactly the bit of the faulty macro
 
 Each check was seen to fail on a broken copy of the RTL made for the purpose
-(outside the repository). The ``bistfault`` check was also seen to fail
+(outside the repository), and ``closesync`` on the release 1.3 sequencer
+(below). The ``bistfault`` check was also seen to fail
 (``BENCH FAIL``, ``BIST_FAIL`` reads 0x00000001, expected 0x00000002) on a
 copy of the testbench that expected the neighbouring macro's bit.
+
+Close row_syncs
+---------------
+
+The ``dither_sign`` pins may change up to four cycles after a ``row_sync``, so
+a ``row_sync`` within four cycles of the previous one can meet either sign.
+The bench then requires only that the four pins agree, and the model takes the
+sign of the row from them, as the converter array does. Everywhere else the
+pins must show the model's sign as before.
+
+The ``closesync`` run sets ``CTRL`` to 0xF1, ``DITHER`` to 255 and every
+coefficient to gain 8192, offset 0 and corrections 0. Each accepted
+``row_sync`` A is followed by an ignored one B, 1, 2, 3 or 4 cycles later, and
+the next A comes 288 cycles after A. It reads the row that B started.
+The answers keep every pixel clear of both clamps, so a wrong sign moves every
+pixel of that row by 128 (2 D x gain). One more row between two passes of the
+four spacings inverts the sign that the pins show at A. After each B, ``STATUS``
+must read 0x00000001, and ``ROW`` is checked at the end. The run prints, for
+each B, the pins that it met and the number of wrong words in its row.
+
+The top's bench already had the twelve runs that signoff allows, so
+``closesync`` shares a simulation with ``overrun`` (``+test=overrun,closesync
++seed=8`` in both design descriptions). The bench runs the tests of a
+comma-separated ``+test`` in order, and a case test can only come first.
+
+We ran the shared run on the working tree and on a copy of its file list with
+the release 1.3 sequencer in place of ``rtl/crb_top_sequencer.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B after A
+     - pins at B
+     - release 1.3 sequencer
+     - current sequencer
+   * - 1, 2 or 3 cycles
+     - before A's toggle
+     - 257 of 257 words wrong, in both passes
+     - passes
+   * - 4 cycles
+     - after A's toggle
+     - passes
+     - passes
+
+On the release 1.3 sequencer the run ends with ``1542 errors`` and ``BENCH
+FAIL output word 2827: got first 0 crc 0 data 0x1985010995565b65283ac645,
+expected first 0 crc 0 data 0x2185811195d66365a842c6c5``. Every pixel is 128
+too low there (0x645 where 0x6C5 was due), because the row was read with the
+sign of A's toggle, which reached the pins only after B. The other eleven runs,
+and ``overrun`` alone, pass on both sequencers.
+
+With the run in, the top's draw (``signoff run signoff/crb_top.toml --only
+mutants``) catches 30 of 30 and 17 of 20 in control logic, and the survivors
+are 93, 102 and 110 as before. No mutant of the draw lies in the lines that
+delay the sign to the pins' timing, so we changed them by hand in copies of the
+sequencer outside the repository:
+
+- The sign recorded one edge behind the register fails the run (1028 errors,
+  B 2 and 3 cycles after A).
+- The sign recorded two edges behind it fails the run (514 errors, B 3 cycles
+  after A).
+- A reset value of 0 in the three delay stages passes every run. A
+  ``row_sync`` at the edge at which the core logic leaves reset or at one of
+  the next 3 edges is ignored, and by then the stages hold the sign register's
+  reset value, so this change cannot reach an output. We read this from the
+  specification and the RTL and did not prove it.
 
 SRAM models
 -----------

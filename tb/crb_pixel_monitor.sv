@@ -18,6 +18,8 @@ module crb_pixel_monitor (
   longint last_word_cycle = 0;
   int model_mismatches = 0;
   bit crc_from_words = 0;
+  int line_wrong = 0;
+  int wrong_by_line [$];                 // wrong words of each finished line
 
   function automatic longint next_word_cycle();
     if (word_index < PAIRS)
@@ -42,6 +44,7 @@ module crb_pixel_monitor (
                        line.partitions, reads));
     end
     in_line = 1'b1;
+    line_wrong = 0;
     word_index = 0;
     crc = 16'hFFFF;
     missing_reported = 1'b0;
@@ -94,6 +97,7 @@ module crb_pixel_monitor (
 
     // SCOREBOARD
     if (expected_words.size() == 0) begin
+      line_wrong++;
       fail($sformatf("unexpected output word %0d: 0x%025h", words_checked, actual));
     end else begin
       expected = expected_words.pop_front();
@@ -109,6 +113,7 @@ module crb_pixel_monitor (
         end else if (actual == expected) begin
           alternate_seen[words_checked] = -1;
         end else begin
+          line_wrong++;
           fail($sformatf("output word %0d: data 0x%024h, expected 0x%024h or 0x%024h", words_checked,
                          actual[95:0], expected[95:0], other[95:0]));
         end
@@ -118,11 +123,15 @@ module crb_pixel_monitor (
         crc_from_words = 1'b0;
         expected = actual;
       end
-      if (expected != actual)
+      if (expected != actual) begin
+        line_wrong++;
         fail($sformatf("output word %0d: got first %b crc %b data 0x%024h, expected first %b crc %b data 0x%024h",
                        words_checked, actual[97], actual[96], actual[95:0], expected[97], expected[96],
                        expected[95:0]));
+      end
     end
+    if (pix_crc)
+      wrong_by_line.push_back(line_wrong);
     if (case_stream) begin
       if (model_words.size() == 0) begin
         model_mismatches++;

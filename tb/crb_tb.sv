@@ -245,7 +245,10 @@ module crb_tb;
 
   // OUTPUTS IN RESET AND DITHER SIGN
   longint last_row_sync = -100;
+  longint previous_row_sync = -100;
   bit sign_before = 0;
+  longint close_sign_cycle = -100;       // last row_sync that met the pins still changing
+  logic [3:0] close_sign_pins;
 
   // The top's outputs are checked from the third edge after the port falls.
   // The partitions' outputs get three more cycles, because a gated partition
@@ -262,7 +265,16 @@ module crb_tb;
       if (dither_sign != 4'hF)
         fail($sformatf("dither_sign %b during a core reset, expected 1111", dither_sign));
     end else if (!core_ignore) begin
-      if (cycle == last_row_sync) begin
+      // A row_sync within four cycles of the previous one may still see the
+      // pins from before that one's toggle. The array converts with what the
+      // pins show, so the model takes the next row's sign from them.
+      if (cycle == last_row_sync && last_row_sync <= previous_row_sync + 4) begin
+        if (dither_sign != 4'h0 && dither_sign != 4'hF)
+          fail($sformatf("dither_sign %b differs between partitions at row_sync", dither_sign));
+        previous_sign = dither_sign[0];
+        close_sign_cycle = cycle;
+        close_sign_pins = dither_sign;
+      end else if (cycle == last_row_sync) begin
         if (dither_sign != {4{sign_before}})
           fail($sformatf("dither_sign %b at row_sync, expected %b", dither_sign, {4{sign_before}}));
       end else if (cycle > last_row_sync && cycle <= last_row_sync + 4) begin
@@ -340,6 +352,7 @@ module crb_tb;
     if (!core_ignore && rst_core_n) begin
       sign_before = pin_sign;
       model_row_sync(event_count, row_request_first, cycle);
+      previous_row_sync = last_row_sync;
       last_row_sync = cycle;
     end
     event_count++;
@@ -1886,6 +1899,125 @@ module crb_tb;
     reg_check(ADDR_STATUS, status, STATUS_FIELDS, "STATUS at the end");
   endtask
 
+  // CLOSE ROW_SYNC RUN
+  // Levels well inside the code range, so that either dither sign leaves
+  // every pixel unclamped and a wrong sign moves each one by 2 D x gain.
+  function automatic void unclamped_answers(int event_index);
+    int reset_level;
+    int signal_level;
+    logic [51:0] answer;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          reset_level = 1500 + int'($urandom % 700);
+          signal_level = reset_level + 200 + int'($urandom % 1500);
+          answer[26 * lane +: 13] = sar_decisions(reset_level);
+          answer[26 * lane + 13 +: 13] = sar_decisions(signal_level);
+        end
+        answers[answer_index(event_index, p, k)] = answer;
+      end
+    end
+  endfunction
+
+  // Accepted row_syncs A, 288 cycles apart, each followed 1 to 4 cycles
+  // later by an ignored row_sync B. The next A reads the row that B started,
+  // with the sign that the pins showed at B. Two passes, one row apart, give
+  // A both pin values.
+  task automatic test_close_sync();
+    logic [63:0] unity;
+    longint target;
+    longint accept_cycle;
+    bit accept_pins;
+    int accept_event;
+    int accepted_rows;
+    int first_line;
+    int close_case;
+    int spacings [8];
+    logic [3:0] close_pins [8];
+    bit pins_toggled [8];
+    int read_line [8];
+    string toggle;
+
+    reset_both(20, 20);
+    wait_cycles(10);
+    unity = {10'd0, 14'd8192, 40'd0};
+    for (int c = 0; c < COLUMNS; c++)
+      coef_write(c, unity);
+    reg_write(ADDR_CTRL, 32'h000000F1);
+    reg_write(ADDR_DITHER, 32'd255);
+    clear_status();
+    first_line = u_monitor.wrong_by_line.size();
+    accepted_rows = 0;
+    close_case = 0;
+
+    target = cycle + 4;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        wait_until(target, "row_sync between the passes");
+        unclamped_answers(event_count);
+        pulse_row_sync(1'b0);
+        accepted_rows++;
+        target = cycle + ROW_CYCLES;
+      end
+      for (int spacing = 1; spacing <= 4; spacing++) begin
+
+        // ACCEPTED ROW_SYNC
+        wait_until(target, "accepted row_sync");
+        accept_event = event_count;
+        unclamped_answers(accept_event);
+        pulse_row_sync(pass == 0 && spacing == 1);
+        accepted_rows++;
+        accept_cycle = cycle;
+        accept_pins = sign_before;
+        if (!last_accepted)
+          fail($sformatf("row_sync in cycle %0d ignored, 288 cycles after the last accepted one", accept_cycle));
+
+        // IGNORED ROW_SYNC
+        // The array model gives a readout the answers of the last row_sync
+        // before its first request, which can be B, so B repeats A's answers.
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < PAIRS; k++)
+            answers[answer_index(event_count, p, k)] = answers[answer_index(accept_event, p, k)];
+        wait_until(accept_cycle + spacing, "close row_sync");
+        pulse_row_sync(1'b0);
+        if (last_accepted)
+          fail($sformatf("row_sync %0d cycles after an accepted one was accepted", spacing));
+        wait_cycles(1);
+        if (close_sign_cycle != accept_cycle + spacing)
+          fail($sformatf("dither_sign not sampled at the row_sync %0d cycles after an accepted one", spacing));
+        spacings[close_case] = spacing;
+        close_pins[close_case] = close_sign_pins;
+        pins_toggled[close_case] = close_sign_pins[0] != accept_pins;
+        read_line[close_case] = first_line + accepted_rows;
+        close_case++;
+        reg_check(ADDR_STATUS, 32'h00000001, STATUS_FIELDS,
+                  $sformatf("STATUS after a row_sync %0d cycles after an accepted one", spacing));
+        clear_status();
+        target = accept_cycle + ROW_CYCLES;
+      end
+    end
+
+    // LAST ROW
+    wait_until(target, "last row_sync");
+    unclamped_answers(event_count);
+    pulse_row_sync(1'b0);
+    if (!last_accepted)
+      fail("last row_sync ignored");
+    drain(400);
+    reg_check(ADDR_STATUS, status, STATUS_FIELDS, "STATUS at the end");
+    check_row_register("after the close row_syncs");
+
+    // SUMMARY
+    for (int i = 0; i < 8; i++) begin
+      toggle = pins_toggled[i] ? "after" : "before";
+      if (read_line[i] >= u_monitor.wrong_by_line.size())
+        fail($sformatf("line of the row started %0d cycles after an accepted row_sync never came", spacings[i]));
+      else
+        $display("row_sync %0d cycles after an accepted one: dither_sign %b (%s its toggle), %0d words wrong",
+                 spacings[i], close_pins[i], toggle, u_monitor.wrong_by_line[read_line[i]]);
+    end
+  endtask
+
   // BIST RUN
   task automatic bist_until_done(longint started, longint minimum_cycles, string what,
                                  logic [31:0] expected_fail = 32'd0);
@@ -2703,8 +2835,13 @@ module crb_tb;
     $finish;
   endtask
 
+  // One run may chain tests, separated by commas, because signoff allows a
+  // bench twelve runs. A case test numbers its row_sync events from 0, so it
+  // can only come first.
   initial begin
     string test;
+    string parts [$];
+    int from;
     int seed;
     model_init();
     if (!$value$plusargs("test=%s", test))
@@ -2713,22 +2850,36 @@ module crb_tb;
       void'($urandom(seed));
     u_axi.random_strobes = 1'b0;
     verbose = $test$plusargs("verbose");
-    case (test)
-      "workload", "window", "overrun", "flat", "colvalid": begin
-        run_case(test);
-        if (test == "workload")
-          workload_figures();
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        parts.push_back(test.substr(from, i - 1));
+        from = i + 1;
       end
-      "reset": test_reset();
-      "sweep": test_sweep();
-      "coef": test_coef();
-      "cancel": test_cancel();
-      "frames": test_frames();
-      "bist": test_bist();
-      "bistfault": test_bist_fault();
-      "unmapped": test_unmapped();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (parts[i]) begin
+      case_stream = 1'b0;
+      model_words.delete();
+      case (parts[i])
+        "workload", "window", "overrun", "flat", "colvalid": begin
+          if (event_count != 0)
+            fail($sformatf("case test %s after another test", parts[i]));
+          else
+            run_case(parts[i]);
+          if (parts[i] == "workload")
+            workload_figures();
+        end
+        "reset": test_reset();
+        "sweep": test_sweep();
+        "coef": test_coef();
+        "cancel": test_cancel();
+        "frames": test_frames();
+        "closesync": test_close_sync();
+        "bist": test_bist();
+        "bistfault": test_bist_fault();
+        "unmapped": test_unmapped();
+        default: fail($sformatf("unknown test %s", parts[i]));
+      endcase
+    end
     finish_run();
   end
 
