@@ -152,15 +152,17 @@ kit-views-check-bad:
 # project's own scripts, then the hand-off files with their SDC check, which read the sign-off
 # run's parasitics, and the bad cases of the view checks. It takes hours and runs outside CI.
 # The sign-off runs go side by side with the scripts, and every verdict is collected before
-# the target fails, so that one run shows every miss. SIGNOFF_ARGS can add --record.
+# the target fails, so that one run shows every miss. Flat timing reads the sign-off
+# parasitics, so it runs after the sign-off runs. SIGNOFF_ARGS can add --record.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed.txt
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SCRIPTS := crb_part-check crb_top-spare-check crb_top-spare-check-bad scan-shift measure-reset \
-  measure-reset-netlist measure-clock measure-clock-part measure-flat measure-power measure-part-pins \
+  measure-reset-netlist measure-clock measure-clock-part measure-power measure-part-pins \
   measure-views-check
-SIGNOFF_CHECKS := handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
+SIGNOFF_CHECKS := measure-flat measure-flat-part measure-flat-bad measure-flat-part-bad \
+  handoff handoff-sdc-check handoff-sdc-check-bad measure-views-check-bad measure-clock-bad \
   measure-part-pins-bad dateless-digest-check antenna-strict antenna-strict-bad response-proof \
   response-proof-bad
 

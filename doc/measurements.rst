@@ -30,7 +30,8 @@ the platform's OpenRCX rules, an unrouted one gets wires estimated from
 placement. The rules are nominal only, and signoff reads their extraction
 with the capacitance scaled by 1.12 at slow and 0.88 at fast, so a session at
 those corners reads a copy of the SPEF with that capacitance unit
-(``scripts/measure/corner_spef.tcl``).
+(``scripts/measure/corner_spef.tcl``). Flat timing is the exception: it reads
+the parasitics of the sign-off runs (see Flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +55,11 @@ those corners reads a copy of the SPEF with that capacitance unit
      - clock figures of the partition alone
      - partition
    * - ``measure-flat``
-     - flat timing, four sessions
+     - flat timing with reset assertion and the clock offset, six sessions
      - top and four partitions, flat
+   * - ``measure-flat-part``
+     - flat timing with reset assertion, six sessions
+     - partition
    * - ``measure-power``
      - idle against full-load power
      - top and four partitions, flat
@@ -164,14 +168,212 @@ data pins never do.
 Flat timing
 -----------
 
-``scripts/measure/flat_timing.tcl`` loads both levels as above, reads one
-mode's constraints (``constraints/crb_top_func.sdc`` or
-``crb_top_shift.sdc``) and reports worst and total negative slack for setup
-and hold. ``measure-flat`` runs it once for each mode at the slow and at the
-fast corner (1.32 V, -40 C, SRAMs at -55 C), one corner per session, and
-fails on any negative worst slack. The logs keep the ten worst endpoints and
-the worst path of each kind. The bad case adds a setup uncertainty of 6 ns on
-``clk_core`` (``tests/cases/measure_flat/uncertainty.sdc``).
+``scripts/measure/flat_timing.tcl`` times the top with the partition netlist
+under its four instances, or the partition alone, in one mode and at one
+corner per session. Unlike the other scripts it reads the parasitics of the
+sign-off runs, ``build/signoff/LEVEL/parasitics/CORNER.spef``, which carry the
+corner's capacitance scale already, and each level's netlist as the hand-off
+writes it from the same database (``scripts/handoff/netlist.tcl``), so that
+every name in the SPEF is found. The make target refuses a SPEF that is
+older than its database. A session fails when a corner's file is missing,
+when the SPEF reader warns, when a net has only part of its parasitics, or
+when a loaded net has none. Drivers without a load (spare cells, unused SRAM
+read data) are counted and pass.
+
+``measure-flat`` runs six sessions of the top (``func`` and ``shift`` at
+slow, typical and fast), four at a time (``MEASURE_FLAT_JOBS``), and fails
+after the last one when any failed. ``measure-flat-part`` does the same for
+the partition alone. Each session gives three sets of figures.
+
+The ordinary figures are the worst and total negative slack of setup and
+hold, with the ten worst endpoints and the worst path of each kind in the
+log. These are the only paths that OpenSTA times by default.
+
+Reset assertion comes next. Every reset is synchronized, and the
+synchronizer's output drives the clear pins (``RESET_B``) of the registers
+that it resets, so a reset asserts on a clock edge and the cleared outputs
+change a clear-to-output delay later. OpenSTA times no path through a clear or
+preset pin while ``sta_preset_clear_arcs_enabled`` is 0, its default, and
+neither signoff nor the flow sets it. Recovery and removal end at the clear
+pin and do not cover these paths. The session therefore sets the variable to
+1, updates timing and finds every path through a driven ``RESET_B`` or
+``SET_B`` pin, one per endpoint. The recovery and removal ends are set aside,
+and the rest end at a register data pin, an SRAM input, a clock-gate enable
+or an output. The log gives the endpoints of each kind with their count,
+negative count and worst slack, and the ten worst paths. An endpoint whose own
+register is cleared from the same startpoint is held in reset when it
+captures, so its value cannot be wrong. Such endpoints are listed apart
+(``held in reset``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+   * - ``reset_setup_wns_MODE_CORNER_ns``, ``reset_hold_...``
+     - worst slack of every path through a clear or preset pin that does not
+       end at one
+   * - ``reset_setup_free_wns_MODE_CORNER_ns``, ``reset_hold_free_...``
+     - the same without the endpoints held in reset
+
+Both fail when negative. A session in which no such path is timed fails as
+well.
+
+The clock offset is taken in the top's ``func`` sessions. Since paths between
+``clk_core`` and ``clk_cfg`` are timed between the nearest edges, a
+``clk_cfg`` that reaches the block d later than ``clk_core`` adds d to the
+core-to-configuration setup slack and to the configuration-to-core hold slack,
+and takes d from the other two. The offset that the block tolerates is
+therefore:
+
+- ``clk_cfg`` late: the least of core-to-configuration hold and
+  configuration-to-core setup slack;
+- ``clk_cfg`` early: the least of core-to-configuration setup and
+  configuration-to-core hold slack.
+
+Every check between the two clocks counts (setup, hold, recovery, removal,
+clock gating), and the clock uncertainty of the constraints is already taken
+off. The four slacks are taken with the reset assertion paths
+(``core_cfg_setup_func_CORNER_ns`` and so on) and without them
+(``..._ordinary_...``). The log says for each slack whether a reset assertion
+path sets it. ``offset_late_func_CORNER_ns`` and
+``offset_early_func_CORNER_ns`` follow, again also as ordinary figures, and
+the target prints the least of the three corners as ``offset_late_ns`` and
+``offset_early_ns``. In ``shift`` mode both trees run on ``clk_scan``, which
+the session checks on every register clock pin, so there is no offset to
+take and the log says so.
+
+The bad cases are:
+
+- ``measure-flat-bad``: a setup uncertainty of 6 ns on ``clk_core``
+  (``tests/cases/measure_flat/uncertainty.sdc``) must fail the ordinary setup,
+  reset assertion setup, configuration-to-core setup and late offset figures,
+  and every clear and preset arc disabled
+  (``tests/cases/measure_flat/clear_arcs.sdc``) must leave no reset assertion
+  path to time;
+- ``measure-flat-part-bad``: the same disabled arcs on the partition alone,
+  an empty parasitics folder, a copy of the slow SPEF without the net of
+  ``rst_n`` (``tests/cases/measure_flat/drop_net.awk``), and a copy of the
+  netlist in which the reset bypass multiplexer is renamed
+  (``tests/cases/measure_flat/renamed_cell.sed``).
+
+Results on the databases of commit 65e1a5a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-flat``, ``measure-flat-part``, ``measure-flat-bad`` and
+``measure-flat-part-bad`` ran on the final databases of both levels built
+from commit ``65e1a5a``, with the parasitics of the sign-off runs on those
+databases. The partition's run gave SIGNOFF PASS, and the top's run passed
+every timing check. Every loaded net was annotated and the SPEF reader gave no
+warning. For the partition, the sign-off SPEF and the extraction of
+``export.tcl`` differ only in their date and capacitance unit, and the two
+netlists are identical.
+
+.. list-table:: Flat timing of the top, worst slack in ns
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - reset assertion, setup
+     - reset assertion, hold
+   * - func, slow
+     - 0.030
+     - 0.163
+     - -1.910
+     - 1.160
+   * - func, typical
+     - 1.370
+     - 0.097
+     - 0.134
+     - 0.691
+   * - func, fast
+     - 2.161
+     - 0.017
+     - 1.216
+     - 0.419
+   * - shift, slow
+     - 15.967
+     - 0.163
+     - 5.043
+     - 1.313
+   * - shift, typical
+     - 17.485
+     - 0.087
+     - 6.924
+     - 0.769
+   * - shift, fast
+     - 18.386
+     - 0.015
+     - 7.882
+     - 0.452
+
+The reset assertion paths reach 7,741 endpoints in each session and fail
+setup in ``func`` at slow only:
+
+- 107 register data pins that are not held in reset, worst
+  ``u_regs.s_axi_rdata[16]`` (-1.910 ns, from ``u_core_reset_sync`` through
+  ``u_sequencer.settle[0]``), with ``u_sequencer``, ``u_output.crc``, the tap
+  enables and ``u_scheduler.u_odd.macro_address`` of every partition
+  (-1.152 ns, through ``u_column.slot[0]``) among them;
+- 114 output ports (``scan_out``, ``pix_data``, ``col_sel``, ``col_req``,
+  ``dither_sign``, ``pix_first``), worst -1.872 ns;
+- 8 SRAM inputs, worst ``A_DIN[18]`` of each odd coefficient bank
+  (-0.345 ns);
+- 144 register data pins held in reset, worst -1.828 ns.
+
+The 13 clock-gate enables pass (1.348 ns). On the worst paths the clear pin
+is reached through the bypass multiplexer and four small buffers, 2.7 ns
+(partition) and 3.0 ns (``u_core_reset_sync``) after the synchronizer's clock
+pin at slow, and neither the flow nor signoff times what follows it. The
+partition alone gives -1.152 ns at slow and passes at typical and fast.
+
+.. list-table:: Paths between the clocks in ``func``, worst slack in ns, ordinary (with the reset assertion paths where they differ)
+   :header-rows: 1
+
+   * - corner
+     - core to cfg, setup
+     - core to cfg, hold
+     - cfg to core, setup
+     - cfg to core, hold
+     - ``clk_cfg`` late
+     - ``clk_cfg`` early
+   * - slow
+     - 0.921 (-1.910)
+     - 0.585
+     - 2.120 (-1.041)
+     - 0.439
+     - 0.585 (-1.041)
+     - 0.439 (-1.910)
+   * - typical
+     - 1.899 (1.626)
+     - 0.321
+     - 4.119 (2.208)
+     - 0.234
+     - 0.321
+     - 0.234
+   * - fast
+     - 2.371
+     - 0.168
+     - 5.127 (3.923)
+     - 0.125
+     - 0.168
+     - 0.125
+
+On its ordinary paths the block tolerates ``clk_cfg`` up to 0.168 ns late
+(hold from ``u_tap2.bist_fail[3]`` to ``u_regs.s_axi_rdata[11]``) and 0.125 ns
+early (hold from ``u_regs.request_column[9]`` to ``u_bridge.coef_issue``),
+both at fast. The reset assertion paths cross in both directions. They set
+the setup slack of both directions at slow and typical and of configuration to
+core at fast, but they bind the offset at slow only, where they already fail
+with no offset.
+
+Each bad case failed as planned. The 6 ns uncertainty gave -5.770 ns setup,
+-7.672 ns reset assertion setup and -6.841 ns on the configuration-to-core
+setup and the late offset. With the clear arcs disabled the top and the
+partition timed no reset assertion path. The empty folder, the SPEF without
+``rst_n`` and the renamed multiplexer (18 reader warnings) each stopped the
+session.
 
 Timing views
 ------------

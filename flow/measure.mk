@@ -27,12 +27,13 @@ MEASURE_SHOW = grep -E '^(FIGURE|PASS|FAIL|OPEN|ERROR|unknown:|[A-Z ]+ (PASS|FAI
 .PHONY: measure measure-bad measure-views-top measure-views-part measure-force
 .PHONY: measure-reset measure-reset-synth measure-reset-netlist measure-reset-bad
 .PHONY: measure-clock measure-clock-part measure-clock-bad measure-flat measure-flat-bad
+.PHONY: measure-flat-part measure-flat-part-bad
 .PHONY: measure-power measure-power-bad measure-export-bad measure-window-bad
 
 measure: measure-reset measure-reset-netlist measure-clock measure-flat measure-power
 
-measure-bad: measure-export-bad measure-reset-bad measure-clock-bad measure-flat-bad measure-window-bad \
-  measure-power-bad
+measure-bad: measure-export-bad measure-reset-bad measure-clock-bad measure-flat-bad measure-flat-part-bad \
+  measure-window-bad measure-power-bad
 
 measure-force:
 
@@ -121,24 +122,114 @@ measure-clock-bad: measure-views-part
 	grep -q '^FAIL clock_transition_crb_part_ns' $(MEASURE_OUT)/clock_edge_bad.log
 
 # FLAT TIMING
-# One session for each mode and corner. Every session runs before the target fails.
-MEASURE_FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+# The flat sessions read each level's parasitics from its sign-off run, one SPEF per corner,
+# with the netlist written from the same database as the hand-off writes it. Every loaded net
+# must be annotated. Each mode and corner is one session, up to MEASURE_FLAT_JOBS at a time,
+# and every session runs before the target fails. The top's func sessions give the offset of
+# clk_cfg against clk_core that the block tolerates, and the least of them is printed last.
+MEASURE_SIGNOFF ?= build/signoff
+MEASURE_PARASITICS_crb_top ?= $(MEASURE_SIGNOFF)/crb_top/parasitics
+MEASURE_PARASITICS_crb_part ?= $(MEASURE_SIGNOFF)/crb_part/parasitics
+MEASURE_NETLISTS := $(MEASURE_OUT)/netlists
+MEASURE_FLAT_JOBS ?= 4
+MEASURE_FLAT_MODES := func shift
+MEASURE_FLAT_CORNERS := slow typ fast
+MEASURE_SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MEASURE_FLAT_TOP := MEASURE_TOP_V=$(MEASURE_NETLISTS)/crb_top.v MEASURE_TOP_SPEF=$(MEASURE_PARASITICS_crb_top) \
+  MEASURE_PART_V=$(MEASURE_NETLISTS)/crb_part.v MEASURE_PART_SPEF=$(MEASURE_PARASITICS_crb_part)
+MEASURE_FLAT_PART := MEASURE_TOP_V= MEASURE_TOP_SPEF= \
+  MEASURE_PART_V=$(MEASURE_NETLISTS)/crb_part.v MEASURE_PART_SPEF=$(MEASURE_PARASITICS_crb_part)
+MEASURE_FLAT_SHOW = grep -E '^(PASS|FAIL|NOTE|ERROR|FLAT TIMING)' $(1) || tail -n 20 $(1)
 
-measure-flat: measure-views-top measure-views-part
-	@status=0; for run in $(MEASURE_FLAT_RUNS); do \
-	  mode=$${run%:*}; corner=$${run#*:}; log=$(MEASURE_OUT)/flat_$${mode}_$$corner.log; \
-	  echo "flat timing: $$mode at $$corner"; \
-	  MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_SDC=constraints/crb_top_$$mode.sdc $(MEASURE_FLAT) \
-	    $(MEASURE_STA) scripts/measure/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  $(call MEASURE_SHOW,$$log); \
-	done; exit $$status
+# A netlist is written again on every call and replaced only when its content changed. The
+# sign-off parasitics must have been extracted after the database was written.
+$(MEASURE_NETLISTS)/%.v: measure-force
+	@mkdir -p $(MEASURE_NETLISTS)/next
+	@for corner in $(MEASURE_SIGNOFF_CORNERS); do \
+	  spef=$(MEASURE_PARASITICS_$*)/$$corner.spef; \
+	  if [ ! -f $$spef ]; then echo "ERROR: $$spef is missing"; exit 1; fi; \
+	  if [ ! $$spef -nt $(MEASURE_ODB_$*) ]; then echo "ERROR: $$spef is older than $(MEASURE_ODB_$*)"; exit 1; fi; \
+	done
+	HANDOFF_ODB=$(MEASURE_ODB_$*) HANDOFF_NETLIST=$(MEASURE_NETLISTS)/next/$*.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff/netlist.tcl > $(MEASURE_NETLISTS)/$*.log 2>&1
+	@cmp -s $(MEASURE_NETLISTS)/next/$*.v $@ || mv $(MEASURE_NETLISTS)/next/$*.v $@
 
-measure-flat-bad: measure-views-top measure-views-part
-	! MEASURE_MODE=func MEASURE_CORNER=slow \
-	  MEASURE_SDC="constraints/crb_top_func.sdc tests/cases/measure_flat/uncertainty.sdc" $(MEASURE_FLAT) \
-	  $(MEASURE_STA) scripts/measure/flat_timing.tcl > $(MEASURE_OUT)/flat_bad.log 2>&1
-	$(call MEASURE_SHOW,$(MEASURE_OUT)/flat_bad.log)
+# $(1) level, $(2) netlists and parasitics, $(3) log prefix, $(4) SDC added to the mode's
+MEASURE_FLAT_RUN = for mode in $(MEASURE_FLAT_MODES); do for corner in $(MEASURE_FLAT_CORNERS); do \
+    echo $$mode $$corner; done; done | \
+  xargs -P $(MEASURE_FLAT_JOBS) -n 2 sh -c 'MEASURE_MODE=$$0 MEASURE_CORNER=$$1 \
+    MEASURE_SDC="constraints/$(1)_$$0.sdc $(4)" $(2) $(MEASURE_STA) scripts/measure/flat_timing.tcl \
+    > $(3)_$$0_$$1.log 2>&1' || true; \
+  status=0; for mode in $(MEASURE_FLAT_MODES); do for corner in $(MEASURE_FLAT_CORNERS); do \
+    log=$(3)_$${mode}_$$corner.log; echo "flat timing: $(1) $$mode at $$corner"; \
+    $(call MEASURE_FLAT_SHOW,$$log); grep -q '^FLAT TIMING PASS' $$log || status=1; \
+  done; done
+
+# The least offset over the func sessions, each way, with and without the reset assertion paths.
+MEASURE_FLAT_OFFSET = for figure in late early late_ordinary early_ordinary; do \
+  awk -v figure=$$figure -v sessions=$(words $(MEASURE_FLAT_CORNERS)) \
+    '$$1 == "FIGURE" && $$2 ~ "^offset_" figure "_func_" { \
+      count++; if (count == 1 || $$3 < least) { least = $$3; name = $$2 } } \
+    END { if (count != sessions) { print "FAIL offset_" figure "_ns: " count + 0 " of " sessions " func sessions gave it"; exit 1 } \
+      verdict = least < 0 ? "FAIL" : "PASS"; \
+      printf "FIGURE offset_%s_ns %s\n%s offset_%s_ns %s, from %s\n", figure, least, verdict, figure, least, name; \
+      exit verdict == "FAIL" }' \
+    $(1)_func_*.log || status=1; \
+  done
+
+measure-flat: $(MEASURE_NETLISTS)/crb_top.v $(MEASURE_NETLISTS)/crb_part.v
+	@$(call MEASURE_FLAT_RUN,crb_top,$(MEASURE_FLAT_TOP),$(MEASURE_OUT)/flat,); \
+	$(call MEASURE_FLAT_OFFSET,$(MEASURE_OUT)/flat); exit $$status
+
+measure-flat-part: $(MEASURE_NETLISTS)/crb_part.v
+	@$(call MEASURE_FLAT_RUN,crb_part,$(MEASURE_FLAT_PART),$(MEASURE_OUT)/flat_part,); exit $$status
+
+# The 6 ns setup uncertainty on clk_core must fail the ordinary, the reset assertion and the
+# cfg->core figures. With every clear and preset arc disabled, no reset assertion path is
+# left to time, which must fail on its own.
+MEASURE_FLAT_BAD = ! MEASURE_MODE=func MEASURE_CORNER=slow MEASURE_SDC="constraints/$(1)_func.sdc $(2)" \
+  $(3) $(MEASURE_STA) scripts/measure/flat_timing.tcl > $(4) 2>&1; status=$$?; \
+  $(call MEASURE_FLAT_SHOW,$(4)); exit $$status
+
+measure-flat-bad: $(MEASURE_NETLISTS)/crb_top.v $(MEASURE_NETLISTS)/crb_part.v
+	@$(call MEASURE_FLAT_BAD,crb_top,tests/cases/measure_flat/uncertainty.sdc,$(MEASURE_FLAT_TOP),$(MEASURE_OUT)/flat_bad.log)
 	grep -q '^FAIL setup_wns_func_slow_ns' $(MEASURE_OUT)/flat_bad.log
+	grep -q '^FAIL reset_setup_wns_func_slow_ns' $(MEASURE_OUT)/flat_bad.log
+	grep -q '^FAIL cfg_core_setup_func_slow_ns' $(MEASURE_OUT)/flat_bad.log
+	grep -q '^FAIL offset_late_func_slow_ns' $(MEASURE_OUT)/flat_bad.log
+	@$(call MEASURE_FLAT_BAD,crb_top,tests/cases/measure_flat/clear_arcs.sdc,$(MEASURE_FLAT_TOP),$(MEASURE_OUT)/flat_clear_bad.log)
+	grep -q '^FAIL reset_setup_wns_func_slow_ns: no setup path' $(MEASURE_OUT)/flat_clear_bad.log
+	grep -q '^FAIL reset_hold_wns_func_slow_ns: no hold path' $(MEASURE_OUT)/flat_clear_bad.log
+	! grep -q '^ERROR' $(MEASURE_OUT)/flat_clear_bad.log
+
+# The partition alone: the clear arcs disabled, an empty parasitics folder, a copy of the
+# slow parasitics without the rst_n net, and a copy of the netlist with one cell renamed.
+MEASURE_FLAT_EMPTY := $(MEASURE_OUT)/flat_empty
+MEASURE_FLAT_DROPPED := $(MEASURE_OUT)/flat_dropped
+MEASURE_FLAT_RENAMED := $(MEASURE_OUT)/flat_renamed.v
+measure-flat-part-bad: $(MEASURE_NETLISTS)/crb_part.v
+	@$(call MEASURE_FLAT_BAD,crb_part,tests/cases/measure_flat/clear_arcs.sdc,$(MEASURE_FLAT_PART),$(MEASURE_OUT)/flat_part_clear_bad.log)
+	grep -q '^FAIL reset_setup_wns_func_slow_ns: no setup path' $(MEASURE_OUT)/flat_part_clear_bad.log
+	grep -q '^FAIL reset_hold_wns_func_slow_ns: no hold path' $(MEASURE_OUT)/flat_part_clear_bad.log
+	! grep -q '^ERROR' $(MEASURE_OUT)/flat_part_clear_bad.log
+	@rm -rf $(MEASURE_FLAT_EMPTY) && mkdir -p $(MEASURE_FLAT_EMPTY)
+	@$(call MEASURE_FLAT_BAD,crb_part,,$(MEASURE_FLAT_PART) MEASURE_PART_SPEF=$(MEASURE_FLAT_EMPTY), \
+	  $(MEASURE_OUT)/flat_part_missing_bad.log)
+	grep -q '^ERROR: cannot read $(MEASURE_FLAT_EMPTY)/slow_1p08V_125C.spef' $(MEASURE_OUT)/flat_part_missing_bad.log
+	@mkdir -p $(MEASURE_FLAT_DROPPED)
+	awk -v net=rst_n -f tests/cases/measure_flat/drop_net.awk $(MEASURE_PARASITICS_crb_part)/slow_1p08V_125C.spef \
+	  > $(MEASURE_FLAT_DROPPED)/slow_1p08V_125C.spef
+	! cmp -s $(MEASURE_PARASITICS_crb_part)/slow_1p08V_125C.spef $(MEASURE_FLAT_DROPPED)/slow_1p08V_125C.spef
+	@$(call MEASURE_FLAT_BAD,crb_part,,$(MEASURE_FLAT_PART) MEASURE_PART_SPEF=$(MEASURE_FLAT_DROPPED), \
+	  $(MEASURE_OUT)/flat_part_dropped_bad.log)
+	grep -q '^unannotated net with [0-9]* loads, driven by rst_n$$' $(MEASURE_OUT)/flat_part_dropped_bad.log
+	grep -q '^ERROR: 1 loaded nets have no parasitics' $(MEASURE_OUT)/flat_part_dropped_bad.log
+	sed -f tests/cases/measure_flat/renamed_cell.sed $(MEASURE_NETLISTS)/crb_part.v > $(MEASURE_FLAT_RENAMED)
+	! cmp -s $(MEASURE_NETLISTS)/crb_part.v $(MEASURE_FLAT_RENAMED)
+	@$(call MEASURE_FLAT_BAD,crb_part,,$(MEASURE_FLAT_PART) MEASURE_PART_V=$(MEASURE_FLAT_RENAMED), \
+	  $(MEASURE_OUT)/flat_part_renamed_bad.log)
+	grep -q '^ERROR: [0-9]* warnings while reading $(MEASURE_PARASITICS_crb_part)/slow_1p08V_125C.spef' \
+	  $(MEASURE_OUT)/flat_part_renamed_bad.log
 
 # IDLE POWER
 # The bench runs on the netlists of both levels with the kit's cell models. Verilator does not
