@@ -35,7 +35,7 @@ $(CRB_PART_BUILD)/place.key: crb_part-force
 	  flow/spares.tcl flow/spare_tiles.tcl,PLACEMENT)
 
 $(CRB_PART_BUILD)/cts.key: crb_part-force
-	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/clock_gate_roots.tcl flow/rc_corners.tcl flow/scan/shift_hold.tcl,CTS)
+	$(call crb_part_key,flow/crb_part/post_cts.tcl flow/clock_gate_roots.tcl flow/clock_far_sinks.tcl flow/rc_corners.tcl flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_PART_BUILD)/route.key: crb_part-force
 	$(call crb_part_key,flow/rc_corners.tcl,ROUTING)

@@ -93,6 +93,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CRB_GATE_ROOTS = $(PROJECT_ROOT)/flow/clock_gate_roots.tcl
 export CRB_GATE_ROOT_DISTANCE = 25
 export CRB_GATE_ROOT_CELL = sg13g2_buf_16
+# A register more than 150 um from its clock driver gets a buffer beside it
+# (clock_far_sinks.tcl), which holds its clock edge under the sign-off limit.
+export CRB_FAR_SINKS = $(PROJECT_ROOT)/flow/clock_far_sinks.tcl
+export CRB_FAR_SINK_DISTANCE = 150
+export CRB_FAR_SINK_CELL = sg13g2_buf_4
 export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 # The repairs after the tree and after global routing see the sign-off RC corners: 12% more
 # wire capacitance at slow and 12% less at fast (flow/rc_corners.tcl).

@@ -1,5 +1,6 @@
-# CLOCK GATE ROOTS
+# CLOCK GATE ROOTS AND FAR SINKS
 source $::env(CRB_GATE_ROOTS)
+source $::env(CRB_FAR_SINKS)
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the tree, so the constraints are read again.
