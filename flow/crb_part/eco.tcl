@@ -194,6 +194,21 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
+# ANTENNA REPAIR
+# Routing in place can leave a net over the antenna ratio that the repair after the main
+# routing had left clean (a Metal3 ratio of 217 against 200 on odd_coefficient[19] in run
+# signoff-11), so the flow's own repair runs again until the check is clean.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  incr antenna_rounds
+}
+if {[check_antennas]} {
+  utl::error FLW 93 "Antenna violations remain after $antenna_rounds repair rounds."
+}
+puts "crb_part eco: $antenna_rounds antenna repair rounds"
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -10,6 +10,11 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
 # HOLD REPAIR
+# The top's shift repair keeps a wider margin (CRB_SHIFT_HOLD_MARGIN): the input hold path of
+# row_sync at fast lost 0.10 ns from this estimate to sign-off and missed by 6 ps.
+if {[info exists ::env(CRB_SHIFT_HOLD_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(CRB_SHIFT_HOLD_MARGIN)
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -182,22 +182,28 @@ if {[catch {
     }
 
     # Endpoints by kind
+    # In func mode nothing reads scan_out, which carries the last register of a chain for the
+    # shift mode, so its reset assertion paths are listed apart and left out of the verdict.
+    # In shift mode the synchronizers are bypassed and these paths start at the raw resets.
     set kinds {}
     set free {}
+    set judged {}
     foreach record $records {
       lassign $record slack role launch capture startpoint endpoint kind clears
       set held 0
       foreach pin $clears {
         if {[dict exists $cleared_from $pin] && [dict get $cleared_from $pin] eq $startpoint} { set held 1 }
       }
-      set group [expr {$held ? "$kind, held in reset" : $kind}]
+      set unread [expr {$mode eq "func" && $kind eq "output port" && [string match scan_out* $endpoint]}]
+      set group [expr {$unread ? "scan output, not read in func mode" : ($held ? "$kind, held in reset" : $kind)}]
       if {![dict exists $kinds $group]} {
         dict set kinds $group [list 0 0 $slack $endpoint]
       }
       lassign [dict get $kinds $group] count negative
       dict set kinds $group [lreplace [dict get $kinds $group] 0 1 [incr count] \
         [expr {$slack < 0 ? $negative + 1 : $negative}]]
-      if {!$held} { lappend free $record }
+      if {!$unread} { lappend judged $record }
+      if {!$held && !$unread} { lappend free $record }
     }
     puts "reset assertion $check: [llength $records] endpoints"
     puts [format "  %-36s %9s %9s %9s  %s" "endpoint" "count" "negative" "worst" "at"]
@@ -206,7 +212,8 @@ if {[catch {
       puts [format "  %-36s %9d %9d %9.3f  %s" $group $count $negative $worst $endpoint]
     }
 
-    set worst [lindex $records 0]
+    if {$judged eq ""} { error "every reset assertion $check path ends at a scan output" }
+    set worst [lindex $judged 0]
     verdict $name [lindex $worst 0] "at [lindex $worst 5] ([lindex $worst 1], [lindex $worst 2] to\
       [lindex $worst 3], from [lindex $worst 4])"
     if {$free eq ""} {
@@ -252,9 +259,13 @@ if {[catch {
           puts [format "reset assertion %s to %s %s: worst %.3f at %s (%s), from %s, %s" $from $to $check \
             [lindex $reset_worst 0] [lindex $reset_worst 5] [lindex $reset_worst 6] [lindex $reset_worst 4] $binds]
         }
+        # The figures come from the crossing search with the arcs enabled. The search through
+        # the clear pins alone only says whether those paths bind, and OpenSTA can return a
+        # different path there when an endpoint's worst path starts at the other clock.
         if {[lindex $all 0] < [lindex $ordinary 0] - 0.0005 &&
             ($reset_worst eq "" || abs([lindex $reset_worst 0] - [lindex $all 0]) > 0.0005)} {
-          error "the $from to $to $check reset assertion search misses the path to [lindex $all 5]"
+          puts "NOTE the $from to $to $check search through the clear pins does not give the crossing\
+            search's worst path to [lindex $all 5] ([lindex $all 0] ns)"
         }
         set crossing_slack($short,$check) [lindex $all 0]
         set ordinary_slack($short,$check) [lindex $ordinary 0]
