@@ -111,8 +111,10 @@ export CRB_RC_CALIBRATED = Metal5 2.21E-04
 # worse at the partition outputs (run top-final-2), so it keeps a wider margin. A margin of
 # 0.2 ns ran out of buffers (RSZ-0060 after 1,222).
 export HOLD_SLACK_MARGIN = 0.1
-# The shift-mode hold repair after the tree keeps 0.15 ns (flow/scan/shift_hold.tcl).
-export CRB_SHIFT_HOLD_MARGIN = 0.15
+# row_sync and row_first keep 0.15 ns of hold in shift mode after the tree
+# (flow/scan/shift_hold.tcl).
+export CRB_SHIFT_INPUT_HOLD_PORTS = row_sync row_first
+export CRB_SHIFT_INPUT_HOLD_MARGIN = 0.15
 # Setup repair sees the sign-off RC corners (rc_corners.tcl) but still estimated wires, so it
 # keeps 50 ps.
 export SETUP_SLACK_MARGIN = 0.05
