@@ -41,9 +41,9 @@ set mutants {
   top110 {
     file rtl/crb_top_sequencer.sv
     edits {
-      {141 "      row_phase <= '0;" ""}
-      {150 "      row_phase <= cal_count[2:0] + cal_count[5:3];" ""}
-      {159 "  end" "  end" ""
+      {154 "      row_phase <= '0;" ""}
+      {163 "      row_phase <= cal_count[2:0] + cal_count[5:3];" ""}
+      {172 "  end" "  end" ""
            "  always_ff @(posedge clk or negedge rst_n) begin"
            "    if (!rst_n) begin"
            "      row_phase <= '0;"
@@ -57,7 +57,7 @@ set mutants {
   top1 {
     file rtl/crb_top_sequencer.sv
     edits {
-      {150 "      row_phase <= cal_count[2:0] + cal_count[5:3];"
+      {163 "      row_phase <= cal_count[2:0] + cal_count[5:3];"
            "      row_phase <= {cal_count[2:1], !cal_count[0]} + cal_count[5:3];"}
     }
     parents {}
