@@ -19,6 +19,17 @@ if {![info exists scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# SCAN LOCK-UP LATCHES
+# The lock-up latches between the top's chain segments and the partition chains carry the
+# chains in shift mode alone. With scan_en at 0 every scan flop takes its functional input, so
+# nothing captures what a latch holds, and its half-cycle paths into the partitions' scan
+# inputs are false in this mode. make measure-flat checks it on the layout: every path from a
+# latch ends at a scan data input whose scan enable is 0 here. The flow leaves scan_en free
+# and keeps these paths.
+if {![info exists scan_enable_free]} {
+  set_false_path -from [get_cells scan_lockup_*]
+}
+
 # PORTS
 set core_port_clock clk_core
 set cfg_port_clock clk_cfg

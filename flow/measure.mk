@@ -201,6 +201,8 @@ measure-flat-bad: $(MEASURE_NETLISTS)/crb_top.v $(MEASURE_NETLISTS)/crb_part.v
 	grep -q '^FAIL reset_setup_wns_func_slow_ns: no setup path' $(MEASURE_OUT)/flat_clear_bad.log
 	grep -q '^FAIL reset_hold_wns_func_slow_ns: no hold path' $(MEASURE_OUT)/flat_clear_bad.log
 	! grep -q '^ERROR' $(MEASURE_OUT)/flat_clear_bad.log
+	@$(call MEASURE_FLAT_BAD,crb_top,tests/cases/measure_flat/scan_enable.sdc,$(MEASURE_FLAT_TOP),$(MEASURE_OUT)/flat_scan_enable_bad.log)
+	grep -q '^FAIL scan_lockup_func_slow: [0-9]* findings' $(MEASURE_OUT)/flat_scan_enable_bad.log
 
 # The partition alone: the clear arcs disabled, an empty parasitics folder, a copy of the
 # slow parasitics without the rst_n net, and a copy of the netlist with one cell renamed.

@@ -101,6 +101,8 @@ set lookup [string map [list PORTS [string map {. \\.} [file tail $ports_file]]]
 set text [replace $text $lookup [string map {\\ \\\\ & \\&} \n\n$ports_text] 1]
 set text [replace $text {if \{!\[info exists scan_enable_free\]\} \{\n  (set_case_analysis 0 \[get_ports scan_en\])\n\}\n} \
   "\\1\n" [expr {$mode eq "func"}]]
+set text [replace $text {if \{!\[info exists scan_enable_free\]\} \{\n  (set_false_path -from \[get_cells scan_lockup_\*\])\n\}\n} \
+  "\\1\n" [expr {$mode eq "func" && [string match crb_top* [file tail $mode_file]]}]]
 
 foreach word {/opt/ at_mean_arrival clock_tree_built scan_enable_free constraints_dir {info script}} {
   if {[string first $word $text] >= 0} { error "'$word' is left in the hand-off SDC" }

@@ -122,6 +122,52 @@ if {[catch {
     puts "NOTE the partition alone has [join $clocks {, }] only, so no path crosses between clk_core and clk_cfg"
   }
 
+  # LOCK-UP LATCHES
+  # The functional constraints take every path from a lock-up latch as false. That holds if
+  # each such path ends at a scan data input (SCD) or at a scan output, which the shift
+  # session checks, where the paths are timed, and if every scan enable is 0 in func mode,
+  # which the func session checks.
+  if {$design eq "crb_top"} {
+    set latches [get_cells -quiet scan_lockup_* -filter "ref_name == sg13g2_dllrq_1"]
+    if {$latches eq ""} { error "no lock-up latch found" }
+    set wrong {}
+    set count 0
+    if {$mode eq "shift"} {
+      foreach latch $latches {
+        set ends {}
+        foreach path [find_timing_paths -from $latch -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+          lappend ends [get_full_name [get_property $path endpoint]]
+        }
+        if {$ends eq ""} { lappend wrong "[get_full_name $latch] reaches no endpoint" }
+        foreach end $ends {
+          if {[string match */SCD $end] || [string match scan_out* $end]} {
+            incr count
+          } else {
+            lappend wrong "[get_full_name $latch] reaches $end"
+          }
+        }
+      }
+      set what "[llength $latches] lock-up latches reach $count scan data inputs and scan outputs alone"
+    } else {
+      foreach pin [get_pins -hierarchical */SCE] {
+        if {[sta::pin_sim_logic_value $pin] ne "0"} {
+          lappend wrong "[get_full_name $pin] is not held at 0"
+        } else {
+          incr count
+        }
+      }
+      if {$count == 0} { lappend wrong "no scan enable pin found" }
+      set what "$count scan enable pins are held at 0"
+    }
+    foreach line [lrange $wrong 0 9] { puts "lock-up latch: $line" }
+    if {$wrong ne ""} {
+      puts "FAIL scan_lockup_${tag}: [llength $wrong] findings against the false path from the lock-up latches"
+      incr failures
+    } else {
+      puts "PASS scan_lockup_${tag}: $what"
+    }
+  }
+
   # RESET ASSERTION
   # OpenSTA times no path through an asynchronous clear or preset pin until its arcs are
   # enabled. The paths that start at a reset synchronizer and run through a clear pin to a
