@@ -24,10 +24,11 @@ if {![info exists scan_enable_free]} {
 # chains in shift mode alone. With scan_en at 0 every scan flop takes its functional input, so
 # nothing captures what a latch holds, and its half-cycle paths into the partitions' scan
 # inputs are false in this mode. make measure-flat checks it on the layout: every path from a
-# latch ends at a scan data input whose scan enable is 0 here. The flow leaves scan_en free
-# and keeps these paths.
+# latch ends at a scan data input, and every scan enable is 0 here. Only the paths within
+# clk_core are taken out, so the latches' crossings between the clocks keep their bound. The
+# flow leaves scan_en free and keeps these paths.
 if {![info exists scan_enable_free]} {
-  set_false_path -from [get_cells scan_lockup_*]
+  set_false_path -from [get_clocks clk_core] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk_core]
 }
 
 # PORTS
