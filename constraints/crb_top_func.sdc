@@ -26,8 +26,8 @@ if {![info exists scan_enable_free]} {
 # inputs are false in this mode. make measure-flat checks it on the layout: every path from a
 # latch ends at a scan data input, and every scan enable is 0 here. Only the paths within
 # clk_core are taken out, so the latches' crossings between the clocks keep their bound. The
-# flow leaves scan_en free and keeps these paths.
-if {![info exists scan_enable_free]} {
+# flow leaves scan_en free and keeps these paths, and before layout there is no latch.
+if {![info exists scan_enable_free] && [llength [get_pins -quiet scan_lockup_*/Q]] > 0} {
   set_false_path -from [get_clocks clk_core] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk_core]
 }
 

@@ -101,7 +101,7 @@ set lookup [string map [list PORTS [string map {. \\.} [file tail $ports_file]]]
 set text [replace $text $lookup [string map {\\ \\\\ & \\&} \n\n$ports_text] 1]
 set text [replace $text {if \{!\[info exists scan_enable_free\]\} \{\n  (set_case_analysis 0 \[get_ports scan_en\])\n\}\n} \
   "\\1\n" [expr {$mode eq "func"}]]
-set text [replace $text {if \{!\[info exists scan_enable_free\]\} \{\n  (set_false_path -from \[get_clocks clk_core\] -through \[get_pins scan_lockup_\*/Q\] -to \[get_clocks clk_core\])\n\}\n} \
+set text [replace $text {if \{!\[info exists scan_enable_free\] && \[llength \[get_pins -quiet scan_lockup_\*/Q\]\] > 0\} \{\n  (set_false_path -from \[get_clocks clk_core\] -through \[get_pins scan_lockup_\*/Q\] -to \[get_clocks clk_core\])\n\}\n} \
   "\\1\n" [expr {$mode eq "func" && [string match crb_top* [file tail $mode_file]]}]]
 
 foreach word {/opt/ at_mean_arrival clock_tree_built scan_enable_free constraints_dir {info script}} {
