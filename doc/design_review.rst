@@ -10,7 +10,8 @@ clock gate weakness and the views' early outputs that release 1.2 fixes.
 Rows E1 to E5 cover the release 1.3 metal ECO: the change itself and the
 cases worked through it before the patch was written. Row E6 is an antenna
 case that neither the sign-off command nor the kit's deck reports, checked
-for release 1.3. Each row gives the failing case, its severity, the fix and
+for release 1.3; the ECO's make targets that they name run at commit
+``103a150``. Rows F1 to F6 are the findings of release 1.4. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -149,7 +150,9 @@ missing.
      - Resets are synchronized on assertion as well as on release, so every
        reset change comes from a clock edge and is timed.
      - bench reset runs in each cycle of a transfer; recovery and removal at
-       sign-off
+       sign-off; the paths from each synchronizer through the registers that
+       it clears in ``make measure-flat`` and ``make measure-flat-part``
+       (row F3)
    * - S3
      - Port budgets had no stated clock reference, and from the clock port
        the outputs could not meet them.
@@ -357,3 +360,72 @@ missing.
      - ``make antenna-strict`` and ``make antenna-strict-bad`` (a gate whose
        diode is joined through Metal2 passes the kit's deck and fails the
        strict one), on the databases of run eco-1
+   * - F1
+     - A coefficient or BIST access whose ready was raised in the
+       ``clk_cfg`` cycle before the core logic entered reset completes its
+       handshake at the next ``clk_cfg`` edge, one or two core cycles into
+       the reset, and is answered SLVERR without a write.
+     - minor
+     - Not mended. Ready is registered, and a ready that falls with the core
+       reset would be a ``clk_core`` path to an AXI4-Lite output, which has
+       7.142 ns against an output budget of 7.8 ns (run ready-trial-1: -1.69
+       to -1.98 ns on the synthesized top). The specification states the
+       window.
+     - run ready-trial-1; README, open items
+   * - F2
+     - A row started by a ``row_sync`` 1 to 3 cycles after an accepted one
+       was corrected with the sign that the sequencer had flipped to, while
+       the pins, three edges behind the sign register, still showed the old
+       one, so every pixel was off by 2 D times the gain.
+     - serious
+     - The sequencer records the sign register delayed by the pins' latency
+       (release 1.4), and the reference model takes the sign that the pins
+       show.
+     - bench run ``closesync`` (1542 errors on the release 1.3 sequencer);
+       model test ``test_close_row_sync_takes_the_sign_on_the_pins``
+   * - F3
+     - The specification said that every reset change is timed as an ordinary
+       path, but OpenSTA times no path through a clear pin unless
+       ``sta_preset_clear_arcs_enabled`` is set, which neither the flow nor
+       signoff did. Timed so, the paths from the reset synchronizers through
+       the registers that they clear missed setup at slow (top -1.910 ns,
+       partition -1.152 ns on the databases of commit ``65e1a5a``).
+     - serious
+     - The repairs after the tree and after global routing at both levels
+       run with the clear and preset arcs enabled (``flow/rc_corners.tcl``),
+       so they size the reset trees and the logic behind them. Flat timing
+       times every such path in both modes at slow, typical and fast on the
+       sign-off parasitics, and fails on a negative slack or when no such
+       path is timed.
+     - ``make measure-flat``, ``make measure-flat-part`` and their bad cases
+       (every clear arc disabled must fail), run signoff-16
+   * - F4
+     - The integration notes asked for ``clk_core`` and ``clk_cfg``
+       edge-aligned at the pins with no figure, and the Liberty views keep no
+       check between the two clock pins.
+     - minor
+     - ``make measure-flat`` gives the worst slack between the clocks each way
+       and the offset that the block tolerates, which the integration notes
+       state (section Clocks).
+     - ``make measure-flat`` and ``make measure-flat-bad``
+   * - F5
+     - The partition's final utilization (54.6%) is over the 52% target,
+       while the floorplan check failed only above 55%.
+     - minor
+     - The check's bar is 52%. The placed partition meets it (45.9%), the
+       final stage does not, and the outline limit allows one more row
+       (54.2%). Listed in ``signoff/pending``.
+     - ``make crb_part-check`` (CI), ``make crb_part-check-final`` (fails)
+   * - F6
+     - The half-cycle paths from the scan lock-up latches into the
+       partitions' scan inputs are timed in func mode, where they carry no
+       data, and they missed setup at slow on the release 1.4 layout
+       (-0.188 ns into ``u_part2/scan_in[0]``, run signoff-13).
+     - minor
+     - The functional constraints take the latches' paths within
+       ``clk_core`` as false, and leave their crossings between the clocks
+       bounded. Flat timing checks the reason on the layout: in shift mode
+       every path from a latch ends at a scan data input or a scan output,
+       and in func mode every scan enable pin is held at 0.
+     - ``make measure-flat`` (``scan_lockup`` figures) and its bad case
+       (``scan_en`` at 1 in func mode must fail)

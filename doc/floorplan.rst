@@ -90,12 +90,12 @@ above the target of 52%. It also prints the figure with macros counted, which
 is what sign-off reports as ``utilisation_pct``. CI runs the check on the
 placed partition, where it passes at 45.9%.
 
-The final stage does not meet the target. It is at 54.5% (235,948 um2 of
-cells over 432,631 um2), and ``make crb_part-check-final`` fails on it. The
+The final stage does not meet the target. It is at 54.6% (236,268 um2 of
+cells over 432,631 um2, run signoff-16), and ``make crb_part-check-final`` fails on it. The
 outline cannot take the difference. The width is fixed by the TopMetal1 pitch
 of the partition step, and the outline limit of 770,000 um2 leaves room for
-one more row (805.14 um, 767,137 um2), which would give 54.1%. Meeting 52% in
-that outline needs at most 226,800 um2 of cells, 3.9% less than the final
+one more row (805.14 um, 767,137 um2), which would give 54.2%. Meeting 52% in
+that outline needs at most 226,800 um2 of cells, 4.0% less than the final
 stage has. The item stands in ``signoff/pending`` as
 ``partition_utilization_final``.
 
@@ -127,6 +127,16 @@ stage has. The item stands in ``signoff/pending`` as
      - 234,938 um2
      - 54.3%
      - 73.1%
+   * - signoff-16
+     - placement, release 1.4
+     - 198,633 um2
+     - 45.9%
+     - 68.1%
+   * - signoff-16
+     - final, release 1.4
+     - 236,268 um2
+     - 54.6%
+     - 73.2%
 
 Macros
 ------
@@ -264,6 +274,7 @@ Metal5 enclosure of 0.1 um (0 before) and a TopMetal1 enclosure of 0.42 um
 unchanged. The IR-drop figures on this grid are those of the release 1.2
 sign-off run (``runs/signoff-7.rst``; run signoff-6 read the same to
 0.001 points).
+
 - For the IR-drop check the partition is fed where its TopMetal1 straps cross
   an assumed chip TopMetal2 grid of 100 um pitch (``scripts/power_sources.py``
   writes the points into ``signoff/crb_part.toml``).

@@ -5,20 +5,12 @@ Integration notes
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
-1.2, built on the kit's cell views of revision 0.1.4: both levels gave
-SIGNOFF PASS in run signoff-7 (commit ``2f7b89f``), in the functional and
-the shift mode at the slow, typical and fast corners, and every project check
-passed in the same run.
-Port behaviour and registers are in ``doc/interface.rst``. Figures name the
-run that made them.
-
-Release 1.3 is a metal-only ECO of the top on the release 1.2 database. Every
-cell keeps its place, the outline and the pins do not move, and the partition
-is unchanged. Software sees two changes: an access to an address that holds
-no register completes with SLVERR, and ``ID`` reads 0x43524202
-(*Freeland-CRB interface*, section Changes in release 1.3). Section Release
-1.3 below lists the mask layers that changed and the figures of the ECO's
-database. The other figures in these notes are release 1.2's.
+1.4, a new layout of both levels on the kit's cell views of revision 0.1.4:
+both levels gave SIGNOFF PASS in run signoff-16 (commit ``a684505``), in the
+functional and the shift mode at the slow, typical and fast corners. Port
+behaviour and registers are in ``doc/interface.rst``, and the changes that
+software sees are in its section Changes in release 1.4. Figures name the run
+that made them.
 
 Pins and layers
 ---------------
@@ -74,7 +66,14 @@ clock          period              source                        at the pins
 
 Paths between ``clk_core`` and ``clk_cfg`` are timed as single-cycle paths
 between the nearest edges, so the chip must deliver the two edge-aligned at
-the block's pins. In ``test_mode`` the root multiplexers beside the clock
+the block's pins. The block tolerates ``clk_cfg`` up to 0.071 ns later
+and 0.149 ns earlier than ``clk_core`` at the pins, on top of the clock
+uncertainty in the constraints (0.2 ns setup, 0.05 ns hold). Both bounds are
+set by hold at the fast corner, from flat timing of both levels on the
+sign-off parasitics (``make measure-flat``, run signoff-16). The Liberty views keep no
+check between the two clock pins, so a chip timing run through the views
+passes any offset, and the chip must check its offset against these bounds
+separately. In ``test_mode`` the root multiplexers beside the clock
 pins put ``clk_scan`` on both trees. ``test_mode`` is a static mode select
 and is timed only as a constant.
 
@@ -88,14 +87,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-7 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-16 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.863 ns               2.427 ns                1.643 ns
-   ``clk_cfg``            3.966 ns               2.480 ns                1.683 ns
-   ``clk_scan`` (shift)   4.032 ns               2.523 ns                1.709 ns
+   ``clk_core``           3.835 ns               2.407 ns                1.629 ns
+   ``clk_cfg``            4.125 ns               2.573 ns                1.736 ns
+   ``clk_scan`` (shift)   4.016 ns               2.513 ns                1.701 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -192,14 +191,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-7
+.. table:: Static IR drop, worst rail, run signoff-16
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
-   ``crb_top``   1.5%   0.110%
+   ``crb_top``   1.5%   0.125%
    ``crb_part``  1.5%   0.032%
-   sum           3%     0.142%
+   sum           3%     0.157%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -210,61 +209,39 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-7 (commit ``2f7b89f``), with both levels read
-flat from their own netlists and parasitics.
+final databases of run signoff-16 (commit ``a684505``), with both levels read
+flat from their own netlists and parasitics. The tolerated offset of
+``clk_cfg`` is that of section Clocks, from ``make measure-flat`` of the same
+run.
 
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.266, 2.272, 2.230, 2.222 ns   0.945, 0.944, 0.932, 0.931 ns
-tap spread                               0.050 ns                        0.013 ns                        0.2 ns
-core insertion delay                     4.082 ns                        1.788 ns                        5.1 ns
-block-wide core skew                     0.466 ns                        0.224 ns                        0.8 ns
-worst clock transition                   0.250 ns                        0.168 ns                        0.64 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.261, 2.268, 2.239, 2.234 ns   0.940, 0.944, 0.933, 0.930 ns
+tap spread                               0.034 ns                        0.014 ns                        0.2 ns
+core insertion delay                     4.061 ns                        1.773 ns                        5.1 ns
+block-wide core skew                     0.434 ns                        0.209 ns                        0.8 ns
+worst clock transition                   0.259 ns                        0.179 ns                        0.64 ns
+``clk_cfg`` offset tolerated, late       0.268 ns                        0.071 ns
+``clk_cfg`` offset tolerated, early      0.499 ns                        0.149 ns
 =======================================  ==============================  ==============================  ======
 
 Idle standard-cell power, with every region gated, is 10.9% of full load
-(13.87 of 127.09 mW) against a limit of 15%. Both figures are taken at the
+(13.93 of 127.34 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
-signoff-7.
+signoff-16.
 
-Release 1.3
+Release 1.4
 -----------
 
-The ECO's hand-off is built by ``make eco-handoff`` into
-``build/handoff-eco/``, with the same files as below. The top's GDS, LEF,
-Liberty views (late and early), netlist, SPEF and SDC come from the ECO's
-database and its own sign-off run, and the partition's are release 1.2's.
-Besides ``manifest.txt``, the hand-off has ``manifest-dateless.txt`` with a
-digest of every GDS and SPEF taken without its write dates, so that two
-builds of the same layout can be compared. The release's hand-off is that of
-the clean run signoff-10, whose ``make eco-handoff-sdc-check`` matched the
-ECO's sign-off run in every path group at every level, mode and corner; both
-its manifests are kept as ``runs/handoff-manifest-eco-3.txt``. Runs eco-1 and
-signoff-9 built it before (``runs/handoff-manifest-eco-1.txt`` and
-``-eco-2.txt``), and every dateless digest is the same in all three. The
-top's six SDC files of signoff-9 and signoff-10 differ in their header line
-alone, which records the hash of the ECO database (eco-1's files are gone and
-were not compared line by line): up to run signoff-9 that database was not
-byte-repeatable, though its DEF, GDS and SPEF were; since commit ``4314d36``
-it is (*Top floorplan*, section "Metal ECO").
-
-A layer-by-layer comparison of the release 1.2 and release 1.3 GDS of the top
-(``make eco-layers``, runs eco-1 and signoff-9) finds these layers changed:
-
-- Metal1 to Metal5 (8/0, 10/0, 30/0, 50/0, 67/0);
-- Via1 to Via4 (19/0, 29/0, 49/0, 66/0).
-
-Every other layer is the same: Activ, GatPoly, Cont, NWell, pSD, the pin and
-text layers, TopVia1 and TopMetal1, and the partitions. A chip that takes
-release 1.3 therefore needs new masks for those nine layers only.
-
-Software sees the two changes above and nothing else. A driver that must run
-on both layouts can read ``ID[7:0]`` (0x01 for releases 1.0 to 1.2, 0x02 for
-release 1.3) to know whether an unmapped access returns SLVERR.
+Release 1.4 is a new layout. The outline, the pin positions and the partition
+places are those of release 1.2 and 1.3, but every mask layer changes, the
+partition's included, so a chip that took release 1.3 needs a full mask set.
+Software can tell the releases apart by ``ID[7:0]`` (0x01 for releases 1.0 to
+1.2, 0x02 for release 1.3, 0x03 for release 1.4).
 
 Hand-off files
 --------------
@@ -302,9 +279,12 @@ list below is what that target collects for each level.
        ``_typ_1p20V_25C`` and ``_fast_1p32V_m40C``
      - the same for ``crb_part``
 
-``manifest.txt`` lists every file with its SHA-256. The current hand-off was
-built by ``make handoff`` in run signoff-7 from that run's databases and
-extraction (commit ``2f7b89f``), and its manifest is kept as
+``manifest.txt`` lists every file with its SHA-256, and
+``manifest-dateless.txt`` a digest of every GDS and SPEF taken without its
+write dates, so that two builds of one layout can be compared. The current
+hand-off was built by ``make handoff`` in run signoff-16 from that run's
+databases and extraction (commit ``a684505``), and both manifests are kept
+in ``runs/handoff-manifest-release-1.4.txt``. Release 1.2's is
 ``runs/handoff-manifest.txt``. The
 netlists are written from the final databases with the antenna diodes kept,
 because the SPEF names their pins. The flow's own final netlist leaves them
@@ -478,6 +458,9 @@ its port's paths from timing without moving any group's worst slack.
 ``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
 passes only when every copy fails as its case expects.
 
+In run signoff-16 the check agreed with the sign-off run to better than
+0.1 ps in every path group and check at every level, mode and corner (84 rows), and
+its bad cases failed as expected.
 In runs signoff-6 and signoff-7 the check, reading the kit's 0.1.4 Liberty, again agreed
 with the sign-off run to better than 0.1 ps in every path group at every
 level, mode and corner, with the same endpoint counts, and its bad cases
@@ -603,7 +586,7 @@ Estimates and open points
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view pair with the
-  flat timing of its level on the databases of run signoff-7 and passed:
+  flat timing of its level on the databases of run signoff-16 and passed:
   every figure within 5 ps, and the earliest outputs on the pessimistic side
   or within 3 ps. The top's views carry no reset bound (see Resets). The
   figures per corner are in ``doc/measurements.rst``. On run signoff-6's
@@ -613,5 +596,9 @@ Estimates and open points
 - The top's own sign-off read the partitions through their late views alone
   (see Timing views), so its hold at the partitions' outputs is optimistic by
   up to 0.082 ns at slow; flat timing passes hold there.
-- Flat timing, which reads both netlists, is met in both modes (setup
-  +0.019 ns, hold +0.004 ns worst, run signoff-7).
+- Flat timing, which reads both netlists with their sign-off parasitics, is
+  met in both modes (setup +0.055 ns, hold +0.021 ns worst, run signoff-16),
+  and so are the reset assertion paths through the clear pins (setup
+  +0.213 ns, hold +0.438 ns), with the reset assertion paths to ``scan_out``
+  in func mode left out (-1.074 ns at slow), since only the shift mode reads
+  those pins.

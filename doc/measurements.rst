@@ -203,7 +203,11 @@ or an output. The log gives the endpoints of each kind with their count,
 negative count and worst slack, and the ten worst paths. An endpoint whose own
 register is cleared from the same startpoint is held in reset when it
 captures, so its value cannot be wrong. Such endpoints are listed apart
-(``held in reset``).
+(``held in reset``). In ``func`` mode the paths to ``scan_out`` are listed
+apart as well and left out of the verdict, since only the shift mode reads
+those pins. When the search through the clear pins alone does not return the
+worst crossing path that the offset figures use, the session says so in a
+``NOTE`` line, and the figures keep the crossing search's value.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +222,13 @@ captures, so its value cannot be wrong. Such endpoints are listed apart
 
 Both fail when negative. A session in which no such path is timed fails as
 well.
+
+The functional constraints take the paths within ``clk_core`` from the scan
+lock-up latches as false. The top's sessions check the reason on the layout:
+in ``shift`` mode, where those paths are timed, every path from a latch must
+end at a scan data input (``SCD``) or a scan output, and in ``func`` mode every
+``SCE`` pin must be held at 0, so that no flop captures its scan input
+(``scan_lockup_MODE_CORNER`` lines).
 
 The clock offset is taken in the top's ``func`` sessions. Since paths between
 ``clk_core`` and ``clk_cfg`` are timed between the nearest edges, a
@@ -248,87 +259,84 @@ The bad cases are:
 - ``measure-flat-bad``: a setup uncertainty of 6 ns on ``clk_core``
   (``tests/cases/measure_flat/uncertainty.sdc``) must fail the ordinary setup,
   reset assertion setup, configuration-to-core setup and late offset figures,
-  and every clear and preset arc disabled
+  every clear and preset arc disabled
   (``tests/cases/measure_flat/clear_arcs.sdc``) must leave no reset assertion
-  path to time;
+  path to time, and ``scan_en`` at 1 in ``func`` mode
+  (``tests/cases/measure_flat/scan_enable.sdc``) must fail the lock-up latch
+  check;
 - ``measure-flat-part-bad``: the same disabled arcs on the partition alone,
   an empty parasitics folder, a copy of the slow SPEF without the net of
   ``rst_n`` (``tests/cases/measure_flat/drop_net.awk``), and a copy of the
   netlist in which the reset bypass multiplexer is renamed
   (``tests/cases/measure_flat/renamed_cell.sed``).
 
-Results on the databases of commit 65e1a5a
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of run signoff-16
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make measure-flat``, ``measure-flat-part``, ``measure-flat-bad`` and
-``measure-flat-part-bad`` ran on the final databases of both levels built
-from commit ``65e1a5a``, with the parasitics of the sign-off runs on those
-databases. The partition's run gave SIGNOFF PASS, and the top's run passed
-every timing check. Every loaded net was annotated and the SPEF reader gave no
-warning. For the partition, the sign-off SPEF and the extraction of
-``export.tcl`` differ only in their date and capacitance unit, and the two
-netlists are identical.
+``make signoff`` of run signoff-16 ran ``measure-flat``, ``measure-flat-part``
+and both bad cases on its final databases with its sign-off parasitics.
+Every loaded net was annotated and the SPEF reader gave no warning.
 
-.. list-table:: Flat timing of the top, worst slack in ns
+.. list-table:: Flat timing, worst slack in ns (top with the partition under its four instances, and the partition alone)
    :header-rows: 1
 
-   * - mode, corner
+   * - level, mode, corner
      - setup
      - hold
      - reset assertion, setup
      - reset assertion, hold
-   * - func, slow
-     - 0.030
-     - 0.163
-     - -1.910
-     - 1.160
-   * - func, typical
-     - 1.370
-     - 0.097
-     - 0.134
-     - 0.691
-   * - func, fast
-     - 2.161
-     - 0.017
-     - 1.216
-     - 0.419
-   * - shift, slow
-     - 15.967
-     - 0.163
-     - 5.043
-     - 1.313
-   * - shift, typical
-     - 17.485
-     - 0.087
-     - 6.924
-     - 0.769
-   * - shift, fast
-     - 18.386
-     - 0.015
-     - 7.882
-     - 0.452
+   * - top, func, slow
+     - 0.055
+     - 0.184
+     - 0.213
+     - 1.190
+   * - top, func, typical
+     - 1.619
+     - 0.095
+     - 1.504
+     - 0.713
+   * - top, func, fast
+     - 2.174
+     - 0.021
+     - 2.118
+     - 0.438
+   * - top, shift, slow
+     - 15.847
+     - 0.184
+     - 5.356
+     - 1.407
+   * - top, shift, typical
+     - 17.409
+     - 0.095
+     - 7.057
+     - 0.842
+   * - top, shift, fast
+     - 18.346
+     - 0.021
+     - 7.940
+     - 0.522
+   * - partition, func, slow
+     - 0.454
+     - 0.183
+     - 0.026
+     - 1.272
+   * - partition, func, fast
+     - 1.523
+     - 0.021
+     - 1.889
+     - 0.459
 
-The reset assertion paths reach 7,741 endpoints in each session and fail
-setup in ``func`` at slow only:
+The reset assertion paths of the top reach 7,741 endpoints in each session.
+At slow in func mode the worst are an output (``col_sel[9]``, +0.213 ns,
+from the synchronizer of ``u_part1``), a register data pin (+0.316 ns), an
+SRAM input (+0.689 ns) and a clock-gate enable (+1.696 ns). The eight
+``scan_out`` paths, left out of the func-mode verdict, read -1.074 ns there.
+In the partition alone the worst is the output ``coef_rdata[7]`` at
++0.026 ns. The lock-up latch check passed in every session: 12 latches reach
+12 scan data inputs and scan outputs alone, and 7,470 scan enable pins are
+held at 0 in func mode.
 
-- 107 register data pins that are not held in reset, worst
-  ``u_regs.s_axi_rdata[16]`` (-1.910 ns, from ``u_core_reset_sync`` through
-  ``u_sequencer.settle[0]``), with ``u_sequencer``, ``u_output.crc``, the tap
-  enables and ``u_scheduler.u_odd.macro_address`` of every partition
-  (-1.152 ns, through ``u_column.slot[0]``) among them;
-- 114 output ports (``scan_out``, ``pix_data``, ``col_sel``, ``col_req``,
-  ``dither_sign``, ``pix_first``), worst -1.872 ns;
-- 8 SRAM inputs, worst ``A_DIN[18]`` of each odd coefficient bank
-  (-0.345 ns);
-- 144 register data pins held in reset, worst -1.828 ns.
-
-The 13 clock-gate enables pass (1.348 ns). On the worst paths the clear pin
-is reached through the bypass multiplexer and four small buffers, 2.7 ns
-(partition) and 3.0 ns (``u_core_reset_sync``) after the synchronizer's clock
-pin at slow, and neither the flow nor signoff times what follows it. The
-partition alone gives -1.152 ns at slow and passes at typical and fast.
-
-.. list-table:: Paths between the clocks in ``func``, worst slack in ns, ordinary (with the reset assertion paths where they differ)
+.. list-table:: Paths between the clocks in ``func``, worst slack in ns, and the ``clk_cfg`` offset tolerated
    :header-rows: 1
 
    * - corner
@@ -339,41 +347,41 @@ partition alone gives -1.152 ns at slow and passes at typical and fast.
      - ``clk_cfg`` late
      - ``clk_cfg`` early
    * - slow
-     - 0.921 (-1.910)
-     - 0.585
-     - 2.120 (-1.041)
-     - 0.439
-     - 0.585 (-1.041)
-     - 0.439 (-1.910)
+     - 0.499
+     - 0.268
+     - 0.516
+     - 0.519
+     - 0.268
+     - 0.499
    * - typical
-     - 1.899 (1.626)
-     - 0.321
-     - 4.119 (2.208)
-     - 0.234
-     - 0.321
-     - 0.234
+     - 1.933
+     - 0.151
+     - 2.973
+     - 0.278
+     - 0.151
+     - 0.278
    * - fast
-     - 2.371
-     - 0.168
-     - 5.127 (3.923)
-     - 0.125
-     - 0.168
-     - 0.125
+     - 2.392
+     - 0.071
+     - 4.325
+     - 0.149
+     - 0.071
+     - 0.149
 
-On its ordinary paths the block tolerates ``clk_cfg`` up to 0.168 ns late
-(hold from ``u_tap2.bist_fail[3]`` to ``u_regs.s_axi_rdata[11]``) and 0.125 ns
-early (hold from ``u_regs.request_column[9]`` to ``u_bridge.coef_issue``),
-both at fast. The reset assertion paths cross in both directions. They set
-the setup slack of both directions at slow and typical and of configuration to
-core at fast, but they bind the offset at slow only, where they already fail
-with no offset.
+The block tolerates ``clk_cfg`` up to 0.071 ns late (hold from
+``u_tap3.bist_fail[1]`` to ``u_regs.s_axi_rdata[13]``) and 0.149 ns early
+(hold from ``u_regs.cfg_toggle`` to ``u_bridge.toggle_seen``), both at fast.
+The reset assertion paths set the setup slack of both directions at slow and
+of configuration to core at typical and fast, and bind no offset.
 
-Each bad case failed as planned. The 6 ns uncertainty gave -5.770 ns setup,
--7.672 ns reset assertion setup and -6.841 ns on the configuration-to-core
-setup and the late offset. With the clear arcs disabled the top and the
-partition timed no reset assertion path. The empty folder, the SPEF without
-``rst_n`` and the renamed multiplexer (18 reader warnings) each stopped the
-session.
+Each bad case failed as planned: the 6 ns uncertainty, the disabled clear
+arcs (no reset assertion path timed at either level), ``scan_en`` at 1 in
+func mode (the lock-up latch check), and the empty folder, the SPEF without
+``rst_n`` and the renamed multiplexer, which each stopped the session.
+
+Before the repairs saw the clear arcs, the same sessions on the databases of
+commit ``65e1a5a`` failed reset assertion setup at slow by up to 1.910 ns at
+the top and 1.152 ns in the partition (``runs/reset-timing-1.rst``).
 
 Timing views
 ------------

@@ -53,7 +53,12 @@ clocks. Inside the block each reset is synchronized on assertion as well as on
 release: the logic of a domain enters reset on the second rising edge of its
 clock after the port falls, and leaves it on the second rising edge after the
 port rises. Every flip-flop, SRAM input and clock-gate enable therefore changes
-on a clock edge and is timed as an ordinary path. Each partition synchronizes
+on a clock edge and is timed as an ordinary path. The paths from a
+synchronizer through the clear pins of the registers that it resets are
+timed with the clear and preset arcs enabled, by the flow's repairs and by
+flat timing of both levels on the sign-off parasitics (``make measure-flat``
+and ``make measure-flat-part``), because the sign-off timing leaves them
+out. Each partition synchronizes
 the raw ``rst_core_n`` locally on its own clock. In ``test_mode`` each
 synchronized reset is replaced by its raw port.
 

@@ -288,18 +288,17 @@ tool's rule for RAM pins and scan mode, and redrawn.
 Release 1.3 tests
 -----------------
 
-The release 1.3 testbench is the one above with ``eco/crb_tb.patch`` applied,
-and ``eco/crb_designs.patch`` adds its new run to the top's design description.
-``make eco-sources`` applies both, with the RTL patch, to the copy in
-``build/eco/src`` that ``signoff/crb_top_eco.toml`` reads. The files in
-``tb/`` and ``designs/`` stay those of release 1.2.
+Release 1.3 added these tests as patches to a copy of the bench
+(``eco/release-1.3/crb_tb.patch`` and ``crb_designs.patch``). Since release
+1.4 they stand in ``tb/`` and ``designs/``.
 
-Two existing checks follow the new specification. ``ID`` must read
-0x43524202, and the address checks of the ``reset`` run expect SLVERR with
-read data 0 at 0x0020, 0x3FFC, 0x8000 and 0xFFFC. Every other outcome is
-checked as before, among them OKAY for a write to a read-only register, SLVERR
-for a coefficient access during BIST or one that a core reset meets, and ready
-low for a coefficient or BIST access during a core reset.
+Two existing checks follow the new specification. ``ID`` must read the
+release's value (0x43524202 in release 1.3, 0x43524203 in release 1.4), and
+the address checks of the ``reset`` run expect SLVERR with read data 0 at
+0x0020, 0x3FFC, 0x8000 and 0xFFFC. Every other outcome is checked as before,
+among them OKAY for a write to a read-only register, SLVERR for a ``COEF_LO``
+read or ``COEF_HI`` write during BIST or an access that a core reset meets,
+and ready low for a coefficient or BIST access during a core reset.
 
 The new run ``unmapped`` (``+test=unmapped +seed=7``, about 0.5 s) sends
 accesses to the two unmapped ranges in every state that accepts them. Each
@@ -357,8 +356,8 @@ cycles after the reset and are not held longer there. Because a run prints
 only its first 30 errors, each part of ``unmapped`` prints its own error count
 and first error.
 
-We ran the patched bench on the RTL of release 1.2 (``rtl/`` as committed) and
-on the patched copy.
+For release 1.3 we ran the patched bench on the RTL of release 1.2 and on the
+patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +386,8 @@ register and coefficient decodes, write enables that ignore bit 15, and
 The interface notes do not say what these pins hold while valid is low, so the
 bench does not check them.
 
-With the ECO's configuration (``signoff run signoff/crb_top_eco.toml --only
-lock,design,bench,coverage`` and ``--only mutants``) the twelve runs pass, and
+With the release 1.3 ECO's configuration (``signoff run crb_top_eco.toml --only
+lock,design,bench,coverage`` and ``--only mutants``) the twelve runs passed, and
 coverage is 100% of lines (680 of 680) and of branches (243 of 243). The
 mutants are those of the base configuration's draw, with the same verdicts,
 because the draw depends on each expression's text and none of its mutants

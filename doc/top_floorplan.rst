@@ -217,8 +217,8 @@ protected whenever a diode lies anywhere on its net, also where only a higher
 metal joins the two, which is laid after the lower metal is etched. ``make
 antenna-strict`` runs a strict copy of the kit's deck, made at run time by
 ``flow/antenna.mk``, that counts a diode at a layer only where that layer or
-a lower one joins it to the gate, on the final GDS of both levels and on the
-ECO's GDS (``scripts/antenna/strict_report.py`` judges each report). The
+a lower one joins it to the gate, on the final GDS of both levels
+(``scripts/antenna/strict_report.py`` judges each report). The
 kit's rule is a cumulative metal ratio of 200; a gate up to 220 is listed as
 marginal and stands, the bar that the sign-off command's notes give for this
 deck (``signoff help closing``, section ihp-sg13g2), and a gate over 220 or
@@ -226,14 +226,13 @@ any item of another antenna rule fails. ``make antenna-strict-bad`` shows it
 on a small layout whose gate reaches its diode only through Metal2: the
 kit's deck passes it and the strict deck fails it at a ratio of 308.
 
-On the release 1.2 and 1.3 layouts of the working build (the databases of
-run eco-1), and again on those of the clean run signoff-9, the deck finds one
-gate at 200.4, inside the partition: an input
-gate of the coefficient memory ``u_odd_coefficients.u_macro`` at its pin
-``A_DIN[31]``, which the partition reaches over about 35 um2 of Metal3 with
-its driver joined above Metal3. It is marginal and stands; the partition is
-frozen since release 1.2. The top's own wiring, the ECO's nets included, has
-no gate at or over 200.
+On the release 1.4 layout (run signoff-16) the deck finds three gates at or
+over 200, all inside the partition and so in both GDS files: at partition
+coordinates (195.54, 307.4) at 213.6 and (340.89, 357.8) at 202.2, where the
+ratio crosses 200 on Metal3, and (648.62, 372.0) at 203.0, on Metal2, two
+gate shapes each. They are marginal and stand. None is over 220, and the
+top's own wiring has none at or over 200. On the release 1.2 and 1.3 layouts
+the deck found one gate at 200.4, also inside the partition.
 
 Scan
 ----
@@ -293,11 +292,15 @@ the partition's floorplan notes, section Runs with spares).
      - 91
      - 14
 
-Metal ECO
----------
+Metal ECO of release 1.3
+------------------------
 
-Release 1.3 answers an unmapped AXI4-Lite access with SLVERR and reads ``ID``
-as 0x43524202. It is built as a late fix on a taped-out block would be: from
+This section records the release 1.3 ECO. Release 1.4 is a new layout, and
+the ECO's files (``eco/release-1.3`` and the ``flow/crb_top/eco*`` scripts)
+run at commit ``103a150``, where the paths below are those of that commit.
+
+Release 1.3 answered an unmapped AXI4-Lite access with SLVERR and read ``ID``
+as 0x43524202. It was built as a late fix on a taped-out block would be: from
 the spares already placed, on the release 1.2 final database, in the metal and
 via layers alone. The patch is ``eco/crb_top_patch.txt``, written in gates
 against the release 1.2 final netlist, and ``make crb_top-eco`` applies it

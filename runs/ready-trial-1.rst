@@ -1,5 +1,5 @@
 ready-trial-1: window ready qualified with the core reset
-========================================================
+=========================================================
 
 The register file decides ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` one ``clk_cfg`` cycle ahead and registers them, because the

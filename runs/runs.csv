@@ -103,3 +103,20 @@ release-8,crb_top,sign-off,0.054,0.000,0.020,0,0,169091,4338,"same: SIGNOFF PASS
 release-8,crb_top_eco,sign-off,0.054,0.000,0.020,0,0,169091,4313,"same: SIGNOFF PASS, 31 passed, record included; DRC 1119 s; 20 min"
 ci-11,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 4314d36 at 4 cores: rc 0 in 16 min, beside signoff-10"
 ci-12,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 9584dde at 4 cores: rc 0 in 18 min"
+ready-trial-1,crb_top,synth,-1.982,,,,,,,"scratch copy of 65e1a5a with the window ready qualified by core_active; OpenSTA on the synthesized top at slow with ideal clocks: clk_core to s_axi_wready -1.98, s_axi_awready -1.69, s_axi_arready -1.66 ns; mend not taken"
+flat-1,both,sign-off,,,,,,,,"make measure-flat and measure-flat-part (e65c062) on the databases of 65e1a5a with their sign-off parasitics: reset assertion setup -1.910 ns at the top and -1.152 ns in the partition at slow; ordinary paths pass; clk_cfg tolerated 0.168 ns late and 0.125 ns early"
+trial-b,both,sign-off,0.138,,-0.006,0,0,,,"repairs with the clear arcs enabled, outside the repository: reset assertion clean in flat timing except func-mode scan_out (-1.145); partition clocks fail (odd_coefficient[15] clock edge 186 ps at typical); top shift hold -6 ps at row_sync"
+trial-d,crb_top,sign-off,-0.012,,,0,,,,"signoff-11 partition and the top with a 0.15 ns shift-mode hold margin, outside the repository: setup -0.012 ns at slow on the functional scan hop scan_lockup_4_0 to u_part2/scan_in[0]"
+trial-e,crb_part,final,,,,,0,,,"signoff-11 partition stages rerun with the antenna repair after the ECO routing (41c93e9): one repair round, antenna passes, final 8552fae56f4f6905"
+signoff-11,both,sign-off,,,,,,,,"make signoff in a fresh clone of 40c2565: partition antenna fails (odd_coefficient[19], Metal3 ratio 217); stopped 45 min in"
+signoff-12,crb_part,final,,,,,,,,"make signoff in a fresh clone of 41c93e9: partition final 8552fae56f4f6905 (equal to trial E); stopped when trial D showed the scan hop setup miss"
+ci-13,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 0988e55 at 4 cores: rc 0 in 12 min, beside signoff-13; the same on 4465a49 had stopped at mutant-proofs (line numbers of the sequencer mutants)"
+signoff-13,both,sign-off,-0.188,,,,0,,,"make signoff in a fresh clone of 4465a49: partition SIGNOFF PASS (final 8552fae56f4f6905); top fails slack only, setup -0.188 ns at slow on the func-mode scan hop scan_lockup_4_0 to u_part2/scan_in[0]; stopped during the scripts"
+check-13,crb_top,sign-off,0.055,,0.046,,,,,"signoff --only slack,sdc,exceptions,constrained on signoff-13 databases with the lock-up false path of dcbd9d9: all pass; with 3446db0 constrained had failed (latch crossings unbounded)"
+signoff-14,both,synth,,,,,,,,"make signoff in a fresh clone of 3446db0, stopped after five minutes when constrained failed on signoff-13 databases"
+signoff-15,both,synth,,,,,,,,"make signoff in a fresh clone of dcbd9d9, stopped after 16 minutes when CI on the same commit failed the top's early sign-off (sdc: pin scan_lockup_*/Q not found before layout)"
+ci-14,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of a684505 at 4 cores: rc 0 in 12 min, beside signoff-16; on dcbd9d9 the top early sign-off had failed sdc (no lock-up latch before layout)"
+signoff-16,crb_part,sign-off,0.454,0.000,0.021,0,0,236268,10763,"make signoff SIGNOFF_ARGS=--record in a fresh clone of a684505 (release 1.4): SIGNOFF PASS, 28 passed; final 8552fae56f4f6905, equal to signoff-12 and signoff-13"
+signoff-16,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same run: SIGNOFF PASS, 29 passed; final a2c3ea1c2d13a6dc, equal to signoff-13; make signoff: PASS in 1 h 19 min; flat timing +0.055/+0.021 ns, reset assertion +0.213/+0.438 ns, clk_cfg tolerated 0.071 ns late and 0.149 ns early"
+release-9,crb_part,sign-off,0.454,0.000,0.021,0,0,236268,10763,"signoff run --release on the databases of signoff-16, own output folder: SIGNOFF PASS, 29 passed, record included"
+release-9,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same: SIGNOFF PASS, 30 passed, record included"

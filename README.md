@@ -15,67 +15,64 @@ and the output stage.
 
 ![Block layout](runs/crb_top.png)
 
-Both pictures are generated from the final GDS of run signoff-7 by `make pictures`
+Both pictures are generated from the final GDS of run signoff-16 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: release 1.3, a metal-only ECO of the top on the release 1.2
-layout, is signed off from a clean build.** Run signoff-10, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `4314d36` with an empty
-build folder, rebuilt both levels' final databases byte for byte equal to
-release 1.2's, ran the ECO stage on them and gave SIGNOFF PASS for the
-partition `crb_part`, for the top `crb_top` (the release 1.2 base) and for the
-ECO's own configuration `crb_top_eco`, in both modes (`func` and `shift`) at
-the slow, typical and fast corners, and every project script passed on the
-same databases (`make signoff: PASS`). `signoff run --release` on its
-databases (run release-8) passed for all three. Run signoff-9 (commit
-`1fb4162`, release-7) gave the same verdicts and figures before the ECO
-database was made byte-repeatable. See the Release 1.3 section,
-`runs/signoff-10.rst` and `runs/signoff-9.rst`. Release 1.2 (commit `2f7b89f`, run signoff-7),
-release 1.1 (commit `082b5b3`, run signoff-5) and release 1.0 stay in history
-and are described at the end.
+**Status: release 1.4, a new layout of both levels, is signed off from a
+clean build.** Run signoff-16, `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit `a684505` with an empty build folder, gave SIGNOFF PASS
+for the partition `crb_part` and the top `crb_top` in both modes (`func` and
+`shift`) at the slow, typical and fast corners, and every project script
+passed on the same databases (`make signoff: PASS`), the new flat timing of
+the reset assertion paths and of the clock offset included. `signoff run
+--release` on its databases (run release-9) passed at both levels. See the
+Release 1.4 section and `runs/signoff-16.rst`. Release 1.3 (commit `103a150`,
+run signoff-10), release 1.2 (commit `2f7b89f`, run signoff-7), release 1.1
+and release 1.0 stay in history and are described at the end.
 
-The RTL is frozen from commit `081073a` (specification, RTL freeze). Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `081073a` (specification, RTL freeze). The
+partition's RTL has not changed since. The top's changed for release 1.3 and
+for release 1.4, each change with its reason from a report and a failing
+test (specification, sections Release 1.3 and Release 1.4).
 
 ## Targets and results
 
-Figures come from run signoff-7 (commit `2f7b89f`, `make signoff` from a clean
-checkout, cell views of revision 0.1.4), whose sign-off figures are recorded
-in `runs/signoff.csv`. Runs signoff-9 and signoff-10 (commits `1fb4162` and
-`4314d36`, release 1.3, `make signoff` from a clean checkout) gave the same
-figure for every row, on the base and on the ECO database, as
-`runs/signoff-9.rst` lists; the ECO's own
-figures (new paths, spares, mask layers) are in the Release 1.3 section. Records of the runs that decided something are in
-`runs/`. Timing is signoff's, on extracted parasitics with 5% derates, one
-corner per session.
+Figures come from run signoff-16 (commit `a684505`, `make signoff` from a
+clean checkout, cell views of revision 0.1.4), whose sign-off figures are
+recorded in `runs/signoff.csv`. Records of the runs that decided something
+are in `runs/`. Timing is signoff's, on extracted parasitics with 5% derates,
+one corner per session.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.738 ns slack | signoff, crb_part |
+| core clock, partition, setup at slow (1.08 V, 125 C) | 7.142 ns | +0.454 ns slack | signoff, crb_part |
 | partition hold, fast corner | 0 ns | +0.021 ns slack | signoff, crb_part |
-| top setup, slow, functional | 0 ns | +0.054 ns slack | signoff, crb_top |
-| top hold, fast, functional and shift | 0 ns | +0.024 and +0.020 ns slack | signoff, crb_top |
+| top setup, slow, functional | 0 ns | +0.055 ns slack | signoff, crb_top |
+| top hold, fast, functional and shift | 0 ns | +0.071 and +0.046 ns slack | signoff, crb_top |
 | row time with 64 write-backs | 288 cycles | 288 | bench `workload` |
 | latency, column pair to pixels | 13 cycles, equal in all partitions | 9 | bench `workload` |
 | partition cells (planned 17,000) | | 10,763 synthesized | signoff, crb_part |
-| top cells (planned 11,000) | | 4,338 synthesized | signoff, crb_top |
-| partition utilization | 52% | 45.9% placed with the spares (floorplan check), 54.5% final (235,948 um2 of cells over 432,631 um2) | `make crb_part-check`, signoff |
+| top cells (planned 11,000) | | 4,320 synthesized | signoff, crb_top |
+| partition utilization | 52% | 45.9% placed with the spares (floorplan check), 54.6% final, not met | `make crb_part-check`, `make crb_part-check-final` |
 | partition outline | at most 770,000 um2 | 952.8 x 801.36 um (763,536 um2) | signoff, crb_part |
 | block outline | about 4:1, at most 3,860,000 um2 | 3905.04 x 979.02 um (3.99:1, 3,823,112 um2) | signoff, crb_top |
 | channels between partitions | 40 um | 30 um | floorplan |
-| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.032% and 0.110% | signoff |
+| IR drop per rail, partition and top | 1.5% each (half of 3%) | 0.032% and 0.125% | signoff |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | signoff |
-| mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% (own bench alone, as at a release, run release-5: 96.7% and 90%, 100% and 80%) | signoff |
-| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels (top DRC 1,576 s) | signoff |
-| core insertion delay | 5.1 ns | 4.082 ns slow, 1.788 ns fast | `make measure-clock` |
-| core skew in each partition | 0.6 ns | 0.421 ns slow, 0.213 ns fast | `make measure-clock` |
-| core skew block-wide | 0.8 ns | 0.466 ns slow, 0.224 ns fast | `make measure-clock` |
-| worst clock transition, top and partition | 0.64 ns (clock plan) | 0.250 and 0.213 ns slow, 0.168 and 0.164 ns fast | `make measure-clock` |
-| tap arrivals (hand-off figure) | within 0.2 ns | 2.222 to 2.272 ns slow (spread 0.050), 0.931 to 0.945 ns fast (spread 0.013) | `make measure-clock` |
-| flat timing across both levels, both modes | 0 ns | setup +0.019 ns, hold +0.004 ns (worst of slow and fast) | `make measure-flat` |
-| idle power with all regions gated (hand-off figure) | 15% of full load | 10.9% (13.87 of 127.09 mW, typical corner) | `make measure-power` |
+| mutants, all and control | 85% and 70% | partition 100% and 90%, top 100% and 85% | signoff |
+| DRC, LVS, antenna | 0 | 0, clean, 0 at both levels | signoff |
+| strict antenna (kit's deck made strict) | 200, marginal to 220 | pass on both GDS; three partition gates marginal at 202.2 to 213.6 (six gate shapes), none over 220, none in the top's own wiring | `make antenna-strict` |
+| core insertion delay | 5.1 ns | 4.061 ns slow, 1.773 ns fast | `make measure-clock` |
+| core skew in each partition | 0.6 ns | 0.397 ns slow, 0.192 ns fast | `make measure-clock` |
+| core skew block-wide | 0.8 ns | 0.434 ns slow, 0.209 ns fast | `make measure-clock` |
+| worst clock transition, top and partition | 0.64 ns (clock plan) | 0.259 and 0.204 ns slow, 0.179 and 0.150 ns fast | `make measure-clock` |
+| tap arrivals (hand-off figure) | within 0.2 ns | 2.234 to 2.268 ns slow (spread 0.034), 0.930 to 0.944 ns fast (spread 0.014) | `make measure-clock` |
+| flat timing across both levels, both modes | 0 ns | setup +0.055 ns, hold +0.021 ns (worst of slow, typical and fast in both modes) | `make measure-flat` |
+| reset assertion through the clear pins, flat | 0 ns | top +0.213 ns setup (slow) and +0.438 ns hold (fast), partition alone +0.026 and +0.459 ns; the scan outputs in func mode, left out, -1.074 ns | `make measure-flat`, `make measure-flat-part` |
+| `clk_cfg` offset against `clk_core` that the block tolerates (hand-off figure) | | 0.071 ns late and 0.149 ns early (fast corner, beyond the constraints' uncertainty) | `make measure-flat` |
+| idle power with all regions gated (hand-off figure) | 15% of full load | 10.9% (13.93 of 127.34 mW, typical corner) | `make measure-power` |
 | Liberty views against flat timing, read as late and early pairs | 30 ps, and pessimistic beyond 10 ps | every pair within 5 ps, largest optimism 5 ps (top output max) | `make measure-views-check` |
-| scan shift, every chain | pass | partition 2 chains and 1,501 flops, top 8 chains and 7,454 flops, pass, broken chain caught | `make scan-shift` |
+| scan shift, every chain | pass | partition 2 chains and 1,501 flops, top 8 chains and 7,457 flops, pass, broken chain caught | `make scan-shift` |
 | four-state reset check | no unknown control output | RTL and laid-out netlists pass, 25 signals | `make measure-reset*` |
 
 The top's own sign-off reads the partition through its late Liberty view
@@ -83,156 +80,147 @@ alone (the sign-off command takes one view per corner for a hardened block),
 so its hold at the partitions' outputs is optimistic by the early and late
 clock difference; this is the `tool:` row of `signoff/pending`, and flat
 timing of both levels stands in for it. The power figures rest on the
-typical corner. Both are estimates in that sense. The flat scripts read both
-levels' own netlists and parasitics.
+typical corner. Both are estimates in that sense. Flat timing reads both
+levels' netlists with their sign-off parasitics; the other scripts read both
+levels' own netlists and extraction.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is a metal-only functional ECO of the top on the release 1.2
-layout: an AXI4-Lite access to an address that holds no register completes
-with SLVERR, and `ID` reads 0x43524202, whose bits [7:0] are the layout
-revision (*Freeland-CRB specification*, section "Release 1.3", and the
-interface notes, section "Changes in release 1.3"). The partition does not
-change. The ECO is built as a late fix on a taped-out block: from the spares
-already placed, in the top's metal and via layers alone, on the release 1.2
-final database.
+Release 1.4 is a new layout of both levels on the release 1.3 register
+behaviour, with two changes that software sees (*Freeland-CRB interface*,
+section Changes in release 1.4):
 
-- The frozen design's RTL, model, bench and scripts stay as they are, so that
-  make rebuilds the release 1.2 databases. The RTL, bench and bench-run
-  changes are patches in `eco/` that `make eco-sources` applies to a copy in
-  `build/eco/src`. `make eco-synth` synthesizes the patched RTL with the top's
-  own synthesis.
-- Before the ECO stage, `make eco-base-check` holds the rebuilt netlists and
-  abstracts of both levels to the release 1.2 hand-off manifest
-  (`runs/handoff-manifest.txt`); `make eco-base-check-bad` shows it failing on
-  an edited abstract, a missing netlist and a missing manifest line.
-- The patch is written in gates against the release 1.2 final netlist
-  (`eco/crb_top_patch.txt`, explained in *Top floorplan*, section "Metal
-  ECO"). `make crb_top-eco` checks every spare, applies the patch and routes
-  the changed nets incrementally with every other wire held
-  (`flow/crb_top/eco.tcl`, `flow/crb_top/eco_route.py`); `make eco-spares-bad`
-  shows it refusing a spare that is in use and one of the wrong cell.
-- The ECO has its own sign-off configuration, `signoff/crb_top_eco.toml`,
-  generated from `signoff/crb_top.toml` (`make eco-config-check`), with the
-  top's locked limits, a `[frozen]` table on the base's final database (ports,
-  pins, pin order, outline, placement, base layers, clock tree) and goals of
-  zero cells added, removed, moved and resized.
+- A row started by a `row_sync` 1 to 3 cycles after an accepted one is now
+  corrected with the dither sign that the pins showed at that `row_sync`
+  (the sequencer records its sign register three edges late, as the pins
+  follow it). Release 1.3 corrected it with the new sign, so every pixel of
+  that row was off by 2D times the gain.
+- `ID` reads 0x43524203.
 
-| level | `signoff run --record` in `make signoff` from a clean build (run signoff-10) | `signoff run --release` on the same databases (run release-8) |
+The release 1.3 patches stand in `rtl/`, `tb/` and `designs/`. The flow and
+the project's checks changed as follows.
+
+- Reset assertion. The repairs after the tree and after global routing at
+  both levels run with OpenSTA's clear and preset arcs enabled, so they size
+  the paths from each reset synchronizer through the registers that it
+  clears, which no tool timed before (-1.910 ns at the top and -1.152 ns in
+  the partition at slow, `runs/reset-timing-1.rst`). Flat timing now reads
+  both levels' sign-off parasitics and times those paths in both modes at
+  slow, typical and fast (`make measure-flat`, `make measure-flat-part`).
+- Clock offset. The same flat sessions give the worst slack between
+  `clk_core` and `clk_cfg` each way and the offset of `clk_cfg` that the
+  block tolerates, which the integration notes state (section Clocks).
+- Two flow steps keep marginal items under their bars: partition registers
+  more than 150 um from their clock driver get a buffer beside them
+  (`flow/clock_far_sinks.tcl`), and the top's `row_sync` and `row_first`
+  registers get a delay cell where their shift-mode hold is under 0.15 ns
+  (`flow/scan/shift_hold.tcl`). The partition's ECO stage repairs antennas
+  after its routing in place.
+- Constraints. In func mode the paths within `clk_core` from the scan
+  lock-up latches into the partitions' scan inputs are false, since with
+  `scan_en` at 0 no flop captures them; they missed setup by 0.188 ns in run
+  signoff-13. Flat timing checks the reason on the layout (design review F6).
+  The flow keeps timing them.
+- Utilization. The floorplan check's bar is the 52% target; CI holds the
+  placed partition to it.
+- New tests: the bench run `closesync` (in the run `overrun,closesync`,
+  since signoff allows twelve bench runs) fails on the release 1.3 sequencer
+  with 1542 errors, every word of the three rows started 1 to 3 cycles after
+  an accepted `row_sync` in both passes, 0x80 low per pixel, and passes now
+  (*Testbench*, section Close row_syncs). The model test
+  `test_close_row_sync_takes_the_sign_on_the_pins` fails on the release 1.3
+  reference model, which flipped the pin at once, and passes now.
+
+| level | `signoff run --record` in `make signoff` (run signoff-16) | `signoff run --release` on the same databases (run release-9) |
 |---|---|---|
-| `crb_part` | SIGNOFF PASS (28 passed), final database byte for byte release 1.2's | SIGNOFF PASS (29 passed, record included) |
-| `crb_top` (the base, unchanged) | SIGNOFF PASS (29 passed), final database byte for byte release 1.2's | SIGNOFF PASS (30 passed, record included) |
-| `crb_top_eco` | SIGNOFF PASS (30 passed; equivalence, RTL, frozen and goals included), both modes, three corners | SIGNOFF PASS (31 passed, record included) |
+| `crb_part` | SIGNOFF PASS (28 passed), final database `8552fae56f4f6905` | SIGNOFF PASS (29 passed, record included) |
+| `crb_top` | SIGNOFF PASS (29 passed), final database `a2c3ea1c2d13a6dc` | SIGNOFF PASS (30 passed, record included) |
 
-Runs signoff-9 and signoff-10 ran in a clone with no specification lock
-beside it, so `lock` is N/A there; `signoff lock` in the checkout passes.
-Run signoff-9 (commit `1fb4162`) and its release runs (release-7) gave the
-same verdicts and counts. The development run
-eco-1 (commit `f2a2912`, on the release 1.2 databases of a working build)
-came first, with `lock` compared (31 passed for `crb_top_eco`), and its
-release runs (release-6) passed as well (`runs/eco-1.rst`). Every figure
-below came out the same in all three runs.
+Run signoff-16 ran in a clone with no specification lock beside it, so
+`lock` is N/A there; `signoff lock` in the checkout passes. Both final
+databases are those of run signoff-13 (`runs/signoff-13.rst`), and the
+partition's also those of run signoff-12, so the flow repeated exactly
+across three clean builds.
 
-Frozen figures of the ECO configuration (runs eco-1, signoff-9 and signoff-10): cells added, removed,
-moved and resized all 0; 42 nets rerouted. Of the 34 nets that the stage
-routes, 32 came out different from the base, and 10 nets left with their
-driver alone lost their wire (the 9 used spares' ties and the output of the
-delay cell `hold3808`). Every other net keeps its wire exactly.
-
-Spares used: 9 of 91, in clusters x0y5 (the two responses: 2 nor2, 1 mux2,
-1 inv, 1 a21oi) and `u_regs` (the `ID` bits: 1 nand2, 2 inv, 1 nor2), chosen
-by slack on the extracted base (`make eco-candidates`); region x0y5 keeps 8
-spares and region x1y5 35.
-
-New paths, worst slack on the ECO's sign-off parasitics (`make eco-paths`,
-runs eco-1, signoff-9 and signoff-10), in ns:
-
-| register | setup, slow, func | hold, fast, func | hold, fast, shift |
-|---|---|---|---|
-| `s_axi_bresp[1]` | +0.346 | +0.414 | +0.371 |
-| `s_axi_rresp[1]` | +1.247 | +0.322 | +0.279 |
-| `s_axi_rdata[0]` | +0.130 | +0.468 | +0.467 |
-| `s_axi_rdata[1]` | +0.226 | +0.349 | +0.305 |
-
-Setup in shift mode has 25.9 ns or more. The worst is the AXI4-Lite input
-path `s_axi_araddr[13]` to `s_axi_rdata[0]`, against its 7.8 ns budget on
-`clk_cfg`.
-
-Mask layers that differ from release 1.2 (`make eco-layers`, a
-layer-by-layer XOR of the two GDS files): Metal1 to Metal5 and Via1 to Via4.
-Every base layer, TopVia1 and TopMetal1 are unchanged.
-
-Hand-off figures of the ECO's database (runs eco-1, signoff-9 and signoff-10): tap arrivals 2.266,
-2.272, 2.230 and 2.222 ns at slow (spread 0.050 ns) and 0.945, 0.944, 0.932
-and 0.931 ns at fast (spread 0.013 ns), unchanged, since no clock net was
-touched; idle power 10.9% of full load (13.87 of 127.09 mW, typical
-corner), unchanged; flat timing setup +0.019 ns and hold
-+0.004 ns, unchanged. `runs/eco-1.rst` and `runs/signoff-9.rst` compare every
-figure of the table above with release 1.2. Every project script passed on the ECO database
-(`make eco-scripts`), and the ECO's hand-off (`make eco-handoff`, top from the
-ECO database, partition from release 1.2) passed `make eco-handoff-sdc-check`
-in every path group; its manifests are kept as
-`runs/handoff-manifest-eco-3.txt` (run signoff-10, the release's hand-off),
-`runs/handoff-manifest-eco-2.txt` (run signoff-9) and
-`runs/handoff-manifest-eco-1.txt` (run eco-1); the dateless digests of every
-GDS and SPEF are the same in all three.
-
-The ECO database repeats byte for byte since commit `4314d36`: before it, the
-stage took the changed nets' wires off in the order of the objects' memory
-addresses, and two stages on one build wrote databases that differed in 2.8
-million bytes, with the same DEF and GDS (`runs/signoff-9.rst`). Two stages
-of `4314d36` on a copy of signoff-9's build and the clean run signoff-10
-wrote the same database, whose layout is that of signoff-9.
-
-The bench adds the run `unmapped` (`eco/crb_designs.patch`, described in
-*Testbench*, section "Release 1.3 tests"): reads and writes at each bound of
-each unmapped range and at random unmapped addresses, in idle, while BIST
-runs, beside a coefficient access, on both channels in one cycle, in
-calibrating rows, during a core reset alone and in the first cycles after
-each reset, and the `ID` value. On the release 1.2 RTL it fails with 999
-errors in all eight of its parts, and the run `reset` fails its address
-checks; on the patched RTL all 12 runs pass, with 100% of lines and branches
-and the mutant bars held (30 of 30, 17 of 20 in control logic). CI applies
-the patches and runs the ECO configuration's bench, coverage and mutants
-(`make eco-bench eco-mutants`) beside those of both levels.
+The worst reset assertion slacks in flat timing on the sign-off parasitics
+are +0.213 ns setup at slow (the output `col_sel[9]`, from the synchronizer
+of `u_part1`) and +0.438 ns hold at fast at the top, and +0.026 ns setup
+(`coef_rdata[7]`) in the partition alone; the `scan_out` paths in func mode,
+left out, read -1.074 ns. The block tolerates `clk_cfg` 0.071 ns late and
+0.149 ns early against `clk_core` at its pins, both set by hold at fast (the
+integration notes, section Clocks). Partition utilization is 45.9% placed
+and 54.6% at the final stage, against the 52% target.
 
 Still open:
 
-- The strict antenna check finds one gate at a cumulative metal ratio of
-  200.4 (limit 200, marginal up to 220) in every GDS: an input gate of the
-  partition's coefficient memory `u_odd_coefficients.u_macro` at its pin
-  `A_DIN[31]`, in the partition's own layout, which release 1.3 does not
-  change (*Top floorplan*, section "Antennas"). It stands as marginal.
-- The ECO's nets are routed with every other wire held as a special wire,
-  because the router in place stopped on pins without access point
-  (DRT-1231) however it was set up. Held wires hid some of the base's
-  geometry from the router's pin access, so 13 neighbours are listed by hand
-  (`eco/crb_top_neighbours.txt`, each with the check that found it) and
-  routed again; a change of the patch can need the list extended.
-- Two long nets to spare inputs route on Metal2 and Metal3 alone
-  (`eco/crb_top_lower.txt`), because layer jumps did not clear their antenna
-  ratio.
-- The candidate timing reckons wire capacitance only, and it was up to
-  0.25 ns optimistic on the routed patch; every new path still meets its
-  budget, the worst by +0.130 ns.
-- The interface notes do not say what `s_axi_bresp`, `s_axi_rresp` and
-  `s_axi_rdata` hold while their valid is low. The release 1.3 register file
-  holds them at OKAY and 0 then: `make eco-response-proof` proves it on the
-  patched RTL (*Mutant proofs*, section "Release 1.3 responses"), and its bad
-  case fails on a copy that keeps its read response. The bench does not check
-  these pins outside valid.
-- The `tool:` row stays: signoff 1.6d still takes one Liberty view per corner
-  for a hardened block (`[[macro]] lib`). Retried on the top's placement of
-  run signoff-9 with `--early` and an output folder of its own: a list of
-  the late and early views under a corner of `lib` passes `signoff
-  validate` but stops the run (the timing checks end with a TypeError, a
-  list where a path is due); the early view as the corner's `extra_lib` is
-  read as a second plain Liberty of the same cell beside the late one
-  (`read_liberty` on each, the early first), not as the early half of a
-  pair, so it cannot time hold on the early arcs and setup on the late.
-- The items still open from release 1.2 below (thin margins, block-wide skew,
-  the untraced IR and power rises, the reset bound, top mutant 102, the
-  locked cell limits twice the requirements' estimates) are unchanged.
+- A coefficient or BIST access whose ready was raised in the `clk_cfg` cycle
+  before the core logic entered reset completes its handshake at the next
+  `clk_cfg` edge, one or two core cycles into the reset, and is answered
+  SLVERR without a write. The requirements want no transfer accepted while
+  the logic behind it is in reset. A ready that falls with the core reset
+  would be a `clk_core` path to an AXI4-Lite output, which has 7.142 ns
+  against the 7.8 ns output budget (run ready-trial-1: -1.69 to -1.98 ns on
+  the synthesized top), so the RTL keeps its registered ready and the
+  specification states the window (design review F1).
+- Partition utilization at the final stage is 54.6% against the 52% target
+  (`signoff/pending`, `partition_utilization_final`; `make
+  crb_part-check-final` fails on it). The width is fixed by the partition
+  step and the locked outline limit of 770,000 um2 allows one more row, which
+  would give about 54.2%; 52% needs about 4.0% less cell area (floorplan
+  notes, section Utilization).
+- The `tool:` row stays: signoff 1.6d takes one Liberty view per corner for
+  a hardened block. Retried on this release's top placement with its own
+  output folder: a list of the late and early views under a corner of `lib`
+  passes `signoff validate`, and the run stops with a TypeError in sdc,
+  constrained and exceptions (a list where a path is due). Flat timing
+  stands in.
+- `closesync` shares a simulation with `overrun`. The bench does not model
+  the rule that a `row_sync` in the 4 cycles after a core reset ends is
+  ignored, and no run sends one there. A reset value of 0 in the three sign
+  delay stages passes every run; we reasoned that it cannot reach an output,
+  since those `row_sync`s are ignored, and did not prove it.
+- Flat timing leaves the reset assertion paths to `scan_out` out of its
+  func-mode verdict, since only the shift mode reads those pins; they are
+  listed in each session's log (-1.074 ns at `scan_out[7]` at slow in run signoff-16).
+- From release 1.2: block-wide skew, the untraced IR and power rises, the
+  reset bound of 5.0 ns in the SDC only, top mutant 102 without a proof, and
+  the locked cell limits (34,000 and 22,000) at twice the requirements'
+  estimates. The strict antenna check's figures are in the table above.
+
+## Release 1.3
+
+Release 1.3 was a metal-only functional ECO of the top on the release 1.2
+layout: an AXI4-Lite access to an address that holds no register completes
+with SLVERR, and `ID` reads 0x43524202. It was signed off from a clean build
+of commit `4314d36` in run signoff-10 (`runs/signoff-10.rst`): SIGNOFF PASS
+for `crb_part` (28 passed), `crb_top` (the release 1.2 base, 29 passed) and
+the ECO's own configuration `crb_top_eco` (30 passed, with a `[frozen]`
+table on the base and goals of zero cells added, removed, moved and
+resized), and `signoff run --release` passed for all three (run release-8).
+The ECO used 9 of 91 spares, rerouted 42 nets and changed Metal1 to Metal5
+and Via1 to Via4 alone.
+
+Release 1.4 is a new layout, so the ECO's stage, configuration, patches and
+checks left the build and CI. They stay in the tree and run at commit
+`103a150` (`make signoff` there rebuilds release 1.2 and makes the ECO on
+it):
+
+- `eco/release-1.3/`: the makefiles (`eco.mk`, `eco_checks.mk`,
+  `eco_scripts.mk`, which lay in `flow/` at that commit), the configuration
+  `crb_top_eco.toml` with its generator input, the RTL, bench and design
+  patches (`crb_top_regs.patch`, `crb_tb.patch`, `crb_designs.patch`, in
+  `eco/` at that commit), the gate patch, the candidate spares and the lists
+  of neighbours and lower-layer nets;
+- `flow/crb_top/eco.tcl`, `eco_patch.tcl`, `eco_route.py`,
+  `eco_candidates.tcl`, `eco_check.tcl` and `eco_paths.tcl`, `scripts/eco/`
+  (whose `dateless_digest.py` the hand-off still uses) and the cases
+  `tests/cases/eco_base`, `eco_layers` and `eco_patch`, with
+  `runs/eco-1.rst`, `runs/signoff-9.rst` and `runs/signoff-10.rst` as their
+  records. The cases `eco_digest` and `eco_spares` still serve
+  `make dateless-digest-check` and `make crb_top-spare-list-bad`.
+
+The release 1.3 patches now stand in `rtl/`, `tb/` and `designs/`, and the
+response proof runs on `rtl/crb_top_regs.sv` (`make response-proof`).
 
 ## Release 1.2
 
@@ -398,26 +386,21 @@ SymbiYosys with Yices, Tcl, KLayout and Python 3 with pytest. The kit is ihp-sg1
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model tests, case check, bench and mutants, the mutant proofs with their bad cases, the ECO configuration's check, bench and mutants and the response proof with its bad case, the partition flow through placement with the early sign-off and the floorplan and scan check, the kit-views check and the strict antenna check's bad case, the top's synthesis with its early sign-off |
+| `make ci` | model tests, case check, bench and mutants, the mutant proofs and the response proof with their bad cases, the partition flow through placement with the early sign-off and the floorplan and scan check (utilization bar 52%), the kit-views check and the strict antenna check's bad case, the top's synthesis with its early sign-off |
 | `make kit-views-check`, `make kit-views-check-bad` | every cell view that the flows and the sign-off configurations name is the kit's, revision 0.1.4; the bad target runs it on copies that name the platform folder |
 | `make crb_part-final`, `make crb_top-final` | each level to GDS, stage by stage under `build/` |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the equivalence proofs of the surviving mutants (about 30 seconds), and the same proofs on caught mutants, which must fail |
-| `make signoff` | both levels from a clean build to GDS and the release 1.3 ECO on them, then the three sign-off runs beside the project's own scripts, the ECO's scripts, hand-offs and checks, and the bad cases (run signoff-7 took 1 h 51 min for release 1.2; the ECO steps of run eco-1 took about an hour more) |
+| `make signoff` | both levels from a clean build to GDS, then the two sign-off runs beside the project's own scripts, then flat timing on the sign-off parasitics, the hand-off and its checks, and the bad cases (run signoff-16: 1 h 19 min) |
+| `make measure-flat`, `make measure-flat-part` | flat timing of both levels, and of the partition alone, on the sign-off parasitics in both modes at slow, typical and fast: ordinary paths, reset assertion through the clear pins, and the paths between `clk_core` and `clk_cfg` with the offset that the block tolerates; each has a `-bad` target |
+| `make crb_part-check-final` | the floorplan check on the partition's final database, which fails on its utilization (listed in `signoff/pending`) |
+| `make response-proof` | the proof that the register file answers OKAY, with read data 0, whenever a response's valid is low; `-bad` must fail on a copy that keeps its read response |
 | `make measure-views-check`, `make measure-part-pins` | every Liberty view pair (late and early) against flat timing per level, mode and corner, and the top's partition pin edges against the partition views' bounds; each has a `-bad` target |
 | `make early-liberty` | the build copies of the kit's cell Liberty, every capacitance range at its lower end, from which the early views are written (nothing of the kit is committed) |
 | `make part-edges` | writes the partition views' edge bounds (`flow/crb_top/part_edges.tcl`) from the top's final database |
 | `make pictures` | the layout pictures in `runs/` from the final GDS of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, late and early Liberty per corner, netlist, SPEF, SDC per mode and corner) under `build/handoff/` |
 | `make handoff-sdc-check` | times every level, mode and corner from the hand-off files in plain OpenSTA against the sign-off run's slacks; `make handoff-sdc-check-bad` feeds it broken copies |
-| `make eco-sources`, `make eco-synth` | the release 1.3 patches in `eco/` applied to a copy of the RTL, bench, model and design description in `build/eco/src`, and that RTL through the top's synthesis |
-| `make eco-bench`, `make eco-mutants`, `make eco-config-check` | the ECO configuration's bench with coverage and its mutants (both in CI), and the check that `signoff/crb_top_eco.toml` is what `scripts/eco/eco_config.py` writes from the top's configuration |
-| `make eco-base-check` | the rebuilt netlists and abstracts of both levels against the release 1.2 hand-off manifest; `-bad` plants three faults |
-| `make eco-candidates` | every candidate spare assignment timed on the extracted base |
-| `make crb_top-eco` | the ECO stage: base check, patch, routing of the changed nets, final report and GDS, into `build/crb_top/eco.odb` and `eco.gds`; `make eco-spares-bad` must see it refuse used and wrong spares |
-| `make eco-paths`, `make eco-layers` | the new paths' slacks on the ECO's sign-off parasitics, and the layer-by-layer GDS comparison with the base |
-| `make eco-scripts`, `make eco-handoff` | every project script on the ECO database, and the hand-off with the top's files from it, under `build/handoff-eco/` |
-| `make eco-response-proof` | the proof that the release 1.3 register file answers OKAY, with read data 0, whenever a response's valid is low; `-bad` must fail on a copy that keeps its read response |
-| `make antenna-strict` | the kit's antenna deck made strict (a diode counts at a layer only where that layer or a lower one joins it to the gate) on the final GDS of both levels and the ECO's GDS, about 12 minutes; `-bad` must see the kit's deck pass and the strict deck fail a gate joined to its diode through Metal2 |
+| `make antenna-strict` | the kit's antenna deck made strict (a diode counts at a layer only where that layer or a lower one joins it to the gate) on the final GDS of both levels, about 12 minutes; `-bad` must see the kit's deck pass and the strict deck fail a gate joined to its diode through Metal2 |
 
 `make signoff` exits with failure unless both levels give SIGNOFF PASS and
 every project script passes, after all of them have run. Its verdicts are
