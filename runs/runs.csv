@@ -120,3 +120,4 @@ signoff-16,crb_part,sign-off,0.454,0.000,0.021,0,0,236268,10763,"make signoff SI
 signoff-16,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same run: SIGNOFF PASS, 29 passed; final a2c3ea1c2d13a6dc, equal to signoff-13; make signoff: PASS in 1 h 19 min; flat timing +0.055/+0.021 ns, reset assertion +0.213/+0.438 ns, clk_cfg tolerated 0.071 ns late and 0.149 ns early"
 release-9,crb_part,sign-off,0.454,0.000,0.021,0,0,236268,10763,"signoff run --release on the databases of signoff-16, own output folder: SIGNOFF PASS, 29 passed, record included"
 release-9,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same: SIGNOFF PASS, 30 passed, record included"
+ci-15,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 9c1b9ea at 4 cores: rc 0 in 14 min"
