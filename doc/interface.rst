@@ -586,7 +586,7 @@ port timing budgets are those of release 1.2. Two register behaviours change:
      - a stray access must reach software as a bus error
    * - ``ID``
      - 0x43524201
-     - 0x43524203
+     - 0x43524202
      - software must tell the layout revisions apart
 
 Bits [7:0] of ``ID`` are the layout revision. They read 0x01 in releases 1.0
