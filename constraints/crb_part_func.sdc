@@ -5,7 +5,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # MODE
 # Functional mode holds both scan controls low, so the clock gates follow their enables and
-# the reset synchronizers drive the registers.
+# the reset register drives the registers.
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
@@ -22,8 +22,7 @@ if {![file exists [file join $constraints_dir crb_part_ports.sdc]]} {
 source [file join $constraints_dir crb_part_ports.sdc]
 
 # RESET
-# The raw reset is asynchronous and reaches only the synchronizer's first stage here, so it
-# gets a bound in place of a port budget.
-set_max_delay -ignore_clock_latency 2.0 -from [get_ports rst_n]
-# A metastable first stage is resolved by the second one, so the bound has no hold side.
-set_false_path -hold -from [get_ports rst_n]
+# rst_n comes from a tap register of the top's core reset synchronizer and reaches only the
+# partition's reset register, so it has the budget of the other north inputs.
+set_input_delay {*}$outside -max 3.9 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

@@ -6,7 +6,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
 # MODE
 # Shift mode holds both scan controls high, so every clock gate is open and rst_n reaches
-# the registers through the synchronizer bypass.
+# the registers through the reset bypass.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

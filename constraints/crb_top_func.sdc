@@ -43,9 +43,9 @@ if {![file exists [file join $constraints_dir crb_top_ports.sdc]]} {
 source [file join $constraints_dir crb_top_ports.sdc]
 
 # RESETS
-# Both raw resets are asynchronous. rst_core_n reaches the top's synchronizer and the
-# synchronizers inside the four partitions, rst_cfg_n only the top's one. The bound keeps
-# every synchronizer within one core cycle of the others.
+# Both raw resets are asynchronous and reach only the first stage of a synchronizer. The
+# partitions take the core reset from the synchronizer through the tap registers. The bound
+# keeps each first stage within one core cycle of its port.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_core_n rst_cfg_n}]
 # A metastable first stage is resolved by the second one, so the bound has no hold side.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

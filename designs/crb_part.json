@@ -2,7 +2,6 @@
   "top": "crb_part",
   "files": [
     "rtl/crb_pkg.sv",
-    "rtl/crb_reset_sync.sv",
     "rtl/crb_clock_gate.sv",
     "rtl/crb_sram_sp.sv",
     "rtl/crb_sram_tp.sv",

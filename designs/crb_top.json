@@ -4,6 +4,7 @@
     "rtl/crb_pkg.sv",
     "rtl/crb_sync.sv",
     "rtl/crb_reset_sync.sv",
+    "rtl/crb_core_reset_sync.sv",
     "rtl/crb_clock_gate.sv",
     "rtl/crb_clock_mux.sv",
     "rtl/crb_sram_sp.sv",
@@ -76,7 +77,7 @@
       "+test=overrun,closesync +seed=8",
       "+test=flat",
       "+test=colvalid",
-      "+test=reset +seed=1",
+      "+test=reset,resetentry +seed=1",
       "+test=sweep +seed=4",
       "+test=coef +seed=2",
       "+test=bist +seed=3",

@@ -50,6 +50,6 @@ puts "RC corners: $rc_scaled layer values scaled for slow and fast"
 
 # CLEAR ARCS
 # Reset assertion is timed through the clear and preset pins, which OpenSTA leaves untimed by
-# default. The repairs then see the paths from each reset synchronizer through the registers
-# that it clears, which missed setup at slow by up to 1.9 ns when left to themselves.
+# default. The repairs then see the paths from each reset synchronizer or reset register
+# through the registers that it clears, which missed setup at slow by up to 1.9 ns when left to themselves.
 set ::sta_preset_clear_arcs_enabled 1

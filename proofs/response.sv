@@ -8,7 +8,8 @@
 module response_proof(input logic clk, input logic rst_n,
   input logic [15:0] awaddr, araddr, input logic awvalid, wvalid, bready, arvalid, rready,
   input logic [31:0] wdata,
-  input logic overrun, bist_busy, bist_done, core_active, core_busy, response, response_error,
+  input logic overrun, bist_busy, bist_done, core_active, core_early_rst_n, core_busy, response,
+  input logic response_error,
   input logic [3:0] col_err, input logic [15:0] bist_fail, input logic [10:0] row_number,
   input logic [5:0] cal_count, input logic [63:0] response_rdata);
   logic [1:0] bresp, rresp; logic bvalid, rvalid; logic [31:0] rdata;
@@ -19,7 +20,7 @@ module response_proof(input logic clk, input logic rst_n,
     .last_row(), .dither_amp(), .overrun(overrun), .col_err(col_err), .status_clear(), .bist_busy(bist_busy),
     .bist_done(bist_done), .bist_fail(bist_fail), .row_number(row_number), .cal_count(cal_count), .cfg_toggle(),
     .cfg_active(), .request(), .request_bist(), .request_write(), .request_column(), .request_wdata(),
-    .core_active(core_active), .core_busy(core_busy), .response(response), .response_error(response_error),
+    .core_active(core_active), .core_early_rst_n(core_early_rst_n), .core_busy(core_busy), .response(response), .response_error(response_error),
     .response_rdata(response_rdata));
 
   // RESET FOR THE FIRST TWO CYCLES

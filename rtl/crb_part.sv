@@ -41,13 +41,21 @@ module crb_part
 );
 
   // RESET
+  // rst_n is the top's synchronized core reset, one register ahead. Its last
+  // stage is here on the partition's own clock, which the top holds open from
+  // the edge before, so the partition enters and leaves reset with the top.
+  logic reset_stage;
   logic reset_n;
 
-  crb_reset_sync u_reset_sync (
-    .clk       (clk_core),
-    .raw_rst_n (rst_n),
-    .test_mode (test_mode),
-    .rst_n     (reset_n)
+  always_ff @(posedge clk_core) begin
+    reset_stage <= rst_n;
+  end
+
+  sg13g2_mux2_2 u_reset_bypass (
+    .A0 (reset_stage),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (reset_n)
   );
 
   // SCAN

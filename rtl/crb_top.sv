@@ -53,6 +53,8 @@ module crb_top (
   logic         core_clk;
   logic         cfg_clk;
   logic         core_rst_n;
+  logic         core_early_rst_n;
+  logic         core_tap_rst_n;
   logic         cfg_rst_n;
 
   logic         run;
@@ -114,6 +116,7 @@ module crb_top (
 
   // PARTITION NORTH PINS
   logic [3:0]   part_clk;
+  logic [3:0]   part_rst_n;
   logic [3:0]   part_row_start;
   logic [3:0]   part_row_cal;
   logic [2:0]   part_row_phase [4];
@@ -156,11 +159,13 @@ module crb_top (
   );
 
   // RESET SYNCHRONIZERS
-  crb_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .raw_rst_n (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+  crb_core_reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .raw_rst_n   (rst_core_n),
+    .test_mode   (test_mode),
+    .early_rst_n (core_early_rst_n),
+    .tap_rst_n   (core_tap_rst_n),
+    .rst_n       (core_rst_n)
   );
 
   crb_reset_sync u_cfg_reset_sync (
@@ -212,6 +217,7 @@ module crb_top (
     .request_column (request_column),
     .request_wdata  (request_wdata),
     .core_active    (core_active),
+    .core_early_rst_n (core_early_rst_n),
     .core_busy      (core_busy),
     .response       (response),
     .response_error (response_error),
@@ -315,6 +321,10 @@ module crb_top (
   crb_top_tap u_tap0 (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .early_rst_n      (core_early_rst_n),
+    .tap_rst_n        (core_tap_rst_n),
+    .raw_rst_n        (rst_core_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .enable_next      (tap_enable_next[0]),
     .part_clk         (part_clk[0]),
@@ -363,12 +373,17 @@ module crb_top (
     .part_bist_check  (part_bist_check[0]),
     .part_bist_expect (part_bist_expect[0]),
     .part_bist_clear  (part_bist_clear[0]),
-    .part_bist_fail   (part_bist_fail[0])
+    .part_bist_fail   (part_bist_fail[0]),
+    .part_rst_n       (part_rst_n[0])
   );
 
   crb_top_tap u_tap1 (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .early_rst_n      (core_early_rst_n),
+    .tap_rst_n        (core_tap_rst_n),
+    .raw_rst_n        (rst_core_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .enable_next      (tap_enable_next[1]),
     .part_clk         (part_clk[1]),
@@ -417,12 +432,17 @@ module crb_top (
     .part_bist_check  (part_bist_check[1]),
     .part_bist_expect (part_bist_expect[1]),
     .part_bist_clear  (part_bist_clear[1]),
-    .part_bist_fail   (part_bist_fail[1])
+    .part_bist_fail   (part_bist_fail[1]),
+    .part_rst_n       (part_rst_n[1])
   );
 
   crb_top_tap u_tap2 (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .early_rst_n      (core_early_rst_n),
+    .tap_rst_n        (core_tap_rst_n),
+    .raw_rst_n        (rst_core_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .enable_next      (tap_enable_next[2]),
     .part_clk         (part_clk[2]),
@@ -471,12 +491,17 @@ module crb_top (
     .part_bist_check  (part_bist_check[2]),
     .part_bist_expect (part_bist_expect[2]),
     .part_bist_clear  (part_bist_clear[2]),
-    .part_bist_fail   (part_bist_fail[2])
+    .part_bist_fail   (part_bist_fail[2]),
+    .part_rst_n       (part_rst_n[2])
   );
 
   crb_top_tap u_tap3 (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .early_rst_n      (core_early_rst_n),
+    .tap_rst_n        (core_tap_rst_n),
+    .raw_rst_n        (rst_core_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .enable_next      (tap_enable_next[3]),
     .part_clk         (part_clk[3]),
@@ -525,7 +550,8 @@ module crb_top (
     .part_bist_check  (part_bist_check[3]),
     .part_bist_expect (part_bist_expect[3]),
     .part_bist_clear  (part_bist_clear[3]),
-    .part_bist_fail   (part_bist_fail[3])
+    .part_bist_fail   (part_bist_fail[3]),
+    .part_rst_n       (part_rst_n[3])
   );
 
   // PARTITIONS, WEST TO EAST
@@ -534,7 +560,7 @@ module crb_top (
 
   crb_part u_part0 (
     .clk_core    (part_clk[0]),
-    .rst_n       (rst_core_n),
+    .rst_n       (part_rst_n[0]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[0+:2]),
@@ -573,7 +599,7 @@ module crb_top (
 
   crb_part u_part1 (
     .clk_core    (part_clk[1]),
-    .rst_n       (rst_core_n),
+    .rst_n       (part_rst_n[1]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[2+:2]),
@@ -612,7 +638,7 @@ module crb_top (
 
   crb_part u_part2 (
     .clk_core    (part_clk[2]),
-    .rst_n       (rst_core_n),
+    .rst_n       (part_rst_n[2]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[4+:2]),
@@ -651,7 +677,7 @@ module crb_top (
 
   crb_part u_part3 (
     .clk_core    (part_clk[3]),
-    .rst_n       (rst_core_n),
+    .rst_n       (part_rst_n[3]),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[6+:2]),

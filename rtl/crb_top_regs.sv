@@ -48,6 +48,7 @@ module crb_top_regs (
   output logic [10:0] request_column,
   output logic [63:0] request_wdata,
   input  logic        core_active,
+  input  logic        core_early_rst_n,
   input  logic        core_busy,
   input  logic        response,
   input  logic        response_error,
@@ -55,8 +56,8 @@ module crb_top_regs (
 );
 
   // Bits [7:0] are the layout revision: 0x01 for releases 1.0 to 1.2, 0x02 for the
-  // metal revision of release 1.3 and 0x03 for release 1.4.
-  localparam logic [31:0] BLOCK_ID = 32'h43524203;
+  // metal revision of release 1.3, 0x03 for release 1.4 and 0x04 for release 1.5.
+  localparam logic [31:0] BLOCK_ID = 32'h43524204;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -93,6 +94,7 @@ module crb_top_regs (
   logic        read_core;
   logic        read_ok;
   logic        read_unmapped;
+  logic        core_open;
   logic        slot_free;
   logic        waiting;
   logic        complete;
@@ -125,12 +127,16 @@ module crb_top_regs (
   // room for a combinational path from address to ready. The decision is taken
   // one cycle ahead on the held address, and a transfer that needs the core
   // claims the single core slot at the same time. Writes win a tie.
-  assign slot_free = !outstanding && !core_busy && core_active;
+  // The windows close on the core reset warning, which comes at least two
+  // clk_core edges ahead of the core reset, so a ready raised before the
+  // warning completes its handshake before the core logic enters reset.
+  assign core_open = core_active && core_early_rst_n;
+  assign slot_free = !outstanding && !core_busy && core_open;
   assign write_ok = s_axi_awvalid && s_axi_wvalid && write_idle
-                    && !((write_coefficient || write_bist) && !core_active)
+                    && !((write_coefficient || write_bist) && !core_open)
                     && !(write_core && !slot_free);
   assign read_ok = s_axi_arvalid && read_idle
-                   && !((read_coefficient || read_bist) && !core_active)
+                   && !((read_coefficient || read_bist) && !core_open)
                    && !(read_core && (!slot_free || (write_ok && write_core)));
 
   // COMPLETION

@@ -2,6 +2,10 @@
 module crb_top_tap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
+  input  logic        tap_rst_n,
+  input  logic        raw_rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // GATE
@@ -58,22 +62,38 @@ module crb_top_tap (
   output logic        part_bist_check,
   output logic        part_bist_expect,
   output logic        part_bist_clear,
-  input  logic [3:0]  part_bist_fail
+  input  logic [3:0]  part_bist_fail,
+  output logic        part_rst_n
 );
 
   logic enable;
+  logic reset_stage;
 
   // REGIONAL GATE
   // The enable flop sits beside the gate on the ungated clock and drives it
-  // with no logic in between. It resets open so that the partition sees its
-  // own reset release.
+  // with no logic in between. It opens on the reset warning and resets open,
+  // so that the partition's own reset register sees both edges of the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b1;
     end else begin
-      enable <= enable_next;
+      enable <= enable_next || !early_rst_n;
     end
   end
+
+  // PARTITION RESET
+  // One copy per tap, kept apart so that each stays beside its partition.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stage <= tap_rst_n;
+  end
+
+  sg13g2_mux2_2 u_reset_bypass (
+    .A0 (reset_stage),
+    .A1 (raw_rst_n),
+    .S  (test_mode),
+    .X  (part_rst_n)
+  );
 
   crb_clock_gate u_gate (
     .clk         (clk),

@@ -34,6 +34,8 @@ model = ["tb/crb_sram_tp_model.sv"]
 top = "crb_tb"
 files = [
   "rtl/crb_sync.sv",
+  "rtl/crb_reset_sync.sv",
+  "rtl/crb_core_reset_sync.sv",
   "rtl/crb_clock_mux.sv",
   "rtl/crb_top_regs.sv",
   "rtl/crb_top_bridge.sv",
@@ -100,13 +102,10 @@ name = "scan_*"
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_stage"]
-modes = ["func"]
-reason = "the raw reset is sampled by a two-stage synchronizer, so both edges reach the logic on clk_core"
+# rst_n is driven by a tap register of the top's core reset synchronizer.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.9]
 
 # SCAN
 [[inserted]]

@@ -153,17 +153,10 @@ reason = "registers are whole 32-bit words, so the byte address bits and the wri
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
-modes = ["func"]
-reason = "each partition synchronizes its raw rst_n on its own clock, which the partition's own crossing entry covers"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the raw core reset is sampled by the top's two-stage synchronizer and by each partition's own"
+reason = "the raw core reset is sampled by the top's five-stage synchronizer, whose third stage reaches each partition through a tap register and the partition's own reset register"
 
 [[crossing]]
 scheme = "reset"

@@ -4,6 +4,7 @@ module crb_tb;
 
   localparam longint WATCHDOG_CYCLES = 1500000;
   localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_SYNC_EDGES = 5;          // clk_core edges from either port edge to the core logic
   localparam int CFG_RESET_CYCLES = 8;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
@@ -172,37 +173,60 @@ module crb_tb;
     return port_cycle + (clk_cfg ? 2 : 1) + 2;
   endfunction
 
+  // The core logic runs on until the edge at which it enters reset, so the
+  // outputs are checked against the model up to that edge.
   task automatic core_reset_begin();
     rst_core_n = 1'b0;
     core_low = 1'b1;
     core_fall = cycle;
-    core_ignore = 1'b1;
-    core_reset_from.push_back(cycle + 2);
+    core_reset_from.push_back(cycle + CORE_SYNC_EDGES);
     core_reset_to.push_back(WATCHDOG_CYCLES);
-    expected_words.delete();
-    expected_reads.delete();
-    readouts.delete();
-    readout_starts.delete();
-    readout_events.delete();
+    fork
+      begin
+        longint fall_cycle;
+        fall_cycle = core_fall;
+        do
+          @(posedge clk_core);
+        while (cycle < fall_cycle + CORE_SYNC_EDGES);
+        if (core_fall == fall_cycle) begin
+          core_ignore = 1'b1;
+          expected_words.delete();
+          expected_reads.delete();
+          readouts.delete();
+          readout_starts.delete();
+          readout_events.delete();
+        end
+      end
+    join_none
   endtask
 
   task automatic core_reset_end();
     rst_core_n = 1'b1;
     core_low = 1'b0;
     core_rise = cycle;
-    core_reset_to[$] = cycle + 2;
+    core_reset_to[$] = cycle + CORE_SYNC_EDGES;
     model_core_reset();
+
+    // The sequencer ignores a row_sync sampled at the edge that ends the
+    // reset and at the next 3, so the model takes row_syncs again from one
+    // driven after the third. The flag drops at a rising edge, away from the
+    // falling edges at which row_sync is driven.
     fork
       begin
         longint release_cycle;
         release_cycle = core_rise;
-        while (cycle < release_cycle + 3)
-          @(negedge clk_core);
+        do
+          @(posedge clk_core);
+        while (cycle < release_cycle + CORE_SYNC_EDGES + 3);
         if (core_rise == release_cycle && !core_low)
           core_ignore = 1'b0;
       end
     join_none
   endtask
+
+  function automatic bit in_core_reset(longint at_cycle);
+    return core_reset_from.size() > 0 && at_cycle >= core_reset_from[$] && at_cycle <= core_reset_to[$];
+  endfunction
 
   task automatic cfg_reset_begin();
     rst_cfg_n = 1'b0;
@@ -243,6 +267,30 @@ module crb_tb;
     end
   endtask
 
+  // WINDOW HANDSHAKES IN A CORE RESET
+  // Each channel is checked at every clk_cfg edge on its own, because the
+  // address and data of a write need not be taken at the same edge.
+  always @(posedge strobe) begin
+    if (clk_cfg === 1'b0 && in_core_reset(cycle + 1)) begin
+      bit address_taken;
+      bit data_taken;
+      string taken;
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      taken = "data";
+      if (address_taken && data_taken)
+        taken = "address and data";
+      else if (address_taken)
+        taken = "address";
+      if ((address_taken || data_taken) && window_address(s_axi_awaddr))
+        fail($sformatf("write of 0x%04h: %s handshake at edge %0d, core logic in reset from edge %0d (fall in cycle %0d)",
+                       s_axi_awaddr, taken, cycle + 1, core_reset_from[$], core_fall));
+      if (s_axi_arvalid && s_axi_arready && window_address(s_axi_araddr))
+        fail($sformatf("read of 0x%04h: address handshake at edge %0d, core logic in reset from edge %0d (fall in cycle %0d)",
+                       s_axi_araddr, cycle + 1, core_reset_from[$], core_fall));
+    end
+  end
+
   // OUTPUTS IN RESET AND DITHER SIGN
   longint last_row_sync = -100;
   longint previous_row_sync = -100;
@@ -250,18 +298,19 @@ module crb_tb;
   longint close_sign_cycle = -100;       // last row_sync that met the pins still changing
   logic [3:0] close_sign_pins;
 
-  // The top's outputs are checked from the third edge after the port falls.
-  // The partitions' outputs get three more cycles, because a gated partition
-  // first needs its tap gate opened by the reset before its own synchronizer
-  // can clock.
+  // The top and every partition, gated or not, clear their outputs at the
+  // edge at which the core logic enters reset. dither_sign may take 4 more
+  // cycles to reach 1.
   always @(posedge strobe) begin
-    if (core_fall >= 0 && cycle >= core_fall + 3 && (core_low || cycle <= core_rise + 2)) begin
+    if (core_fall >= 0 && cycle >= core_fall + CORE_SYNC_EDGES
+        && (core_low || cycle <= core_rise + CORE_SYNC_EDGES)) begin
       if (pix_valid || pix_crc || pix_first || pix_data != 96'd0)
         fail("pixel outputs not 0 during a core reset");
-    end
-    if (core_fall >= 0 && cycle >= core_fall + 6 && (core_low || cycle <= core_rise + 2)) begin
       if (col_req != 4'd0 || col_sel != 32'd0)
         fail("column outputs not 0 during a core reset");
+    end
+    if (core_fall >= 0 && cycle >= core_fall + CORE_SYNC_EDGES + 4
+        && (core_low || cycle <= core_rise + CORE_SYNC_EDGES)) begin
       if (dither_sign != 4'hF)
         fail($sformatf("dither_sign %b during a core reset, expected 1111", dither_sign));
     end else if (!core_ignore) begin
@@ -849,7 +898,7 @@ module crb_tb;
       end
       begin
         if (kind == 0) begin
-          wait_cycles(4);
+          wait_cycles(CORE_SYNC_EDGES + 2);
           if (kind == 0 && !minimum)
             check_all_registers({what, " during the core reset"});
           held_core_access(column, word, minimum);
@@ -1107,6 +1156,31 @@ module crb_tb;
     reg_write(ADDR_DITHER, 32'd0);
   endtask
 
+  // A row_sync sampled at the edge at which the core logic leaves reset or at
+  // one of the next 3 changes nothing, and one sampled after them is taken.
+  // The sweep starts one edge before the leaving edge.
+  task automatic row_sync_after_core_reset();
+    longint drive_cycle;
+    int taken;
+    reg_write(ADDR_CTRL, CTRL_RESET);
+    clear_status();
+    taken = 0;
+    for (int offset = -1; offset <= 5; offset++) begin
+      reset_core(CORE_RESET_CYCLES);
+      drive_cycle = core_rise + CORE_SYNC_EDGES + offset - 1;
+      wait_until(drive_cycle, "row_sync after a core reset");
+      pulse_row_sync(1'b0);
+      if (last_row_sync == drive_cycle)
+        taken++;
+      wait_cycles(8);
+      check_row_register($sformatf("row_sync %0d edges after the core logic left reset", offset));
+      reg_check(ADDR_STATUS, status, STATUS_FIELDS,
+                $sformatf("STATUS after a row_sync %0d edges after the core logic left reset", offset));
+    end
+    if (taken != 2)
+      fail($sformatf("testbench took %0d of the row_syncs after a core reset, expected 2", taken));
+  endtask
+
   task automatic test_reset();
     string scenario_names [5] = '{"minimum core reset", "minimum configuration reset", "minimum resets together",
                                   "core reset in mid-row", "configuration reset in mid-row"};
@@ -1121,6 +1195,7 @@ module crb_tb;
 
     for (int s = 0; s < 5; s++)
       reset_scenario(s % 3, s < 3, scenario_names[s]);
+    row_sync_after_core_reset();
     reset_both(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
     wait_cycles(10);
     check_reset_values("after the last reset", 1'b1, 1'b1);
@@ -2189,10 +2264,6 @@ module crb_tb;
     return {1'b1, image == 1, address[13:0]};
   endfunction
 
-  function automatic bit in_core_reset(longint at_cycle);
-    return core_reset_from.size() > 0 && at_cycle >= core_reset_from[$] && at_cycle <= core_reset_to[$];
-  endfunction
-
   task automatic take_snapshot();
     for (int r = 0; r < 8; r++)
       reg_read(16'(4 * r), register_snapshot[r]);
@@ -2612,7 +2683,7 @@ module crb_tb;
       fork
         reset_core(64);
         begin
-          wait_cycles(4);
+          wait_cycles(CORE_SYNC_EDGES + 2);
           fork
             begin
               if (held == 0)
@@ -2674,7 +2745,7 @@ module crb_tb;
           reset_core(CORE_RESET_CYCLES);
           begin
             wait (core_low);
-            first_edge = core_fall + CORE_RESET_CYCLES + 3;
+            first_edge = core_fall + CORE_RESET_CYCLES + CORE_SYNC_EDGES + 1;
             if (first_edge % 2 == 0)
               first_edge++;
             target = first_edge + 2 * step;
@@ -2822,6 +2893,216 @@ module crb_tb;
     $display("unmapped addresses: %0d reads and %0d writes checked", unmapped_reads, unmapped_writes);
   endtask
 
+  // RESET ENTRY RUN
+  // A coefficient or BIST window access is presented on a clk_cfg edge, and a
+  // minimum core reset falls in each cycle from 6 before that edge to 3 after
+  // it, at four points of the cycle, so that the core logic enters reset on
+  // even and odd edges. An access accepted before the entry edge keeps its
+  // response or gets SLVERR, and one that meets the reset waits and is
+  // answered OKAY after it.
+  real fall_fractions [4] = '{0.1, 0.4, 0.7, 0.91};
+  string window_names [4] = '{"COEF_LO", "COEF_HI", "BIST_CTRL", "BIST_FAIL"};
+  string channel_names [3] = '{"read", "write", "read and write"};
+
+  int entry_before_fall = 0;
+  int entry_before_edge = 0;
+  int entry_errors = 0;
+  int entry_in_reset = 0;
+  int entry_accepted [2] = '{0, 0};            // by parity of the entry edge
+  int entry_held [2] = '{0, 0};
+  longint entry_wait_min = 1000;
+  longint entry_wait_max = -1;
+
+  // Counts one access by its handshake edge, and tells whether it must have
+  // done its work.
+  function automatic bit entry_outcome(longint accept, longint response_cycle, int response, longint fall,
+                                       string what);
+    longint entry;
+    longint leave;
+    entry = fall + CORE_SYNC_EDGES;
+    leave = fall + CORE_RESET_CYCLES + CORE_SYNC_EDGES;
+    if (verbose)
+      $display("%s: accepted at edge %0d, response %0d at edge %0d", what, accept, response, response_cycle);
+    if (accept >= entry && accept <= leave) begin
+      entry_in_reset++;
+      return 1'b0;
+    end
+    if (accept > leave) begin
+      entry_held[entry % 2]++;
+      if (accept - leave < entry_wait_min)
+        entry_wait_min = accept - leave;
+      if (accept - leave > entry_wait_max)
+        entry_wait_max = accept - leave;
+      if (response != OKAY)
+        fail($sformatf("%s: held over the reset, accepted at edge %0d, response %0d", what, accept, response));
+      return response == OKAY;
+    end
+    entry_accepted[entry % 2]++;
+    if (accept <= fall)
+      entry_before_fall++;
+    else
+      entry_before_edge++;
+    if (response == SLVERR) begin
+      entry_errors++;
+      if (response_cycle <= entry)
+        fail($sformatf("%s: answered SLVERR at edge %0d, no later than the edge %0d at which the core logic enters reset",
+                       what, response_cycle, entry));
+      return 1'b0;
+    end
+    if (response != OKAY)
+      fail($sformatf("%s: accepted at edge %0d, response %0d", what, accept, response));
+    return response == OKAY;
+  endfunction
+
+  // target: 0 COEF_LO, 1 COEF_HI, 2 BIST_CTRL, 3 BIST_FAIL.
+  // channels: 0 read, 1 write, 2 both in the same cycle.
+  task automatic entry_access(int target, int channels, int lead, real fraction);
+    int column;
+    int read_response;
+    int write_response;
+    bit done;
+    longint present;
+    longint fall;
+    string what;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] staged_before;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+
+    // KNOWN WORD, STAGED WORD AND HOLD REGISTER
+    column = int'($urandom % COLUMNS);
+    coef_write(column, random_coef());
+    old_word = coef[column];
+    new_word = random_coef();
+    reg_read(coef_low(column), data);
+    staged_before = old_word[31:0];
+    if (target == 1 && channels != 0) begin
+      reg_write(coef_low(column), new_word[31:0]);
+      staged_before = new_word[31:0];
+    end
+    case (target)
+      0: begin
+        address = coef_low(column);
+        value = new_word[31:0];
+        expected = old_word[31:0];
+      end
+      1: begin
+        address = coef_high(column);
+        value = new_word[63:32];
+        expected = old_word[63:32];
+      end
+      2: begin
+        address = ADDR_BIST_CTRL;
+        value = $urandom & 32'hFFFFFFFE;
+        expected = 32'd0;
+      end
+      default: begin
+        address = ADDR_BIST_FAIL;
+        value = $urandom;
+        expected = 32'd0;
+      end
+    endcase
+
+    // ACCESS AND RESET
+    present = cycle + 8;
+    if (present % 2 == 0)
+      present++;
+    fall = present + lead;
+    what = $sformatf("%s %s presented at edge %0d, fall in cycle %0d at %.2f of the cycle", window_names[target],
+                     channel_names[channels], present, fall, fraction);
+    read_response = OKAY;
+    write_response = OKAY;
+    fork
+      begin
+        while (cycle < present - 3)
+          @(negedge clk_core);
+        fork
+          if (channels != 1)
+            u_axi.read(address, data, read_response);
+          if (channels != 0)
+            u_axi.write(address, value, write_response);
+        join
+      end
+      begin
+        while (cycle < fall)
+          @(posedge clk_core);
+        #(fraction * period_ns);
+        core_reset_begin();
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #(fraction * period_ns);
+        core_reset_end();
+      end
+    join
+    while (cycle <= fall + CORE_RESET_CYCLES + CORE_SYNC_EDGES)
+      @(negedge clk_core);
+    if ((channels != 1 && u_axi.read_present_cycle != present)
+        || (channels != 0 && u_axi.write_present_cycle != present))
+      fail($sformatf("%s: presented at edges %0d and %0d, testbench late", what, u_axi.read_present_cycle,
+                     u_axi.write_present_cycle));
+
+    // READ
+    if (channels != 1) begin
+      done = entry_outcome(u_axi.read_accept_cycle, u_axi.read_response_cycle, read_response, fall,
+                           {what, ", read"});
+      if (done && data != expected)
+        fail($sformatf("%s: read returned 0x%08h, expected 0x%08h", what, data, expected));
+    end
+
+    // WRITE
+    // A write that was not answered OKAY may or may not have done its work.
+    if (channels != 0) begin
+      done = entry_outcome(u_axi.write_accept_cycle, u_axi.write_response_cycle, write_response, fall,
+                           {what, ", write"});
+      case (target)
+        0: begin
+          reg_write(coef_high(column), new_word[63:32]);
+          coef_read(column, word);
+          if (word != {new_word[63:32], value} && (done || word != {new_word[63:32], staged_before}))
+            fail($sformatf("%s: column %0d reads 0x%016h after the high word, low word 0x%08h staged", what, column,
+                           word, value));
+        end
+        1: begin
+          coef_read(column, word);
+          if (word != new_word && (done || word != old_word))
+            fail($sformatf("%s: column %0d reads 0x%016h, expected 0x%016h", what, column, word, new_word));
+        end
+        2: reg_check(ADDR_BIST_CTRL, 32'd0, 32'hFFFFFFFF, {what, ", BIST_CTRL after the write"});
+        default: reg_check(ADDR_BIST_FAIL, 32'd0, 32'hFFFFFFFF, {what, ", BIST_FAIL after the write"});
+      endcase
+      if (target < 2) begin
+        coef[column] = word;
+        coef_before[column] = word;
+      end
+    end
+  endtask
+
+  task automatic test_reset_entry();
+    noise = 1'b1;
+    u_axi.random_strobes = 1'b1;
+    reset_both(20, 20);
+    wait_cycles(10);
+    for (int target = 0; target < 4; target++)
+      for (int channels = 0; channels < 3; channels++)
+        for (int lead = -6; lead <= 3; lead++)
+          foreach (fall_fractions[i])
+            entry_access(target, channels, lead, fall_fractions[i]);
+
+    // SUMMARY
+    $display("reset entry: %0d window accesses accepted before the fall, %0d between the fall and the entry edge (%0d answered SLVERR), %0d held over the reset and accepted %0d to %0d edges after the leaving edge, %0d accepted in reset",
+             entry_before_fall, entry_before_edge, entry_errors, entry_held[0] + entry_held[1], entry_wait_min,
+             entry_wait_max, entry_in_reset);
+    if (entry_in_reset != 0)
+      fail($sformatf("reset entry: %0d window accesses accepted while the core logic was in reset", entry_in_reset));
+    for (int parity = 0; parity < 2; parity++)
+      if (entry_accepted[parity] == 0 || entry_held[parity] == 0)
+        fail($sformatf("reset entry on edges of parity %0d: %0d accesses accepted before it and %0d held over it",
+                       parity, entry_accepted[parity], entry_held[parity]));
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     $display("checked %0d output words in %0d lines; longest coefficient access %0d clk_cfg cycles", words_checked,
@@ -2877,6 +3158,7 @@ module crb_tb;
         "bist": test_bist();
         "bistfault": test_bist_fault();
         "unmapped": test_unmapped();
+        "resetentry": test_reset_entry();
         default: fail($sformatf("unknown test %s", parts[i]));
       endcase
     end

@@ -12,7 +12,7 @@ package crb_tb_pkg;
   localparam int MAX_WORDS = MAX_EVENTS * (PAIRS + 1);
   localparam int COEF_ACCESS_CFG_CYCLES = 24;
 
-  localparam logic [31:0] ID_VALUE = 32'h43524203;
+  localparam logic [31:0] ID_VALUE = 32'h43524204;
   localparam logic [31:0] CTRL_RESET = 32'h000000F0;
   localparam logic [31:0] WINDOW_RESET = 32'h043F0000;
   localparam logic [31:0] CTRL_FIELDS = 32'h000000F3;
@@ -55,25 +55,28 @@ package crb_tb_pkg;
   endfunction
 
   // RESET INTERVALS
-  // A domain is in reset from the second rising edge of its clock after the
-  // port falls to the second one after it rises; no transfer may be accepted
-  // on an edge in that interval.
+  // The core logic is in reset from the fifth rising clk_core edge after the
+  // port falls to the fifth one after it rises, and the configuration logic
+  // from the second rising clk_cfg edge to the second. Both ends are included.
+  // No access may be accepted on an edge of a configuration reset, and no
+  // coefficient or BIST window access on an edge of a core reset.
   longint core_reset_from [$];
   longint core_reset_to [$];
   longint cfg_reset_from [$];
   longint cfg_reset_to [$];
 
+  function automatic bit window_address(logic [15:0] address);
+    return (address >= ADDR_COEF && address < ADDR_COEF + 16'h4000) || address[15:2] == ADDR_BIST_CTRL[15:2]
+           || address[15:2] == ADDR_BIST_FAIL[15:2];
+  endfunction
+
+  // The core intervals are checked on every channel by the testbench's own
+  // handshake monitor.
   function automatic void check_accept(logic [15:0] address, longint accept_cycle, string what);
-    bit core_window;
-    core_window = (address >= ADDR_COEF && address < ADDR_COEF + 16'h4000) || address[15:2] == ADDR_BIST_CTRL[15:2];
     for (int i = 0; i < cfg_reset_from.size(); i++)
       if (accept_cycle >= cfg_reset_from[i] && accept_cycle <= cfg_reset_to[i])
         fail($sformatf("%s of 0x%04h accepted in cycle %0d during a configuration reset", what, address,
                        accept_cycle));
-    if (core_window)
-      for (int i = 0; i < core_reset_from.size(); i++)
-        if (accept_cycle >= core_reset_from[i] && accept_cycle <= core_reset_to[i])
-          fail($sformatf("%s of 0x%04h accepted in cycle %0d during a core reset", what, address, accept_cycle));
   endfunction
 
   // ROW SCHEDULE

@@ -73,6 +73,31 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 
+# SETUP AT SLOW
+# A net that global routing underestimated can miss setup once extracted: in run final-3 an
+# sdfrbpq_1 beside the history bank drove 149 fF to logic 350 um away, -0.294 ns at slow.
+# Cells on the paths that miss are sized up in place, with the extracted parasitics, and
+# their nets are routed again below.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_last_gasp -verbose
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    puts "crb_part eco: setup, [dict get $masters $name] to [[$inst getMaster] getName] at $name"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+puts "crb_part eco: [llength $resized] cells sized up for setup"
+
 # Names with escaped characters are looked up through the timer.
 proc pin_iterm {pin} {
   return [sta::sta_to_db_pin [get_pins $pin]]
@@ -107,6 +132,21 @@ foreach port $port_buffers {
     [$buffer findITerm X] connect $port_net
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
+
+    # With the port buffer the flop's net can pass the kit's fanout limit of 8 (nine loads
+    # on u_column.row_started in run final-3), and its other loads then get a buffer.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $loads] >= 8} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
+        -buffer_name eco_fanout_buffer_$index -net_name eco_fanout_net_$index
+      lappend touched eco_fanout_net_$index
+      puts "crb_part eco: [llength $loads] loads of [$net getName] behind a buffer"
+    }
   }
   lappend touched eco_port_net_$index
   incr index
@@ -171,7 +211,8 @@ puts "crb_part eco: $index antenna diodes"
 # Only the new cells may move, so every other cell is locked around the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [lsearch -exact $resized $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

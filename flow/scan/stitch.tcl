@@ -57,8 +57,8 @@ proc clock_source {iterm} {
 
 # SHIFT UNITS
 # A synchronizer's first stage may feed nothing but its second stage, so the two form one
-# unit in that order and a chain never ends on the first stage. Both synchronizer modules
-# name that register first_stage.
+# unit in that order and a chain never ends on the first stage. Every synchronizer module
+# names that register first_stage.
 set second_stage {}
 foreach inst $flops {
   if {![string match *.first_stage* [$inst getName]]} {

@@ -170,7 +170,7 @@ if {[catch {
 
   # RESET ASSERTION
   # OpenSTA times no path through an asynchronous clear or preset pin until its arcs are
-  # enabled. The paths that start at a reset synchronizer and run through a clear pin to a
+  # enabled. The paths that start at a reset register and run through a clear pin to a
   # data pin, an SRAM input, a clock-gate enable or an output are timed here. Recovery and
   # removal end at the clear pin and are timed with the ordinary paths above.
   set sta_preset_clear_arcs_enabled 1

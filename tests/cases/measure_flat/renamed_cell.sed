@@ -1,2 +1,2 @@
 # Renames the partition's reset bypass multiplexer, which the parasitics still name.
-s/\\u_reset_sync\.u_bypass /\\u_reset_sync.u_bypass_renamed /
+s/ u_reset_bypass (/ u_reset_bypass_renamed (/
