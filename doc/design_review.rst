@@ -11,7 +11,8 @@ Rows E1 to E5 cover the release 1.3 metal ECO: the change itself and the
 cases worked through it before the patch was written. Row E6 is an antenna
 case that neither the sign-off command nor the kit's deck reports, checked
 for release 1.3; the ECO's make targets that they name run at commit
-``103a150``. Rows F1 to F6 are the findings of release 1.4. Each row gives the failing case, its severity, the fix and
+``103a150``. Rows F1 to F6 are the findings of release 1.4, and release 1.5
+mends F1. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Severity is serious where a pixel, a
 coefficient or a sign-off check would be wrong, minor where a rule was
 missing.
@@ -71,8 +72,10 @@ missing.
    * - R7
      - Registered test pins and reset synchronizers broke scan shift.
      - serious
-     - Clock, reset, test and scan pins are not registered at the partition
-       edge; synchronized resets are bypassed in test mode.
+     - Clock, test and scan pins are not registered at the partition edge,
+       and every synchronized reset is bypassed in test mode. Since release
+       1.5 the partition's ``rst_n`` is registered on both sides, with a
+       bypass multiplexer after each register.
      - ``make scan-shift`` in run signoff-2 on the final netlists
        (partition 2 chains, top 8 chains of 7,454 flops, broken chain
        caught), and shift-mode timing in sign-off at both levels and in
@@ -126,8 +129,10 @@ missing.
      - A core reset alone while a coefficient write waited left the
        configuration side waiting forever.
      - minor
-     - Coefficient and BIST windows hold ready low during a core reset; an
-       accepted access completes with SLVERR.
+     - Coefficient and BIST windows hold ready low from before the core
+       logic enters reset until it leaves it (row F1). An accepted access
+       whose response has not reached the configuration side by then
+       completes with SLVERR.
      - bench reset runs
    * - R15
      - No CRC parameters and no use of ``col_valid``.
@@ -301,7 +306,7 @@ missing.
      - The new response depends on the address decode and the accept alone
        (``!write_registers && !write_coefficient`` at ``write_accept``), which
        a core reset does not reach. Coefficient and BIST accesses keep ready
-       low during a core reset.
+       low through a core reset (row F1).
      - bench run ``unmapped``, parts during a core reset and around its end
    * - E3
      - The AXI4-Lite address paths were the top's hardest in release 1.1
@@ -361,17 +366,29 @@ missing.
        diode is joined through Metal2 passes the kit's deck and fails the
        strict one), on the databases of run eco-1
    * - F1
-     - A coefficient or BIST access whose ready was raised in the
-       ``clk_cfg`` cycle before the core logic entered reset completes its
-       handshake at the next ``clk_cfg`` edge, one or two core cycles into
-       the reset, and is answered SLVERR without a write.
+     - In release 1.4 a coefficient or BIST access whose ready was raised in
+       the ``clk_cfg`` cycle before the core logic entered reset completed
+       its handshake at the next ``clk_cfg`` edge, one or two core cycles
+       into the reset, and was answered SLVERR without a write. No port may
+       accept a transfer while the logic behind it is in reset.
      - minor
-     - Not mended. Ready is registered, and a ready that falls with the core
-       reset would be a ``clk_core`` path to an AXI4-Lite output, which has
-       7.142 ns against an output budget of 7.8 ns (run ready-trial-1: -1.69
-       to -1.98 ns on the synthesized top). The specification states the
-       window.
-     - run ready-trial-1; README, open items
+     - Mended in release 1.5, and the specification states no exception.
+       Ready stays registered, since a ready that falls with the core reset
+       would be a ``clk_core`` path to an AXI4-Lite output with 7.142 ns
+       against an output budget of 7.8 ns (run ready-trial-1: -1.69 to
+       -1.98 ns on the synthesized top). The core reset synchronizer has
+       five stages instead, and the core logic enters reset on the fifth
+       ``clk_core`` edge after the fall. The register file takes an early
+       warning from the second stage through an ordinary timed path and
+       raises no window ready from the next ``clk_cfg`` edge, so the last
+       window handshake comes on the fourth edge at the latest. The
+       partitions take the reset from the third stage through a register in
+       each tap and one in the partition, with the tap gate held open from
+       the third edge, so they enter and leave reset with the top.
+     - the bench's window handshake monitor, which fails a run on a window
+       handshake at an edge at which the core logic is in reset (runs
+       ``reset``, ``sweep`` and ``unmapped``), and sign-off timing of the
+       warning path. Neither has run on release 1.5 yet.
    * - F2
      - A row started by a ``row_sync`` 1 to 3 cycles after an accepted one
        was corrected with the sign that the sequencer had flipped to, while

@@ -335,9 +335,9 @@ registers, for which we allow the block-wide skew of 0.8 ns. We give the top
 The partition's figures include each register's clock offset from the mean
 arrival. The top's figure is an estimate from the plan's 0.47 ns clock-to-output and
 0.3 ns setup, until the top is placed. The scan pins take the north budget in
-both modes. The raw reset ``rst_n`` has no budget in the functional mode; it
-reaches only the synchronizer's first stage and is bounded there by a 2.0 ns
-``set_max_delay`` with no hold check. In shift mode it drives the registers
+both modes. ``rst_n`` takes the north input budget in the functional mode,
+because it comes from a register in the top's tap region and reaches only
+the partition's reset register. In shift mode it drives the registers
 through the bypass and has an input delay of 10 ns against ``clk_scan``.
 
 Scan

@@ -5,12 +5,13 @@ Integration notes
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
-1.4, a new layout of both levels on the kit's cell views of revision 0.1.4:
-both levels gave SIGNOFF PASS in run signoff-16 (commit ``a684505``), in the
-functional and the shift mode at the slow, typical and fast corners. Port
-behaviour and registers are in ``doc/interface.rst``, and the changes that
-software sees are in its section Changes in release 1.4. Figures name the run
-that made them.
+1.5, a new layout of both levels on the kit's cell views of revision 0.1.4,
+whose sign-off run has not been made yet. Release 1.4 gave SIGNOFF PASS at
+both levels in run signoff-16 (commit ``a684505``), in the functional and the
+shift mode at the slow, typical and fast corners. Port behaviour and
+registers are in ``doc/interface.rst``, and the changes that software sees
+are in its section Changes in release 1.5. Figures name the run that made
+them, so those of run signoff-16 belong to the release 1.4 layout.
 
 Pins and layers
 ---------------
@@ -110,11 +111,17 @@ Resets
 ------
 
 Both resets are active low and may fall or rise at any time relative to the
-clocks. Each is synchronized inside the block on assertion and on release,
-and each partition synchronizes the raw ``rst_core_n`` again on its own
-clock. Both clocks must run while a reset is asserted. No port accepts a
-transfer while the logic behind it is in reset. In ``test_mode`` the
-synchronized resets are replaced by the raw ports.
+clocks. Each is synchronized in the top on assertion and on release. The
+core logic of the top and of all four partitions enters reset on the fifth
+rising ``clk_core`` edge after ``rst_core_n`` falls and leaves it on the
+fifth after it rises. The configuration logic does the same on the second
+rising ``clk_cfg`` edge after ``rst_cfg_n`` falls or rises. The partitions
+take the core reset from the top's synchronizer through a register in each
+tap region, so in the functional mode ``rst_core_n`` reaches nothing but
+the top's synchronizer. Both clocks must run while a reset is asserted. No
+port accepts a transfer while the logic behind it is in reset. In
+``test_mode`` the synchronized resets, the partitions' included, are
+replaced by the raw ports.
 
 .. list-table::
    :header-rows: 1
@@ -147,27 +154,36 @@ synchronized resets are replaced by the raw ports.
 ``row_sync`` and ``col_valid`` are ignored while a core reset lasts. A
 ``row_sync`` sampled at the edge at which the core logic leaves reset or at
 one of the next 3 edges is ignored entirely: R, the dither sign and
-``STATUS`` do not change. ``dither_sign`` reads 1 within 4 cycles after the
-core logic enters reset. The first row read after a core reset was converted
-before it, with a dither sign that the block no longer knows, so its pixels
-can be off by 2 D times the gain and the next row's LMS error by 2 D.
-Software discards that row.
+``STATUS`` do not change, so the first ``row_sync`` that counts is sampled on
+the ninth rising ``clk_core`` edge after ``rst_core_n`` rises or later.
+``dither_sign`` reads 1 within 4 cycles after the core logic enters reset,
+which is by the ninth rising ``clk_core`` edge after ``rst_core_n`` falls.
+The first row read after a core reset was converted before it, with a dither
+sign that the block no longer knows, so its pixels can be off by 2 D times
+the gain and the next row's LMS error by 2 D. Software discards that row.
 
 A coefficient or write-back write in the cycle of the reset edge may or may
 not land. An access keeps its response if that response reached the
 configuration side by the edge at which the core logic entered reset.
 Otherwise it completes with SLVERR, and its word is then either written whole
 or not at all. The register file is in the configuration domain and stays in
-service during a core reset alone, while coefficient and BIST accesses wait
-with ready low (*Freeland-CRB interface*, section Where requests meet).
+service during a core reset alone. It learns of a core reset from the
+synchronizer's second stage, so coefficient and BIST accesses wait with ready
+low from the first ``clk_cfg`` edge after the second rising ``clk_core`` edge
+after ``rst_core_n`` falls until the core logic has left reset. The last
+such handshake comes at the latest on the fourth edge, before the core logic
+enters reset (*Freeland-CRB interface*, section Where requests meet).
 
 The functional constraints bound both raw resets to 5.0 ns from the pin to
-every synchronizer, with clock latency ignored, so that the synchronizers of
-the top and of the four partitions release within one core cycle of each
-other. No Liberty arc can carry such a bound, because a setup arc takes the
-capture clock's latency off. The functional view therefore gives the resets
-their recovery arcs to the synchronizers instead, and the chip's timing must
-keep the bound on the reset nets as the hand-off SDC states it.
+the first stage of their synchronizers in the top, with clock latency
+ignored, so that each first stage samples its port within one core cycle of
+the pin.
+No Liberty arc can carry such a bound, because a setup arc takes the capture
+clock's latency off. The functional view therefore gives the resets their
+recovery arcs to the top's synchronizers instead, and the chip's timing must
+keep the bound on the reset nets as the hand-off SDC states it. Inside the
+block the partitions' ``rst_n`` pins are ordinary synchronous inputs from the
+tap registers, with the north budget of the partition's other inputs.
 
 Power
 -----
@@ -233,6 +249,24 @@ typical corner and leave the SRAMs out. Full load is the workload bench's
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
 signoff-16.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels, so a chip that took release 1.4
+needs a full mask set. Its sign-off run has not been made yet, so no figure
+in these notes belongs to it. The top's ports, the port budgets, the 5.0 ns
+bound on the raw resets and the minimum reset lengths do not change, and
+``ID[7:0]`` reads 0x04. The chip sees two differences:
+
+- The core logic enters and leaves reset on the fifth rising ``clk_core``
+  edge after ``rst_core_n`` falls or rises, three edges later than in release
+  1.4. Every partition now does so at the same edge as the top, where a
+  partition behind a closed tap gate used to enter later.
+- A coefficient or BIST access no longer completes its handshake while the
+  core logic is in reset. In release 1.4 one whose ready had been raised one
+  ``clk_cfg`` cycle ahead could complete one or two core cycles into the
+  reset, answered SLVERR.
 
 Release 1.4
 -----------

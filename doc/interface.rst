@@ -3,9 +3,9 @@ Freeland-CRB interface
 
 This note gives what is seen at the ports and registers of ``crb_top`` and of
 the partition ``crb_part``. The arithmetic, the row schedule and the reset
-rules are in the specification (``doc/spec.rst``). It describes release 1.4.
-Earlier releases differ as listed in `Changes in release 1.4`_ and
-`Changes in release 1.3`_.
+rules are in the specification (``doc/spec.rst``). It describes release 1.5.
+Earlier releases differ as listed in `Changes in release 1.5`_,
+`Changes in release 1.4`_ and `Changes in release 1.3`_.
 
 Top ports
 ---------
@@ -186,8 +186,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x43524203
-     - [31:8] block identifier 0x435242, [7:0] layout revision (0x03)
+     - 0x43524204
+     - [31:8] block identifier 0x435242, [7:0] layout revision (0x04)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -264,7 +264,7 @@ SLVERR and touch no SRAM. A ``COEF_LO`` write stages its data and a
 An access that a core reset meets before its response reaches the
 configuration side completes with SLVERR. If it was a ``COEF_HI`` write
 already handed to the core domain, the word may have landed, whole, before the
-reset reached the partition.
+core logic entered reset.
 
 Between the domains
 ~~~~~~~~~~~~~~~~~~~
@@ -299,8 +299,9 @@ Partition ports
 ---------------
 
 Every functional north pin is registered on both sides, with no logic between
-register and pin. ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en`` and the
-scan pins are not registered.
+register and pin. ``rst_n`` is registered on both sides too, but the top's
+test-mode bypass multiplexer sits between its register and the pin.
+``clk_core``, ``test_mode``, ``scan_en`` and the scan pins are not registered.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +322,10 @@ scan pins are not registered.
      - in
      - 1
      - north
-     - raw ``rst_core_n``, synchronized inside
+     - core reset from a register in the top's tap region, which samples the
+       third stage of the top's synchronizer. The partition's reset register
+       takes it. In ``test_mode`` it is the raw ``rst_core_n`` and drives the
+       registers directly.
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -440,14 +444,19 @@ Where requests meet
    * - access to a masked or stopped partition, in blanking, before the first
        row
      - completes; the tap gate opens for it
-   * - coefficient or BIST access during a core reset
-     - not accepted (ready low) from the first ``clk_cfg`` edge after the core
-       logic enters reset. An access whose ready was raised before that
-       completes its handshake at that edge and is answered SLVERR without a
-       write. One already accepted keeps its response if
-       that response reached the configuration side by the edge at which the
-       core logic entered reset. Otherwise it completes with SLVERR, and its
-       word is either written whole or not at all.
+   * - coefficient or BIST access (``COEF_LO``, ``COEF_HI``, ``BIST_CTRL``,
+       ``BIST_FAIL``) around a core reset
+     - not accepted (ready low) from the first ``clk_cfg`` edge after the
+       second rising ``clk_core`` edge after ``rst_core_n`` falls, until the
+       core logic has left reset. It then waits and completes after the
+       reset. An access whose ready was raised before that edge completes its
+       handshake at the next ``clk_cfg`` edge, at the latest on the fourth
+       ``clk_core`` edge after the fall, one edge before the core logic
+       enters reset. No handshake comes at or after that entry edge. An
+       access already accepted keeps its response if that response reached
+       the configuration side by the edge at which the core logic entered
+       reset. Otherwise it completes with SLVERR, and its word is either
+       written whole or not at all.
    * - access to an address that holds no register, during a core reset alone
      - accepted and answered with SLVERR, read data 0 and nothing written,
        because the register file is in the configuration domain
@@ -545,6 +554,43 @@ mean arrivals at the port registers, from the clock port, were:
      - 4.056 ns
      - 2.527 ns
      - 1.698 ns
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new layout of both levels. The top's ports and their timing
+budgets do not change. It removes the one case in which a window access
+could complete its handshake while the core logic was in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - window handshake during a core reset
+     - a ``COEF_LO``, ``COEF_HI``, ``BIST_CTRL`` or ``BIST_FAIL`` access
+       whose ready had been raised one ``clk_cfg`` cycle ahead could
+       complete its handshake one or two core cycles after the core logic
+       entered reset, answered SLVERR without a write
+     - none. Ready is low from the first ``clk_cfg`` edge after the second
+       ``clk_core`` edge after ``rst_core_n`` falls, and the last handshake
+       comes at the latest on the fourth, one edge before the core logic
+       enters reset
+   * - core reset entry and release
+     - second rising ``clk_core`` edge after ``rst_core_n`` falls or rises in
+       the top. A partition behind a closed tap gate entered reset later.
+     - fifth rising ``clk_core`` edge after ``rst_core_n`` falls or rises,
+       for the top and all four partitions alike
+   * - partitions' reset
+     - each partition synchronized the raw ``rst_core_n`` on its own clock,
+       and ``rst_n`` was an asynchronous input
+     - ``rst_n`` comes from a tap register that samples the third stage of
+       the top's synchronizer and is taken by one reset register in the
+       partition. It is a synchronous north input with the north budget.
+   * - ``ID``
+     - 0x43524203
+     - 0x43524204
 
 Changes in release 1.4
 ----------------------

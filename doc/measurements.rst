@@ -190,9 +190,10 @@ hold, with the ten worst endpoints and the worst path of each kind in the
 log. These are the only paths that OpenSTA times by default.
 
 Reset assertion comes next. Every reset is synchronized, and the
-synchronizer's output drives the clear pins (``RESET_B``) of the registers
-that it resets, so a reset asserts on a clock edge and the cleared outputs
-change a clear-to-output delay later. OpenSTA times no path through a clear or
+synchronized reset (in a partition, the output of its reset register) drives
+the clear pins (``RESET_B``) of the registers that it resets, so a reset
+asserts on a clock edge and the cleared outputs change a clear-to-output
+delay later. OpenSTA times no path through a clear or
 preset pin while ``sta_preset_clear_arcs_enabled`` is 0, its default, and
 neither signoff nor the flow sets it. Recovery and removal end at the clear
 pin and do not cover these paths. The session therefore sets the variable to

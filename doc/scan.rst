@@ -67,10 +67,13 @@ lie nearest its ``scan_in`` and its end point. In the partition this gave
 19,095 and 20,502 um of Manhattan distance between neighbours for the two
 chains.
 
-The first stage of a synchronizer (``crb_reset_sync``, ``crb_sync``) must
-drive only its second stage. Both modules name that register
-``first_stage``, and the script keeps it and its second stage together, in
-that order, so no chain ends on a first stage.
+The first stage of a synchronizer (``crb_reset_sync``,
+``crb_core_reset_sync``, ``crb_sync``) must drive only its second stage. All
+three modules name that register ``first_stage``, and the script keeps it and
+its second stage together, in that order, so no chain ends on a first stage.
+The partition's reset register and the tap registers that drive the
+partitions' ``rst_n`` sample a synchronized signal, so they are not first
+stages and are stitched like any other flop.
 
 Lock-up latches
 ---------------

@@ -14,8 +14,8 @@ placed four times (``u_part0`` to ``u_part3``, west to east in column order).
 The top ``crb_top`` holds the control, the clock trunk and the output stage.
 This document is the reference for the RTL, the reference model and the
 testbench. Port and register details are in the interface notes
-(``doc/interface.rst``). It describes release 1.3, and `Release 1.3`_ gives
-what releases 1.0 to 1.2 do differently.
+(``doc/interface.rst``). It describes release 1.5, and `Release 1.5`_,
+`Release 1.4`_ and `Release 1.3`_ give what earlier releases do differently.
 
 Clocks, resets and modes
 ------------------------
@@ -50,22 +50,53 @@ Resets
 ``rst_core_n`` resets the core domain and ``rst_cfg_n`` the configuration
 domain. Both are active low and may fall or rise at any time relative to the
 clocks. Inside the block each reset is synchronized on assertion as well as on
-release: the logic of a domain enters reset on the second rising edge of its
-clock after the port falls, and leaves it on the second rising edge after the
-port rises. Every flip-flop, SRAM input and clock-gate enable therefore changes
-on a clock edge and is timed as an ordinary path. The paths from a
-synchronizer through the clear pins of the registers that it resets are
-timed with the clear and preset arcs enabled, by the flow's repairs and by
-flat timing of both levels on the sign-off parasitics (``make measure-flat``
-and ``make measure-flat-part``), because the sign-off timing leaves them
-out. Each partition synchronizes
-the raw ``rst_core_n`` locally on its own clock. In ``test_mode`` each
-synchronized reset is replaced by its raw port.
+release, so every flip-flop, SRAM input and clock-gate enable changes on a
+clock edge and is timed as an ordinary path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizer
+     - logic enters reset
+     - logic leaves reset
+   * - ``rst_core_n``
+     - five stages on ``clk_core`` in the top
+     - fifth rising ``clk_core`` edge after the port falls
+     - fifth rising ``clk_core`` edge after the port rises
+   * - ``rst_cfg_n``
+     - two stages on ``clk_cfg``
+     - second rising ``clk_cfg`` edge after the port falls
+     - second rising ``clk_cfg`` edge after the port rises
+
+The core logic of the top and of all four partitions enters and leaves reset
+at the same edge. The third stage of the core synchronizer reaches each
+partition through a register in its tap region and then the partition's own
+reset register. From the third edge after the fall the tap holds the
+partition's clock gate open, so that the partition's register sees the reset
+whether or not its gate was open before.
+
+The register file learns of a core reset from the synchronizer's second
+stage, three edges before the core logic enters it. From the first
+``clk_cfg`` edge after that stage falls, it raises no ready for a
+coefficient or BIST access (``COEF_LO``, ``COEF_HI``, ``BIST_CTRL`` and
+``BIST_FAIL``) and claims no core slot, until the core logic has left reset.
+A ready that was raised before then completes its handshake at the next
+``clk_cfg`` edge, which is at the latest the fourth ``clk_core`` edge after
+the fall, one edge before the core logic enters reset. No window access is
+therefore accepted at or after the edge at which the core logic enters reset.
+
+The paths from a synchronizer through the clear pins of the registers that it
+resets are timed with the clear and preset arcs enabled, by the flow's
+repairs and by flat timing of both levels on the sign-off parasitics (``make
+measure-flat`` and ``make measure-flat-part``), because the sign-off timing
+leaves them out. In ``test_mode`` each synchronized reset, the partitions'
+included, is replaced by its raw port.
 
 Both clocks must run while a reset is asserted. The minimum reset length is 8
 cycles of the domain's clock (57.14 ns for ``rst_core_n``, 114.27 ns for
-``rst_cfg_n``). This covers the two synchronizer stages, the partition's own
-synchronizer, and the deepest pipeline or handshake that the reset clears.
+``rst_cfg_n``). A reset of that length keeps its logic in reset for at least
+7 edges, which covers the deepest pipeline or handshake that the reset clears.
 
 A core reset alone:
 
@@ -79,19 +110,15 @@ A core reset alone:
   the coefficients undefined, and software then runs BIST again or writes
   every coefficient;
 - keeps the configuration registers;
-- makes the coefficient and BIST windows hold ``s_axi_awready`` and
-  ``s_axi_arready`` low from the first ``clk_cfg`` edge after the core logic
-  enters reset (the BIST window is ``BIST_CTRL`` and ``BIST_FAIL``). Ready is
-  decided one ``clk_cfg`` cycle ahead, so a window access whose ready was
-  raised before the core logic entered reset completes its handshake at that
-  edge, one or two core cycles into the reset, and is answered SLVERR without
-  a write. An access keeps its response if that response reached the configuration
-  side by the edge at which the core logic entered reset. Otherwise it
-  completes with SLVERR, and its write may or may not have landed, because
-  the partition can write the word in the few cycles before its response
-  reaches the configuration side. The column then holds its old or its new
-  word, never a mix, and no other column changes, so software writes the word
-  again after an SLVERR;
+- makes the coefficient and BIST windows hold ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` low as described above. An access
+  keeps its response if that response reached the configuration side by the
+  edge at which the core logic entered reset. Otherwise it completes with
+  SLVERR, and its write may or may not have landed, because the partition can
+  write the word in the few cycles before its response reaches the
+  configuration side. The column then holds its old or its new word, never a
+  mix, and no other column changes, so software writes the word again after an
+  SLVERR;
 - leaves the register file in service, because it is in the configuration
   domain. The other registers are accessed as usual, and an access to an
   address that holds no register is accepted and answered with SLVERR;
@@ -118,8 +145,7 @@ A configuration reset alone:
 - lets a coefficient access that has already reached the core domain complete
   there, with its response discarded.
 
-No port accepts a transfer while the logic behind it is in reset, except the
-window access above whose ready was raised before the core reset.
+No port accepts a transfer while the logic behind it is in reset.
 
 Data flow
 ---------
@@ -547,8 +573,25 @@ The RTL was frozen at commit ``081073a``, after both levels were taken
 through placement, routing and a whole sign-off run with it, the partition to
 SIGNOFF PASS. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with that reason. The testbench, constraints
-and flow are not frozen. The partition's RTL has not changed since the
-freeze. The top's changed for release 1.3 (below) and for release 1.4.
+and flow are not frozen. The top's RTL changed for releases 1.3, 1.4 and
+1.5, and the partition's for release 1.5 (below).
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels. In release 1.4 a coefficient or
+BIST access whose ready had been raised one ``clk_cfg`` cycle ahead could
+complete its handshake one or two core cycles after the core logic entered
+reset (design review F1). The RTL of both levels changes as `Resets`_
+describes:
+
+- the core logic enters and leaves reset on the fifth ``clk_core`` edge after
+  the port changes, instead of the second, and the register file closes the
+  windows on the synchronizer's warning;
+- a partition takes its reset from the top's synchronizer through its tap,
+  where in release 1.4 it synchronized the raw ``rst_core_n`` itself and,
+  behind a closed gate, entered reset later than the top;
+- ``ID`` reads 0x43524204.
 
 Release 1.4
 -----------

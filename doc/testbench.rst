@@ -7,7 +7,8 @@ partitions through the AXI4-Lite slave, a model of the converter array and
 model's data in ``tests/cases``, with a scoreboard of its own for registers,
 coefficients and responses. A watchdog ends a run that stops making progress.
 The partition is tested where it stands, as ``dut.u_part0`` to
-``dut.u_part3``, so ``designs/crb_part.json`` names the same runs.
+``dut.u_part3``, so ``designs/crb_part.json`` names the same runs, except
+``unmapped`` and ``resetentry``, which run at the top only.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,13 @@ The partition is tested where it stands, as ``dut.u_part0`` to
      - a missing ``col_valid`` and the sticky ``col_err``
    * - ``reset``
      - each reset alone and together, at minimum length, in mid-traffic, and
-       an access in the first cycle after each reset ends
+       an access in the first cycle after each reset ends; a ``row_sync`` at
+       each edge from one before the core logic leaves reset to five after
+       it, of which only the last two are taken
+   * - ``resetentry``
+     - a coefficient or BIST access on either channel or both while
+       ``rst_core_n`` falls, at every phase against ``clk_cfg``; no
+       handshake while the core logic is in reset (`Reset entry`_)
    * - ``sweep``
      - a reset that starts in every cycle of a coefficient transfer between
        the clocks, and a configuration reset while a high-word write waits
@@ -60,6 +67,67 @@ Each check was seen to fail on a broken copy of the RTL made for the purpose
 (below). The ``bistfault`` check was also seen to fail
 (``BENCH FAIL``, ``BIST_FAIL`` reads 0x00000001, expected 0x00000002) on a
 copy of the testbench that expected the neighbouring macro's bit.
+
+Reset timing
+------------
+
+The bench follows the reset timing of the specification (section "Resets").
+The core logic of the top and of all four partitions enters reset on the fifth
+rising ``clk_core`` edge after ``rst_core_n`` falls and leaves it on the fifth
+after it rises. The configuration logic does the same on the second rising
+``clk_cfg`` edge. Both edges count as in reset, and the bench checks:
+
+- every output against the model up to the edge before the entry edge, because
+  the core logic still runs until then;
+- the pixel and column outputs at 0 from the entry edge to the leaving edge,
+  for every partition whether its gate was open or not, and ``dither_sign`` at
+  1111 from the fourth edge after the entry edge;
+- no handshake of any access at an edge of a configuration reset;
+- no handshake of a coefficient or BIST window access (``COEF_LO``,
+  ``COEF_HI``, ``BIST_CTRL``, ``BIST_FAIL``) at an edge of a core reset, on
+  each of the write address, write data and read address channels on its own;
+- no ``row_sync`` taken by the model when it is sampled at the leaving edge or
+  at one of the next 3 edges.
+
+A window access meant to wait through a core reset is started only after the
+entry edge. The ``unmapped`` run counts the end of a core reset from the first
+``clk_cfg`` edge after the leaving edge.
+
+The release 1.4 RTL enters and leaves a core reset three edges earlier, and
+fails the output checks before the entry edge and the ``row_sync`` checks
+after the leaving edge. The checks of the outputs from the entry edge on have
+not been seen to fail, because no RTL at hand enters reset later.
+
+Reset entry
+-----------
+
+In release 1.4 a coefficient or BIST access whose ready had been raised before
+a core reset could complete its handshake one or two core cycles after the core
+logic entered reset. The ``resetentry`` test presents such accesses around the
+fall of ``rst_core_n``:
+
+- ``COEF_LO``, ``COEF_HI``, ``BIST_CTRL`` and ``BIST_FAIL``, each as a read, a
+  write, and a read and a write in the same cycle;
+- the access first seen on a ``clk_cfg`` edge, and the port falling in each of
+  the ten cycles from six before that edge to three after it, so that the
+  entry edge is even or odd, and in each cycle at 0.10, 0.40, 0.70 and 0.91
+  of the period (0.91 is 6.5 ns);
+- a core reset of exactly the minimum length, rising 8 cycles after the fall.
+
+That makes 480 resets and 640 accesses. The handshake check above applies. An
+access accepted before the entry edge must return OKAY with the right data, or
+SLVERR if its response was not yet on the bus at the entry edge, and a write
+so answered leaves the column, the staged word or the register either as it
+was or as written. An access that meets the reset must wait, be accepted
+after the leaving edge and return OKAY with the right data. The run fails if,
+for either parity of the entry edge, no access was accepted before it or
+none was held over it. It ends with a line that counts the accesses accepted
+before the fall, between the fall and the entry edge and after the reset.
+
+The top's bench has the twelve runs that signoff allows, so ``resetentry``
+shares a simulation with ``reset`` (``+test=reset,resetentry +seed=1``). The
+results on the release 1.4 RTL and on the release 1.5 RTL are in
+``runs/reset-window-1.rst``.
 
 Close row_syncs
 ---------------
@@ -293,7 +361,8 @@ Release 1.3 added these tests as patches to a copy of the bench
 1.4 they stand in ``tb/`` and ``designs/``.
 
 Two existing checks follow the new specification. ``ID`` must read the
-release's value (0x43524202 in release 1.3, 0x43524203 in release 1.4), and
+release's value (0x43524202 in release 1.3, 0x43524203 in release 1.4 and
+0x43524204 in release 1.5), and
 the address checks of the ``reset`` run expect SLVERR with read data 0 at
 0x0020, 0x3FFC, 0x8000 and 0xFFFC. Every other outcome is checked as before,
 among them OKAY for a write to a read-only register, SLVERR for a ``COEF_LO``
