@@ -74,7 +74,7 @@ global_route -start_incremental
 set touched {}
 
 # SETUP AT SLOW
-# A net that global routing underestimated can miss setup once extracted: in run final-3 an
+# A net that global routing underestimated can miss setup once extracted: in run final-4 an
 # sdfrbpq_1 beside the history bank drove 149 fF to logic 350 um away, -0.294 ns at slow.
 # Cells on the paths that miss are sized up in place, with the extracted parasitics, and
 # their nets are routed again below.
@@ -134,7 +134,7 @@ foreach port $port_buffers {
     $buffer setPlacementStatus PLACED
 
     # With the port buffer the flop's net can pass the kit's fanout limit of 8 (nine loads
-    # on u_column.row_started in run final-3), and its other loads then get a buffer.
+    # on u_column.row_started in run final-4), and its other loads then get a buffer.
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
