@@ -161,6 +161,21 @@ foreach pin $hold_pins {
   incr index
 }
 
+# Strict antenna: a gate inside u_odd_coefficients behind A_ADDR[6] or A_BIST_ADDR[6] read a
+# cumulative ratio of 222.6 at Metal3 in the strict deck of make antenna-strict (run
+# signoff-17), which the kit's deck and signoff pass. Each pin gets a buffer beside it, whose
+# larger input gate then ends the long wire.
+set antenna_pins {u_odd_coefficients.u_macro/A_ADDR[6] u_odd_coefficients.u_macro/A_BIST_ADDR[6]}
+set index 0
+foreach pin $antenna_pins {
+  lappend touched [[[pin_iterm $pin] getNet] getName]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -location [pin_location $pin] \
+    -buffer_name eco_antenna_buffer_$index -net_name eco_antenna_net_$index
+  lappend touched eco_antenna_net_$index
+  incr index
+}
+puts "crb_part eco: [llength $antenna_pins] buffers for the strict antenna deck"
+
 set index 0
 foreach pin $slew_pins {
   lappend touched [[[pin_iterm $pin] getNet] getName]
