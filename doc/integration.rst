@@ -6,7 +6,9 @@ sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
 1.5, a new layout of both levels on the kit's cell views of revision 0.1.4,
-whose sign-off run has not been made yet. Release 1.4 gave SIGNOFF PASS at
+which is not yet signed off: its clean run signoff-18 passed the partition
+and missed one clock edge at the top and one shift-mode hold in flat timing
+(README, section Release 1.5). Release 1.4 gave SIGNOFF PASS at
 both levels in run signoff-16 (commit ``a684505``), in the functional and the
 shift mode at the slow, typical and fast corners. Port behaviour and
 registers are in ``doc/interface.rst``, and the changes that software sees
@@ -254,8 +256,8 @@ Release 1.5
 -----------
 
 Release 1.5 is a new layout of both levels, so a chip that took release 1.4
-needs a full mask set. Its sign-off run has not been made yet, so no figure
-in these notes belongs to it. The top's ports, the port budgets, the 5.0 ns
+needs a full mask set. It is not yet signed off, so no figure in these notes
+belongs to it. The top's ports, the port budgets, the 5.0 ns
 bound on the raw resets and the minimum reset lengths do not change, and
 ``ID[7:0]`` reads 0x04. The chip sees two differences:
 

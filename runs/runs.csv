@@ -121,3 +121,11 @@ signoff-16,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same run: SIGNOFF
 release-9,crb_part,sign-off,0.454,0.000,0.021,0,0,236268,10763,"signoff run --release on the databases of signoff-16, own output folder: SIGNOFF PASS, 29 passed, record included"
 release-9,crb_top,sign-off,0.055,0.000,0.046,0,0,169322,4320,"same: SIGNOFF PASS, 30 passed, record included"
 ci-15,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 9c1b9ea at 4 cores: rc 0 in 14 min"
+reset-window-1,crb_top,bench,,,,,,,,"new bench test resetentry in the run reset,resetentry: on the release 1.4 RTL alone 32 errors (accesses accepted before the entry edge answered SLVERR at or before it); all 12 runs pass on the release 1.5 RTL"
+final-4,crb_part,sign-off,-0.294,,0.033,0,0,236290,10715,"first release 1.5 partition, working build: slack and fanout missed after extraction (even_history[0] 149 fF, u_column.row_started 9 loads); after the ECO change +0.075 ns, only the record missed"
+signoff-17,crb_part,sign-off,0.075,0.000,0.033,0,0,236360,10715,"make signoff SIGNOFF_ARGS=--record in a fresh clone of 91548fc (release 1.5): SIGNOFF PASS, 28 passed; final 7a53c50ad7adaa8c"
+signoff-17,crb_top,sign-off,0.495,0.000,0.040,0,0,170530,4435,"same run: SIGNOFF PASS, 29 passed; final 0179102c3f693e58; make signoff: FAIL on antenna-strict (one partition SRAM gate at 222.6)"
+ci-16,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 91548fc at 4 cores: rc 0 in 12 min"
+signoff-18,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SIGNOFF_ARGS=--record in a fresh clone of 4fdbd10 (release 1.5): SIGNOFF PASS, 28 passed; final 2688d29865434e61"
+signoff-18,crb_top,sign-off,0.298,0.000,0.008,0,0,171385,4435,"same run: SIGNOFF FAIL, 28 passed, clocks (200.88 ps edge at typical at u_output.tap_valid[2]); final 06bb31a144624b7c; make signoff: FAIL on crb_top and measure-flat (hold -0.002 ns shift fast, s_axi_wdata[5] to mask[1])"
+ci-17,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 4fdbd10 at 4 cores: rc 0 in 12 min"

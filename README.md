@@ -15,32 +15,33 @@ and the output stage.
 
 ![Block layout](runs/crb_top.png)
 
-Both pictures are generated from the final GDS of run signoff-16 by `make pictures`
+Both pictures are generated from the final GDS of run signoff-18 by `make pictures`
 (`scripts/pictures/layout_png.py`).
 
-**Status: release 1.4, a new layout of both levels, is signed off from a
-clean build.** Run signoff-16, `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit `a684505` with an empty build folder, gave SIGNOFF PASS
-for the partition `crb_part` and the top `crb_top` in both modes (`func` and
-`shift`) at the slow, typical and fast corners, and every project script
-passed on the same databases (`make signoff: PASS`), the new flat timing of
-the reset assertion paths and of the clock offset included. `signoff run
---release` on its databases (run release-9) passed at both levels. See the
-Release 1.4 section and `runs/signoff-16.rst`. Release 1.3 (commit `103a150`,
-run signoff-10), release 1.2 (commit `2f7b89f`, run signoff-7), release 1.1
-and release 1.0 stay in history and are described at the end.
+**Status: release 1.5 is laid out from a clean build but not yet signed
+off; release 1.4 stays the signed-off release.** Run signoff-18, `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `4fdbd10` with an
+empty build folder, gave SIGNOFF PASS for the partition `crb_part` and
+SIGNOFF FAIL for the top `crb_top` on one clock pin (a 201 ps edge at the
+typical corner, against 150 ps), and `make signoff` failed on that and on
+flat timing (hold -0.002 ns in shift mode at fast). See the Release 1.5
+section and `runs/signoff-18.rst`. Release 1.4 (commit `a684505`, run
+signoff-16), release 1.3 (commit `103a150`, run signoff-10), release 1.2
+(commit `2f7b89f`, run signoff-7), release 1.1 and release 1.0 stay in
+history and are described at the end.
 
-The RTL was frozen at commit `081073a` (specification, RTL freeze). The
-partition's RTL has not changed since. The top's changed for release 1.3 and
-for release 1.4, each change with its reason from a report and a failing
-test (specification, sections Release 1.3 and Release 1.4).
+The RTL was frozen at commit `081073a` (specification, RTL freeze). The top's
+RTL changed for releases 1.3, 1.4 and 1.5, and the partition's for release
+1.5, each change with its reason from a report and a failing test
+(specification, sections Release 1.3 to Release 1.5).
 
 ## Targets and results
 
-Figures come from run signoff-16 (commit `a684505`, `make signoff` from a
-clean checkout, cell views of revision 0.1.4), whose sign-off figures are
-recorded in `runs/signoff.csv`. Records of the runs that decided something
-are in `runs/`. Timing is signoff's, on extracted parasitics with 5% derates,
+Figures come from run signoff-16 (release 1.4, commit `a684505`, `make
+signoff` from a clean checkout, cell views of revision 0.1.4), the last run
+that signed the block off, whose sign-off figures `runs/signoff.csv` holds.
+Release 1.5's own figures are in its section. Records of the runs that
+decided something are in `runs/`. Timing is signoff's, on extracted parasitics with 5% derates,
 one corner per session.
 
 | target | limit | measured | source |
@@ -83,6 +84,101 @@ timing of both levels stands in for it. The power figures rest on the
 typical corner. Both are estimates in that sense. Flat timing reads both
 levels' netlists with their sign-off parasitics; the other scripts read both
 levels' own netlists and extraction.
+
+## Release 1.5
+
+Release 1.5 is a new layout of both levels. It mends the one case in which
+the block accepted a transfer while the logic behind it was in reset: a
+coefficient or BIST access (`COEF_LO`, `COEF_HI`, `BIST_CTRL`,
+`BIST_FAIL`) whose ready the register file had raised one `clk_cfg` cycle
+ahead completed its handshake one or two core cycles after the core logic
+entered reset (design review F1). The RTL of both levels changes
+(specification, sections Resets and Release 1.5):
+
+- The top's core reset synchronizer has five stages. The core logic of the
+  top and of all four partitions enters reset on the fifth rising `clk_core`
+  edge after `rst_core_n` falls, and leaves it on the fifth after it rises.
+  The minimum reset lengths stay at 8 cycles of each domain's clock
+  (57.14 ns for `rst_core_n`, 114.27 ns for `rst_cfg_n`).
+- The register file takes a warning from the synchronizer's second stage,
+  through an ordinary timed path, and raises no window ready from the next
+  `clk_cfg` edge. The last window handshake comes on the fourth edge after
+  the fall at the latest, one edge before the core logic enters reset.
+- Each partition's `rst_n` comes from the synchronizer's third stage through
+  a register in its tap and one reset register in the partition, and the tap
+  holds the partition's clock gate open from the third edge, so every
+  partition enters and leaves reset with the top. `rst_n` is now a north
+  input with the north budget.
+- `ID` reads 0x43524204.
+
+The new bench test `resetentry` presents each window access, as a read, a
+write or both, while `rst_core_n` falls in each of ten cycles around the
+access and at four points of each cycle, in 480 resets of the minimum length,
+and a monitor fails any window handshake on the aw, w or ar channel while
+the core logic is in reset (*Testbench*, section Reset entry). It shares the
+run `reset,resetentry`. On the release 1.4 RTL it failed alone with 32
+errors, the first `COEF_LO read presented at edge 2173, fall in cycle 2174
+at 0.10 of the cycle, read: answered SLVERR at edge 2179, no later than the
+edge 2179 at which the core logic enters reset` (`runs/reset-window-1.rst`).
+
+The flow changed in the partition's ECO stage (`runs/final-4.rst`,
+`runs/signoff-17.rst`): setup misses after extraction are sized up in place,
+a chain-end flop whose port buffer takes its net over the fanout limit gets
+a buffer for its other loads, and two SRAM pins that the strict antenna deck
+failed at 222.6 get a buffer beside them.
+
+| level | `signoff run --record` in `make signoff` (run signoff-18, commit `4fdbd10`) |
+|---|---|
+| `crb_part` | SIGNOFF PASS (28 passed), final database `2688d29865434e61` |
+| `crb_top` | SIGNOFF FAIL (28 passed; clocks), final database `06bb31a144624b7c` |
+
+`make signoff` failed on the top and on flat timing (`runs/signoff-18.rst`):
+
+- the clock pin of `u_output.tap_valid[2]` read a 200.88 ps edge at the
+  typical corner in both modes, against 150 ps. The output stage's registers
+  of the four taps lie up to 1.3 mm apart, and the tree hung this one 611 um
+  from its buffer;
+- flat timing read -0.002 ns of hold in shift mode at fast from
+  `s_axi_wdata[5]` to `u_regs.mask[1]`.
+
+Both need a change to the top's flow and another clean `make signoff`; no
+`signoff run --release` was made. CI passed on `4fdbd10` (run ci-17, 12
+min). Earlier run signoff-17 (`runs/signoff-17.rst`) passed both sign-off
+runs and missed only the strict antenna check, which the partition's ECO
+stage now mends.
+
+Still open:
+
+- The two misses above, so release 1.5 is not signed off.
+- Partition utilization at the final stage is 54.6% (236,427 um2 of cells
+  over 432,631 um2, run signoff-18) against the 52%
+  target (`signoff/pending`, `partition_utilization_final`; `make
+  crb_part-check-final` fails on it). The width is fixed by the partition
+  step and the locked outline limit of 770,000 um2 allows one more row
+  (floorplan notes, section Utilization).
+- The `tool:` row stays: signoff 1.6d takes one Liberty view per corner for
+  a hardened block. Retried in this release: a list of the late and early
+  views under a corner of `lib` passes `signoff validate`, and a run then
+  stops sdc and slack with "there is no file" naming the list. Flat timing
+  stands in.
+- A reset value of 0 in the sequencer's three sign delay stages passed every
+  bench run of release 1.4; we reasoned that it cannot reach an output and
+  did not prove it. The `reset` run now sends a `row_sync` at each edge
+  around the end of a core reset, and the bench takes one again from the
+  fourth edge after the leaving edge, but that mutation was not tried
+  against it.
+- The bench's handshake monitor never fired on the release 1.4 RTL, whose
+  late handshakes fall before the fifth edge that the bench takes as the
+  entry; it was seen to fire (194 errors) on a copy of the release 1.5 RTL
+  whose register file closes the windows on `core_active` alone. The checks
+  that the outputs are 0 from the entry edge were never seen to fail.
+- Flat timing leaves the reset assertion paths to `scan_out` out of its
+  func-mode verdict, since only the shift mode reads those pins; they are
+  listed in each session's log.
+- From earlier releases: block-wide skew, the untraced IR and power rises,
+  the reset bound of 5.0 ns in the SDC only, top mutant 102 without a proof,
+  and the locked cell limits (34,000 and 22,000) at twice the requirements'
+  estimates.
 
 ## Release 1.4
 
@@ -151,41 +247,8 @@ left out, read -1.074 ns. The block tolerates `clk_cfg` 0.071 ns late and
 integration notes, section Clocks). Partition utilization is 45.9% placed
 and 54.6% at the final stage, against the 52% target.
 
-Still open:
-
-- A coefficient or BIST access whose ready was raised in the `clk_cfg` cycle
-  before the core logic entered reset completes its handshake at the next
-  `clk_cfg` edge, one or two core cycles into the reset, and is answered
-  SLVERR without a write. The requirements want no transfer accepted while
-  the logic behind it is in reset. A ready that falls with the core reset
-  would be a `clk_core` path to an AXI4-Lite output, which has 7.142 ns
-  against the 7.8 ns output budget (run ready-trial-1: -1.69 to -1.98 ns on
-  the synthesized top), so the RTL keeps its registered ready and the
-  specification states the window (design review F1).
-- Partition utilization at the final stage is 54.6% against the 52% target
-  (`signoff/pending`, `partition_utilization_final`; `make
-  crb_part-check-final` fails on it). The width is fixed by the partition
-  step and the locked outline limit of 770,000 um2 allows one more row, which
-  would give about 54.2%; 52% needs about 4.0% less cell area (floorplan
-  notes, section Utilization).
-- The `tool:` row stays: signoff 1.6d takes one Liberty view per corner for
-  a hardened block. Retried on this release's top placement with its own
-  output folder: a list of the late and early views under a corner of `lib`
-  passes `signoff validate`, and the run stops with a TypeError in sdc,
-  constrained and exceptions (a list where a path is due). Flat timing
-  stands in.
-- `closesync` shares a simulation with `overrun`. The bench does not model
-  the rule that a `row_sync` in the 4 cycles after a core reset ends is
-  ignored, and no run sends one there. A reset value of 0 in the three sign
-  delay stages passes every run; we reasoned that it cannot reach an output,
-  since those `row_sync`s are ignored, and did not prove it.
-- Flat timing leaves the reset assertion paths to `scan_out` out of its
-  func-mode verdict, since only the shift mode reads those pins; they are
-  listed in each session's log (-1.074 ns at `scan_out[7]` at slow in run signoff-16).
-- From release 1.2: block-wide skew, the untraced IR and power rises, the
-  reset bound of 5.0 ns in the SDC only, top mutant 102 without a proof, and
-  the locked cell limits (34,000 and 22,000) at twice the requirements'
-  estimates. The strict antenna check's figures are in the table above.
+Its open items carry over to release 1.5, except the window handshake during
+a core reset, which release 1.5 mends.
 
 ## Release 1.3
 
