@@ -102,6 +102,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CRB_GATE_ROOTS = $(PROJECT_ROOT)/flow/clock_gate_roots.tcl
 export CRB_GATE_ROOT_DISTANCE = 25
 export CRB_GATE_ROOT_CELL = sg13g2_buf_16
+# A register more than 300 um from its clock driver gets a buffer beside it
+# (clock_far_sinks.tcl). The partition's 150 um would take 30 registers here.
+export CRB_FAR_SINKS = $(PROJECT_ROOT)/flow/clock_far_sinks.tcl
+export CRB_FAR_SINK_DISTANCE = 300
+export CRB_FAR_SINK_CELL = sg13g2_buf_4
 export POST_CTS_TCL = $(CRB_TOP_FLOW)/post_cts.tcl
 # The repairs after the tree and after global routing see the sign-off RC corners, with
 # Metal5 calibrated to the extraction (flow/rc_corners.tcl).
@@ -111,9 +116,10 @@ export CRB_RC_CALIBRATED = Metal5 2.21E-04
 # worse at the partition outputs (run top-final-2), so it keeps a wider margin. A margin of
 # 0.2 ns ran out of buffers (RSZ-0060 after 1,222).
 export HOLD_SLACK_MARGIN = 0.1
-# row_sync and row_first keep 0.15 ns of hold in shift mode after the tree
-# (flow/scan/shift_hold.tcl).
-export CRB_SHIFT_INPUT_HOLD_PORTS = row_sync row_first
+# row_sync, row_first and the write data keep 0.15 ns of hold in shift mode after the tree
+# (flow/scan/shift_hold.tcl). s_axi_wdata[5] read -0.002 ns at mask[1] in flat timing of
+# run signoff-18.
+export CRB_SHIFT_INPUT_HOLD_PORTS = row_sync row_first s_axi_wdata[*]
 export CRB_SHIFT_INPUT_HOLD_MARGIN = 0.15
 # Setup repair sees the sign-off RC corners (rc_corners.tcl) but still estimated wires, so it
 # keeps 50 ps.

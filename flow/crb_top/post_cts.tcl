@@ -9,6 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 # buffer that this adds beside it is part of the output branch that is balanced below.
 source $::env(CRB_GATE_ROOTS)
 
+# FAR CLOCK SINKS
+# The output stage's registers of the four taps lie up to 1.3 mm apart on one leaf net, and
+# tap_valid[2], 611 um from its buffer, read a clock edge of 201 ps at typical in run
+# signoff-18. Registers this far from their driver get a buffer of their own before the
+# output branch is balanced.
+source $::env(CRB_FAR_SINKS)
+
 # PARTITION LATENCY
 # The partition's slow view gives the range of its internal clock latency from clk_core to
 # its registers. The top's registers are balanced to the middle of that range.

@@ -18,7 +18,8 @@ repair_timing_helper -hold
 # hop its setup. So at the top every register pin that one of CRB_SHIFT_INPUT_HOLD_PORTS
 # reaches with less hold slack than CRB_SHIFT_INPUT_HOLD_MARGIN gets a delay cell ahead of
 # it. The ports are row_sync and row_first, whose 3.6 ns budgets of 7.142 ns leave room
-# for a delay cell, unlike the AXI4-Lite inputs at 7.8 ns of 14.284 ns.
+# for a delay cell, and the AXI4-Lite write data, which reaches register data pins through
+# one multiplexer, unlike the address inputs.
 if {[info exists ::env(CRB_SHIFT_INPUT_HOLD_PORTS)]} {
   set input_pins {}
   foreach port [get_ports $::env(CRB_SHIFT_INPUT_HOLD_PORTS)] {

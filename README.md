@@ -142,14 +142,21 @@ failed at 222.6 get a buffer beside them.
   `s_axi_wdata[5]` to `u_regs.mask[1]`.
 
 Both need a change to the top's flow and another clean `make signoff`; no
-`signoff run --release` was made. CI passed on `4fdbd10` (run ci-17, 12
+`signoff run --release` was made. The change is on main and was tried in
+the working build (run top-final-4, `runs/top-final-4.rst`): the top's tree
+step gives a register more than 300 um from its clock driver a buffer of its
+own, and the shift-mode input step also takes `s_axi_wdata`. There the top
+passed signoff's clocks, slack, electrical and parasitics groups (worst clock
+edge 97.4 ps, hold +0.078 ns) and flat timing in every mode and corner (shift
+hold at fast +0.034 ns); the other groups and scripts were not run on it. CI passed on `4fdbd10` (run ci-17, 12
 min). Earlier run signoff-17 (`runs/signoff-17.rst`) passed both sign-off
 runs and missed only the strict antenna check, which the partition's ECO
 stage now mends.
 
 Still open:
 
-- The two misses above, so release 1.5 is not signed off.
+- Release 1.5 is not signed off until a clean `make signoff` passes with the
+  flow change of run top-final-4.
 - Partition utilization at the final stage is 54.6% (236,427 um2 of cells
   over 432,631 um2, run signoff-18) against the 52%
   target (`signoff/pending`, `partition_utilization_final`; `make
