@@ -148,8 +148,8 @@ step gives a register more than 300 um from its clock driver a buffer of its
 own, and the shift-mode input step also takes `s_axi_wdata`. There the top
 passed signoff's clocks, slack, electrical and parasitics groups (worst clock
 edge 97.4 ps, hold +0.078 ns) and flat timing in every mode and corner (shift
-hold at fast +0.034 ns); the other groups and scripts were not run on it. CI passed on `4fdbd10` (run ci-17, 12
-min). Earlier run signoff-17 (`runs/signoff-17.rst`) passed both sign-off
+hold at fast +0.034 ns); the other groups and scripts were not run on it.
+CI passed on `4fdbd10` (run ci-17, 12 min). Earlier run signoff-17 (`runs/signoff-17.rst`) passed both sign-off
 runs and missed only the strict antenna check, which the partition's ECO
 stage now mends.
 
