@@ -130,3 +130,4 @@ signoff-18,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SI
 signoff-18,crb_top,sign-off,0.298,0.000,0.008,0,0,171385,4435,"same run: SIGNOFF FAIL, 28 passed, clocks (200.88 ps edge at typical at u_output.tap_valid[2]); final 06bb31a144624b7c; make signoff: FAIL on crb_top and measure-flat (hold -0.002 ns shift fast, s_axi_wdata[5] to mask[1])"
 ci-17,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 4fdbd10 at 4 cores: rc 0 in 12 min"
 top-final-4,crb_top,sign-off,0.288,0.000,0.078,0,,,4435,"working build, top from its tree step with far-sink buffers at 300 um (7) and s_axi_wdata in the shift input step (13 delay cells): clocks, slack, electrical, parasitics PASS (worst clock edge 97.4 ps); make measure-flat PASS, shift hold at fast +0.034 ns; other groups not run"
+ci-18,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of 49595f0 at 4 cores: rc 0 in 11 min"
