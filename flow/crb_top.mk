@@ -42,7 +42,7 @@ $(CRB_TOP_BUILD)/cts.key: crb_top-force
 	$(call crb_top_key,$(addprefix flow/crb_top/,trunk.tcl post_cts.tcl clock_cells.tcl) flow/rc_corners.tcl flow/clock_gate_roots.tcl flow/clock_far_sinks.tcl flow/scan/shift_hold.tcl,CTS)
 
 $(CRB_TOP_BUILD)/route.key: crb_top-force
-	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl) flow/rc_corners.tcl,ROUTING ANTENNAS)
+	$(call crb_top_key,$(addprefix flow/crb_top/,route_setup.tcl antennas.tcl post_global_route.tcl) flow/rc_corners.tcl,ROUTING ANTENNAS)
 
 $(CRB_TOP_BUILD)/final.key: crb_top-force
 	$(call crb_top_key,,FINISH)

@@ -138,6 +138,9 @@ export CAP_MARGIN = 40
 
 # ANTENNAS
 export PRE_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CRB_TOP_FLOW)/post_global_route.tcl
+# Each round of the repair after detailed routing reroutes the nets around its diodes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 10
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
