@@ -35,7 +35,9 @@ foreach part [$block getInsts] {
   }
 }
 
-# Timing repair would take these buffers out again.
+# Timing repair would take these buffers out again. A do-not-touch cell takes no new
+# connection, so the buffers get their supplies first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match antenna_buffer* [$inst getName]]} {
     $inst setDoNotTouch 1
