@@ -135,3 +135,5 @@ signoff-19,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SI
 signoff-19,crb_top,sign-off,0.288,0.000,0.078,0,0,171767,4435,"same run: SIGNOFF PASS, 29 passed; final 39176d3e4a01259a, equal to top-final-4; make signoff: FAIL on antenna-strict (partition gates behind coef_wdata[25] of u_part0 and u_part2 at 241.6 and 222.5)"
 top-final-5,crb_top,sign-off,0.273,0.000,0.054,0,,,4435,"top from the tree database of signoff-19 with 844546b (357 partition input buffers): parasitics, slack, electrical, clocks PASS; antenna FAIL (net3129 at 484.2, net3038 at 426.0 on Metal3); strict deck FAIL at the same gates"
 top-final-6,crb_top,sign-off,0.273,0.000,0.058,0,,,4435,"same tree database with ca5df51 (ten antenna rounds after detailed routing, the seventh clean): antenna, parasitics, slack, electrical, clocks PASS; strict antenna PASS; other groups not run"
+signoff-20,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SIGNOFF_ARGS=--record in a fresh clone of ca5df51 (release 1.5): SIGNOFF PASS, 28 passed; final 2688d29865434e61, equal to signoff-19"
+signoff-20,crb_top,sign-off,0.273,0.000,0.058,0,0,175260,4435,"same run: SIGNOFF FAIL, 27 passed, grid and ir (714 supply pins of the partition input buffers on no net); final fc1d5aaa518b3cfc, equal to top-final-6; make signoff: FAIL on crb_top only, every project script passed, strict antenna passed"
