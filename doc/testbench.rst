@@ -37,7 +37,8 @@ The partition is tested where it stands, as ``dut.u_part0`` to
      - each reset alone and together, at minimum length, in mid-traffic, and
        an access in the first cycle after each reset ends; a ``row_sync`` at
        each edge from one before the core logic leaves reset to five after
-       it, of which only the last two are taken
+       it, of which only the last two are taken; a core reset in test mode
+       (`Test mode reset`_)
    * - ``resetentry``
      - a coefficient or BIST access on either channel or both while
        ``rst_core_n`` falls, at every phase against ``clk_cfg``; no
@@ -128,6 +129,36 @@ The top's bench has the twelve runs that signoff allows, so ``resetentry``
 shares a simulation with ``reset`` (``+test=reset,resetentry +seed=1``). The
 results on the release 1.4 RTL and on the release 1.5 RTL are in
 ``runs/reset-window-1.rst``.
+
+Test mode reset
+---------------
+
+In ``test_mode`` each synchronized reset is replaced by its raw port
+(specification, section "Resets"), so the core logic of the top and of the
+partitions follows ``rst_core_n`` itself. The ``reset`` test checks this after
+the ``row_sync`` sweep, which leaves ``ROW`` at 1:
+
+- ``test_mode`` is held at 1 for 8 cycles with ``rst_core_n`` high. Afterwards
+  ``ROW`` and the coefficient word of column 777 must read as before, because
+  the core logic was never in reset.
+- ``test_mode`` is raised again and ``rst_core_n`` is held low for 8 cycles,
+  during which the pixel and column outputs must be 0.
+- ``rst_core_n`` is released and ``test_mode`` returns to 0. ``ROW`` must
+  then read 0, and a write of the inverted word and a read-back, then a write
+  and read-back of the old word, must all be answered OKAY.
+
+``clk_scan`` stays low throughout, so neither clock tree has an edge while
+``test_mode`` is 1 and the port acts through the clear pins alone. The bench
+cannot run ``clk_scan``, because ``designs/crb_top.json`` gives it no period
+and signoff fails a bench run that toggles a clock without one. For the same
+reason the phase does not check ``dither_sign``, which needs core clock edges
+to reach 1111. ``test_mode`` changes only while ``clk_core`` and ``clk_cfg``
+are low, so the clock multiplexers pass no short pulse.
+
+On a copy of the RTL whose core synchronizer has the raw-reset input of its
+bypass multiplexer tied to 0 (top mutant 11), the shared run fails at the
+first check with ``after test mode with rst_core_n high, ROW reads
+0x00000000, expected 0x00000001`` (``runs/mutant-11.rst``).
 
 Close row_syncs
 ---------------

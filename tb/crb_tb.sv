@@ -1181,6 +1181,69 @@ module crb_tb;
       fail($sformatf("testbench took %0d of the row_syncs after a core reset, expected 2", taken));
   endtask
 
+  // TEST MODE RESET
+  // In test_mode the core logic takes rst_core_n in place of the synchronized
+  // reset. clk_scan stays low, so both trees are still and only the port can
+  // reset the core logic, which must keep its state while the port is high.
+  // The mode changes while clk_core and clk_cfg are low, so no tree sees a
+  // short pulse at the multiplexers.
+  task automatic still_clock_point();
+    do
+      @(negedge clk_core);
+    while (clk_cfg !== 1'b0);
+  endtask
+
+  task automatic test_mode_reset();
+    int column;
+    logic [63:0] word;
+
+    drain(ROW_CYCLES + 50);
+    if (row_number == 11'd0)
+      fail("test mode: ROW is 0 before the phase, so a reset cannot be seen in it");
+    column = 777;
+    word = coef[column];
+    coef_check(column, word, "before test mode");
+    core_ignore = 1'b1;
+
+    // Port high
+    still_clock_point();
+    test_mode = 1'b1;
+    wait_cycles(CORE_RESET_CYCLES);
+    still_clock_point();
+    test_mode = 1'b0;
+    wait_cycles(2);
+    check_row_register("after test mode with rst_core_n high,");
+    coef_check(column, word, "after test mode with rst_core_n high");
+
+    // Port low
+    still_clock_point();
+    test_mode = 1'b1;
+    wait_cycles(2);
+    still_clock_point();
+    rst_core_n = 1'b0;
+    model_core_reset();
+    for (int i = 0; i < CORE_RESET_CYCLES; i++) begin
+      @(posedge strobe);
+      if (pix_valid || pix_crc || pix_first || pix_data != 96'd0)
+        fail("test mode: pixel outputs not 0 while rst_core_n is low");
+      if (col_req != 4'd0 || col_sel != 32'd0)
+        fail("test mode: column outputs not 0 while rst_core_n is low");
+    end
+    still_clock_point();
+    rst_core_n = 1'b1;
+    wait_cycles(2);
+    still_clock_point();
+    test_mode = 1'b0;
+
+    // Core logic out of reset
+    wait_cycles(2);
+    check_row_register("after a reset in test mode,");
+    coef_write(column, ~word);
+    coef_check(column, ~word, "after a reset in test mode");
+    coef_write(column, word);
+    coef_check(column, word, "after a reset in test mode");
+  endtask
+
   task automatic test_reset();
     string scenario_names [5] = '{"minimum core reset", "minimum configuration reset", "minimum resets together",
                                   "core reset in mid-row", "configuration reset in mid-row"};
@@ -1196,6 +1259,7 @@ module crb_tb;
     for (int s = 0; s < 5; s++)
       reset_scenario(s % 3, s < 3, scenario_names[s]);
     row_sync_after_core_reset();
+    test_mode_reset();
     reset_both(CORE_RESET_CYCLES, CFG_RESET_CYCLES);
     wait_cycles(10);
     check_reset_values("after the last reset", 1'b1, 1'b1);
