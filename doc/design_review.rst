@@ -388,7 +388,7 @@ missing.
      - the bench's window handshake monitor, which fails a run on a window
        handshake at an edge at which the core logic is in reset (runs
        ``reset``, ``sweep`` and ``unmapped``), and sign-off timing of the
-       warning path. Neither has run on release 1.5 yet.
+       warning path. Both passed in run signoff-21.
    * - F2
      - A row started by a ``row_sync`` 1 to 3 cycles after an accepted one
        was corrected with the sign that the sequencer had flipped to, while
@@ -415,7 +415,7 @@ missing.
        sign-off parasitics, and fails on a negative slack or when no such
        path is timed.
      - ``make measure-flat``, ``make measure-flat-part`` and their bad cases
-       (every clear arc disabled must fail), run signoff-16
+       (every clear arc disabled must fail), run signoff-21
    * - F4
      - The integration notes asked for ``clk_core`` and ``clk_cfg``
        edge-aligned at the pins with no figure, and the Liberty views keep no

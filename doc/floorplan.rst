@@ -90,12 +90,12 @@ above the target of 52%. It also prints the figure with macros counted, which
 is what sign-off reports as ``utilisation_pct``. CI runs the check on the
 placed partition, where it passes at 45.9%.
 
-The final stage does not meet the target. It is at 54.6% (236,268 um2 of
-cells over 432,631 um2, run signoff-16), and ``make crb_part-check-final`` fails on it. The
+The final stage does not meet the target. It is at 54.6% (236,427 um2 of
+cells over 432,631 um2, run signoff-21), and ``make crb_part-check-final`` fails on it. The
 outline cannot take the difference. The width is fixed by the TopMetal1 pitch
 of the partition step, and the outline limit of 770,000 um2 leaves room for
 one more row (805.14 um, 767,137 um2), which would give 54.2%. Meeting 52% in
-that outline needs at most 226,800 um2 of cells, 4.0% less than the final
+that outline needs at most 226,800 um2 of cells, 4.1% less than the final
 stage has. The item stands in ``signoff/pending`` as
 ``partition_utilization_final``.
 
@@ -137,6 +137,16 @@ stage has. The item stands in ``signoff/pending`` as
      - 236,268 um2
      - 54.6%
      - 73.2%
+   * - signoff-21
+     - placement, release 1.5
+     - 198,749 um2
+     - 45.9%
+     - 68.1%
+   * - signoff-21
+     - final, release 1.5
+     - 236,427 um2
+     - 54.6%
+     - 73.3%
 
 Macros
 ------

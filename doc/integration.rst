@@ -5,15 +5,14 @@ Integration notes
 sensor. It contains the four partitions ``u_part0`` to ``u_part3`` (R0, west
 to east in column order, lower left corners at x = 1.92 + 982.8 p um,
 y = 20 um) and the top's own logic in the strip above them. This is release
-1.5, a new layout of both levels on the kit's cell views of revision 0.1.4,
-which is not yet signed off: its clean run signoff-18 passed the partition
-and missed one clock edge at the top and one shift-mode hold in flat timing
-(README, section Release 1.5). Release 1.4 gave SIGNOFF PASS at
-both levels in run signoff-16 (commit ``a684505``), in the functional and the
-shift mode at the slow, typical and fast corners. Port behaviour and
-registers are in ``doc/interface.rst``, and the changes that software sees
-are in its section Changes in release 1.5. Figures name the run that made
-them, so those of run signoff-16 belong to the release 1.4 layout.
+1.5, a new layout of both levels on the kit's cell views of revision 0.1.4.
+It gave SIGNOFF PASS at both levels in run signoff-21 (commit ``bfb0a6e``),
+in the functional and the shift mode at the slow, typical and fast corners.
+Release 1.4 was signed off in run signoff-16 (commit ``a684505``). Port
+behaviour and registers are in ``doc/interface.rst``, and the changes that
+software sees are in its section Changes in release 1.5. Figures name the
+run that made them, so those of run signoff-21 belong to the release 1.5
+layout.
 
 Pins and layers
 ---------------
@@ -69,11 +68,11 @@ clock          period              source                        at the pins
 
 Paths between ``clk_core`` and ``clk_cfg`` are timed as single-cycle paths
 between the nearest edges, so the chip must deliver the two edge-aligned at
-the block's pins. The block tolerates ``clk_cfg`` up to 0.071 ns later
-and 0.149 ns earlier than ``clk_core`` at the pins, on top of the clock
+the block's pins. The block tolerates ``clk_cfg`` up to 0.103 ns later
+and 0.174 ns earlier than ``clk_core`` at the pins, on top of the clock
 uncertainty in the constraints (0.2 ns setup, 0.05 ns hold). Both bounds are
 set by hold at the fast corner, from flat timing of both levels on the
-sign-off parasitics (``make measure-flat``, run signoff-16). The Liberty views keep no
+sign-off parasitics (``make measure-flat``, run signoff-21). The Liberty views keep no
 check between the two clock pins, so a chip timing run through the views
 passes any offset, and the chip must check its offset against these bounds
 separately. In ``test_mode`` the root multiplexers beside the clock
@@ -90,14 +89,14 @@ itself. The input and output delay of each port group are listed in
 the shift mode the functional budgets hold against ``clk_scan``, and the raw
 resets and the scan pins take 10 ns.
 
-.. table:: Mean arrival at the port registers, run signoff-16 (estimate, through the partition's Liberty view)
+.. table:: Mean arrival at the port registers, run signoff-21 (estimate, through the partition's Liberty view)
 
    =====================  =====================  ======================  =====================
    clock                  slow (1.08 V, 125 C)   typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    =====================  =====================  ======================  =====================
-   ``clk_core``           3.835 ns               2.407 ns                1.629 ns
-   ``clk_cfg``            4.125 ns               2.573 ns                1.736 ns
-   ``clk_scan`` (shift)   4.016 ns               2.513 ns                1.701 ns
+   ``clk_core``           3.884 ns               2.437 ns                1.648 ns
+   ``clk_cfg``            4.134 ns               2.582 ns                1.748 ns
+   ``clk_scan`` (shift)   4.048 ns               2.533 ns                1.716 ns
    =====================  =====================  ======================  =====================
 
 The sensor's registers on the other side of these ports must be clocked from
@@ -209,14 +208,14 @@ for the partition alone. ``scripts/power_sources.py`` writes them into the
 The limit is 3% static drop per rail for the block, shared as 1.5% to each
 level because the drops add.
 
-.. table:: Static IR drop, worst rail, run signoff-16
+.. table:: Static IR drop, worst rail, run signoff-21
 
    ============  =====  =======
    level         limit  drop
    ============  =====  =======
-   ``crb_top``   1.5%   0.125%
-   ``crb_part``  1.5%   0.032%
-   sum           3%     0.157%
+   ``crb_top``   1.5%   0.107%
+   ``crb_part``  1.5%   0.028%
+   sum           3%     0.135%
    ============  =====  =======
 
 The drop is taken from the assumed feed points, so any drop in the chip's
@@ -227,7 +226,7 @@ Hand-off figures
 
 The tap arrivals are the clock arrival at each partition's ``clk_core`` pin,
 from the block's clock pin. They come from ``make measure-clock`` on the
-final databases of run signoff-16 (commit ``a684505``), with both levels read
+final databases of run signoff-21 (commit ``bfb0a6e``), with both levels read
 flat from their own netlists and parasitics. The tolerated offset of
 ``clk_cfg`` is that of section Clocks, from ``make measure-flat`` of the same
 run.
@@ -235,29 +234,29 @@ run.
 =======================================  ==============================  ==============================  ======
 figure                                   slow                            fast                            limit
 =======================================  ==============================  ==============================  ======
-tap arrival, ``u_part0`` to ``u_part3``  2.261, 2.268, 2.239, 2.234 ns   0.940, 0.944, 0.933, 0.930 ns
+tap arrival, ``u_part0`` to ``u_part3``  2.262, 2.228, 2.258, 2.260 ns   0.939, 0.926, 0.939, 0.939 ns
 tap spread                               0.034 ns                        0.014 ns                        0.2 ns
-core insertion delay                     4.061 ns                        1.773 ns                        5.1 ns
-block-wide core skew                     0.434 ns                        0.209 ns                        0.8 ns
-worst clock transition                   0.259 ns                        0.179 ns                        0.64 ns
-``clk_cfg`` offset tolerated, late       0.268 ns                        0.071 ns
-``clk_cfg`` offset tolerated, early      0.499 ns                        0.149 ns
+core insertion delay                     4.047 ns                        1.754 ns                        5.1 ns
+block-wide core skew                     0.451 ns                        0.199 ns                        0.8 ns
+worst clock transition                   0.208 ns                        0.153 ns                        0.64 ns
+``clk_cfg`` offset tolerated, late       0.146 ns                        0.103 ns
+``clk_cfg`` offset tolerated, early      0.549 ns                        0.174 ns
 =======================================  ==============================  ==============================  ======
 
-Idle standard-cell power, with every region gated, is 10.9% of full load
-(13.93 of 127.34 mW) against a limit of 15%. Both figures are taken at the
+Idle standard-cell power, with every region gated, is 11.2% of full load
+(14.29 of 127.61 mW) against a limit of 15%. Both figures are taken at the
 typical corner and leave the SRAMs out. Full load is the workload bench's
 24-row window, and idle is a 2,000-cycle window with ``run`` at 0, in which
 no partition clock edge was seen. The activity is SAIF from Verilator on the
 final netlists. The figure comes from the ``make measure-power`` step of run
-signoff-16.
+signoff-21.
 
 Release 1.5
 -----------
 
 Release 1.5 is a new layout of both levels, so a chip that took release 1.4
-needs a full mask set. It is not yet signed off, so no figure in these notes
-belongs to it. The top's ports, the port budgets, the 5.0 ns
+needs a full mask set. It was signed off in run signoff-21 (commit
+``bfb0a6e``). The top's ports, the port budgets, the 5.0 ns
 bound on the raw resets and the minimum reset lengths do not change, and
 ``ID[7:0]`` reads 0x04. The chip sees two differences:
 
@@ -318,9 +317,10 @@ list below is what that target collects for each level.
 ``manifest.txt`` lists every file with its SHA-256, and
 ``manifest-dateless.txt`` a digest of every GDS and SPEF taken without its
 write dates, so that two builds of one layout can be compared. The current
-hand-off was built by ``make handoff`` in run signoff-16 from that run's
-databases and extraction (commit ``a684505``), and both manifests are kept
-in ``runs/handoff-manifest-release-1.4.txt``. Release 1.2's is
+hand-off was built by ``make handoff`` in run signoff-21 from that run's
+databases and extraction (commit ``bfb0a6e``), and both manifests are kept
+in ``runs/handoff-manifest-release-1.5.txt``. Release 1.4's is
+``runs/handoff-manifest-release-1.4.txt`` and release 1.2's
 ``runs/handoff-manifest.txt``. The
 netlists are written from the final databases with the antenna diodes kept,
 because the SPEF names their pins. The flow's own final netlist leaves them
@@ -424,7 +424,7 @@ call to a named pin. It is the clock pin of the register that
 that clock over the block's registers. The choice differs between corners,
 so each corner has a file of its own, and the file states the pin and the
 mean arrival in a comment. The pins belong to the final databases of run
-signoff-5 and are chosen again from each new database.
+signoff-21 and are chosen again from each new database.
 
 ``scripts/handoff/sdc_write.tcl`` writes the files. It reads the final
 database, the sign-off extraction and the libraries of one corner in an
@@ -494,8 +494,8 @@ its port's paths from timing without moving any group's worst slack.
 ``crb_top_func_slow_1p08V_125C.sdc`` from ``tests/cases/handoff_sdc`` and
 passes only when every copy fails as its case expects.
 
-In run signoff-16 the check agreed with the sign-off run to better than
-0.1 ps in every path group and check at every level, mode and corner (84 rows), and
+In run signoff-21 the check agreed with the sign-off run to better than
+0.1 ps in every path group and check at every level, mode and corner (81 rows), and
 its bad cases failed as expected.
 In runs signoff-6 and signoff-7 the check, reading the kit's 0.1.4 Liberty, again agreed
 with the sign-off run to better than 0.1 ps in every path group at every
@@ -622,7 +622,7 @@ Estimates and open points
 - No chip-level IR analysis was run. The block was checked only from the
   assumed TopMetal2 feed points above.
 - ``make measure-views-check`` compared every Liberty view pair with the
-  flat timing of its level on the databases of run signoff-16 and passed:
+  flat timing of its level on the databases of run signoff-21 and passed:
   every figure within 5 ps, and the earliest outputs on the pessimistic side
   or within 3 ps. The top's views carry no reset bound (see Resets). The
   figures per corner are in ``doc/measurements.rst``. On run signoff-6's
@@ -631,10 +631,10 @@ Estimates and open points
   views must not be used.
 - The top's own sign-off read the partitions through their late views alone
   (see Timing views), so its hold at the partitions' outputs is optimistic by
-  up to 0.082 ns at slow; flat timing passes hold there.
+  up to 0.077 ns at slow; flat timing passes hold there.
 - Flat timing, which reads both netlists with their sign-off parasitics, is
-  met in both modes (setup +0.055 ns, hold +0.021 ns worst, run signoff-16),
+  met in both modes (setup +0.134 ns, hold +0.034 ns worst, run signoff-21),
   and so are the reset assertion paths through the clear pins (setup
-  +0.213 ns, hold +0.438 ns), with the reset assertion paths to ``scan_out``
-  in func mode left out (-1.074 ns at slow), since only the shift mode reads
+  +0.146 ns, hold +0.408 ns), with the reset assertion paths to ``scan_out``
+  in func mode left out (-0.934 ns at slow), since only the shift mode reads
   those pins.

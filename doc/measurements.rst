@@ -271,10 +271,10 @@ The bad cases are:
   netlist in which the reset bypass multiplexer is renamed
   (``tests/cases/measure_flat/renamed_cell.sed``).
 
-Results of run signoff-16
+Results of run signoff-21
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` of run signoff-16 ran ``measure-flat``, ``measure-flat-part``
+``make signoff`` of run signoff-21 ran ``measure-flat``, ``measure-flat-part``
 and both bad cases on its final databases with its sign-off parasitics.
 Every loaded net was annotated and the SPEF reader gave no warning.
 
@@ -287,55 +287,56 @@ Every loaded net was annotated and the SPEF reader gave no warning.
      - reset assertion, setup
      - reset assertion, hold
    * - top, func, slow
-     - 0.055
-     - 0.184
-     - 0.213
-     - 1.190
+     - 0.134
+     - 0.198
+     - 0.146
+     - 1.084
    * - top, func, typical
-     - 1.619
-     - 0.095
-     - 1.504
-     - 0.713
+     - 1.568
+     - 0.103
+     - 1.360
+     - 0.661
    * - top, func, fast
-     - 2.174
-     - 0.021
-     - 2.118
-     - 0.438
+     - 2.148
+     - 0.034
+     - 2.026
+     - 0.408
    * - top, shift, slow
-     - 15.847
-     - 0.184
-     - 5.356
-     - 1.407
+     - 16.645
+     - 0.198
+     - 4.254
+     - 1.671
    * - top, shift, typical
-     - 17.409
-     - 0.095
-     - 7.057
-     - 0.842
+     - 17.847
+     - 0.103
+     - 6.445
+     - 0.957
    * - top, shift, fast
-     - 18.346
-     - 0.021
-     - 7.940
-     - 0.522
+     - 18.570
+     - 0.034
+     - 7.574
+     - 0.574
    * - partition, func, slow
-     - 0.454
-     - 0.183
-     - 0.026
-     - 1.272
+     - 0.118
+     - 0.173
+     - 0.210
+     - 1.505
    * - partition, func, fast
-     - 1.523
-     - 0.021
-     - 1.889
-     - 0.459
+     - 2.345
+     - 0.033
+     - 1.939
+     - 0.535
 
 The reset assertion paths of the top reach 7,741 endpoints in each session.
-At slow in func mode the worst are an output (``col_sel[9]``, +0.213 ns,
-from the synchronizer of ``u_part1``), a register data pin (+0.316 ns), an
-SRAM input (+0.689 ns) and a clock-gate enable (+1.696 ns). The eight
-``scan_out`` paths, left out of the func-mode verdict, read -1.074 ns there.
-In the partition alone the worst is the output ``coef_rdata[7]`` at
-+0.026 ns. The lock-up latch check passed in every session: 12 latches reach
-12 scan data inputs and scan outputs alone, and 7,470 scan enable pins are
-held at 0 in func mode.
+At slow in func mode the worst are a register data pin
+(``u_bridge.response_rdata[13]``, +0.146 ns, from the synchronizer of
+``rst_cfg_n``), an output (``pix_data[80]``, +0.152 ns), an SRAM input
+(+0.566 ns) and a clock-gate enable (+1.505 ns). Seven of the eight
+``scan_out`` paths, left out of the func-mode verdict, are negative there,
+the worst at -0.934 ns. In the partition alone the worst is the output
+``coef_rdata[24]`` at +0.210 ns. The lock-up latch check passed in every
+session: 12 latches reach 12 scan data inputs and scan outputs alone, and
+7,472 scan enable pins are held at 0 in func mode.
 
 .. list-table:: Paths between the clocks in ``func``, worst slack in ns, and the ``clk_cfg`` offset tolerated
    :header-rows: 1
@@ -348,32 +349,34 @@ held at 0 in func mode.
      - ``clk_cfg`` late
      - ``clk_cfg`` early
    * - slow
-     - 0.499
-     - 0.268
-     - 0.516
-     - 0.519
-     - 0.268
-     - 0.499
+     - 0.676
+     - 0.398
+     - 0.146
+     - 0.549
+     - 0.146
+     - 0.549
    * - typical
-     - 1.933
-     - 0.151
-     - 2.973
-     - 0.278
-     - 0.151
-     - 0.278
+     - 1.647
+     - 0.217
+     - 2.780
+     - 0.310
+     - 0.217
+     - 0.310
    * - fast
-     - 2.392
-     - 0.071
-     - 4.325
-     - 0.149
-     - 0.071
-     - 0.149
+     - 2.216
+     - 0.103
+     - 4.246
+     - 0.174
+     - 0.103
+     - 0.174
 
-The block tolerates ``clk_cfg`` up to 0.071 ns late (hold from
-``u_tap3.bist_fail[1]`` to ``u_regs.s_axi_rdata[13]``) and 0.149 ns early
-(hold from ``u_regs.cfg_toggle`` to ``u_bridge.toggle_seen``), both at fast.
-The reset assertion paths set the setup slack of both directions at slow and
-of configuration to core at typical and fast, and bind no offset.
+The block tolerates ``clk_cfg`` up to 0.103 ns late (hold from
+``u_tap2.bist_fail[3]`` to ``u_regs.s_axi_rdata[11]``) and 0.174 ns early
+(hold from ``u_regs.request_wdata[48]`` to ``u_tap0.part_coef_wdata[48]``),
+both at fast. The reset assertion paths set the configuration-to-core setup
+slack at every corner, and with it the late offset at slow (0.146 ns, against
+0.398 ns without them). Neither bound comes from them, since both are set at
+fast.
 
 Each bad case failed as planned: the 6 ns uncertainty, the disabled clear
 arcs (no reset assertion path timed at either level), ``scan_en`` at 1 in

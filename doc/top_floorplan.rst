@@ -207,10 +207,25 @@ for the clock trunk. TopMetal2 is left to the chip.
 Antennas
 --------
 
-The partition abstract has no antenna areas. ``flow/crb_top/antennas.tcl``
-runs before global routing and puts an ``sg13g2_antennanp`` beside every
-partition input pin and beside every top gate that a partition output drives
-(1,088 diodes), then legalizes them.
+The partition abstract has no antenna areas, so the router cannot see the
+gate behind a partition input pin, which can be a delay cell of 0.11 um2.
+``flow/crb_top/antennas.tcl`` runs before global routing. Every partition
+input whose driver stands more than 40 um from its pin gets an
+``sg13g2_buf_2`` beside the pin (357 buffers), which timing repair may not
+remove. The long wire then ends on a top gate that the router's own antenna
+repair sees, and only the short stub from the buffer reaches the partition.
+The script then puts an ``sg13g2_antennanp`` beside every partition input
+pin and beside every top gate that a partition output drives (1,088 diodes),
+and legalizes them. A diode beside a pin is not enough alone, because the
+router may join it on Metal3, above a Metal2 run from the pin: in run
+signoff-19, without the buffers, a 105 um run on Metal2 took the gate behind
+``coef_wdata[25]`` in two partitions to 241.6 and 222.5.
+
+After global routing the flow's repair runs once more with a margin of 30%
+(``flow/crb_top/post_global_route.tcl``), and after detailed routing it may
+take ten rounds. Each round reroutes the nets around its new diodes and can
+break another long tap net, and on the release 1.5 layout the seventh round
+left none (run top-final-6). The margin found nothing on that layout.
 
 The sign-off antenna check and the kit's antenna deck count a gate as
 protected whenever a diode lies anywhere on its net, also where only a higher
@@ -226,13 +241,13 @@ any item of another antenna rule fails. ``make antenna-strict-bad`` shows it
 on a small layout whose gate reaches its diode only through Metal2: the
 kit's deck passes it and the strict deck fails it at a ratio of 308.
 
-On the release 1.4 layout (run signoff-16) the deck finds three gates at or
-over 200, all inside the partition and so in both GDS files: at partition
-coordinates (195.54, 307.4) at 213.6 and (340.89, 357.8) at 202.2, where the
-ratio crosses 200 on Metal3, and (648.62, 372.0) at 203.0, on Metal2, two
-gate shapes each. They are marginal and stand. None is over 220, and the
-top's own wiring has none at or over 200. On the release 1.2 and 1.3 layouts
-the deck found one gate at 200.4, also inside the partition.
+On the release 1.5 layout (run signoff-21) the deck finds one gate at or
+over 200, inside the partition and so in both GDS files: at partition
+coordinates (509.98, 190.3) at 200.8, where the ratio crosses 200 on Metal4,
+two gate shapes. It is marginal and stands. None is over 220, and the top's
+own wiring has none at or over 200. The release 1.4 layout (run signoff-16)
+had three marginal gates inside the partition, at 213.6, 203.0 and 202.2, and
+the release 1.2 and 1.3 layouts one at 200.4.
 
 Scan
 ----

@@ -137,3 +137,8 @@ top-final-5,crb_top,sign-off,0.273,0.000,0.054,0,,,4435,"top from the tree datab
 top-final-6,crb_top,sign-off,0.273,0.000,0.058,0,,,4435,"same tree database with ca5df51 (ten antenna rounds after detailed routing, the seventh clean): antenna, parasitics, slack, electrical, clocks PASS; strict antenna PASS; other groups not run"
 signoff-20,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SIGNOFF_ARGS=--record in a fresh clone of ca5df51 (release 1.5): SIGNOFF PASS, 28 passed; final 2688d29865434e61, equal to signoff-19"
 signoff-20,crb_top,sign-off,0.273,0.000,0.058,0,0,175260,4435,"same run: SIGNOFF FAIL, 27 passed, grid and ir (714 supply pins of the partition input buffers on no net); final fc1d5aaa518b3cfc, equal to top-final-6; make signoff: FAIL on crb_top only, every project script passed, strict antenna passed"
+signoff-21,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"make signoff SIGNOFF_ARGS=--record in a fresh clone of bfb0a6e (release 1.5): SIGNOFF PASS, 28 passed; final 2688d29865434e61, equal to signoff-18 to signoff-20"
+signoff-21,crb_top,sign-off,0.273,0.000,0.056,0,0,175179,4435,"same run: SIGNOFF PASS, 29 passed; final ca80630761aa43aa; make signoff: PASS in 1 h 18 min, every project script passed, strict antenna passed with one partition gate marginal at 200.8"
+mutant-11,crb_top,bench,,,,,,,,"reset test with a test-mode phase (205cf27): fails on a copy with the core synchronizer's bypass A1 tied to 0 (ROW reads 0 after test mode with rst_core_n high); 12 top runs and the partition bench pass; mutants 30 of 30, control 17 of 20"
+release-10,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"signoff run --release on the databases of signoff-21 in a clone of da25e9a, own output folder: SIGNOFF PASS, 29 passed, record included; mutants 96.7% (survivor 14, bist_check_q stuck at 0) and 90%"
+release-10,crb_top,sign-off,0.273,0.000,0.056,0,0,175179,4435,"same: SIGNOFF PASS, 30 passed, record included; mutants 100% and 80% by the bench alone"
