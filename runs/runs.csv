@@ -142,3 +142,4 @@ signoff-21,crb_top,sign-off,0.273,0.000,0.056,0,0,175179,4435,"same run: SIGNOFF
 mutant-11,crb_top,bench,,,,,,,,"reset test with a test-mode phase (205cf27): fails on a copy with the core synchronizer's bypass A1 tied to 0 (ROW reads 0 after test mode with rst_core_n high); 12 top runs and the partition bench pass; mutants 30 of 30, control 17 of 20"
 release-10,crb_part,sign-off,0.118,0.000,0.033,0,0,236427,10715,"signoff run --release on the databases of signoff-21 in a clone of da25e9a, own output folder: SIGNOFF PASS, 29 passed, record included; mutants 96.7% (survivor 14, bist_check_q stuck at 0) and 90%"
 release-10,crb_top,sign-off,0.273,0.000,0.056,0,0,175179,4435,"same: SIGNOFF PASS, 30 passed, record included; mutants 100% and 80% by the bench alone"
+ci-19,both,CI,,,,,,,,".ci/run with an empty HOME in a fresh clone of da25e9a at 4 cores: rc 0 in 14 min (a first attempt under env -i lost FLOW_HOME and stopped in the partition synthesis)"

@@ -124,7 +124,7 @@ signoff-21): the raw reset input of the core synchronizer's bypass
 multiplexer stuck at 0, which only test mode shows. The `reset` test now
 ends with a core reset in test mode, which fails on that mutant and passes
 on the design (*Testbench*, section Test mode reset; `runs/mutant-11.rst`).
-The release run release-10 reads this bench, from commit `205cf27`.
+The release run release-10 reads this bench, in a clone of commit `da25e9a`.
 
 The flow changed at both levels:
 
@@ -160,7 +160,7 @@ flow repeated exactly across four clean builds. Four clean runs of release
 | signoff-19 | `77223ae` | strict antenna: the gate behind `coef_wdata[25]` in two partitions at 241.6 and 222.5, under a 105 um Metal2 run of the top |
 | signoff-20 | `ca5df51` | top grid and IR: the 357 new buffers had no supply connection |
 
-CI passed on the final commit (run CIRUN).
+CI passed on `da25e9a`, which holds the code, bench and flow of this release (run ci-19, 14 min); later commits change only documents and run records.
 
 Still open:
 
