@@ -160,7 +160,7 @@ flow repeated exactly across four clean builds. Four clean runs of release
 | signoff-19 | `77223ae` | strict antenna: the gate behind `coef_wdata[25]` in two partitions at 241.6 and 222.5, under a 105 um Metal2 run of the top |
 | signoff-20 | `ca5df51` | top grid and IR: the 357 new buffers had no supply connection |
 
-CI passed on `da25e9a`, which holds the code, bench and flow of this release (run ci-19, 14 min); later commits change only documents and run records.
+CI passed on `da25e9a`, which holds the code, bench and flow of this release (run ci-19, 14 min); later commits change only documents, run records and the figures quoted in `signoff/pending`.
 
 Still open:
 
